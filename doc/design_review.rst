@@ -1,0 +1,184 @@
+Kimball-PRC design review
+=========================
+
+The plan was reviewed against the requirements before design work started.
+Each finding below comes with the case that shows it, the fix that the
+specification carries, and the bench run or flow run that covers it. A second
+reading of the plan and the requirements added cases C1 to C5. Where a cover
+does not exist yet, the row says that it is open.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A configuration packet arrives while three subbands wait in the
+       channel buffers. One shared configuration changes P, sigma^2 and the
+       loop counts of queued subbands, and a lowered iteration count can
+       miss an equality exit and run until the counter wraps.
+     - high
+     - Each channel buffer keeps a copy of the configuration in force when
+       its header arrived, and the subband uses its copy. Loop exits compare
+       against the copied counts.
+     - bench run config_change
+   * - R2
+     - Two identical users, a rank-4 channel or a zero user make G singular.
+       The zero-forcing start divides by a pivot of zero and B collapses to
+       zero, which the iteration never leaves.
+     - high
+     - The start factors G + eps I (eps = 2^-14 of the largest diagonal of
+       G). Every pivot below d_min is clamped to d_min and sets the clamp
+       status, which reaches the header and slot_error.
+     - bench run singular; cases in tests/cases/singular
+   * - R3
+     - With a 30 dB gain spread WMMSE switches weak users off and Delta
+       spreads by up to 1e13. Under one block exponent G rounds to zero and
+       the pivots vanish.
+     - high
+     - Every matrix entry carries its own exponent (CF format), which
+       subsumes the planned per-row scaling. A user whose gain falls below
+       2^-16 of the largest is switched off exactly.
+     - model acceptance (model/acceptance.py); bench run hard
+   * - R4
+     - G01 = 0.99 and G12 = 0.1 give l21 = 5.03, which saturates under the
+       block exponent of column 0 and misreads the start power (83 for 208).
+     - high
+     - L entries are CF values with their own exponents.
+     - model acceptance on clustered and correlated channels; bench run hard
+   * - R5
+     - A 256-entry seed with one Newton step is about 6 bits short of the
+       24-bit reciprocal.
+     - medium
+     - A bipartite seed good to at least 12.5 bits, then one Newton step.
+       The bound is stated in ulps.
+     - tests/test_recip.py checks every 24-bit mantissa
+   * - R6
+     - Lanes that read LANES entries of one 8-entry row waste reads, so
+       cycles outside the pivot recurrence do not scale with LANES.
+     - medium
+     - Operands are read by flattened index across rows, with a broadcast
+       operand per lane. The specification gives the schedule at 3, 4 and 5
+       lanes.
+     - workload runs at 3 and 5 lanes (runs/ record); open until recorded
+   * - R7
+     - At 4 lanes the Gram has no operand common to all lanes, and both iter
+       SRAMs are busy as row buffers, so G has nowhere to go.
+     - medium
+     - Lanes select their own samples in the Gram, and G is written to an
+       iter SRAM after the row buffers are free.
+     - every bench run checks G through the output
+   * - R8
+     - The centre band holds about 90% of the logic at 70% local density,
+       above the 52% average.
+     - medium
+     - The centre band is widened and every band is held to 60% of its free
+       area, measured by the floorplan check.
+     - flow/scripts/check_floorplan.py in CI
+   * - R9
+     - Gated registers arrive about 60 ps after free ones below a pre-placed
+       trunk, so skew and the port-register spread fail.
+     - high
+     - Every register group sits at the same depth below the tap; free
+       groups get a matched buffer stage.
+     - trial clock tree run (runs/ record); open until recorded
+   * - R10
+     - Trunk, tree, derate and the outside driver add up to 361 to 380 ps
+       against 350.
+     - high
+     - Insertion delay is measured from the clk_core pin, outside driver
+       excluded, budgeted at 315 ps.
+     - trial clock tree run (runs/ record); open until recorded
+   * - R11
+     - An iter SRAM turned R90 gets vertical M4 supply stripes that no M5
+       strap can join.
+     - medium
+     - Every SRAM is R0 or MY, and the grid alternates direction from M5 to
+       M9.
+     - flow/scripts/check_floorplan.py in CI
+   * - R12
+     - A reset in mid-packet makes the parser take a data word as a header,
+       which can load a random configuration.
+     - high
+     - After reset the parser discards through the next chan_last, and the
+       source sends a no-operation packet after every reset (C1). Illegal
+       headers and misplaced chan_last drop the packet.
+     - bench runs reset and framing
+   * - R13
+     - At 40 dB SINR, 1 - Re(conj(u_k) T_kk) cancels to zero or below, so
+       w_k is undefined.
+     - medium
+     - w_k = S_k / I_k, with the interference sum formed without the
+       diagonal term.
+     - model acceptance at 40 dB; bench run hard
+   * - R14
+     - The output exponent must be known before V exists, and a bound from P
+       alone wastes 4.5 bits.
+     - medium
+     - One exponent per user column from (B^H T)_jj, carried in the header.
+     - every bench run checks the header
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - After reset the parser discards through the next chan_last, so from
+       an idle stream it throws away the first real packet, normally the
+       configuration, with no error.
+     - high
+     - The source sends a one-word no-operation packet after every reset,
+       which the discard consumes.
+     - bench run reset (first access after reset)
+   * - C2
+     - A slot strobe arrives while two subbands of the previous slot wait.
+       A count latched at the strobe either never matches or counts old
+       subbands into the new slot.
+     - high
+     - Subbands per slot travels in each buffer's configuration copy, and
+       slots are counted by subband index. The strobe changes no count.
+     - bench slot checks in runs stalls and framing
+   * - C3
+     - A dropped channel packet leaves its slot one short, so slot_done never
+       comes, and later outputs are taken for the wrong subband.
+     - high
+     - Channel and precoder headers carry the subband index, and a slot that
+       lost a packet is closed short with slot_done and slot_error.
+     - bench run framing
+   * - C4
+     - The output exponent is taken from a T of the previous B, so a column
+       that grew in the last update saturates.
+     - medium
+     - A final T = G B follows the last update, before the exponents.
+     - model acceptance; every bench run
+   * - C5
+     - A packet that ends early also loses the next good packet, because the
+       parser discards through the following chan_last.
+     - medium
+     - After an error on a word that carries chan_last, the next word is a
+       header.
+     - bench run framing
+
+Changes after the review
+------------------------
+
+The per-row and per-column exponents of the plan became one exponent per
+matrix entry. This keeps every lane an integer multiply-accumulate, because a
+dot product aligns its terms to the largest term exponent before the exact
+sum, and it removes the row-scaling steps from SOLVE. The same failing cases
+(R3, R4) are run against it in the model acceptance.

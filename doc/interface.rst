@@ -1,0 +1,241 @@
+Kimball-PRC interface
+=====================
+
+The block takes channel and configuration packets on one 64-bit stream from
+the west, and returns one precoder packet per subband on a 64-bit stream to
+the east. A slot strobe, a done pulse and an error pulse on the south edge
+frame the slots. Everything below is synchronous to the rising edge of
+``clk_core``, except the assertion of ``rst_n``.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Function
+   * - clk_core
+     - in
+     - 1
+     - the only clock, 889 ps in functional mode, 10 ns in scan shift
+   * - rst_n
+     - in
+     - 1
+     - reset, active low, asynchronous at the pin
+   * - chan_valid, chan_ready, chan_last
+     - in, out, in
+     - 1 each
+     - channel stream handshake and end of packet
+   * - chan_data
+     - in
+     - 64
+     - channel stream word
+   * - prec_valid, prec_ready, prec_last
+     - out, in, out
+     - 1 each
+     - precoder stream handshake and end of packet
+   * - prec_data
+     - out
+     - 64
+     - precoder stream word
+   * - slot_strobe
+     - in
+     - 1
+     - start of a slot period, one cycle high
+   * - slot_done
+     - out
+     - 1
+     - one-cycle pulse when a slot is closed
+   * - slot_error
+     - out
+     - 1
+     - one-cycle pulse on each error event
+   * - scan_en
+     - in
+     - 1
+     - scan shift enable; held low in functional mode
+   * - scan_in, scan_out
+     - in, out
+     - 8 each
+     - scan chain inputs and outputs; scan_out is not defined in functional mode
+
+Both streams use the usual valid/ready rule: a word is transferred in a cycle
+in which valid and ready are both high. While valid is high and ready is low,
+the sender holds the word and its last flag. The block never lowers
+prec_valid before the word is taken. Ready may be high without valid.
+
+Packets
+-------
+
+Every packet is one header word followed by the number of data words that
+its length field gives, and ``chan_last`` marks its final word. Reserved bits
+are sent as zero and ignored.
+
+.. list-table:: Input header word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:56
+     - type: 0x00 no-operation, 0x01 configuration, 0x02 channel
+   * - 55:48
+     - sync, always 0xB5
+   * - 47:32
+     - length, in data words: 0, 1 and 256 for the three types
+   * - 29:24
+     - channel: subband index within its slot (0 to 63); configuration:
+       subbands per slot (1 to 63)
+   * - 23:20
+     - configuration: WMMSE iterations (1 to 15)
+   * - 19:16
+     - configuration: bisection steps (1 to 15)
+   * - 4:0
+     - channel: block exponent E_H
+
+The configuration packet has one data word: P in bits 63:32 and sigma^2 in
+bits 31:0, each as an 8-bit two's-complement exponent e (bits 31:24 of the
+half) and a 24-bit mantissa m (bits 23:0) with bit 23 set, for the value
+m 2^(e-23). The channel packet has 256 data words. Word 32k + p holds user k
+at antennas 2p and 2p+1:
+
+.. list-table:: Channel and precoder data word
+   :header-rows: 1
+
+   * - Bits
+     - Channel word 32k + p
+     - Precoder word 32j + p
+   * - 15:0
+     - Re h_k[2p]
+     - Re v_j[2p]
+   * - 31:16
+     - Im h_k[2p]
+     - Im v_j[2p]
+   * - 47:32
+     - Re h_k[2p+1]
+     - Re v_j[2p+1]
+   * - 63:48
+     - Im h_k[2p+1]
+     - Im v_j[2p+1]
+
+Channel samples are Q1.15 scaled by 2^(E_H - 16), and precoder samples are
+Q1.15 scaled by 2^(x_j) for user column j.
+
+.. list-table:: Precoder header word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:56
+     - type, 0x03
+   * - 55:50
+     - subband index, copied from the channel header
+   * - 49
+     - clamp status: a pivot was clamped or the start power was not positive
+   * - 48
+     - reserved, 0
+   * - 47:0
+     - x_j, 6-bit two's complement, user j in bits 6j+5:6j; -32 marks a
+       column that is all zero (a user switched off)
+
+Each precoder packet is the header and 256 data words, with prec_last on the
+last. Packets leave in the order in which their channel packets arrived.
+
+Configuration
+-------------
+
+.. list-table:: Configuration after reset
+   :header-rows: 1
+
+   * - Setting
+     - Reset value
+   * - WMMSE iterations
+     - 4
+   * - Bisection steps
+     - 8
+   * - Subbands per slot
+     - 35
+   * - P
+     - 1.0 (e = 0, m = 0x800000)
+   * - sigma^2
+     - 2^-7 (e = -7, m = 0x800000)
+
+A configuration packet takes effect for every channel packet whose header
+arrives after the configuration packet's last word. Each of the four channel
+buffers keeps a copy of the configuration that was in force when its header
+arrived, and the computation of that subband uses the copy. A configuration
+change therefore never reaches a subband that is already queued or running.
+
+Parser rules
+------------
+
+The parser takes the first word after a packet's end as the next header.
+
+1. After reset the parser discards words through the next word with
+   chan_last. The source must send a no-operation packet (its header alone,
+   with chan_last) after every reset, before its next real packet. If the
+   source was idle at reset, the no-operation packet is discarded. If it was
+   in mid-packet, the rest of that packet is discarded and the no-operation
+   packet is then parsed, with no effect.
+2. A header is legal when its sync is 0xB5, its type is one of the three
+   input types, its length is that type's length, and, for a configuration,
+   the loop counts and subbands per slot are in range and both mantissas have
+   bit 23 set. A configuration's fields are checked on its data word.
+3. A packet is dropped, and slot_error pulses once, when its header is
+   illegal, when chan_last comes before the word that the length gives, or
+   when chan_last is missing on that word. A dropped channel packet leaves its
+   buffer free, and a dropped configuration changes nothing.
+4. After a drop, the parser discards the following words through the next
+   chan_last only if the word on which the error was found did not carry
+   chan_last. Otherwise the next word is a header. So a packet that ends early
+   costs that packet alone.
+5. While the parser waits for a header and all four channel buffers hold
+   subbands not yet computed, chan_ready is low. In every other state outside
+   reset chan_ready is high.
+
+Slots
+-----
+
+A slot is the run of subbands with indices 0 to N - 1, where N is the
+subbands per slot in each subband's configuration copy.
+
+- slot_done pulses in the cycle after the last word of the precoder packet
+  whose subband index is N - 1 has been transferred.
+- When the header of a precoder packet is transferred whose subband index is
+  not greater than that of the previous packet, and the previous slot is not
+  closed, that slot is closed short: slot_done and slot_error pulse together
+  in the next cycle. This is how a slot that lost a channel packet ends.
+- slot_error also pulses with slot_done when the slot being closed holds a
+  subband whose clamp status is set.
+- slot_error pulses one cycle after each dropped packet (parser rule 3).
+- slot_strobe marks the start of a slot period. If it arrives while a slot is
+  open (its first precoder header has been sent and the slot is not closed),
+  slot_error pulses in the next cycle, since that slot missed its period.
+  The strobe changes no count.
+
+When a drop and a slot close fall in the same cycle, slot_error pulses once
+for both.
+
+Reset
+-----
+
+rst_n is asserted asynchronously and released synchronously through a
+two-flop synchronizer. It must stay low for at least 4 cycles of clk_core.
+While the synchronized reset is asserted, chan_ready, prec_valid, slot_done
+and slot_error are low, every channel and output buffer is emptied, the
+configuration takes its reset values and a subband in progress is abandoned.
+A transfer offered in the cycle in which rst_n falls may or may not be taken
+(the order is free); none is taken after that until the reset ends. The SRAM
+contents are not cleared, and nothing reads them before they are written
+again. In the first cycle after the synchronized reset ends, chan_ready is
+high and the parser is in its discard state (parser rule 1).
+
+Throughput
+----------
+
+At the defaults a subband occupies the core for at most 16,000 cycles, so 35
+subbands fit a 0.5 ms slot. The channel input and the precoder output overlap
+with the computation of other subbands through the four channel buffers and
+the two output buffers.
