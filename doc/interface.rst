@@ -182,7 +182,9 @@ The parser takes the first word after a packet's end as the next header.
 2. A header is legal when its sync is 0xB5, its type is one of the three
    input types, its length is that type's length, and, for a configuration,
    the loop counts and subbands per slot are in range and both mantissas have
-   bit 23 set. A configuration's fields are checked on its data word.
+   bit 23 set. The loop counts and subbands per slot of a configuration are
+   checked together with its mantissas when its data word is taken, so an
+   illegal configuration is found on its data word.
 3. A packet is dropped, and slot_error pulses once, when its header is
    illegal, when chan_last comes before the word that the length gives, or
    when chan_last is missing on that word. A dropped channel packet leaves its
@@ -192,8 +194,11 @@ The parser takes the first word after a packet's end as the next header.
    chan_last. Otherwise the next word is a header. So a packet that ends early
    costs that packet alone.
 5. While the parser waits for a header and all four channel buffers hold
-   subbands not yet computed, chan_ready is low. In every other state outside
-   reset chan_ready is high.
+   subbands that the sequencer has not yet released, chan_ready is low. In
+   every other state outside reset chan_ready is high. chan_ready is driven
+   from a flop, so it falls in the cycle after the last word of the packet
+   that fills the fourth buffer, and rises in the cycle after a buffer is
+   released.
 
 Slots
 -----
@@ -209,14 +214,19 @@ subbands per slot in each subband's configuration copy.
   in the next cycle. This is how a slot that lost a channel packet ends.
 - slot_error also pulses with slot_done when the slot being closed holds a
   subband whose clamp status is set.
-- slot_error pulses one cycle after each dropped packet (parser rule 3).
+- slot_error pulses in the cycle after the word on which a packet is dropped
+  has been transferred (parser rule 3).
 - slot_strobe marks the start of a slot period. If it arrives while a slot is
   open (its first precoder header has been sent and the slot is not closed),
   slot_error pulses in the next cycle, since that slot missed its period.
-  The strobe changes no count.
+  The strobe changes no count. It is judged against the slot as it stood at
+  the start of its cycle: a strobe in the cycle in which a slot's first
+  header is transferred is no error, and one in the cycle in which a slot's
+  last word is transferred is an error.
 
-When a drop and a slot close fall in the same cycle, slot_error pulses once
-for both.
+When a drop, a slot close with an error and a strobe error fall in the same
+cycle, slot_error pulses once for all of them. Events in consecutive cycles
+keep slot_error high for as many cycles.
 
 Reset
 -----
@@ -229,8 +239,10 @@ configuration takes its reset values and a subband in progress is abandoned.
 A transfer offered in the cycle in which rst_n falls may or may not be taken
 (the order is free); none is taken after that until the reset ends. The SRAM
 contents are not cleared, and nothing reads them before they are written
-again. In the first cycle after the synchronized reset ends, chan_ready is
-high and the parser is in its discard state (parser rule 1).
+again. The synchronized reset ends on the second rising edge of clk_core
+after rst_n rises (the third if rst_n rises close to an edge). chan_ready is
+driven from a flop, so it rises one edge later, and the parser is then in its
+discard state (parser rule 1).
 
 Throughput
 ----------

@@ -128,12 +128,12 @@ Dot product (lanes)
    operands a and b, optionally conjugated and optionally negated: P_t is the
    exact complex product of the mantissas at scale f_t = a.e + b.e - 30. The
    conjugate and the negation inside DOT are exact and never saturate, so a
-   component of P_t can reach 2^31 (a x conj(a) with re = im = -32768) and
-   needs 33 bits. An initial term adds a CF x with P = x.m 2^15
-   and f = x.e - 30, or an SF x (real) with P = (-1)^s m and f = x.e - 23.
-   A term with an operand whose exponent is -128 (a CF zero) or an SF zero
-   (m = 0) is left out entirely. E is the largest f_t of the remaining terms. Each term is
-   aligned as A_t = floor(P_t 2^(1 - d_t)) per component, with
+   component of P_t can reach 2^31 (a times conj(a) with re = im = -32768)
+   and needs 33 bits. An initial term adds a CF x with P = x.m 2^15 and
+   f = x.e - 30, or an SF x (real) with P = (-1)^s m and f = x.e - 23. A term
+   with an operand whose exponent is -128 (a CF zero) or an SF zero (m = 0)
+   is left out entirely. E is the largest f_t of the remaining terms. Each
+   term is aligned as A_t = floor(P_t 2^(1 - d_t)) per component, with
    d_t = min(E - f_t, 48), and S = sum_t A_t is exact (it fits in a signed
    40-bit accumulator for every dot product of this design). The CF result is
    N(S, E - 1); the SF result, where a real value is wanted, is NS(Re S, E - 1).
@@ -313,8 +313,9 @@ single port.
 
 Channel buffers and output buffers
    prc_stream_in fills channel buffers 0, 1, 2, 3, 0 and so on, and the
-   sequencer takes them in the same order. A buffer is full from the last
-   word of its packet until the sequencer releases it after the output phase.
+   sequencer takes them in the same order. A buffer is full from the cycle
+   after its last word is written until the sequencer releases it after the
+   output phase.
    prc_stream_in owns a channel SRAM's port while it fills that buffer, and
    the sequencer owns it otherwise. The sequencer writes output buffers 0, 1,
    0 and so on, and posts each with its header. prc_stream_out owns an output

@@ -1,0 +1,258 @@
+// Channel stream parser and channel buffer allocation. Every word is checked
+// as it is taken, against the legal header, the packet length and chan_last,
+// and a packet that fails is dropped. Channel data reaches the buffer's SRAM
+// one cycle later through registered write ports. Buffers are filled in the
+// order 0, 1, 2, 3 and each keeps the subband index, E_H and configuration
+// copy of its header until the sequencer releases it.
+module prc_stream_in (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         scan_en,
+
+  input  logic         chan_valid,
+  output logic         chan_ready,
+  input  logic [63:0]  chan_data,
+  input  logic         chan_last,
+
+  output logic [3:0]   chan_write,
+  output logic [7:0]   chan_write_addr,
+  output logic [63:0]  chan_write_data,
+
+  output logic [3:0]   buffer_full,
+  output logic [3:0]   buffer_fill,
+  output logic [23:0]  buffer_index,
+  output logic [19:0]  buffer_exponent,
+  output logic [311:0] buffer_config,
+  input  logic         buffer_release,
+  input  logic [1:0]   buffer_release_id,
+
+  output logic         drop_event
+);
+
+  typedef enum logic [1:0] {
+    DISCARD,
+    HEADER,
+    CONFIG_DATA,
+    CHANNEL_DATA
+  } parser_state_t;
+
+  localparam logic [7:0] TYPE_NOOP = 8'h00;
+  localparam logic [7:0] TYPE_CONFIG = 8'h01;
+  localparam logic [7:0] TYPE_CHANNEL = 8'h02;
+  localparam logic [7:0] SYNC = 8'hB5;
+
+  // Configuration reset values
+  localparam logic [5:0]  RESET_COUNT = 6'd35;
+  localparam logic [3:0]  RESET_ITERATIONS = 4'd4;
+  localparam logic [3:0]  RESET_STEPS = 4'd8;
+  localparam logic [31:0] RESET_POWER = {8'h00, 24'h800000};
+  localparam logic [31:0] RESET_SIGMA2 = {8'hF9, 24'h800000};
+
+  parser_state_t state;
+  parser_state_t state_next;
+
+  logic        accept;
+  logic [7:0]  word_count;
+  logic [1:0]  fill_pointer;
+  logic [1:0]  fill_pointer_next;
+  logic        complete;
+  logic        complete_next;
+  logic [3:0]  write_next;
+  logic [3:0]  release_mask;
+  logic [3:0]  full_next;
+  logic [3:0]  occupied_next;
+  logic [3:0]  fill_mask;
+
+  logic        header_legal;
+  logic        header_noop;
+  logic        header_config;
+  logic        header_channel;
+  logic        config_legal;
+  logic        drop;
+  logic        config_load;
+  logic        channel_start;
+  logic        channel_word;
+  logic        channel_done;
+
+  logic [77:0] config_current;
+  logic [77:0] config_next;
+  logic [77:0] config_copy [4];
+  logic [5:0]  index_copy [4];
+  logic [4:0]  exponent_copy [4];
+
+  logic        gated_clk;
+
+  assign accept = chan_valid & chan_ready;
+
+  // Header decode
+  assign header_noop = chan_data[63:56] == TYPE_NOOP && chan_data[47:32] == 16'd0;
+  assign header_config = chan_data[63:56] == TYPE_CONFIG && chan_data[47:32] == 16'd1;
+  assign header_channel = chan_data[63:56] == TYPE_CHANNEL && chan_data[47:32] == 16'd256;
+  assign header_legal = chan_data[55:48] == SYNC && (header_noop | header_config | header_channel);
+
+  // The configuration header is still in the write data register when its
+  // data word arrives, so its loop counts are checked and loaded from there.
+  assign config_next = {chan_write_data[29:16], chan_data};
+  assign config_legal = chan_write_data[29:24] != 6'd0
+                      && chan_write_data[23:20] != 4'd0
+                      && chan_write_data[19:16] != 4'd0
+                      && chan_data[55]
+                      && chan_data[23];
+
+  // Parser
+  always_comb begin
+    state_next = state;
+    drop = 1'b0;
+    config_load = 1'b0;
+    channel_start = 1'b0;
+    channel_word = 1'b0;
+    channel_done = 1'b0;
+
+    if (accept) begin
+      case (state)
+        DISCARD: begin
+          if (chan_last) begin
+            state_next = HEADER;
+          end
+        end
+
+        HEADER: begin
+          if (!header_legal || chan_last != header_noop) begin
+            drop = 1'b1;
+          end else if (header_config) begin
+            state_next = CONFIG_DATA;
+          end else if (header_channel) begin
+            state_next = CHANNEL_DATA;
+            channel_start = 1'b1;
+          end
+        end
+
+        CONFIG_DATA: begin
+          if (!chan_last || !config_legal) begin
+            drop = 1'b1;
+          end else begin
+            config_load = 1'b1;
+            state_next = HEADER;
+          end
+        end
+
+        default: begin
+          channel_word = 1'b1;
+          if (chan_last != (word_count == 8'd255)) begin
+            drop = 1'b1;
+          end else if (chan_last) begin
+            channel_done = 1'b1;
+            state_next = HEADER;
+          end
+        end
+      endcase
+
+      // Discard after a drop only when the failing word did not end the packet
+      if (drop && chan_last) begin
+        state_next = HEADER;
+      end else if (drop) begin
+        state_next = DISCARD;
+      end
+    end
+  end
+
+  assign drop_event = drop;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state <= DISCARD;
+    end else begin
+      state <= state_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      word_count <= 8'd0;
+    end else if (channel_start) begin
+      word_count <= 8'd0;
+    end else if (channel_word) begin
+      word_count <= word_count + 8'd1;
+    end
+  end
+
+  // Configuration registers
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      config_current <= {RESET_COUNT, RESET_ITERATIONS, RESET_STEPS, RESET_POWER, RESET_SIGMA2};
+    end else if (config_load) begin
+      config_current <= config_next;
+    end
+  end
+
+  // Buffer allocation
+  assign fill_pointer_next = channel_done ? fill_pointer + 2'd1 : fill_pointer;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fill_pointer <= 2'd0;
+    end else begin
+      fill_pointer <= fill_pointer_next;
+    end
+  end
+
+  // A buffer turns full one cycle after its last word is taken, when that word
+  // is written, so the sequencer never meets a write still in flight.
+  assign complete_next = channel_done;
+  assign write_next = channel_word ? 4'b0001 << fill_pointer : 4'b0000;
+  assign release_mask = buffer_release ? 4'b0001 << buffer_release_id : 4'b0000;
+  assign full_next = (buffer_full & ~release_mask) | (complete ? chan_write : 4'b0000);
+  assign occupied_next = full_next | (complete_next ? write_next : 4'b0000);
+  assign fill_mask = state_next == CHANNEL_DATA ? 4'b0001 << fill_pointer : 4'b0000;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      complete <= 1'b0;
+      chan_write <= 4'b0000;
+      buffer_full <= 4'b0000;
+      buffer_fill <= 4'b0000;
+    end else begin
+      complete <= complete_next;
+      chan_write <= write_next;
+      buffer_full <= full_next;
+      buffer_fill <= fill_mask | write_next;
+    end
+  end
+
+  // Ready waits only for a header that has no free buffer to go to
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      chan_ready <= 1'b0;
+    end else begin
+      chan_ready <= !(state_next == HEADER && occupied_next[fill_pointer_next]);
+    end
+  end
+
+  // Stream stage registers
+  prc_clock_gate u_stream_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  always_ff @(posedge gated_clk) begin
+    chan_write_data <= chan_data;
+    chan_write_addr <= word_count;
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (channel_start) begin
+      config_copy[fill_pointer] <= config_current;
+      index_copy[fill_pointer] <= chan_data[29:24];
+      exponent_copy[fill_pointer] <= chan_data[4:0];
+    end
+  end
+
+  for (genvar b = 0; b < 4; b++) begin : g_buffer
+    assign buffer_config[78*b +: 78] = config_copy[b];
+    assign buffer_index[6*b +: 6] = index_copy[b];
+    assign buffer_exponent[5*b +: 5] = exponent_copy[b];
+  end
+
+endmodule
