@@ -137,8 +137,9 @@ Q1.15 scaled by 2^(x_j) for user column j.
    * - 48
      - reserved, 0
    * - 47:0
-     - x_j, 6-bit two's complement, user j in bits 6j+5:6j; -32 marks a
-       column that is all zero (a user switched off)
+     - x_j, 6-bit two's complement, user j in bits 6j+5:6j; -32 is sent
+       when (B^H T)_jj is zero or negative, and the column is then all zero
+       only if the user is switched off
 
 Each precoder packet is the header and 256 data words, with prec_last on the
 last. Packets leave in the order in which their channel packets arrived.

@@ -1,0 +1,39 @@
+// prc_scalar with its own prc_recip, for the unit bench.
+module scalar_pair (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        command_valid,
+  output logic        command_ready,
+  input  logic [3:0]  command_op,
+  input  logic [4:0]  command_dst,
+  input  logic [4:0]  command_a,
+  input  logic [4:0]  command_b,
+  input  logic [9:0]  command_imm,
+  input  logic        write_enable,
+  input  logic [4:0]  write_addr,
+  input  logic [34:0] write_data,
+  input  logic [4:0]  read_addr_a,
+  output logic [34:0] read_data_a,
+  input  logic [4:0]  read_addr_b,
+  output logic [34:0] read_data_b,
+  output logic        busy,
+  output logic        flag
+);
+
+  logic        recip_request;
+  logic [34:0] recip_operand;
+  logic        recip_done;
+  logic [34:0] recip_result;
+
+  prc_scalar scalar (.*);
+
+  prc_recip recip (
+    .clk       (clk),
+    .rst       (rst),
+    .in_valid  (recip_request),
+    .in_data   (recip_operand),
+    .out_valid (recip_done),
+    .out_data  (recip_result)
+  );
+
+endmodule
