@@ -1,0 +1,3343 @@
+// Loop sequencer of the subband program. A program state machine walks the
+// phases and calls three engines: the sweep engine issues dot products to the
+// lanes (and the plain copies between the SRAMs and the register file), the
+// scalar engine runs short command lists on prc_scalar, and the pivot unit
+// runs the reciprocal and the diagonal updates of the factorization. A lane
+// writes results for its own register file columns directly; other results
+// share one write port per kind.
+module prc_sequencer #(
+  parameter int LANES = 4,
+  parameter int TAG_BITS = 12
+) (
+  input  logic                clk,
+  input  logic                rst,
+
+  // channel buffers
+  input  logic [3:0]          buffer_full,
+  input  logic [23:0]         buffer_index,
+  input  logic [19:0]         buffer_exponent,
+  input  logic [311:0]        buffer_config,
+  output logic                buffer_release,
+  output logic [1:0]          buffer_release_id,
+
+  // output buffers
+  input  logic [1:0]          out_free,
+  output logic                out_post,
+  output logic                out_post_id,
+  output logic [63:0]         out_header,
+  output logic [5:0]          out_count,
+
+  // SRAM ports
+  output logic                chan_read,
+  output logic [1:0]          chan_read_id,
+  output logic [7:0]          chan_addr,
+  input  logic [63:0]         chan_data,
+  output logic [1:0]          iter_enable,
+  output logic [1:0]          iter_write,
+  output logic [6:0]          iter_addr [2],
+  output logic [63:0]         iter_write_data [2],
+  input  logic [63:0]         iter_read_data [2],
+  output logic                out_write,
+  output logic                out_write_id,
+  output logic [7:0]          out_addr,
+  output logic [63:0]         out_write_data,
+
+  // lane issue
+  output logic                issue_valid [LANES],
+  output logic                issue_product [LANES],
+  output logic                issue_initial [LANES],
+  output logic                issue_last [LANES],
+  output logic                issue_pair [LANES],
+  output logic [TAG_BITS-1:0] issue_tag [LANES],
+  output logic [5:0]          issue_sample_exponent [LANES],
+  output logic                issue_first,
+  output logic                issue_negate,
+  output logic                issue_conj_a,
+  output logic                issue_conj_b,
+  output logic                issue_uniform,
+  output logic                issue_scale_given,
+  output logic                issue_scale_live,
+  output logic [9:0]          issue_scale,
+  output logic [1:0]          issue_format,
+  output logic [2:0]          issue_delay,
+  output logic [LANES-1:0]    lane_enable,
+
+  // lane results
+  input  logic                result_valid [LANES],
+  input  logic [39:0]         result_data [LANES],
+  input  logic [TAG_BITS-1:0] result_tag [LANES],
+  output logic                result_taken [LANES],
+
+  // register file reads
+  output logic [2:0]          own_a_row [LANES],
+  output logic [1:0]          own_a_slot [LANES],
+  output logic [2:0]          own_y_row [LANES],
+  output logic [1:0]          own_y_slot [LANES],
+  output logic [2:0]          own_vector_select,
+  output logic [1:0]          own_vector_slot [LANES],
+  input  logic [39:0]         own_a_data [LANES],
+  input  logic [39:0]         own_y_data [LANES],
+  output logic [2:0]          broadcast_select,
+  output logic [5:0]          broadcast_index,
+  output logic [39:0]         broadcast_constant,
+  input  logic [39:0]         broadcast,
+  output logic [39:0]         stream_a [LANES],
+  output logic [39:0]         stream_b [LANES],
+  output logic [2:0]          a_select,
+  output logic [2:0]          b_select,
+  output logic [1:0]          initial_select,
+  output logic [2:0]          vector_index,
+  output logic [2:0]          update_index,
+  input  logic [34:0]         update_d_data,
+  input  logic [39:0]         update_q_data,
+  input  logic [34:0]         vector_d_data,
+  input  logic [39:0]         vector_q_data,
+  input  logic [39:0]         vector_l_data,
+  input  logic [39:0]         vector_c_data,
+
+  // register file writes
+  output logic                bus_valid [LANES],
+  output logic [2:0]          bus_kind [LANES],
+  output logic [2:0]          bus_row [LANES],
+  output logic [1:0]          bus_slot [LANES],
+  output logic [39:0]         bus_data [LANES],
+  output logic                bus_row_j [LANES],
+  output logic                bus_buffer [LANES],
+  output logic                parity,
+  output logic                capture_u [LANES],
+  output logic                write_q,
+  output logic [2:0]          write_q_index,
+  output logic [39:0]         write_q_data,
+  output logic                write_c,
+  output logic [2:0]          write_c_index,
+  output logic [39:0]         write_c_data,
+  output logic                write_r,
+  output logic [2:0]          write_r_index,
+  output logic [39:0]         write_r_data,
+  output logic                write_d,
+  output logic [2:0]          write_d_index,
+  output logic [34:0]         write_d_data,
+  output logic                write_yj,
+  output logic [3:0]          write_yj_index,
+  output logic [39:0]         write_yj_data,
+  output logic                copy_l,
+  output logic [2:0]          copy_l_column,
+
+  // scalar unit
+  output logic                command_valid,
+  input  logic                command_ready,
+  output logic [3:0]          command_op,
+  output logic [4:0]          command_dst,
+  output logic [4:0]          command_a,
+  output logic [4:0]          command_b,
+  output logic [9:0]          command_imm,
+  output logic                scalar_write,
+  output logic [4:0]          scalar_write_addr,
+  output logic [34:0]         scalar_write_data,
+  output logic [4:0]          scalar_read_addr_a,
+  input  logic [34:0]         scalar_read_data_a,
+  output logic [4:0]          scalar_read_addr_b,
+  input  logic [34:0]         scalar_read_data_b,
+  input  logic                scalar_busy,
+
+  // reciprocal, shared with the scalar unit
+  output logic                pivot_recip_valid,
+  output logic [34:0]         pivot_recip_operand,
+  input  logic                pivot_recip_done,
+  input  logic [34:0]         pivot_recip_result
+);
+
+  // Formats and constants
+  localparam logic [34:0] SF_ZERO = {1'b0, 10'h200, 24'd0};
+  localparam logic [34:0] SF_ONE = {1'b0, 10'd0, 24'h800000};
+  localparam logic [39:0] CF_ZERO = {8'h80, 32'd0};
+  localparam logic [39:0] CF_ONE = {8'd1, 16'd0, 16'd16384};
+
+  localparam logic [1:0] FORMAT_CF = 2'd0;
+  localparam logic [1:0] FORMAT_SF = 2'd1;
+  localparam logic [1:0] FORMAT_SAMPLE = 2'd2;
+
+  // Result tag kinds: the first four write a lane's own columns or vector entries
+  localparam logic [2:0] TAG_A_OWN = 3'd0;
+  localparam logic [2:0] TAG_Y_OWN = 3'd1;
+  localparam logic [2:0] TAG_L_OWN = 3'd2;
+  localparam logic [2:0] TAG_Q_OWN = 3'd3;
+  localparam logic [2:0] TAG_SCALAR = 3'd4;
+  localparam logic [2:0] TAG_OUT = 3'd5;
+  localparam logic [2:0] TAG_Q_ANY = 3'd6;
+  localparam logic [2:0] TAG_A_ANY = 3'd7;
+
+  // Register file selects
+  localparam logic [2:0] VECTOR_L = 3'd0;
+  localparam logic [2:0] VECTOR_C = 3'd1;
+  localparam logic [2:0] VECTOR_YJ = 3'd2;
+  localparam logic [2:0] BROADCAST_R = 3'd0;
+  localparam logic [2:0] BROADCAST_C = 3'd1;
+  localparam logic [2:0] BROADCAST_L = 3'd2;
+  localparam logic [2:0] BROADCAST_U = 3'd3;
+  localparam logic [2:0] BROADCAST_FACTOR = 3'd4;
+  localparam logic [2:0] BROADCAST_CONSTANT = 3'd5;
+  localparam logic [2:0] SELECT_OWN_A = 3'd0;
+  localparam logic [2:0] SELECT_OWN_Y = 3'd1;
+  localparam logic [2:0] SELECT_VECTOR = 3'd2;
+  localparam logic [2:0] SELECT_BROADCAST = 3'd3;
+  localparam logic [2:0] SELECT_STREAM = 3'd4;
+  localparam logic [2:0] SELECT_SELF = 3'd5;
+
+  // Scalar registers
+  localparam logic [4:0] REG_DELTA = 5'd0;
+  localparam logic [4:0] REG_W = 5'd8;
+  localparam logic [4:0] REG_G = 5'd16;
+  localparam logic [4:0] REG_P = 5'd24;
+  localparam logic [4:0] REG_SIGMA = 5'd25;
+  localparam logic [4:0] REG_MU = 5'd26;
+  localparam logic [4:0] REG_LO = 5'd27;
+  localparam logic [4:0] REG_HI = 5'd28;
+  localparam logic [4:0] REG_PINV = 5'd29;
+  localparam logic [4:0] REG_T0 = 5'd30;
+  localparam logic [4:0] REG_T1 = 5'd31;
+
+  localparam int SLOTS = (8 + LANES - 1) / LANES;
+
+  // ---------------------------------------------------------------------
+  // Arithmetic helpers
+
+  function automatic logic [4:0] bit_length16(input logic [16:0] value);
+    logic [4:0] count;
+    count = 5'd0;
+    for (int i = 0; i < 17; i++) begin
+      if (value[i]) begin
+        count = 5'(i + 1);
+      end
+    end
+    return count;
+  endfunction
+
+  // SF of one CF component, exact
+  function automatic logic [34:0] sf_of_component(input logic [15:0] value, input logic [7:0] exponent);
+    logic [16:0] magnitude;
+    logic [4:0]  length;
+    logic [23:0] mantissa;
+    logic [9:0]  result_exponent;
+    if (value == 16'd0) begin
+      return SF_ZERO;
+    end
+    magnitude = value[15] ? (17'd0 - {value[15], value}) : {1'b0, value};
+    length = bit_length16(magnitude);
+    mantissa = 24'(magnitude) << (5'd24 - length);
+    result_exponent = 10'($signed(exponent)) - 10'sd16 + 10'(length);
+    return {value[15], result_exponent, mantissa};
+  endfunction
+
+  function automatic logic [5:0] trailing_zeros26(input logic [25:0] value);
+    logic [5:0] count;
+    count = 6'd26;
+    for (int i = 25; i >= 0; i--) begin
+      if (value[i]) begin
+        count = 6'(i);
+      end
+    end
+    return count;
+  endfunction
+
+  // Round half to even of candidate c, from a value shifted one place short
+  function automatic logic signed [25:0] round_candidate(input logic signed [25:0] shifted, input logic sticky, input int candidate);
+    logic signed [25:0] quotient;
+    logic               guard;
+    logic               rest;
+    logic               up;
+    quotient = shifted >>> (candidate + 1);
+    guard = shifted[candidate];
+    rest = sticky;
+    for (int i = 0; i < 3; i++) begin
+      if (i < candidate) begin
+        rest = rest | shifted[i];
+      end
+    end
+    up = guard & (rest | quotient[0]);
+    return quotient + 26'(up);
+  endfunction
+
+  function automatic logic fits16(input logic signed [25:0] value);
+    return (value >= -26'sd32768) && (value <= 26'sd32767);
+  endfunction
+
+  // CF of two SF values as one exact complex number, one rounding. The
+  // component with the larger exponent rounds at 2^8, 2^9 or 2^10 of its
+  // mantissa, the other one the exponent difference further down.
+  function automatic logic [39:0] cf_of_pair(input logic [34:0] real_part, input logic [34:0] imag_part);
+    logic               real_zero;
+    logic               imag_zero;
+    logic               real_major;
+    logic [34:0]        major;
+    logic [34:0]        minor;
+    logic signed [25:0] major_value;
+    logic signed [25:0] minor_value;
+    logic [10:0]        distance;
+    logic signed [25:0] major_shifted;
+    logic signed [25:0] minor_shifted;
+    logic               major_sticky;
+    logic               minor_sticky;
+    logic signed [25:0] major_round [3];
+    logic signed [25:0] minor_round [3];
+    logic signed [25:0] pick_major;
+    logic signed [25:0] pick_minor;
+    logic signed [11:0] exponent;
+    logic [1:0]         choice;
+    logic [39:0]        result;
+    real_zero = real_part[23:0] == 24'd0;
+    imag_zero = imag_part[23:0] == 24'd0;
+    if (real_zero & imag_zero) begin
+      return CF_ZERO;
+    end
+    real_major = imag_zero | (~real_zero & ($signed(real_part[33:24]) >= $signed(imag_part[33:24])));
+    major = real_major ? real_part : imag_part;
+    minor = real_major ? imag_part : real_part;
+    major_value = major[34] ? (26'sd0 - 26'(major[23:0])) : 26'(major[23:0]);
+    minor_value = (real_zero | imag_zero) ? 26'sd0 : (minor[34] ? (26'sd0 - 26'(minor[23:0])) : 26'(minor[23:0]));
+    distance = 11'($signed(major[33:24]) - $signed(minor[33:24]));
+    major_shifted = major_value >>> 7;
+    major_sticky = major_value[6:0] != 7'd0;
+    if (distance > 11'd18) begin
+      minor_shifted = minor_value[25] ? -26'sd1 : 26'sd0;
+      minor_sticky = minor_value != 26'sd0;
+    end else begin
+      minor_shifted = minor_value >>> (distance + 11'd7);
+      minor_sticky = 11'(trailing_zeros26(minor_value)) < (distance + 11'd7);
+    end
+    choice = 2'd2;
+    for (int c = 0; c < 3; c++) begin
+      major_round[c] = round_candidate(major_shifted, major_sticky, c);
+      minor_round[c] = round_candidate(minor_shifted, minor_sticky, c);
+    end
+    for (int c = 2; c >= 0; c--) begin
+      if (fits16(major_round[c]) & fits16(minor_round[c])) begin
+        choice = 2'(c);
+      end
+    end
+    pick_major = major_round[choice];
+    pick_minor = minor_round[choice];
+    exponent = 12'($signed(major[33:24])) + 12'(choice);
+    if (exponent > 12'sd127) begin
+      result[39:32] = 8'd127;
+      result[15:0] = (pick_major == 26'sd0) ? 16'd0 : ((pick_major > 26'sd0) ? 16'h7fff : 16'h8000);
+      result[31:16] = (pick_minor == 26'sd0) ? 16'd0 : ((pick_minor > 26'sd0) ? 16'h7fff : 16'h8000);
+    end else if (exponent <= -12'sd128) begin
+      return CF_ZERO;
+    end else begin
+      result = {exponent[7:0], pick_minor[15:0], pick_major[15:0]};
+    end
+    if (~real_major) begin
+      result = {result[39:32], result[15:0], result[31:16]};
+    end
+    return result;
+  endfunction
+
+  // Exact a <= b
+  function automatic logic sf_less_equal(input logic [34:0] a, input logic [34:0] b);
+    logic a_zero;
+    logic b_zero;
+    logic magnitude_le;
+    logic magnitude_ge;
+    a_zero = a[23:0] == 24'd0;
+    b_zero = b[23:0] == 24'd0;
+    magnitude_le = ($signed(a[33:24]) < $signed(b[33:24])) | ((a[33:24] == b[33:24]) & (a[23:0] <= b[23:0]));
+    magnitude_ge = ($signed(a[33:24]) > $signed(b[33:24])) | ((a[33:24] == b[33:24]) & (a[23:0] >= b[23:0]));
+    if (a_zero & b_zero) begin
+      return 1'b1;
+    end
+    if (a_zero) begin
+      return ~b[34];
+    end
+    if (b_zero) begin
+      return a[34];
+    end
+    if (a[34] != b[34]) begin
+      return a[34];
+    end
+    return a[34] ? magnitude_ge : magnitude_le;
+  endfunction
+
+  // Exponent offset with the range rules of NS
+  function automatic logic [34:0] sf_scale(input logic [34:0] value, input logic signed [11:0] offset);
+    logic signed [11:0] exponent;
+    if (value[23:0] == 24'd0) begin
+      return SF_ZERO;
+    end
+    exponent = 12'($signed(value[33:24])) + offset;
+    if (exponent < -12'sd512) begin
+      return SF_ZERO;
+    end
+    if (exponent > 12'sd511) begin
+      return {value[34], 10'd511, 24'hffffff};
+    end
+    return {value[34], exponent[9:0], value[23:0]};
+  endfunction
+
+  // Column exponent of the output from its squared norm
+  function automatic logic [5:0] output_exponent(input logic [34:0] norm);
+    logic signed [11:0] exponent;
+    logic signed [11:0] column;
+    if ((norm[23:0] == 24'd0) | norm[34]) begin
+      return 6'h20;
+    end
+    exponent = 12'($signed(norm[33:24]));
+    column = (norm[23:0] == 24'h800000) ? ((exponent + 12'sd1) >>> 1) : ((exponent + 12'sd2) >>> 1);
+    if (column < -12'sd32) begin
+      return 6'h20;
+    end
+    if (column > 12'sd31) begin
+      return 6'd31;
+    end
+    return column[5:0];
+  endfunction
+
+  // Significant bits of a two's complement value
+  function automatic logic [5:0] significant40(input logic [39:0] value);
+    logic [39:0] magnitude;
+    logic [5:0]  count;
+    magnitude = value ^ {40{value[39]}};
+    count = 6'd0;
+    for (int i = 0; i < 40; i++) begin
+      if (magnitude[i]) begin
+        count = 6'(i + 1);
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic logic [5:0] trailing_zeros40(input logic [39:0] value);
+    logic [5:0] count;
+    count = 6'd40;
+    for (int i = 39; i >= 0; i--) begin
+      if (value[i]) begin
+        count = 6'(i);
+      end
+    end
+    return count;
+  endfunction
+
+  // NS of x 2^(scale - 1), second stage: the shift (significant bits less 25)
+  // and the sticky bit below it come from the first stage
+  function automatic logic [34:0] sf_narrow(input logic signed [39:0] value, input logic signed [11:0] scale,
+                                            input logic signed [11:0] shift, input logic sticky);
+    logic signed [65:0] wide;
+    logic [6:0]         distance;
+    logic signed [27:0] shifted;
+    logic signed [27:0] quotient;
+    logic               up;
+    logic [27:0]        magnitude;
+    logic               next;
+    logic signed [11:0] exponent;
+    if (value == 40'sd0) begin
+      return SF_ZERO;
+    end
+    wide = {value, 26'd0};
+    distance = 7'(shift + 12'sd26);
+    shifted = 28'(wide >>> distance);
+    quotient = shifted >>> 1;
+    up = shifted[0] & (sticky | quotient[0]);
+    quotient = quotient + 28'(up);
+    magnitude = value[39] ? 28'(28'sd0 - quotient) : 28'(quotient);
+    next = magnitude[24];
+    if (next) begin
+      quotient = shifted >>> 2;
+      up = shifted[1] & (shifted[0] | sticky | quotient[0]);
+      quotient = quotient + 28'(up);
+      magnitude = value[39] ? 28'(28'sd0 - quotient) : 28'(quotient);
+    end
+    exponent = scale + shift + 12'sd23 + 12'(next);
+    if (exponent < -12'sd512) begin
+      return SF_ZERO;
+    end
+    if (exponent > 12'sd511) begin
+      return {value[39], 10'd511, 24'hffffff};
+    end
+    return {value[39], exponent[9:0], magnitude[23:0]};
+  endfunction
+
+  // Conjugate of a stored CF: -(-32768) saturates
+  function automatic logic [39:0] conjugate(input logic [39:0] value);
+    logic [15:0] negated;
+    negated = (value[31:16] == 16'h8000) ? 16'h7fff : (16'd0 - value[31:16]);
+    return {value[39:32], negated, value[15:0]};
+  endfunction
+
+  function automatic logic [39:0] channel_sample(input logic [63:0] word, input logic half, input logic [7:0] exponent);
+    return half ? {exponent, word[63:32]} : {exponent, word[31:0]};
+  endfunction
+
+  function automatic logic [TAG_BITS-1:0] tag(input logic [2:0] kind, input logic [8:0] index);
+    return {kind, index};
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // Subband context
+
+  logic [1:0]  buffer_pointer;
+  logic        out_pointer;
+  logic [5:0]  subband_index;
+  logic [7:0]  channel_exponent;
+  logic [5:0]  config_count;
+  logic [3:0]  config_iterations;
+  logic [3:0]  config_steps;
+  logic [34:0] config_power;
+  logic [34:0] config_sigma2;
+  logic [34:0] gram_diagonal [8];
+  logic [34:0] gram_max;
+  logic [34:0] pivot_floor;
+  logic [7:0]  user_on;
+  logic [7:0]  user_live;
+  logic        clamp_status;
+  logic        clamp_status_pivot;
+  logic [5:0]  column_exponent [8];
+  logic [39:0] beta_cf;
+  logic        best_area;
+  logic        save_area;
+  logic        list_active;
+  logic [2:0]  list_user;
+  logic [34:0] pair_real;
+  logic [34:0] pair_imag;
+  logic [39:0] pair_cf;
+  logic [15:0] component_value;
+  logic [34:0] component_sf;
+
+  // ---------------------------------------------------------------------
+  // Sweep engine
+  // A sweep is a loop over outer steps, groups and terms. Column c of a plane
+  // belongs to lane c mod LANES, so a group hands lane l the columns l + g LANES.
+  // A dot product over a row is split across the lanes at a scale known in
+  // advance, and the lanes then add their partial sums down to lane 0.
+
+  typedef enum logic [4:0] {
+    SWEEP_ROWLOAD,
+    SWEEP_GRAM,
+    SWEEP_GCOPY,
+    SWEEP_LOADA,
+    SWEEP_YDIAG,
+    SWEEP_BETA,
+    SWEEP_T,
+    SWEEP_Q,
+    SWEEP_Z,
+    SWEEP_QCOL,
+    SWEEP_L,
+    SWEEP_TRAIL,
+    SWEEP_YUPD,
+    SWEEP_BACK,
+    SWEEP_POWQ,
+    SWEEP_P1,
+    SWEEP_NV,
+    SWEEP_OUT,
+    SWEEP_BSAVE,
+    SWEEP_BLOAD
+  } sweep_t;
+
+  typedef struct packed {
+    logic                valid;
+    logic                product;
+    logic                initial_term;
+    logic                last;
+    logic                pair;
+    logic [2:0]          a_row;
+    logic [1:0]          a_slot;
+    logic [2:0]          y_row;
+    logic [1:0]          y_slot;
+    logic [1:0]          v_slot;
+    logic                capture;
+    logic [TAG_BITS-1:0] tag;
+    logic [1:0]          source;
+    logic                half;
+    logic [5:0]          sample_exponent;
+  } lane_desc_t;
+
+  typedef struct packed {
+    logic       active;
+    logic       first;
+    logic       negate;
+    logic       conj_a;
+    logic       conj_b;
+    logic       uniform;
+    logic       scale_given;
+    logic       scale_live;
+    logic [9:0] scale;
+    logic [1:0] format;
+    logic [2:0] a_select;
+    logic [2:0] b_select;
+    logic [1:0] initial_select;
+    logic [2:0] vector_select;
+    logic [2:0] broadcast_select;
+    logic [5:0] broadcast_index;
+    logic       stream_b_iter;
+    logic       copy;
+    logic [4:0] kind;
+    logic [5:0] item;
+    logic [7:0] chan_addr;
+    logic [6:0] iter_addr0;
+    logic [6:0] iter_addr1;
+    logic       chan_read;
+    logic [1:0] iter_read;
+  } shared_desc_t;
+
+  sweep_t       sweep_kind;
+  logic         sweep_start;
+  sweep_t       sweep_start_kind;
+  logic         sweep_busy;
+  logic         sweep_issuing;
+  logic [5:0]   sweep_outer;
+  logic [5:0]   sweep_outer_end;
+  logic [6:0]   sweep_group;
+  logic [6:0]   sweep_groups;
+  logic [6:0]   sweep_term;
+  logic [6:0]   sweep_terms;
+  logic [2:0]   sweep_delay;
+  logic [3:0]   sweep_row;
+  logic [3:0]   sweep_pass;
+  logic [2:0]   pivot;
+  logic         sweep_direct;
+  logic         sweep_advance;
+  logic         bulk_issue;
+  logic         bulk_active;
+  logic [2:0]   bulk_j;
+  logic [3:0]   bulk_row;
+  logic [6:0]   bulk_group;
+  logic [3:0]   yupd_count;
+  logic [3:0]   l_count;
+  logic         walk_start;
+  logic         sweep_start_main;
+  logic         group_ready;
+  logic [2:0]   sweep_start_pivot;
+  logic [3:0]   sweep_start_row;
+  logic [5:0]   sweep_start_outer_first;
+  logic [5:0]   sweep_start_outer_last;
+  logic [9:0]   pending;
+  logic         sweep_done;
+
+  shared_desc_t shared_g;
+  lane_desc_t   lane_g [LANES];
+  shared_desc_t shared_1;
+  lane_desc_t   lane_1 [LANES];
+  shared_desc_t shared_2;
+  lane_desc_t   lane_2 [LANES];
+
+  // Largest exponents of T rows (off the diagonal), B rows and the B diagonal,
+  // the scales of the split dot products
+  logic              row_t_live [8];
+  logic signed [7:0] row_t_exponent [8];
+  logic              row_b_live [8];
+  logic signed [7:0] row_b_exponent [8];
+  logic              diagonal_b_live [8];
+  logic signed [7:0] diagonal_b_exponent [8];
+  logic signed [7:0] c_exponent [8];
+  logic              power_scale_live;
+  logic signed [9:0] power_scale;
+
+  always_comb begin
+    logic signed [9:0] term;
+    power_scale_live = 1'b0;
+    power_scale = '0;
+    for (int k = 0; k < 8; k++) begin
+      term = 10'(diagonal_b_exponent[k]) + 10'(c_exponent[k]) - 10'sd30;
+      if (diagonal_b_live[k] & (c_exponent[k] != -8'sd128)) begin
+        if (~power_scale_live | (term > power_scale)) begin
+          power_scale = term;
+        end
+        power_scale_live = 1'b1;
+      end
+    end
+  end
+
+  // Groups of an outer step run from the first group with a live lane to the
+  // end (exclusive)
+  function automatic logic [6:0] groups_of(input sweep_t kind, input logic [5:0] outer, input logic [2:0] j);
+    case (kind)
+      SWEEP_ROWLOAD, SWEEP_GCOPY, SWEEP_BSAVE, SWEEP_BLOAD: return 7'd64;
+      SWEEP_LOADA: return 7'(outer);
+      SWEEP_YDIAG: return 7'd8;
+      SWEEP_YUPD: return 7'(32'(j) / LANES + 1);
+      SWEEP_BETA, SWEEP_T, SWEEP_Z, SWEEP_QCOL, SWEEP_L, SWEEP_TRAIL, SWEEP_BACK, SWEEP_NV: return 7'(SLOTS);
+      SWEEP_OUT: return 7'(2 * SLOTS);
+      default: return 7'd1;
+    endcase
+  endfunction
+
+  function automatic logic [6:0] first_group_of(input sweep_t kind, input logic [5:0] outer, input logic [2:0] j);
+    case (kind)
+      SWEEP_QCOL, SWEEP_L: return 7'((32'(j) + 1) / LANES);
+      SWEEP_TRAIL: return 7'((32'(outer) + 1) / LANES);
+      default: return 7'd0;
+    endcase
+  endfunction
+
+  // Descriptor of one issue slot
+  always_comb begin
+    logic [5:0] outer;
+    logic [6:0] group;
+    logic [6:0] term;
+    logic [2:0] j;
+    logic [3:0] row_a;
+    logic [4:0] column;
+    logic [3:0] i;
+    logic [3:0] k;
+    logic [6:0] pair_step;
+
+    column = '0;
+    i = '0;
+    k = '0;
+    pair_step = '0;
+    outer = sweep_outer;
+    group = sweep_group;
+    term = sweep_term;
+    j = pivot;
+    row_a = {sweep_pass[2:0], 1'b0};
+
+    shared_g = '0;
+    shared_g.active = sweep_issuing;
+    shared_g.first = term == 7'd0;
+    shared_g.kind = sweep_kind;
+    shared_g.broadcast_select = BROADCAST_CONSTANT;
+    for (int l = 0; l < LANES; l++) begin
+      lane_g[l] = '0;
+      lane_g[l].last = term == sweep_terms - 7'd1;
+    end
+
+    case (sweep_kind)
+      SWEEP_ROWLOAD: begin
+        shared_g.copy = 1'b1;
+        shared_g.item = group[5:0];
+        shared_g.chan_read = 1'b1;
+        shared_g.chan_addr = {3'(row_a + 4'(group[5])), group[4:0]};
+      end
+
+      SWEEP_GRAM: begin
+        shared_g.uniform = 1'b1;
+        shared_g.a_select = SELECT_STREAM;
+        shared_g.b_select = SELECT_STREAM;
+        shared_g.conj_b = 1'b1;
+        shared_g.format = FORMAT_CF;
+        shared_g.chan_read = 1'b1;
+        shared_g.iter_read = 2'b11;
+        if (LANES >= 4) begin
+          shared_g.chan_addr = {outer[2:0], term[4:0]};
+          shared_g.iter_addr0 = {2'd0, term[4:0]};
+          shared_g.iter_addr1 = {2'd0, term[4:0]};
+          for (int l = 0; l < 4; l++) begin
+            lane_g[l].valid = ((l < 2) | (outer >= 6'(row_a + 4'd1))) & ((term < 7'd32) | (l == 0) | (l == 2));
+            lane_g[l].product = term < 7'd32;
+            lane_g[l].pair = term == 7'd32;
+            lane_g[l].source = (l < 2) ? 2'd0 : 2'd1;
+            lane_g[l].half = l[0];
+            lane_g[l].last = (term == 7'd32) & ~l[0];
+            lane_g[l].tag = tag(TAG_A_ANY, {3'd0, 3'(row_a + 4'(l / 2)), outer[2:0]});
+          end
+        end else begin
+          shared_g.chan_addr = {outer[2:0], term[5:1]};
+          shared_g.iter_addr0 = {2'd0, term[5:1]};
+          shared_g.iter_addr1 = {2'd0, term[5:1]};
+          for (int l = 0; l < 2; l++) begin
+            lane_g[l].valid = (l == 0) | (outer >= 6'(row_a + 4'd1));
+            lane_g[l].product = 1'b1;
+            lane_g[l].source = 2'(l);
+            lane_g[l].half = term[0];
+            lane_g[l].tag = tag(TAG_A_ANY, {3'd0, 3'(row_a + 4'(l)), outer[2:0]});
+          end
+        end
+      end
+
+      SWEEP_GCOPY, SWEEP_YDIAG, SWEEP_BSAVE: begin
+        shared_g.copy = 1'b1;
+        shared_g.item = group[5:0];
+        if (sweep_kind == SWEEP_GCOPY) begin
+          shared_g.iter_addr0 = {1'b1, group[5:0]};
+        end
+        if (sweep_kind == SWEEP_BSAVE) begin
+          shared_g.iter_addr1 = {save_area, group[5:0]};
+        end
+        shared_g.broadcast_select = BROADCAST_C;
+        shared_g.broadcast_index = {3'd0, group[2:0]};
+      end
+
+      SWEEP_LOADA: begin
+        shared_g.copy = 1'b1;
+        shared_g.item = {outer[2:0], group[2:0]};
+        shared_g.iter_read = 2'b01;
+        shared_g.iter_addr0 = {1'b1, outer[2:0], group[2:0]};
+      end
+
+      SWEEP_BLOAD: begin
+        shared_g.copy = 1'b1;
+        shared_g.item = group[5:0];
+        shared_g.iter_read = 2'b10;
+        shared_g.iter_addr1 = {best_area, group[5:0]};
+      end
+
+      // Elementwise on plane Y: B = B0 CF(beta), row by row
+      SWEEP_BETA: begin
+        shared_g.a_select = SELECT_OWN_Y;
+        shared_g.b_select = SELECT_BROADCAST;
+        shared_g.format = FORMAT_CF;
+        for (int l = 0; l < LANES; l++) begin
+          column = 5'(32'(group) * LANES + l);
+          lane_g[l].valid = column < 5'd8;
+          lane_g[l].product = 1'b1;
+          lane_g[l].y_row = outer[2:0];
+          lane_g[l].y_slot = group[1:0];
+          lane_g[l].tag = tag(TAG_Y_OWN, {4'd0, outer[2:0], group[1:0]});
+        end
+      end
+
+      // T = G B: lane of column j, terms over m, G_km streamed from the SRAM
+      SWEEP_T: begin
+        shared_g.a_select = SELECT_OWN_Y;
+        shared_g.b_select = SELECT_STREAM;
+        shared_g.stream_b_iter = 1'b1;
+        shared_g.format = FORMAT_CF;
+        shared_g.iter_read = 2'b01;
+        shared_g.iter_addr0 = {1'b1, outer[2:0], term[2:0]};
+        for (int l = 0; l < LANES; l++) begin
+          column = 5'(32'(group) * LANES + l);
+          lane_g[l].valid = column < 5'd8;
+          lane_g[l].product = 1'b1;
+          lane_g[l].y_row = term[2:0];
+          lane_g[l].y_slot = group[1:0];
+          lane_g[l].tag = tag(TAG_A_OWN, {4'd0, outer[2:0], group[1:0]});
+        end
+      end
+
+      // Split dot products over a row: Q_k of T, q_k of B, and p1
+      SWEEP_Q, SWEEP_POWQ, SWEEP_P1: begin
+        shared_g.b_select = (sweep_kind == SWEEP_P1) ? SELECT_VECTOR : SELECT_SELF;
+        shared_g.a_select = (sweep_kind == SWEEP_Q) ? SELECT_OWN_A : SELECT_OWN_Y;
+        shared_g.vector_select = VECTOR_C;
+        shared_g.conj_a = sweep_kind == SWEEP_P1;
+        shared_g.conj_b = sweep_kind != SWEEP_P1;
+        shared_g.format = FORMAT_SF;
+        shared_g.scale_given = 1'b1;
+        case (sweep_kind)
+          SWEEP_Q: begin
+            shared_g.scale_live = row_t_live[outer[2:0]];
+            shared_g.scale = (10'(row_t_exponent[outer[2:0]]) <<< 1) - 10'sd30;
+          end
+          SWEEP_POWQ: begin
+            shared_g.scale_live = row_b_live[outer[2:0]];
+            shared_g.scale = (10'(row_b_exponent[outer[2:0]]) <<< 1) - 10'sd30;
+          end
+          default: begin
+            shared_g.scale_live = power_scale_live;
+            shared_g.scale = power_scale;
+          end
+        endcase
+        pair_step = term - 7'(SLOTS);
+        for (int l = 0; l < LANES; l++) begin
+          column = 5'(32'(term) * LANES + l);
+          if (term < 7'(SLOTS)) begin
+            lane_g[l].valid = column < 5'd8;
+            lane_g[l].product = (sweep_kind != SWEEP_Q) | (column[2:0] != outer[2:0]);
+            lane_g[l].last = 1'b0;
+          end else begin
+            lane_g[l].valid = 32'(pair_step) == LANES - 2 - l;
+            lane_g[l].pair = 1'b1;
+            lane_g[l].last = l == 0;
+          end
+          lane_g[l].a_row = (sweep_kind == SWEEP_P1) ? column[2:0] : outer[2:0];
+          lane_g[l].a_slot = term[1:0];
+          lane_g[l].y_row = (sweep_kind == SWEEP_P1) ? column[2:0] : outer[2:0];
+          lane_g[l].y_slot = term[1:0];
+          lane_g[l].v_slot = term[1:0];
+          lane_g[l].tag = (sweep_kind == SWEEP_P1) ? tag(TAG_SCALAR, {4'd0, REG_T0}) : tag(TAG_Q_ANY, {6'd0, outer[2:0]});
+        end
+      end
+
+      // Z_k = abs(T_kk)^2
+      SWEEP_Z: begin
+        shared_g.a_select = SELECT_OWN_A;
+        shared_g.b_select = SELECT_SELF;
+        shared_g.conj_b = 1'b1;
+        shared_g.format = FORMAT_SF;
+        for (int l = 0; l < LANES; l++) begin
+          column = 5'(32'(group) * LANES + l);
+          lane_g[l].valid = column < 5'd8;
+          lane_g[l].product = 1'b1;
+          lane_g[l].a_row = column[2:0];
+          lane_g[l].a_slot = group[1:0];
+          lane_g[l].tag = tag(TAG_L_OWN, {7'd0, group[1:0]});
+        end
+      end
+
+      // Column j of A below the diagonal, stored as row j of A transposed:
+      // q_ij (and a copy of A_ij for the trailing update), or l_ij
+      SWEEP_QCOL, SWEEP_L: begin
+        shared_g.a_select = SELECT_OWN_A;
+        shared_g.b_select = (sweep_kind == SWEEP_QCOL) ? SELECT_SELF : SELECT_BROADCAST;
+        shared_g.conj_b = sweep_kind == SWEEP_QCOL;
+        shared_g.broadcast_select = BROADCAST_R;
+        shared_g.broadcast_index = {3'd0, j};
+        shared_g.format = FORMAT_CF;
+        for (int l = 0; l < LANES; l++) begin
+          column = 5'(32'(group) * LANES + l);
+          lane_g[l].valid = (column < 5'd8) & (column > 5'(j));
+          lane_g[l].product = 1'b1;
+          lane_g[l].a_row = j;
+          lane_g[l].a_slot = group[1:0];
+          lane_g[l].capture = sweep_kind == SWEEP_QCOL;
+          lane_g[l].tag = tag((sweep_kind == SWEEP_QCOL) ? TAG_Q_OWN : TAG_L_OWN, {2'd0, j[0], 4'd0, group[1:0]});
+        end
+      end
+
+      // A_ik -= l_ij conj(A_kj) for column k, rows i > k (row k of A transposed)
+      SWEEP_TRAIL: begin
+        k = 4'(outer);
+        shared_g.initial_select = 2'd1;
+        shared_g.a_select = SELECT_VECTOR;
+        shared_g.vector_select = VECTOR_L;
+        shared_g.b_select = SELECT_BROADCAST;
+        shared_g.broadcast_select = BROADCAST_U;
+        shared_g.broadcast_index = {3'd0, k[2:0]};
+        shared_g.conj_b = 1'b1;
+        shared_g.negate = 1'b1;
+        shared_g.format = FORMAT_CF;
+        for (int l = 0; l < LANES; l++) begin
+          column = 5'(32'(group) * LANES + l);
+          lane_g[l].valid = (column < 5'd8) & (column > 5'(k));
+          lane_g[l].product = 1'b1;
+          lane_g[l].initial_term = 1'b1;
+          lane_g[l].a_row = k[2:0];
+          lane_g[l].a_slot = group[1:0];
+          lane_g[l].v_slot = group[1:0];
+          lane_g[l].tag = tag(TAG_A_OWN, {4'd0, k[2:0], group[1:0]});
+        end
+      end
+
+      // Y_ic -= l_ij Y_jc for row i, columns c <= j; row j+1 also refills the Y row vector
+      SWEEP_YUPD: begin
+        i = 4'(outer);
+        shared_g.initial_select = 2'd2;
+        shared_g.a_select = SELECT_BROADCAST;
+        shared_g.broadcast_select = BROADCAST_L;
+        shared_g.broadcast_index = {3'd0, i[2:0]};
+        shared_g.b_select = SELECT_VECTOR;
+        shared_g.vector_select = VECTOR_YJ;
+        shared_g.negate = 1'b1;
+        shared_g.format = FORMAT_CF;
+        for (int l = 0; l < LANES; l++) begin
+          column = 5'(32'(group) * LANES + l);
+          lane_g[l].valid = column <= 5'(j);
+          lane_g[l].product = 1'b1;
+          lane_g[l].initial_term = column < 5'(j);
+          lane_g[l].y_row = i[2:0];
+          lane_g[l].y_slot = group[1:0];
+          lane_g[l].v_slot = group[1:0];
+          lane_g[l].tag = tag(TAG_Y_OWN, {2'd0, ~j[0], i == 4'(j) + 4'd1, i[2:0], group[1:0]});
+        end
+      end
+
+      // Back substitution of row i
+      SWEEP_BACK: begin
+        i = sweep_row;
+        k = 4'(i + 4'(term));
+        shared_g.a_select = SELECT_OWN_Y;
+        shared_g.b_select = SELECT_BROADCAST;
+        shared_g.broadcast_select = (term == 7'd0) ? BROADCAST_R : BROADCAST_FACTOR;
+        shared_g.broadcast_index = (term == 7'd0) ? {3'd0, i[2:0]} : {k[2:0], i[2:0]};
+        shared_g.conj_b = term != 7'd0;
+        shared_g.negate = term != 7'd0;
+        shared_g.format = FORMAT_CF;
+        for (int l = 0; l < LANES; l++) begin
+          column = 5'(32'(group) * LANES + l);
+          lane_g[l].valid = column < 5'd8;
+          lane_g[l].product = (term != 7'd0) | (column <= 5'(i));
+          lane_g[l].y_row = k[2:0];
+          lane_g[l].y_slot = group[1:0];
+          lane_g[l].tag = tag(TAG_Y_OWN, {4'd0, i[2:0], group[1:0]});
+        end
+      end
+
+      // Column norms of the final B: conj(B_kj) T_kj over k
+      SWEEP_NV: begin
+        shared_g.a_select = SELECT_OWN_Y;
+        shared_g.b_select = SELECT_OWN_A;
+        shared_g.conj_a = 1'b1;
+        shared_g.format = FORMAT_SF;
+        for (int l = 0; l < LANES; l++) begin
+          column = 5'(32'(group) * LANES + l);
+          lane_g[l].valid = column < 5'd8;
+          lane_g[l].product = 1'b1;
+          lane_g[l].a_row = term[2:0];
+          lane_g[l].a_slot = group[1:0];
+          lane_g[l].y_row = term[2:0];
+          lane_g[l].y_slot = group[1:0];
+          lane_g[l].tag = tag(TAG_Q_OWN, {7'd0, group[1:0]});
+        end
+      end
+
+      // Output samples of antennas 2p (even group) and 2p+1 (odd group)
+      SWEEP_OUT: begin
+        shared_g.a_select = SELECT_STREAM;
+        shared_g.b_select = SELECT_OWN_Y;
+        shared_g.conj_a = 1'b1;
+        shared_g.format = FORMAT_SAMPLE;
+        shared_g.chan_read = 1'b1;
+        shared_g.chan_addr = {term[2:0], outer[4:0]};
+        for (int l = 0; l < LANES; l++) begin
+          column = 5'(32'(group[6:1]) * LANES + l);
+          lane_g[l].valid = column < 5'd8;
+          lane_g[l].product = 1'b1;
+          lane_g[l].source = 2'd2;
+          lane_g[l].half = group[0];
+          lane_g[l].y_row = term[2:0];
+          lane_g[l].y_slot = group[2:1];
+          lane_g[l].sample_exponent = column_exponent[column[2:0]];
+          lane_g[l].tag = tag(TAG_OUT, {column[2:0], outer[4:0], group[0]});
+        end
+      end
+
+      default: begin
+      end
+    endcase
+
+    if (~shared_g.active) begin
+      shared_g.chan_read = 1'b0;
+      shared_g.iter_read = 2'b00;
+      shared_g.copy = 1'b0;
+      for (int l = 0; l < LANES; l++) begin
+        lane_g[l].valid = 1'b0;
+      end
+    end
+  end
+
+  // Counters of the sweep
+  logic [6:0] next_groups;
+
+  logic [6:0] next_first_group;
+
+  assign next_groups = groups_of(sweep_kind, sweep_outer + 6'd1, pivot);
+  assign next_first_group = first_group_of(sweep_kind, sweep_outer + 6'd1, pivot);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sweep_issuing <= 1'b0;
+    end else if (sweep_start) begin
+      sweep_issuing <= 1'b1;
+    end else if (sweep_advance & (sweep_term == sweep_terms - 7'd1) & (sweep_group == sweep_groups - 7'd1) & (sweep_outer == sweep_outer_end)) begin
+      sweep_issuing <= 1'b0;
+    end
+  end
+
+  // Register file sweeps issue straight from the counters and wait for their
+  // operands; SRAM sweeps issue two cycles later, when the read data is back.
+  // A group is checked once, before its first term, since a dot product must
+  // not be interrupted.
+  assign sweep_advance = sweep_issuing & (~sweep_direct | (sweep_term != 7'd0) | group_ready);
+
+  always_ff @(posedge clk) begin
+    if (sweep_start) begin
+      logic [5:0] outer_start;
+      logic [6:0] terms;
+      sweep_kind <= sweep_start_kind;
+      if (sweep_start_kind == SWEEP_BSAVE) begin
+        save_area <= ~best_area;
+      end
+      pivot <= sweep_start_pivot;
+      sweep_row <= sweep_start_row;
+      sweep_direct <= (sweep_start_kind == SWEEP_QCOL) | (sweep_start_kind == SWEEP_L) | (sweep_start_kind == SWEEP_TRAIL)
+                    | (sweep_start_kind == SWEEP_YUPD) | (sweep_start_kind == SWEEP_BACK);
+      outer_start = 6'd0;
+      sweep_outer_end <= 6'd0;
+      terms = 7'd1;
+      sweep_delay <= 3'd0;
+      case (sweep_start_kind)
+        SWEEP_LOADA: begin
+          outer_start = 6'd1;
+          sweep_outer_end <= 6'd7;
+        end
+        SWEEP_GRAM: begin
+          outer_start = 6'({sweep_pass[2:0], 1'b0});
+          sweep_outer_end <= 6'd7;
+          terms = (LANES >= 4) ? 7'd33 : 7'd64;
+        end
+        SWEEP_BETA: begin
+          sweep_outer_end <= 6'd7;
+        end
+        SWEEP_T: begin
+          sweep_outer_end <= 6'd7;
+          terms = 7'd8;
+          sweep_delay <= 3'd6;
+        end
+        SWEEP_Q, SWEEP_POWQ: begin
+          sweep_outer_end <= 6'd7;
+          terms = 7'(SLOTS + LANES - 1);
+        end
+        SWEEP_P1: begin
+          terms = 7'(SLOTS + LANES - 1);
+        end
+        SWEEP_NV: begin
+          terms = 7'd8;
+          sweep_delay <= 3'd6;
+        end
+        SWEEP_OUT: begin
+          sweep_outer_end <= 6'd31;
+          terms = 7'd8;
+          sweep_delay <= 3'd6;
+        end
+        SWEEP_TRAIL: begin
+          outer_start = sweep_start_outer_first;
+          sweep_outer_end <= sweep_start_outer_last;
+        end
+        SWEEP_YUPD: begin
+          outer_start = 6'(sweep_start_pivot) + 6'd1;
+          sweep_outer_end <= 6'd7;
+        end
+        SWEEP_BACK: begin
+          terms = 7'(4'd8 - sweep_start_row);
+          sweep_delay <= (sweep_start_row >= 4'd6) ? 3'd0 : 3'd6;
+        end
+        default: begin
+        end
+      endcase
+      sweep_outer <= outer_start;
+      sweep_groups <= groups_of(sweep_start_kind, outer_start, sweep_start_pivot);
+      sweep_group <= first_group_of(sweep_start_kind, outer_start, sweep_start_pivot);
+      sweep_term <= 7'd0;
+      sweep_terms <= terms;
+    end else if (sweep_advance) begin
+      if (sweep_term != sweep_terms - 7'd1) begin
+        sweep_term <= sweep_term + 7'd1;
+      end else begin
+        sweep_term <= 7'd0;
+        if (sweep_group != sweep_groups - 7'd1) begin
+          sweep_group <= sweep_group + 7'd1;
+        end else begin
+          sweep_group <= next_first_group;
+          sweep_outer <= sweep_outer + 6'd1;
+          sweep_groups <= next_groups;
+        end
+      end
+    end
+  end
+
+  // Descriptor pipeline: two stages, so SRAM data meets its descriptor
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      shared_1 <= '0;
+      shared_2 <= '0;
+      for (int l = 0; l < LANES; l++) begin
+        lane_1[l] <= '0;
+        lane_2[l] <= '0;
+      end
+    end else begin
+      shared_1 <= sweep_direct ? '0 : shared_g;
+      shared_2 <= shared_1;
+      lane_1 <= lane_g;
+      lane_2 <= lane_1;
+    end
+  end
+
+  // Lane issue, from the counters or from the end of the descriptor pipeline
+  logic         issuing;
+  shared_desc_t shared_i;
+  lane_desc_t   lane_i [LANES];
+
+  shared_desc_t shared_b;
+  lane_desc_t   lane_b [LANES];
+
+  always_comb begin
+    if (sweep_direct & sweep_advance) begin
+      shared_i = shared_g;
+      lane_i = lane_g;
+    end else if (bulk_issue) begin
+      shared_i = shared_b;
+      lane_i = lane_b;
+    end else begin
+      shared_i = shared_2;
+      lane_i = lane_2;
+    end
+    if (sweep_direct & ~sweep_advance & ~bulk_issue) begin
+      shared_i.active = 1'b0;
+    end
+  end
+
+  assign issuing = shared_i.active & ~shared_i.copy;
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      issue_valid[l] = lane_i[l].valid & issuing;
+      issue_product[l] = lane_i[l].product;
+      issue_initial[l] = lane_i[l].initial_term;
+      issue_last[l] = lane_i[l].last;
+      issue_pair[l] = lane_i[l].pair;
+      issue_tag[l] = lane_i[l].tag;
+      issue_sample_exponent[l] = lane_i[l].sample_exponent;
+      own_vector_slot[l] = lane_i[l].v_slot;
+      capture_u[l] = lane_i[l].capture & issue_valid[l];
+    end
+  end
+
+  assign issue_first = shared_i.first;
+  assign issue_negate = shared_i.negate;
+  assign issue_conj_a = shared_i.conj_a;
+  assign issue_conj_b = shared_i.conj_b;
+  assign issue_uniform = shared_i.uniform;
+  assign issue_scale_given = shared_i.scale_given;
+  assign issue_scale_live = shared_i.scale_live;
+  assign issue_scale = shared_i.scale;
+  assign issue_format = shared_i.format;
+  assign issue_delay = sweep_delay;
+  assign own_vector_select = shared_i.vector_select;
+  assign a_select = shared_i.a_select;
+  assign b_select = shared_i.b_select;
+  assign initial_select = shared_i.initial_select;
+  assign broadcast_constant = beta_cf;
+  assign parity = bulk_issue ? bulk_j[0] : pivot[0];
+
+  // Stream operands from the SRAM read words
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      case (lane_2[l].source)
+        2'd1: stream_a[l] = channel_sample(iter_read_data[1], lane_2[l].half, channel_exponent);
+        2'd2: stream_a[l] = channel_sample(chan_data, lane_2[l].half, channel_exponent);
+        default: stream_a[l] = channel_sample(iter_read_data[0], lane_2[l].half, channel_exponent);
+      endcase
+      stream_b[l] = shared_2.stream_b_iter ? iter_read_data[0][39:0] : channel_sample(chan_data, lane_2[l].half, channel_exponent);
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Write-back. Results for a lane's own columns go straight onto its bus;
+  // the rest take one port per kind and cycle, lowest lane first.
+
+  logic [2:0]       result_kind [LANES];
+  logic             result_own [LANES];
+  logic [LANES-1:0] want_scalar;
+  logic [LANES-1:0] want_out;
+  logic [LANES-1:0] want_q;
+  logic [LANES-1:0] want_a;
+  logic [LANES-1:0] taken;
+  logic [3:0]       taken_count;
+  logic             list_writes;
+
+  logic        wb_scalar;
+  logic [4:0]  wb_scalar_addr;
+  logic [34:0] wb_scalar_data;
+  logic        wb_out;
+  logic [8:0]  wb_out_tag;
+  logic [31:0] wb_out_data;
+  logic [2:0]  wb_out_lane;
+  logic        wb_q;
+  logic [2:0]  wb_q_index;
+  logic [39:0] wb_q_data;
+  logic        wb_a;
+  logic [5:0]  wb_a_index;
+  logic [39:0] wb_a_data;
+  logic [31:0] out_even [LANES];
+
+  // Copies drive the buses at the end of the descriptor pipeline
+  logic        copy_bus;
+  logic [2:0]  copy_bus_kind;
+  logic [5:0]  copy_bus_index;
+  logic [39:0] copy_bus_data;
+
+  always_comb begin
+    logic found_scalar;
+    logic found_out;
+    logic found_q;
+    logic found_a;
+    logic [2:0] owner;
+
+    for (int l = 0; l < LANES; l++) begin
+      result_kind[l] = result_tag[l][TAG_BITS-1:TAG_BITS-3];
+      result_own[l] = result_valid[l] & (result_kind[l] <= TAG_Q_OWN);
+      want_scalar[l] = result_valid[l] & (result_kind[l] == TAG_SCALAR) & ~list_writes;
+      want_out[l] = result_valid[l] & (result_kind[l] == TAG_OUT);
+      want_q[l] = result_valid[l] & (result_kind[l] == TAG_Q_ANY);
+      want_a[l] = result_valid[l] & (result_kind[l] == TAG_A_ANY);
+      bus_valid[l] = result_own[l];
+      bus_kind[l] = result_kind[l];
+      bus_row[l] = result_tag[l][4:2];
+      bus_slot[l] = result_tag[l][1:0];
+      bus_row_j[l] = result_tag[l][5];
+      bus_buffer[l] = result_tag[l][6];
+      bus_data[l] = result_data[l];
+    end
+
+    taken = '0;
+    wb_scalar = 1'b0;
+    wb_scalar_addr = '0;
+    wb_scalar_data = '0;
+    wb_out = 1'b0;
+    wb_out_tag = '0;
+    wb_out_data = '0;
+    wb_out_lane = '0;
+    wb_q = 1'b0;
+    wb_q_index = '0;
+    wb_q_data = '0;
+    wb_a = 1'b0;
+    wb_a_index = '0;
+    wb_a_data = '0;
+    found_scalar = 1'b0;
+    found_out = 1'b0;
+    found_q = 1'b0;
+    found_a = 1'b0;
+    for (int l = 0; l < LANES; l++) begin
+      taken[l] = result_own[l];
+      if (want_scalar[l] & ~found_scalar) begin
+        found_scalar = 1'b1;
+        taken[l] = 1'b1;
+        wb_scalar = 1'b1;
+        wb_scalar_addr = result_tag[l][4:0];
+        wb_scalar_data = result_data[l][34:0];
+      end
+      // the even sample of a column waits in its lane's holding register
+      if (want_out[l] & ~result_tag[l][0]) begin
+        taken[l] = 1'b1;
+      end
+      if (want_out[l] & result_tag[l][0] & ~found_out) begin
+        found_out = 1'b1;
+        taken[l] = 1'b1;
+        wb_out = 1'b1;
+        wb_out_tag = result_tag[l][8:0];
+        wb_out_data = result_data[l][31:0];
+        wb_out_lane = 3'(l);
+      end
+      if (want_q[l] & ~found_q) begin
+        found_q = 1'b1;
+        taken[l] = 1'b1;
+        wb_q = 1'b1;
+        wb_q_index = result_tag[l][2:0];
+        wb_q_data = result_data[l];
+      end
+      if (want_a[l] & ~found_a) begin
+        found_a = 1'b1;
+        wb_a_index = result_tag[l][5:0];
+        wb_a_data = result_data[l];
+      end
+    end
+
+    // A plane write for any column borrows the bus of the column's owner
+    owner = 3'(32'(wb_a_index[2:0]) % LANES);
+    if (found_a) begin
+      for (int l = 0; l < LANES; l++) begin
+        if ((3'(l) == owner) & ~result_own[l]) begin
+          wb_a = 1'b1;
+          bus_valid[l] = 1'b1;
+          bus_kind[l] = TAG_A_OWN;
+          bus_row[l] = wb_a_index[5:3];
+          bus_slot[l] = 2'(32'(wb_a_index[2:0]) / LANES);
+          bus_row_j[l] = 1'b0;
+          bus_buffer[l] = 1'b0;
+          bus_data[l] = wb_a_data;
+        end
+      end
+      for (int l = 0; l < LANES; l++) begin
+        if (want_a[l] & wb_a & (result_tag[l][5:0] == wb_a_index)) begin
+          taken[l] = 1'b1;
+        end
+      end
+    end
+
+    if (copy_bus) begin
+      owner = 3'(32'(copy_bus_index[2:0]) % LANES);
+      for (int l = 0; l < LANES; l++) begin
+        if (3'(l) == owner) begin
+          bus_valid[l] = 1'b1;
+          bus_kind[l] = copy_bus_kind;
+          bus_row[l] = copy_bus_index[5:3];
+          bus_slot[l] = 2'(32'(copy_bus_index[2:0]) / LANES);
+          bus_row_j[l] = 1'b0;
+          bus_buffer[l] = 1'b0;
+          bus_data[l] = copy_bus_data;
+        end
+      end
+    end
+
+    taken_count = '0;
+    for (int l = 0; l < LANES; l++) begin
+      result_taken[l] = taken[l];
+      taken_count = taken_count + 4'(taken[l]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      if (want_out[l] & ~result_tag[l][0]) begin
+        out_even[l] <= result_data[l][31:0];
+      end
+    end
+  end
+
+  // Exponent tracking for the split dot products; lanes that write one row in
+  // the same cycle are merged before the registers are updated
+  always_ff @(posedge clk) begin
+    logic [4:0]        column;
+    logic [2:0]        row;
+    logic signed [7:0] exponent;
+    logic              t_live [8];
+    logic signed [7:0] t_exponent [8];
+    logic              b_live [8];
+    logic signed [7:0] b_exponent [8];
+    for (int r = 0; r < 8; r++) begin
+      t_live[r] = row_t_live[r];
+      t_exponent[r] = row_t_exponent[r];
+      b_live[r] = row_b_live[r];
+      b_exponent[r] = row_b_exponent[r];
+    end
+    if (sweep_start & (sweep_start_kind == SWEEP_T)) begin
+      for (int r = 0; r < 8; r++) begin
+        t_live[r] = 1'b0;
+      end
+    end
+    if (sweep_start & (sweep_start_kind == SWEEP_BACK) & (sweep_row == 4'd7)) begin
+      for (int r = 0; r < 8; r++) begin
+        b_live[r] = 1'b0;
+        diagonal_b_live[r] <= 1'b0;
+      end
+    end
+    for (int l = 0; l < LANES; l++) begin
+      column = 5'(32'(result_tag[l][1:0]) * LANES + l);
+      row = result_tag[l][4:2];
+      exponent = $signed(result_data[l][39:32]);
+      if (result_own[l] & (exponent != -8'sd128)) begin
+        if ((sweep_kind == SWEEP_T) & (result_kind[l] == TAG_A_OWN) & (column[2:0] != row)) begin
+          if (~t_live[row] | (exponent > t_exponent[row])) begin
+            t_exponent[row] = exponent;
+          end
+          t_live[row] = 1'b1;
+        end
+        if ((sweep_kind == SWEEP_BACK) & (result_kind[l] == TAG_Y_OWN)) begin
+          if (~b_live[row] | (exponent > b_exponent[row])) begin
+            b_exponent[row] = exponent;
+          end
+          b_live[row] = 1'b1;
+          if (column[2:0] == row) begin
+            diagonal_b_exponent[row] <= exponent;
+            diagonal_b_live[row] <= 1'b1;
+          end
+        end
+      end
+    end
+    for (int r = 0; r < 8; r++) begin
+      row_t_live[r] <= t_live[r];
+      row_t_exponent[r] <= t_exponent[r];
+      row_b_live[r] <= b_live[r];
+      row_b_exponent[r] <= b_exponent[r];
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Scoreboard of the register file sweeps: an entry is pending from the
+  // issue of the dot product that writes it until the write
+
+  logic pending_a [64];
+  logic pending_y [64];
+  logic pending_l [2][8];
+  logic pending_q [8];
+  logic pending_yj [2][8];
+  logic pending_d [8];
+  logic [3:0] recip_count;
+  logic [3:0] update_count_done;
+  logic [3:0] qcol_count;
+
+  always_ff @(posedge clk) begin
+    logic [4:0] column;
+    logic [2:0] row;
+    if (rst) begin
+      for (int e = 0; e < 64; e++) begin
+        pending_a[e] <= 1'b0;
+        pending_y[e] <= 1'b0;
+      end
+      for (int e = 0; e < 8; e++) begin
+        pending_l[0][e] <= 1'b0;
+        pending_l[1][e] <= 1'b0;
+        pending_q[e] <= 1'b0;
+        pending_yj[0][e] <= 1'b0;
+        pending_yj[1][e] <= 1'b0;
+      end
+    end else begin
+      for (int l = 0; l < LANES; l++) begin
+        column = 5'(32'(bus_slot[l]) * LANES + l);
+        row = bus_row[l];
+        if (bus_valid[l]) begin
+          case (bus_kind[l])
+            TAG_A_OWN: pending_a[{row, column[2:0]}] <= 1'b0;
+            TAG_Y_OWN: pending_y[{row, column[2:0]}] <= 1'b0;
+            TAG_L_OWN: pending_l[bus_buffer[l]][column[2:0]] <= 1'b0;
+            TAG_Q_OWN: pending_q[column[2:0]] <= 1'b0;
+            default: begin
+            end
+          endcase
+          if ((bus_kind[l] == TAG_Y_OWN) & bus_row_j[l]) begin
+            pending_yj[bus_buffer[l]][column[2:0]] <= 1'b0;
+          end
+        end
+      end
+      for (int l = 0; l < LANES; l++) begin
+        column = 5'(32'(issue_tag[l][1:0]) * LANES + l);
+        row = issue_tag[l][4:2];
+        if (issue_valid[l] & issue_last[l] & (sweep_direct | bulk_issue)) begin
+          case (issue_tag[l][TAG_BITS-1:TAG_BITS-3])
+            TAG_A_OWN: pending_a[{row, column[2:0]}] <= 1'b1;
+            TAG_Y_OWN: pending_y[{row, column[2:0]}] <= 1'b1;
+            TAG_L_OWN: pending_l[issue_tag[l][6]][column[2:0]] <= 1'b1;
+            TAG_Q_OWN: pending_q[column[2:0]] <= 1'b1;
+            default: begin
+            end
+          endcase
+          if ((issue_tag[l][TAG_BITS-1:TAG_BITS-3] == TAG_Y_OWN) & issue_tag[l][5]) begin
+            pending_yj[issue_tag[l][6]][column[2:0]] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // Operands of the group at the counters
+  always_comb begin
+    logic [4:0] column;
+    logic       lane_ready;
+    group_ready = 1'b1;
+    case (sweep_kind)
+      SWEEP_L: group_ready = (recip_count > 4'(pivot)) & (4'(yupd_count) + 4'd1 >= 4'(pivot));
+      SWEEP_QCOL: group_ready = update_count_done >= 4'(pivot);
+      SWEEP_BACK: group_ready = (recip_count > 4'(sweep_row)) & (yupd_count == 4'd7);
+      default: begin
+      end
+    endcase
+    for (int l = 0; l < LANES; l++) begin
+      lane_ready = 1'b1;
+      column = 5'(32'(sweep_group) * LANES + l);
+      case (sweep_kind)
+        SWEEP_QCOL, SWEEP_L: lane_ready = ~pending_a[{lane_g[l].a_row, column[2:0]}];
+        SWEEP_TRAIL: lane_ready = ~pending_a[{lane_g[l].a_row, column[2:0]}] & ~pending_l[pivot[0]][column[2:0]];
+        SWEEP_BACK: begin
+          for (int r = 0; r < 8; r++) begin
+            if ((4'(r) >= sweep_row) & pending_y[{3'(r), column[2:0]}]) begin
+              lane_ready = 1'b0;
+            end
+          end
+        end
+        default: begin
+        end
+      endcase
+      if (lane_g[l].valid & ~lane_ready) begin
+        group_ready = 1'b0;
+      end
+    end
+  end
+
+  // Results still to come back
+  logic [3:0] issued_count;
+
+  always_comb begin
+    issued_count = '0;
+    for (int l = 0; l < LANES; l++) begin
+      issued_count = issued_count + 4'(issue_valid[l] & issue_last[l]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pending <= '0;
+    end else begin
+      pending <= pending + 10'(issued_count) - 10'(taken_count);
+    end
+  end
+
+  assign sweep_busy = sweep_issuing | bulk_active | shared_1.active | shared_2.active | (pending != 10'd0);
+  assign sweep_done = ~sweep_busy;
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      lane_enable[l] = sweep_busy;
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Copies between the SRAMs and the register file
+
+  logic [1:0]  copy_iter_write;
+  logic [6:0]  copy_iter_addr [2];
+  logic [63:0] copy_iter_data [2];
+  logic        copy_read;
+  logic [5:0]  copy_read_index;
+  logic        copy_read_plane;
+  logic [39:0] copy_read_data;
+  logic        copy_diagonal;
+  logic [2:0]  copy_diagonal_index;
+  logic [39:0] copy_entry;
+
+  // Own-port read of a copy or a scalar source: every lane looks at the row
+  // and slot of the entry, and the column's owner answers
+  always_comb begin
+    logic [2:0] row;
+    logic [2:0] column;
+    row = shared_2.item[5:3];
+    column = shared_2.item[2:0];
+    copy_read = shared_2.copy & ((shared_2.kind == 5'(SWEEP_GCOPY)) | (shared_2.kind == 5'(SWEEP_BSAVE)));
+    copy_read_plane = shared_2.kind == 5'(SWEEP_BSAVE);
+    copy_read_index = shared_2.item;
+    if ((shared_2.kind == 5'(SWEEP_GCOPY)) & (row > column)) begin
+      copy_read_index = {column, row};
+    end
+    if (~copy_read & list_active) begin
+      copy_read_plane = 1'b0;
+      copy_read_index = {list_user, list_user};
+    end
+  end
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      own_a_row[l] = lane_i[l].a_row;
+      own_a_slot[l] = lane_i[l].a_slot;
+      own_y_row[l] = lane_i[l].y_row;
+      own_y_slot[l] = lane_i[l].y_slot;
+      if (~issuing) begin
+        own_a_row[l] = copy_read_index[5:3];
+        own_a_slot[l] = 2'(32'(copy_read_index[2:0]) / LANES);
+        own_y_row[l] = copy_read_index[5:3];
+        own_y_slot[l] = 2'(32'(copy_read_index[2:0]) / LANES);
+      end
+    end
+    copy_read_data = '0;
+    for (int l = 0; l < LANES; l++) begin
+      if (3'(l) == 3'(32'(copy_read_index[2:0]) % LANES)) begin
+        copy_read_data = copy_read_plane ? own_y_data[l] : own_a_data[l];
+      end
+    end
+  end
+
+  always_comb begin
+    logic [2:0] row;
+    logic [2:0] column;
+    row = shared_2.item[5:3];
+    column = shared_2.item[2:0];
+    copy_bus = 1'b0;
+    copy_bus_kind = TAG_A_OWN;
+    copy_bus_index = shared_2.item;
+    copy_bus_data = iter_read_data[0][39:0];
+    copy_iter_write = 2'b00;
+    copy_iter_addr[0] = {1'b0, shared_2.item};
+    copy_iter_addr[1] = {1'b0, shared_2.item};
+    copy_iter_data[0] = chan_data;
+    copy_iter_data[1] = chan_data;
+    copy_diagonal = 1'b0;
+    copy_diagonal_index = row;
+    copy_entry = (row <= column) ? copy_read_data : conjugate(copy_read_data);
+    if (shared_2.copy) begin
+      case (shared_2.kind)
+        5'(SWEEP_ROWLOAD): begin
+          copy_iter_write = shared_2.item[5] ? 2'b10 : 2'b01;
+          copy_iter_addr[0] = {2'd0, shared_2.item[4:0]};
+          copy_iter_addr[1] = {2'd0, shared_2.item[4:0]};
+        end
+        5'(SWEEP_GCOPY): begin
+          copy_iter_write = 2'b01;
+          copy_iter_addr[0] = {1'b1, shared_2.item};
+          copy_iter_data[0] = {24'd0, copy_entry};
+          copy_diagonal = row == column;
+        end
+        // A_ij (i > j) goes to row j, column i of plane A
+        5'(SWEEP_LOADA): begin
+          copy_bus = 1'b1;
+          copy_bus_index = {column, row};
+          copy_bus_data = (user_on[row] & user_on[column]) ? iter_read_data[0][39:0] : CF_ZERO;
+        end
+        5'(SWEEP_YDIAG): begin
+          copy_bus = 1'b1;
+          copy_bus_kind = TAG_Y_OWN;
+          copy_bus_index = {column, column};
+          copy_bus_data = broadcast;
+        end
+        5'(SWEEP_BSAVE): begin
+          copy_iter_write = 2'b10;
+          copy_iter_addr[1] = {save_area, shared_2.item};
+          copy_iter_data[1] = {24'd0, copy_read_data};
+        end
+        5'(SWEEP_BLOAD): begin
+          copy_bus = 1'b1;
+          copy_bus_kind = TAG_Y_OWN;
+          copy_bus_data = iter_read_data[1][39:0];
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // Broadcast select: the sweep's, or a copy's
+  always_comb begin
+    broadcast_select = shared_i.broadcast_select;
+    broadcast_index = shared_i.broadcast_index;
+  end
+
+  // ---------------------------------------------------------------------
+  // Scalar engine: command lists on prc_scalar
+
+  typedef enum logic [2:0] {
+    STEP_END,
+    STEP_OP,
+    STEP_WRITE,
+    STEP_STORE,
+    STEP_SKIP_ZERO
+  } step_kind_t;
+
+  typedef enum logic [3:0] {
+    SOURCE_ZERO,
+    SOURCE_ONE,
+    SOURCE_GRAM,
+    SOURCE_Q,
+    SOURCE_L,
+    SOURCE_T_RE,
+    SOURCE_T_IM,
+    SOURCE_POWER,
+    SOURCE_SIGMA2,
+    SOURCE_VALUE,
+    SOURCE_VALUE_HI
+  } source_t;
+
+  typedef enum logic [1:0] {
+    STORE_D,
+    STORE_C,
+    STORE_C_ZERO,
+    STORE_D_ON
+  } store_t;
+
+  typedef struct packed {
+    step_kind_t kind;
+    logic [3:0] op;
+    logic [4:0] dst;
+    logic       dst_user;
+    logic [4:0] a;
+    logic       a_user;
+    logic [4:0] b;
+    logic       b_user;
+    logic [9:0] imm;
+    source_t    source;
+    store_t     store;
+    logic [6:0] target;
+    logic       each;
+    logic       on_only;
+  } step_t;
+
+  localparam logic [3:0] OP_MOV = 4'd0;
+  localparam logic [3:0] OP_MUL = 4'd1;
+  localparam logic [3:0] OP_ADD = 4'd2;
+  localparam logic [3:0] OP_NEG = 4'd4;
+  localparam logic [3:0] OP_SCALE = 4'd5;
+  localparam logic [3:0] OP_RECIP = 4'd6;
+
+  // Command lists
+  localparam logic [6:0] LIST_CONFIG = 7'd0;
+  localparam logic [6:0] LIST_USER = 7'd8;
+  localparam logic [6:0] LIST_MID = 7'd44;
+  localparam logic [6:0] LIST_W_INIT = 7'd47;
+  localparam logic [6:0] LIST_W_USER = 7'd49;
+  localparam logic [6:0] LIST_MU_HI = 7'd51;
+  localparam logic [6:0] LIST_RECIP_P = 7'd55;
+  localparam logic [6:0] LIST_ZF_STEP = 7'd57;
+  localparam logic [6:0] LIST_LO_MID = 7'd62;
+  localparam logic [6:0] LIST_HI_MID = 7'd64;
+  localparam logic [6:0] LIST_ZF_SETUP = 7'd66;
+  localparam logic [6:0] LIST_DELTA_ONE = 7'd70;
+  localparam logic [6:0] LIST_MU_VALUE = 7'd72;
+  localparam logic [6:0] LIST_OFF = 7'd74;
+  localparam logic [6:0] LIST_D_ALL = 7'd77;
+  localparam logic [6:0] LIST_POWER_ALL = 7'd82;
+
+  function automatic step_t op_step(input logic [3:0] op, input logic [4:0] dst, input logic dst_user,
+                                    input logic [4:0] a, input logic a_user, input logic [4:0] b, input logic b_user);
+    step_t s;
+    s = '0;
+    s.kind = STEP_OP;
+    s.op = op;
+    s.dst = dst;
+    s.dst_user = dst_user;
+    s.a = a;
+    s.a_user = a_user;
+    s.b = b;
+    s.b_user = b_user;
+    return s;
+  endfunction
+
+  function automatic step_t write_step(input logic [4:0] dst, input logic dst_user, input source_t source);
+    step_t s;
+    s = '0;
+    s.kind = STEP_WRITE;
+    s.dst = dst;
+    s.dst_user = dst_user;
+    s.source = source;
+    return s;
+  endfunction
+
+  function automatic step_t store_step(input store_t store, input logic [4:0] a, input logic [4:0] b);
+    step_t s;
+    s = '0;
+    s.kind = STEP_STORE;
+    s.store = store;
+    s.a = a;
+    s.b = b;
+    return s;
+  endfunction
+
+  function automatic step_t end_step();
+    step_t s;
+    s = '0;
+    s.kind = STEP_END;
+    return s;
+  endfunction
+
+  function automatic step_t list_step(input logic [6:0] address);
+    step_t s;
+    case (address)
+      // configuration
+      7'd0: s = write_step(REG_P, 1'b0, SOURCE_POWER);
+      7'd1: s = write_step(REG_SIGMA, 1'b0, SOURCE_SIGMA2);
+      7'd2: s = end_step();
+      // receive filter, weight and precoder inputs of one user
+      7'd8: s = write_step(REG_MU, 1'b0, SOURCE_Q);
+      7'd9: s = write_step(REG_LO, 1'b0, SOURCE_L);
+      7'd10: s = write_step(REG_T0, 1'b0, SOURCE_T_RE);
+      7'd11: s = write_step(REG_T1, 1'b0, SOURCE_T_IM);
+      7'd12: s = op_step(OP_ADD, REG_HI, 1'b0, REG_MU, 1'b0, REG_SIGMA, 1'b0);
+      7'd13: s = op_step(OP_ADD, REG_G, 1'b1, REG_HI, 1'b0, REG_LO, 1'b0);
+      7'd14: s = op_step(OP_RECIP, REG_MU, 1'b0, REG_G, 1'b1, REG_G, 1'b1);
+      7'd15: s = op_step(OP_MUL, REG_T0, 1'b0, REG_T0, 1'b0, REG_MU, 1'b0);
+      7'd16: s = op_step(OP_MUL, REG_T1, 1'b0, REG_T1, 1'b0, REG_MU, 1'b0);
+      7'd17: s = op_step(OP_RECIP, REG_LO, 1'b0, REG_HI, 1'b0, REG_HI, 1'b0);
+      7'd18: s = op_step(OP_MUL, REG_W, 1'b1, REG_G, 1'b1, REG_LO, 1'b0);
+      7'd19: s = op_step(OP_MUL, REG_MU, 1'b0, REG_T0, 1'b0, REG_T0, 1'b0);
+      7'd20: s = op_step(OP_MUL, REG_LO, 1'b0, REG_T1, 1'b0, REG_T1, 1'b0);
+      7'd21: s = op_step(OP_ADD, REG_HI, 1'b0, REG_MU, 1'b0, REG_LO, 1'b0);
+      7'd22: begin
+        s = '0;
+        s.kind = STEP_SKIP_ZERO;
+        s.a = REG_HI;
+        s.target = 7'd30;
+      end
+      7'd23: s = op_step(OP_MUL, REG_G, 1'b1, REG_W, 1'b1, REG_HI, 1'b0);
+      7'd24: s = op_step(OP_RECIP, REG_DELTA, 1'b1, REG_G, 1'b1, REG_G, 1'b1);
+      7'd25: s = op_step(OP_RECIP, REG_MU, 1'b0, REG_HI, 1'b0, REG_HI, 1'b0);
+      7'd26: s = op_step(OP_MUL, REG_T0, 1'b0, REG_T0, 1'b0, REG_MU, 1'b0);
+      7'd27: s = op_step(OP_MUL, REG_T1, 1'b0, REG_T1, 1'b0, REG_MU, 1'b0);
+      7'd28: s = store_step(STORE_C, REG_T0, REG_T1);
+      7'd29: s = end_step();
+      7'd30: s = write_step(REG_G, 1'b1, SOURCE_ZERO);
+      7'd31: s = write_step(REG_DELTA, 1'b1, SOURCE_ZERO);
+      7'd32: s = store_step(STORE_C_ZERO, REG_T0, REG_T1);
+      7'd33: s = end_step();
+      // bisection midpoint
+      7'd44: s = op_step(OP_ADD, REG_MU, 1'b0, REG_LO, 1'b0, REG_HI, 1'b0);
+      7'd45: begin
+        s = op_step(OP_SCALE, REG_MU, 1'b0, REG_MU, 1'b0, REG_MU, 1'b0);
+        s.imm = 10'h3ff;
+      end
+      7'd46: s = end_step();
+      // sum of the weights of users that are on, and mu_hi
+      7'd47: s = write_step(REG_MU, 1'b0, SOURCE_ZERO);
+      7'd48: s = end_step();
+      7'd49: s = op_step(OP_ADD, REG_MU, 1'b0, REG_MU, 1'b0, REG_W, 1'b1);
+      7'd50: s = end_step();
+      7'd51: s = op_step(OP_MUL, REG_MU, 1'b0, REG_MU, 1'b0, REG_PINV, 1'b0);
+      7'd52: s = op_step(OP_MOV, REG_HI, 1'b0, REG_MU, 1'b0, REG_MU, 1'b0);
+      7'd53: s = write_step(REG_LO, 1'b0, SOURCE_ZERO);
+      7'd54: s = end_step();
+      7'd55: s = op_step(OP_RECIP, REG_PINV, 1'b0, REG_P, 1'b0, REG_P, 1'b0);
+      7'd56: s = end_step();
+      // zero-forcing scale step: mid and mid^2 p0
+      7'd57: s = op_step(OP_ADD, REG_MU, 1'b0, REG_LO, 1'b0, REG_HI, 1'b0);
+      7'd58: begin
+        s = op_step(OP_SCALE, REG_MU, 1'b0, REG_MU, 1'b0, REG_MU, 1'b0);
+        s.imm = 10'h3ff;
+      end
+      7'd59: s = op_step(OP_MUL, REG_T0, 1'b0, REG_MU, 1'b0, REG_MU, 1'b0);
+      7'd60: s = op_step(OP_MUL, REG_T0, 1'b0, REG_T0, 1'b0, REG_PINV, 1'b0);
+      7'd61: s = end_step();
+      7'd62: s = op_step(OP_MOV, REG_LO, 1'b0, REG_MU, 1'b0, REG_MU, 1'b0);
+      7'd63: s = end_step();
+      7'd64: s = op_step(OP_MOV, REG_HI, 1'b0, REG_MU, 1'b0, REG_MU, 1'b0);
+      7'd65: s = end_step();
+      7'd66: s = op_step(OP_MOV, REG_PINV, 1'b0, REG_T1, 1'b0, REG_T1, 1'b0);
+      7'd67: s = write_step(REG_LO, 1'b0, SOURCE_VALUE);
+      7'd68: s = write_step(REG_HI, 1'b0, SOURCE_VALUE_HI);
+      7'd69: s = end_step();
+      7'd70: s = write_step(REG_DELTA, 1'b1, SOURCE_ONE);
+      7'd71: s = end_step();
+      7'd72: s = write_step(REG_MU, 1'b0, SOURCE_VALUE);
+      7'd73: s = end_step();
+      // a user that is live but below the threshold
+      7'd74: s = write_step(REG_DELTA, 1'b1, SOURCE_ZERO);
+      7'd75: s = store_step(STORE_C_ZERO, REG_T0, REG_T1);
+      7'd76: s = end_step();
+      // D of every user: products first, then sums, so a pipelined unit overlaps them
+      7'd77: begin
+        s = write_step(REG_W, 1'b1, SOURCE_GRAM);
+        s.each = 1'b1;
+        s.on_only = 1'b1;
+      end
+      7'd78: begin
+        s = op_step(OP_MUL, REG_G, 1'b1, REG_MU, 1'b0, REG_DELTA, 1'b1);
+        s.each = 1'b1;
+        s.on_only = 1'b1;
+      end
+      7'd79: begin
+        s = op_step(OP_ADD, REG_W, 1'b1, REG_W, 1'b1, REG_G, 1'b1);
+        s.each = 1'b1;
+        s.on_only = 1'b1;
+      end
+      7'd80: begin
+        s = store_step(STORE_D_ON, REG_W, REG_W);
+        s.a_user = 1'b1;
+        s.each = 1'b1;
+      end
+      7'd81: s = end_step();
+      // power of B: Delta_k q_k summed in increasing k, then p1 - mu p2
+      7'd82: s = write_step(REG_T1, 1'b0, SOURCE_ZERO);
+      7'd83: begin
+        s = write_step(REG_G, 1'b1, SOURCE_Q);
+        s.each = 1'b1;
+        s.on_only = 1'b1;
+      end
+      7'd84: begin
+        s = op_step(OP_MUL, REG_G, 1'b1, REG_DELTA, 1'b1, REG_G, 1'b1);
+        s.each = 1'b1;
+        s.on_only = 1'b1;
+      end
+      7'd85: begin
+        s = op_step(OP_ADD, REG_T1, 1'b0, REG_T1, 1'b0, REG_G, 1'b1);
+        s.each = 1'b1;
+        s.on_only = 1'b1;
+      end
+      7'd86: s = op_step(OP_MUL, REG_T1, 1'b0, REG_MU, 1'b0, REG_T1, 1'b0);
+      7'd87: s = op_step(OP_NEG, REG_T1, 1'b0, REG_T1, 1'b0, REG_T1, 1'b0);
+      7'd88: s = op_step(OP_ADD, REG_T1, 1'b0, REG_T0, 1'b0, REG_T1, 1'b0);
+      7'd89: s = end_step();
+      default: s = end_step();
+    endcase
+    return s;
+  endfunction
+
+  logic        list_start;
+  logic [2:0]  list_user_next;
+  logic [6:0]  list_start_address;
+  logic [6:0]  list_pc;
+  step_t       step;
+  logic        step_go;
+  logic        step_skip;
+  logic        step_next;
+  logic [34:0] fsm_value;
+  logic [34:0] fsm_value_hi;
+  logic        list_done;
+  logic        scalar_store_d;
+  logic        scalar_store_c;
+  logic [39:0] scalar_store_c_data;
+  logic        skip_zero;
+
+  // An operation goes as soon as the unit takes it; every other step waits
+  // until the operations before it have written their results
+  assign step = list_step(list_pc);
+  assign step_skip = step.on_only & ~user_on[list_user];
+  assign step_go = list_active & ~step_skip & ((step.kind == STEP_OP) ? command_ready : ~scalar_busy);
+  assign list_writes = step_go & (step.kind == STEP_WRITE);
+  assign list_done = ~list_active & ~scalar_busy & ~list_start;
+
+  function automatic logic [4:0] user_register(input logic [4:0] base, input logic user, input logic [2:0] k);
+    return user ? (base + 5'(k)) : base;
+  endfunction
+
+  always_comb begin
+    command_valid = step_go & (step.kind == STEP_OP);
+    command_op = step.op;
+    command_dst = user_register(step.dst, step.dst_user, list_user);
+    command_a = user_register(step.a, step.a_user, list_user);
+    command_b = user_register(step.b, step.b_user, list_user);
+    command_imm = step.imm;
+  end
+
+  assign skip_zero = scalar_read_data_a[23:0] == 24'd0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      list_active <= 1'b0;
+      list_pc <= '0;
+    end else if (list_start) begin
+      list_active <= 1'b1;
+      list_pc <= list_start_address;
+    end else if (step_go | (list_active & step_skip)) begin
+      case (step.kind)
+        STEP_END: list_active <= 1'b0;
+        STEP_SKIP_ZERO: list_pc <= skip_zero ? step.target : (list_pc + 7'd1);
+        default: begin
+          if (step_next) begin
+            list_pc <= list_pc + 7'd1;
+          end
+        end
+      endcase
+    end
+  end
+
+  // A step marked each runs once per user, 0 to 7
+  assign step_next = ~step.each | (list_user == 3'd7);
+
+  always_ff @(posedge clk) begin
+    if (list_start) begin
+      list_user <= list_user_next;
+    end else if (list_active & step.each & (step_go | step_skip)) begin
+      list_user <= list_user + 3'd1;
+    end
+  end
+
+  // Live users: a user whose abs(u)^2 is zero is off
+  always_ff @(posedge clk) begin
+    if (step_go & (step.kind == STEP_SKIP_ZERO)) begin
+      user_live[list_user] <= ~skip_zero;
+    end
+  end
+
+  // Scalar register writes: from the lanes, or from a list step
+  logic [34:0] write_source;
+  always_comb begin
+    case (step.source)
+      SOURCE_ONE: write_source = SF_ONE;
+      SOURCE_GRAM: write_source = gram_diagonal[list_user];
+      SOURCE_Q: write_source = vector_q_data[34:0];
+      SOURCE_L: write_source = vector_l_data[34:0];
+      SOURCE_T_RE, SOURCE_T_IM: write_source = component_sf;
+      SOURCE_POWER: write_source = config_power;
+      SOURCE_SIGMA2: write_source = config_sigma2;
+      SOURCE_VALUE: write_source = fsm_value;
+      SOURCE_VALUE_HI: write_source = fsm_value_hi;
+      default: write_source = SF_ZERO;
+    endcase
+  end
+
+  always_comb begin
+    scalar_write = wb_scalar;
+    scalar_write_addr = wb_scalar_addr;
+    scalar_write_data = wb_scalar_data;
+    if (step_go & (step.kind == STEP_WRITE)) begin
+      scalar_write = 1'b1;
+      scalar_write_addr = user_register(step.dst, step.dst_user, list_user);
+      scalar_write_data = write_source;
+    end
+  end
+
+  logic [4:0] fsm_read_a;
+  logic [4:0] fsm_read_b;
+
+  always_comb begin
+    scalar_read_addr_a = list_active ? user_register(step.a, step.a_user, list_user) : fsm_read_a;
+    scalar_read_addr_b = list_active ? user_register(step.b, step.b_user, list_user) : fsm_read_b;
+  end
+
+  assign scalar_store_d = step_go & (step.kind == STEP_STORE) & ((step.store == STORE_D) | (step.store == STORE_D_ON));
+  assign scalar_store_c = step_go & (step.kind == STEP_STORE) & ((step.store == STORE_C) | (step.store == STORE_C_ZERO));
+  assign scalar_store_c_data = (step.store == STORE_C) ? pair_cf : CF_ZERO;
+
+  // ---------------------------------------------------------------------
+  // Pivot unit: clamp, reciprocal and the diagonal updates
+  // D_i = NS(DOT(D_i, -(r16_j x q_ij))) runs in five stages: operands,
+  // product, alignment and sum, and the two narrowing stages.
+
+  logic        pivot_update;
+  logic [2:0]  pivot_update_index;
+  logic [39:0] pivot_r16;
+
+  logic        update_1;
+  logic [2:0]  update_index_1;
+  logic [34:0] update_d_1;
+  logic [39:0] update_q_1;
+  logic [39:0] update_r_1;
+
+  logic        update_2;
+  logic [2:0]  update_index_2;
+  logic signed [31:0] update_product_2;
+  logic               update_product_live_2;
+  logic signed [10:0] update_product_scale_2;
+  logic signed [24:0] update_d_2;
+  logic               update_d_live_2;
+  logic signed [10:0] update_d_scale_2;
+
+  logic        update_3;
+  logic [2:0]  update_index_3;
+  logic signed [39:0] update_sum_3;
+  logic signed [11:0] update_scale_3;
+
+  logic        update_4;
+  logic [2:0]  update_index_4;
+  logic signed [39:0] update_sum_4;
+  logic signed [11:0] update_scale_4;
+  logic signed [11:0] update_shift_4;
+  logic               update_sticky_4;
+
+  logic        update_5;
+  logic [2:0]  update_index_5;
+  logic [34:0] update_d_5;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      update_1 <= 1'b0;
+      update_2 <= 1'b0;
+      update_3 <= 1'b0;
+      update_4 <= 1'b0;
+      update_5 <= 1'b0;
+    end else begin
+      update_1 <= pivot_update;
+      update_2 <= update_1;
+      update_3 <= update_2;
+      update_4 <= update_3;
+      update_5 <= update_4;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    update_index_1 <= pivot_update_index;
+    update_d_1 <= update_d_data;
+    update_q_1 <= update_q_data;
+    update_r_1 <= pivot_r16;
+  end
+
+  // q and r16 are real, so the product is one real multiply
+  always_ff @(posedge clk) begin
+    update_index_2 <= update_index_1;
+    update_product_2 <= $signed(update_r_1[15:0]) * $signed(update_q_1[15:0]);
+    update_product_live_2 <= (update_r_1[39:32] != 8'h80) & (update_q_1[39:32] != 8'h80);
+    update_product_scale_2 <= 11'($signed(update_r_1[39:32])) + 11'($signed(update_q_1[39:32])) - 11'sd30;
+    update_d_2 <= update_d_1[34] ? (25'sd0 - 25'(update_d_1[23:0])) : 25'(update_d_1[23:0]);
+    update_d_live_2 <= update_d_1[23:0] != 24'd0;
+    update_d_scale_2 <= 11'($signed(update_d_1[33:24])) - 11'sd23;
+  end
+
+  function automatic logic signed [39:0] align_term(input logic signed [39:0] value, input logic [11:0] distance);
+    if (distance == 12'd0) begin
+      return value <<< 1;
+    end
+    if (distance > 12'd48) begin
+      return value >>> 39;
+    end
+    return value >>> (distance - 12'd1);
+  endfunction
+
+  always_ff @(posedge clk) begin
+    logic signed [11:0] top;
+    logic signed [39:0] product_aligned;
+    logic signed [39:0] d_aligned;
+    top = 12'(update_d_scale_2);
+    if (~update_d_live_2 | (update_product_live_2 & (update_product_scale_2 > update_d_scale_2))) begin
+      top = 12'(update_product_scale_2);
+    end
+    product_aligned = update_product_live_2 ? align_term(40'sd0 - 40'(update_product_2), 12'(top - 12'(update_product_scale_2))) : 40'sd0;
+    d_aligned = update_d_live_2 ? align_term(40'(update_d_2), 12'(top - 12'(update_d_scale_2))) : 40'sd0;
+    update_index_3 <= update_index_2;
+    update_sum_3 <= product_aligned + d_aligned;
+    update_scale_3 <= top;
+  end
+
+  always_ff @(posedge clk) begin
+    update_index_4 <= update_index_3;
+    update_sum_4 <= update_sum_3;
+    update_scale_4 <= update_scale_3;
+    update_shift_4 <= $signed(12'(significant40(update_sum_3))) - 12'sd25;
+    update_sticky_4 <= ($signed(12'(significant40(update_sum_3))) > 12'sd25)
+                     & ($signed(12'(trailing_zeros40(update_sum_3))) < ($signed(12'(significant40(update_sum_3))) - 12'sd25));
+  end
+
+  always_ff @(posedge clk) begin
+    update_index_5 <= update_index_4;
+    update_d_5 <= sf_narrow(update_sum_4, update_scale_4, update_shift_4, update_sticky_4);
+  end
+
+  // ---------------------------------------------------------------------
+  // Second issue stream: the forward pass on Y. YUPD(j) starts once l_(.,j)
+  // is issued and takes the lanes whenever the sweep list has no group ready.
+
+  logic bulk_ready;
+
+  always_comb begin
+    logic [4:0] column;
+    shared_b = '0;
+    shared_b.active = 1'b1;
+    shared_b.first = 1'b1;
+    shared_b.initial_select = 2'd2;
+    shared_b.a_select = SELECT_BROADCAST;
+    shared_b.broadcast_select = BROADCAST_L;
+    shared_b.broadcast_index = {3'd0, bulk_row[2:0]};
+    shared_b.b_select = SELECT_VECTOR;
+    shared_b.vector_select = VECTOR_YJ;
+    shared_b.negate = 1'b1;
+    shared_b.format = FORMAT_CF;
+    shared_b.kind = SWEEP_YUPD;
+    bulk_ready = bulk_active;
+    for (int l = 0; l < LANES; l++) begin
+      column = 5'(32'(bulk_group) * LANES + l);
+      lane_b[l] = '0;
+      lane_b[l].valid = column <= 5'(bulk_j);
+      lane_b[l].product = 1'b1;
+      lane_b[l].initial_term = column < 5'(bulk_j);
+      lane_b[l].last = 1'b1;
+      lane_b[l].y_row = bulk_row[2:0];
+      lane_b[l].y_slot = bulk_group[1:0];
+      lane_b[l].v_slot = bulk_group[1:0];
+      lane_b[l].tag = tag(TAG_Y_OWN, {2'd0, ~bulk_j[0], bulk_row == 4'(bulk_j) + 4'd1, bulk_row[2:0], bulk_group[1:0]});
+      if (lane_b[l].valid & (pending_y[{bulk_row[2:0], column[2:0]}] | pending_l[bulk_j[0]][bulk_row[2:0]]
+                             | pending_yj[bulk_j[0]][column[2:0]])) begin
+        bulk_ready = 1'b0;
+      end
+    end
+  end
+
+  assign bulk_issue = bulk_ready & ~(sweep_direct & sweep_advance) & ~shared_1.active & ~shared_2.active
+                    & (sweep_delay == 3'd0);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bulk_active <= 1'b0;
+    end else if (walk_start) begin
+      bulk_active <= 1'b0;
+      bulk_j <= 3'd0;
+      yupd_count <= 4'd0;
+    end else if (~bulk_active) begin
+      if ((l_count > 4'(bulk_j)) & (yupd_count < 4'd7)) begin
+        bulk_active <= 1'b1;
+        bulk_row <= 4'(bulk_j) + 4'd1;
+        bulk_group <= 7'd0;
+      end
+    end else if (bulk_issue) begin
+      if (bulk_group != 7'(32'(bulk_j) / LANES)) begin
+        bulk_group <= bulk_group + 7'd1;
+      end else begin
+        bulk_group <= 7'd0;
+        if (bulk_row != 4'd7) begin
+          bulk_row <= bulk_row + 4'd1;
+        end else begin
+          bulk_active <= 1'b0;
+          yupd_count <= 4'(bulk_j) + 4'd1;
+          bulk_j <= bulk_j + 3'd1;
+        end
+      end
+    end
+  end
+
+  // l columns issued
+  always_ff @(posedge clk) begin
+    if (walk_start) begin
+      l_count <= 4'd0;
+    end else if (sweep_advance & (sweep_kind == SWEEP_L) & (sweep_term == sweep_terms - 7'd1)
+                 & (sweep_group == sweep_groups - 7'd1) & (sweep_outer == sweep_outer_end)) begin
+      l_count <= 4'(pivot) + 4'd1;
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Factorization: a sweep list and a pivot process run side by side and
+  // meet through the scoreboard and three progress counts (reciprocals
+  // written, pivots whose diagonal updates are all issued, q columns issued).
+
+  typedef enum logic [3:0] {
+    WALK_IDLE,
+    WALK_QCOL0,
+    WALK_L,
+    WALK_COPY,
+    WALK_TRAIL_FIRST,
+    WALK_QCOL,
+    WALK_TRAIL_REST,
+    WALK_BACK,
+    WALK_DONE
+  } walk_t;
+
+  typedef enum logic [1:0] {
+    PV_IDLE,
+    PV_CLAMP,
+    PV_WAIT,
+    PV_DONE
+  } pivot_state_t;
+
+  walk_t        walk_state;
+  logic [2:0]   walk_pivot;
+  logic [3:0]   walk_row;
+  logic         walk_copy;
+  logic         walk_sweep;
+  sweep_t       walk_kind;
+  logic [2:0]   walk_kind_pivot;
+  logic [5:0]   walk_outer_first;
+  logic [5:0]   walk_outer_last;
+  logic [2:0]   walk_delay;
+  logic         walk_can_start;
+  logic         lc_clear;
+
+  pivot_state_t pivot_state;
+  logic [2:0]   pivot_j;
+  logic         update_active;
+  logic [2:0]   update_j;
+  logic [3:0]   update_i;
+  logic [39:0]  r16_buffer [2];
+  logic         diagonal_final;
+  logic         update_r16_ready;
+  logic         pivot_start;
+  logic         pivot_fire;
+  logic [34:0]  clamped_pivot;
+
+  // Sweeps of the list, in order
+  always_comb begin
+    walk_sweep = 1'b0;
+    walk_kind = SWEEP_QCOL;
+    walk_kind_pivot = walk_pivot;
+    walk_outer_first = 6'(walk_pivot) + 6'd1;
+    walk_outer_last = 6'(walk_pivot) + 6'd1;
+    walk_delay = 3'd0;
+    case (walk_state)
+      WALK_QCOL0: begin
+        walk_sweep = 1'b1;
+        walk_kind_pivot = 3'd0;
+      end
+      WALK_L: begin
+        walk_sweep = 1'b1;
+        walk_kind = SWEEP_L;
+      end
+      WALK_TRAIL_FIRST: begin
+        walk_sweep = 1'b1;
+        walk_kind = SWEEP_TRAIL;
+      end
+      WALK_QCOL: begin
+        walk_sweep = 1'b1;
+        walk_kind_pivot = walk_pivot + 3'd1;
+      end
+      WALK_TRAIL_REST: begin
+        walk_sweep = 1'b1;
+        walk_kind = SWEEP_TRAIL;
+        walk_outer_first = 6'(walk_pivot) + 6'd2;
+        walk_outer_last = 6'd6;
+      end
+      WALK_BACK: begin
+        walk_sweep = 1'b1;
+        walk_kind = SWEEP_BACK;
+        walk_delay = (walk_row >= 4'd6) ? 3'd0 : 3'd6;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // A sweep follows the one still issuing; a change of the lane delay waits
+  // until the lanes are empty, since it moves the tap under terms in flight
+  assign walk_can_start = ~sweep_issuing & ~shared_1.active & ~shared_2.active
+                        & ((walk_delay == sweep_delay) | (pending == 10'd0));
+
+  always_comb begin
+    lc_clear = 1'b1;
+    for (int e = 0; e < 8; e++) begin
+      if (pending_l[walk_pivot[0]][e]) begin
+        lc_clear = 1'b0;
+      end
+    end
+  end
+
+  assign walk_copy = (walk_state == WALK_COPY) & ~sweep_issuing & lc_clear;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      walk_state <= WALK_IDLE;
+    end else begin
+      case (walk_state)
+        WALK_IDLE: begin
+          if (walk_start) begin
+            walk_pivot <= 3'd0;
+            walk_row <= 4'd7;
+            walk_state <= WALK_QCOL0;
+          end
+        end
+        WALK_QCOL0: begin
+          if (walk_can_start) begin
+            walk_state <= WALK_L;
+          end
+        end
+        WALK_L: begin
+          if (walk_can_start) begin
+            walk_state <= WALK_COPY;
+          end
+        end
+        WALK_COPY: begin
+          if (walk_copy) begin
+            walk_state <= (walk_pivot == 3'd6) ? WALK_BACK : WALK_TRAIL_FIRST;
+          end
+        end
+        WALK_TRAIL_FIRST: begin
+          if (walk_can_start) begin
+            walk_state <= (walk_pivot <= 3'd4) ? WALK_TRAIL_REST : WALK_QCOL;
+          end
+        end
+        WALK_TRAIL_REST: begin
+          if (walk_can_start) begin
+            walk_state <= WALK_QCOL;
+          end
+        end
+        WALK_QCOL: begin
+          if (walk_can_start) begin
+            walk_pivot <= walk_pivot + 3'd1;
+            walk_state <= WALK_L;
+          end
+        end
+        WALK_BACK: begin
+          if (walk_can_start) begin
+            if (walk_row == 4'd0) begin
+              walk_state <= WALK_DONE;
+            end else begin
+              walk_row <= walk_row - 4'd1;
+            end
+          end
+        end
+        default: begin
+          if (walk_start) begin
+            walk_pivot <= 3'd0;
+            walk_row <= 4'd7;
+            walk_state <= WALK_QCOL0;
+          end
+        end
+      endcase
+    end
+  end
+
+  // q columns issued
+  always_ff @(posedge clk) begin
+    if (walk_start) begin
+      qcol_count <= 4'd0;
+    end else if (sweep_issuing & ~sweep_advance) begin
+      qcol_count <= qcol_count;
+    end else if (sweep_issuing & (sweep_kind == SWEEP_QCOL) & (sweep_term == sweep_terms - 7'd1)
+                 & (sweep_group == sweep_groups - 7'd1) & (sweep_outer == sweep_outer_end)) begin
+      qcol_count <= 4'(pivot) + 4'd1;
+    end
+  end
+
+  // Pivot process: clamp D_j and start its reciprocal in one cycle, then
+  // write r16_j. A second process issues the diagonal updates pivot by pivot,
+  // D_(j+1) first, so the next clamp waits only for that one.
+  assign clamped_pivot = sf_less_equal(pivot_floor, vector_d_data) ? vector_d_data : pivot_floor;
+  assign diagonal_final = (pivot_j == 3'd0) | (update_j >= pivot_j)
+                        | ((update_j == pivot_j - 3'd1) & (update_i > 4'(pivot_j))) | ~update_active;
+  assign pivot_fire = (pivot_state == PV_CLAMP) & ~pending_d[pivot_j] & diagonal_final;
+  assign pivot_recip_valid = pivot_fire;
+  assign pivot_recip_operand = clamped_pivot;
+  assign pivot_update_index = update_i[2:0];
+  assign update_index = pivot_update_index;
+  // The first update of a pivot leaves in the cycle its reciprocal returns
+  assign update_r16_ready = (recip_count > 4'(update_j)) | (pivot_recip_done & (pivot_j == update_j));
+  assign pivot_update = update_active & update_r16_ready & (qcol_count > 4'(update_j))
+                      & ~pending_q[update_i[2:0]] & ~pending_d[update_i[2:0]];
+  assign pivot_r16 = (recip_count > 4'(update_j)) ? r16_buffer[update_j[0]] : pair_cf;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pivot_state <= PV_IDLE;
+      update_active <= 1'b0;
+    end else begin
+      case (pivot_state)
+        PV_CLAMP: begin
+          if (pivot_fire) begin
+            if (~sf_less_equal(pivot_floor, vector_d_data)) begin
+              clamp_status_pivot <= 1'b1;
+            end
+            pivot_state <= PV_WAIT;
+          end
+        end
+        PV_WAIT: begin
+          if (pivot_recip_done) begin
+            r16_buffer[pivot_j[0]] <= pair_cf;
+            recip_count <= 4'(pivot_j) + 4'd1;
+            pivot_j <= pivot_j + 3'd1;
+            pivot_state <= (pivot_j == 3'd7) ? PV_DONE : PV_CLAMP;
+          end
+        end
+        default: begin
+        end
+      endcase
+      if (pivot_update) begin
+        if (update_i == 4'd7) begin
+          update_count_done <= 4'(update_j) + 4'd1;
+          update_j <= update_j + 3'd1;
+          update_i <= 4'(update_j) + 4'd2;
+          if (update_j == 3'd6) begin
+            update_active <= 1'b0;
+          end
+        end else begin
+          update_i <= update_i + 4'd1;
+        end
+      end
+      if (pivot_start) begin
+        pivot_j <= 3'd0;
+        pivot_state <= PV_CLAMP;
+        update_active <= 1'b1;
+        update_j <= 3'd0;
+        update_i <= 4'd1;
+      end
+      if (walk_start) begin
+        recip_count <= 4'd0;
+        update_count_done <= 4'd0;
+        clamp_status_pivot <= 1'b0;
+      end
+    end
+  end
+
+  // Diagonal updates in flight
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int e = 0; e < 8; e++) begin
+        pending_d[e] <= 1'b0;
+      end
+    end else begin
+      if (update_5) begin
+        pending_d[update_index_5] <= 1'b0;
+      end
+      if (pivot_update) begin
+        pending_d[pivot_update_index] <= 1'b1;
+      end
+    end
+  end
+
+  // Pivot recurrence: from the reciprocal of D_j to that of D_(j+1) takes at
+  // most 14 cycles whenever q_(j+1,j) was ready when r16_j came back
+  logic [5:0] recurrence_cycles;
+  logic       recurrence_waited;
+
+  always_ff @(posedge clk) begin
+    if (rst | pivot_start) begin
+      recurrence_cycles <= '0;
+      recurrence_waited <= 1'b1;
+    end else begin
+      if (pivot_fire) begin
+        recurrence_cycles <= 6'd1;
+        recurrence_waited <= 1'b0;
+      end else if (recurrence_cycles != 6'd63) begin
+        recurrence_cycles <= recurrence_cycles + 6'd1;
+      end
+      if (update_active & (update_i == 4'(update_j) + 4'd1) & update_r16_ready & ~pivot_update) begin
+        recurrence_waited <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (~rst & pivot_fire & (pivot_j != 3'd0) & ~recurrence_waited) begin
+      assert (recurrence_cycles <= 6'd14)
+        else $error("pivot recurrence took %0d cycles", recurrence_cycles);
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // While the scalar unit sums the power of a bisection step, B is saved as
+  // a candidate in the free half of iter SRAM 1, and A and the diagonal of Y
+  // are loaded for the next SOLVE. A feasible step then only flips the half
+  // that holds the best B.
+
+  typedef enum logic [2:0] {
+    PREP_IDLE,
+    PREP_SAVE,
+    PREP_LOADA,
+    PREP_YDIAG,
+    PREP_DONE
+  } prep_t;
+
+  prep_t prep_state;
+  logic  prep_start;
+  logic  prep_sweep;
+  logic  prep_busy;
+  logic  prep_clear;
+  sweep_t prep_kind;
+
+  assign prep_busy = (prep_state != PREP_IDLE) & (prep_state != PREP_DONE);
+  assign prep_sweep = prep_busy & ~sweep_busy & ~sweep_start_main;
+
+  always_comb begin
+    case (prep_state)
+      PREP_LOADA: prep_kind = SWEEP_LOADA;
+      PREP_YDIAG: prep_kind = SWEEP_YDIAG;
+      default: prep_kind = SWEEP_BSAVE;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      prep_state <= PREP_IDLE;
+    end else if (prep_start) begin
+      prep_state <= PREP_SAVE;
+    end else begin
+      case (prep_state)
+        PREP_SAVE: if (prep_sweep) prep_state <= PREP_LOADA;
+        PREP_LOADA: if (prep_sweep) prep_state <= PREP_YDIAG;
+        PREP_YDIAG: if (prep_sweep) prep_state <= PREP_DONE;
+        PREP_DONE: if (walk_start | prep_clear) prep_state <= PREP_IDLE;
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Program state machine
+
+  typedef enum logic [6:0] {
+    IDLE,
+    LOAD_CONFIG,
+    GRAM_LOAD,
+    GRAM_STREAM,
+    GRAM_COPY,
+    GRAM_DONE,
+    ZF_SETUP,
+    ZF_SOLVE,
+    ZF_POWER,
+    ZF_CHECK,
+    ZF_VALUES,
+    ZF_STEP,
+    ZF_DECIDE,
+    ZF_MOVE,
+    ZF_BETA_READ,
+    ZF_BETA,
+    IT_RECIP_P,
+    IT_T,
+    IT_Q,
+    IT_Z,
+    IT_USER,
+    IT_MAX,
+    IT_ON,
+    IT_OFF,
+    IT_W,
+    IT_MU_HI,
+    IT_SAVE_HI,
+    IT_MID,
+    IT_POWER,
+    IT_DECIDE,
+    IT_NEXT_STEP,
+    IT_LOAD_BEST,
+    FINAL_T,
+    FINAL_NV,
+    FINAL_EXPONENTS,
+    OUT_WAIT,
+    OUT_SWEEP,
+    OUT_POST,
+    SOLVE_LOADA,
+    SOLVE_YDIAG,
+    SOLVE_D,
+    SOLVE_FACTOR,
+    POWER_P1,
+    POWER_Q,
+    POWER_INIT
+  } state_t;
+
+
+  state_t      state;
+  state_t      solve_return;
+  state_t      power_return;
+  logic        entered;
+  logic [3:0]  iteration;
+  logic [3:0]  step_count;
+  logic [3:0]  user;
+  logic [34:0] gain_max;
+  logic        move_high;
+  logic        post_id;
+  logic [1:0]  release_id;
+
+  // One-cycle start of an engine in the first cycle of a state
+  always_comb begin
+    sweep_start = 1'b0;
+    sweep_start_kind = SWEEP_GRAM;
+    sweep_start_pivot = walk_pivot;
+    sweep_start_row = walk_row;
+    sweep_start_outer_first = 6'(walk_pivot) + 6'd1;
+    sweep_start_outer_last = 6'(walk_pivot) + 6'd1;
+    list_start = 1'b0;
+    list_start_address = LIST_CONFIG;
+    list_user_next = user[2:0];
+    fsm_read_a = REG_T1;
+    fsm_read_b = REG_P;
+    if (~entered) begin
+      case (state)
+        LOAD_CONFIG: begin
+          list_start = 1'b1;
+          list_start_address = LIST_CONFIG;
+        end
+        GRAM_LOAD: begin
+          sweep_start = 1'b1;
+          sweep_start_kind = SWEEP_ROWLOAD;
+        end
+        GRAM_STREAM: begin
+          sweep_start = 1'b1;
+          sweep_start_kind = SWEEP_GRAM;
+        end
+        GRAM_COPY: begin
+          sweep_start = 1'b1;
+          sweep_start_kind = SWEEP_GCOPY;
+        end
+        ZF_SETUP: begin
+          list_start = 1'b1;
+          list_start_address = (user == 4'd8) ? LIST_MU_VALUE : LIST_DELTA_ONE;
+        end
+        ZF_MOVE: begin
+          list_start = 1'b1;
+          list_start_address = move_high ? LIST_HI_MID : LIST_LO_MID;
+        end
+        ZF_VALUES: begin
+          list_start = 1'b1;
+          list_start_address = LIST_ZF_SETUP;
+        end
+        ZF_STEP: begin
+          list_start = 1'b1;
+          list_start_address = LIST_ZF_STEP;
+        end
+        ZF_BETA: begin
+          sweep_start = 1'b1;
+          sweep_start_kind = SWEEP_BETA;
+        end
+        IT_RECIP_P: begin
+          list_start = 1'b1;
+          list_start_address = LIST_RECIP_P;
+        end
+        IT_T, FINAL_T: begin
+          sweep_start = 1'b1;
+          sweep_start_kind = SWEEP_T;
+        end
+        IT_Q: begin
+          sweep_start = 1'b1;
+          sweep_start_kind = SWEEP_Q;
+        end
+        IT_Z: begin
+          sweep_start = 1'b1;
+          sweep_start_kind = SWEEP_Z;
+        end
+        IT_USER: begin
+          list_start = 1'b1;
+          list_start_address = LIST_USER;
+        end
+        IT_OFF: begin
+          list_start = (user < 4'd8) & user_live[user[2:0]] & ~user_on[user[2:0]];
+          list_start_address = LIST_OFF;
+        end
+        IT_W: begin
+          list_start = (user == 4'd8) | ((user < 4'd8) & user_on[user[2:0]]);
+          list_start_address = (user == 4'd8) ? LIST_W_INIT : LIST_W_USER;
+        end
+        IT_MU_HI: begin
+          list_start = 1'b1;
+          list_start_address = LIST_MU_HI;
+        end
+        IT_SAVE_HI: begin
+          sweep_start = 1'b1;
+          sweep_start_kind = SWEEP_BSAVE;
+        end
+        IT_MID: begin
+          list_start = 1'b1;
+          list_start_address = LIST_MID;
+        end
+        IT_NEXT_STEP: begin
+          list_start = 1'b1;
+          list_start_address = move_high ? LIST_HI_MID : LIST_LO_MID;
+        end
+        IT_LOAD_BEST: begin
+          sweep_start = 1'b1;
+          sweep_start_kind = SWEEP_BLOAD;
+        end
+        FINAL_NV: begin
+          sweep_start = 1'b1;
+          sweep_start_kind = SWEEP_NV;
+        end
+        OUT_SWEEP: begin
+          sweep_start = 1'b1;
+          sweep_start_kind = SWEEP_OUT;
+        end
+        SOLVE_LOADA: begin
+          sweep_start = prep_state != PREP_DONE;
+          sweep_start_kind = SWEEP_LOADA;
+        end
+        SOLVE_YDIAG: begin
+          sweep_start = 1'b1;
+          sweep_start_kind = SWEEP_YDIAG;
+        end
+        SOLVE_D: begin
+          list_start = 1'b1;
+          list_start_address = LIST_D_ALL;
+          list_user_next = 3'd0;
+        end
+        POWER_P1: begin
+          sweep_start = 1'b1;
+          sweep_start_kind = SWEEP_P1;
+        end
+        POWER_Q: begin
+          sweep_start = 1'b1;
+          sweep_start_kind = SWEEP_POWQ;
+        end
+        POWER_INIT: begin
+          list_start = 1'b1;
+          list_start_address = LIST_POWER_ALL;
+          list_user_next = 3'd0;
+        end
+        default: begin
+        end
+      endcase
+    end
+    sweep_start_main = sweep_start;
+    if (prep_sweep) begin
+      sweep_start = 1'b1;
+      sweep_start_kind = prep_kind;
+    end
+    if (walk_sweep & walk_can_start) begin
+      sweep_start = 1'b1;
+      sweep_start_kind = walk_kind;
+      sweep_start_pivot = walk_kind_pivot;
+      sweep_start_outer_first = walk_outer_first;
+      sweep_start_outer_last = walk_outer_last;
+    end
+    case (state)
+      ZF_CHECK: fsm_read_a = REG_T1;
+      ZF_DECIDE: begin
+        fsm_read_a = REG_T0;
+        fsm_read_b = REG_P;
+      end
+      ZF_BETA_READ: fsm_read_a = REG_LO;
+      IT_MAX, IT_ON: fsm_read_a = user_register(REG_G, 1'b1, user[2:0]);
+      IT_DECIDE: begin
+        fsm_read_a = REG_T1;
+        fsm_read_b = REG_P;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  logic engines_idle;
+  assign engines_idle = sweep_done & list_done & ~sweep_start & ~list_start & ~prep_busy;
+
+  assign walk_start = ((state == SOLVE_YDIAG) | ((state == SOLVE_LOADA) & (prep_state == PREP_DONE))) & entered & engines_idle;
+  assign prep_start = (state == POWER_INIT) & ~entered & (power_return == IT_DECIDE);
+  assign prep_clear = state == IT_LOAD_BEST;
+  assign pivot_start = (state == SOLVE_D) & entered & list_done;
+
+  // Vector reads
+  always_comb begin
+    vector_index = shared_2.item[2:0];
+    if (list_active) begin
+      vector_index = list_user;
+    end else if (pivot_state == PV_CLAMP) begin
+      vector_index = pivot_j;
+    end else if (state == FINAL_EXPONENTS) begin
+      vector_index = user[2:0];
+    end
+  end
+
+  // Register file writes of the sequencer: results split across lanes, the
+  // pivot unit, scalar stores and the starting values
+  always_comb begin
+    write_q = wb_q;
+    write_q_index = wb_q_index;
+    write_q_data = wb_q_data;
+    write_c = scalar_store_c;
+    write_c_index = list_user;
+    write_c_data = scalar_store_c_data;
+    if ((state == ZF_SETUP) & (user < 4'd8)) begin
+      write_c = 1'b1;
+      write_c_index = user[2:0];
+      write_c_data = CF_ONE;
+    end
+    write_d = update_5;
+    write_d_index = update_index_5;
+    write_d_data = update_d_5;
+    if (scalar_store_d) begin
+      write_d = 1'b1;
+      write_d_index = list_user;
+      write_d_data = ((step.store == STORE_D_ON) & ~user_on[list_user]) ? SF_ONE : scalar_read_data_a;
+    end
+    write_r = pivot_recip_done;
+    write_r_index = pivot_j;
+    write_r_data = pair_cf;
+    write_yj = pivot_fire;
+    write_yj_index = {pivot_j[0], pivot_j};
+    write_yj_data = vector_c_data;
+    copy_l = walk_copy;
+    copy_l_column = walk_pivot;
+  end
+
+  // Exponents of c for the scale of p1
+  always_ff @(posedge clk) begin
+    if (write_c) begin
+      c_exponent[write_c_index] <= $signed(write_c_data[39:32]);
+    end
+  end
+
+  // SRAM ports
+  always_comb begin
+    chan_read = shared_g.chan_read;
+    chan_read_id = buffer_pointer;
+    chan_addr = shared_g.chan_addr;
+    iter_enable = shared_g.iter_read | copy_iter_write;
+    iter_write = copy_iter_write;
+    iter_addr[0] = copy_iter_write[0] ? copy_iter_addr[0] : shared_g.iter_addr0;
+    iter_addr[1] = copy_iter_write[1] ? copy_iter_addr[1] : shared_g.iter_addr1;
+    iter_write_data[0] = copy_iter_data[0];
+    iter_write_data[1] = copy_iter_data[1];
+    out_write = wb_out;
+    out_write_id = out_pointer;
+    out_addr = wb_out_tag[8:1];
+    out_write_data = {wb_out_data, 32'd0};
+    for (int l = 0; l < LANES; l++) begin
+      if (wb_out_lane == 3'(l)) begin
+        out_write_data[31:0] = out_even[l];
+      end
+    end
+  end
+
+  // One CF converter and one component converter serve every user, since
+  // their uses never meet in a cycle: r16 when a reciprocal returns, CF(beta)
+  // once per subband and c_k in the user lists; the Gram diagonal and T_kk
+  always_comb begin
+    pair_real = scalar_read_data_a;
+    pair_imag = scalar_read_data_b;
+    if (pivot_recip_done) begin
+      pair_real = pivot_recip_result;
+      pair_imag = SF_ZERO;
+    end else if (state == ZF_BETA_READ) begin
+      pair_imag = SF_ZERO;
+    end
+  end
+
+  assign pair_cf = cf_of_pair(pair_real, pair_imag);
+  assign component_value = (list_active & (step.source == SOURCE_T_IM)) ? copy_read_data[31:16] : copy_read_data[15:0];
+  assign component_sf = sf_of_component(component_value, copy_read_data[39:32]);
+
+  // Header of the precoder packet
+  always_comb begin
+    out_header = {8'h03, subband_index, clamp_status, 1'b0, 48'd0};
+    for (int jj = 0; jj < 8; jj++) begin
+      out_header[6*jj +: 6] = column_exponent[jj];
+    end
+  end
+
+  assign out_post_id = post_id;
+  assign out_count = config_count;
+  assign buffer_release_id = release_id;
+
+  // SF of a Gram diagonal entry, and of the parts of T_kk
+  logic [34:0] diagonal_sf;
+
+  assign diagonal_sf = component_sf;
+
+  // Zero-forcing start exponent: smallest b with 2^(2b) p0 >= P
+  logic signed [11:0] start_exponent;
+  logic signed [11:0] start_difference;
+
+  assign start_difference = 12'($signed(config_power[33:24])) - 12'($signed(scalar_read_data_a[33:24]))
+                          + 12'(scalar_read_data_a[23:0] < config_power[23:0]);
+  assign start_exponent = (start_difference + 12'sd1) >>> 1;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state <= IDLE;
+      entered <= 1'b0;
+      buffer_pointer <= 2'd0;
+      out_pointer <= 1'b0;
+      buffer_release <= 1'b0;
+      out_post <= 1'b0;
+    end else begin
+      buffer_release <= 1'b0;
+      out_post <= 1'b0;
+      entered <= 1'b1;
+      case (state)
+        IDLE: begin
+          if (buffer_full[buffer_pointer]) begin
+            subband_index <= buffer_index[6*buffer_pointer +: 6];
+            channel_exponent <= 8'({3'd0, buffer_exponent[5*buffer_pointer +: 5]}) - 8'd16;
+            {config_count, config_iterations, config_steps} <= buffer_config[78*buffer_pointer+64 +: 14];
+            config_power <= {1'b0, 10'($signed(buffer_config[78*buffer_pointer+56 +: 8])), buffer_config[78*buffer_pointer+32 +: 24]};
+            config_sigma2 <= {1'b0, 10'($signed(buffer_config[78*buffer_pointer+24 +: 8])), buffer_config[78*buffer_pointer +: 24]};
+            clamp_status <= 1'b0;
+            state <= LOAD_CONFIG;
+            entered <= 1'b0;
+          end
+        end
+
+        LOAD_CONFIG: begin
+          if (entered & engines_idle) begin
+            sweep_pass <= 4'd0;
+            state <= GRAM_LOAD;
+            entered <= 1'b0;
+          end
+        end
+
+        // Gram: rows 2p and 2p+1 are buffered, every later row streams past
+        GRAM_LOAD: begin
+          if (entered & engines_idle) begin
+            state <= GRAM_STREAM;
+            entered <= 1'b0;
+          end
+        end
+
+        GRAM_STREAM: begin
+          if (entered & engines_idle) begin
+            entered <= 1'b0;
+            if (sweep_pass == 4'd3) begin
+              gram_max <= SF_ZERO;
+              state <= GRAM_COPY;
+            end else begin
+              sweep_pass <= sweep_pass + 4'd1;
+              state <= GRAM_LOAD;
+            end
+          end
+        end
+
+        GRAM_COPY: begin
+          if (copy_diagonal & shared_2.copy) begin
+            gram_diagonal[copy_diagonal_index] <= diagonal_sf;
+            if (~sf_less_equal(diagonal_sf, gram_max)) begin
+              gram_max <= diagonal_sf;
+            end
+          end
+          if (entered & engines_idle) begin
+            state <= GRAM_DONE;
+          end
+        end
+
+        GRAM_DONE: begin
+          pivot_floor <= sf_scale(gram_max, -12'sd24);
+          fsm_value <= sf_scale(gram_max, -12'sd14);
+          user_on <= 8'hff;
+          user <= 4'd0;
+          state <= ZF_SETUP;
+          entered <= 1'b0;
+        end
+
+        // Zero-forcing start: every user on, Delta = 1, c = 1, mu = eps
+        ZF_SETUP: begin
+          if (entered & engines_idle) begin
+            entered <= 1'b0;
+            if (user == 4'd8) begin
+              state <= ZF_SOLVE;
+            end else begin
+              user <= user + 4'd1;
+            end
+          end
+        end
+
+        ZF_SOLVE: begin
+          solve_return <= ZF_POWER;
+          state <= SOLVE_LOADA;
+          entered <= 1'b0;
+        end
+
+        ZF_POWER: begin
+          power_return <= ZF_CHECK;
+          state <= POWER_P1;
+          entered <= 1'b0;
+        end
+
+        // p0 in REG_T1
+        ZF_CHECK: begin
+          entered <= 1'b0;
+          if ((scalar_read_data_a[23:0] == 24'd0) | scalar_read_data_a[34]) begin
+            clamp_status <= 1'b1;
+            beta_cf <= CF_ONE;
+            state <= ZF_BETA;
+          end else begin
+            fsm_value <= sf_scale(SF_ONE, start_exponent - 12'sd1);
+            fsm_value_hi <= sf_scale(SF_ONE, start_exponent);
+            step_count <= 4'd0;
+            state <= ZF_VALUES;
+          end
+        end
+
+        ZF_VALUES: begin
+          if (entered & engines_idle) begin
+            state <= ZF_STEP;
+            entered <= 1'b0;
+          end
+        end
+
+        ZF_STEP: begin
+          if (entered & engines_idle) begin
+            state <= ZF_DECIDE;
+            entered <= 1'b0;
+          end
+        end
+
+        // SMUL(SMUL(mid, mid), p0) <= P moves lo up
+        ZF_DECIDE: begin
+          move_high <= ~sf_less_equal(scalar_read_data_a, scalar_read_data_b);
+          step_count <= step_count + 4'd1;
+          state <= ZF_MOVE;
+          entered <= 1'b0;
+        end
+
+        ZF_MOVE: begin
+          if (entered & engines_idle) begin
+            state <= (step_count == config_steps) ? ZF_BETA_READ : ZF_STEP;
+            entered <= 1'b0;
+          end
+        end
+
+        ZF_BETA_READ: begin
+          beta_cf <= pair_cf;
+          state <= ZF_BETA;
+          entered <= 1'b0;
+        end
+
+        ZF_BETA: begin
+          if (entered & engines_idle) begin
+            state <= IT_RECIP_P;
+            entered <= 1'b0;
+          end
+        end
+
+        // Iterations
+        IT_RECIP_P: begin
+          if (entered & engines_idle) begin
+            iteration <= 4'd0;
+            state <= IT_T;
+            entered <= 1'b0;
+          end
+        end
+
+        IT_T: begin
+          if (entered & engines_idle) begin
+            state <= IT_Q;
+            entered <= 1'b0;
+          end
+        end
+
+        IT_Q: begin
+          if (entered & engines_idle) begin
+            state <= IT_Z;
+            entered <= 1'b0;
+          end
+        end
+
+        IT_Z: begin
+          if (entered & engines_idle) begin
+            user <= 4'd0;
+            state <= IT_USER;
+            entered <= 1'b0;
+          end
+        end
+
+        IT_USER: begin
+          if (entered & engines_idle) begin
+            entered <= 1'b0;
+            if (user == 4'd7) begin
+              user <= 4'd0;
+              gain_max <= SF_ZERO;
+              state <= IT_MAX;
+            end else begin
+              user <= user + 4'd1;
+            end
+          end
+        end
+
+        IT_MAX: begin
+          if (~sf_less_equal(scalar_read_data_a, gain_max)) begin
+            gain_max <= scalar_read_data_a;
+          end
+          if (user == 4'd7) begin
+            user <= 4'd0;
+            state <= IT_ON;
+          end else begin
+            user <= user + 4'd1;
+          end
+        end
+
+        IT_ON: begin
+          user_on[user[2:0]] <= user_live[user[2:0]] & sf_less_equal(sf_scale(gain_max, -12'sd16), scalar_read_data_a);
+          if (user == 4'd7) begin
+            user <= 4'd0;
+            state <= IT_OFF;
+            entered <= 1'b0;
+          end else begin
+            user <= user + 4'd1;
+          end
+        end
+
+        IT_OFF: begin
+          if (entered & engines_idle) begin
+            entered <= 1'b0;
+            if (user == 4'd7) begin
+              user <= 4'd8;
+              state <= IT_W;
+            end else begin
+              user <= user + 4'd1;
+            end
+          end
+        end
+
+        IT_W: begin
+          if (entered & engines_idle) begin
+            entered <= 1'b0;
+            if (user == 4'd7) begin
+              state <= IT_MU_HI;
+            end else begin
+              user <= (user == 4'd8) ? 4'd0 : (user + 4'd1);
+            end
+          end
+        end
+
+        IT_MU_HI: begin
+          if (entered & engines_idle) begin
+            solve_return <= IT_SAVE_HI;
+            state <= SOLVE_LOADA;
+            entered <= 1'b0;
+          end
+        end
+
+        IT_SAVE_HI: begin
+          if (entered & engines_idle) begin
+            best_area <= ~best_area;
+            step_count <= 4'd0;
+            state <= IT_MID;
+            entered <= 1'b0;
+          end
+        end
+
+        IT_MID: begin
+          if (entered & engines_idle) begin
+            solve_return <= IT_POWER;
+            state <= SOLVE_LOADA;
+            entered <= 1'b0;
+          end
+        end
+
+        IT_POWER: begin
+          power_return <= IT_DECIDE;
+          state <= POWER_P1;
+          entered <= 1'b0;
+        end
+
+        IT_DECIDE: begin
+          move_high <= sf_less_equal(scalar_read_data_a, scalar_read_data_b);
+          step_count <= step_count + 4'd1;
+          if (sf_less_equal(scalar_read_data_a, scalar_read_data_b)) begin
+            best_area <= ~best_area;
+          end
+          state <= IT_NEXT_STEP;
+          entered <= 1'b0;
+        end
+
+        IT_NEXT_STEP: begin
+          if (entered & engines_idle) begin
+            entered <= 1'b0;
+            state <= (step_count == config_steps) ? IT_LOAD_BEST : IT_MID;
+          end
+        end
+
+        IT_LOAD_BEST: begin
+          if (entered & engines_idle) begin
+            entered <= 1'b0;
+            if (iteration + 4'd1 == config_iterations) begin
+              state <= FINAL_T;
+            end else begin
+              iteration <= iteration + 4'd1;
+              state <= IT_T;
+            end
+          end
+        end
+
+        // Final T, column norms and output exponents
+        FINAL_T: begin
+          if (entered & engines_idle) begin
+            state <= FINAL_NV;
+            entered <= 1'b0;
+          end
+        end
+
+        FINAL_NV: begin
+          if (entered & engines_idle) begin
+            user <= 4'd0;
+            state <= FINAL_EXPONENTS;
+            entered <= 1'b0;
+          end
+        end
+
+        FINAL_EXPONENTS: begin
+          column_exponent[user[2:0]] <= output_exponent(vector_q_data[34:0]);
+          if (user == 4'd7) begin
+            state <= OUT_WAIT;
+          end else begin
+            user <= user + 4'd1;
+          end
+        end
+
+        OUT_WAIT: begin
+          if (out_free[out_pointer]) begin
+            state <= OUT_SWEEP;
+            entered <= 1'b0;
+          end
+        end
+
+        OUT_SWEEP: begin
+          if (entered & engines_idle) begin
+            state <= OUT_POST;
+          end
+        end
+
+        OUT_POST: begin
+          out_post <= 1'b1;
+          buffer_release <= 1'b1;
+          post_id <= out_pointer;
+          release_id <= buffer_pointer;
+          out_pointer <= ~out_pointer;
+          buffer_pointer <= buffer_pointer + 2'd1;
+          state <= IDLE;
+        end
+
+        // SOLVE: form A, factor with the forward pass, back substitution.
+        // The sweep list starts once A and Y are loaded, and the pivot
+        // process once every D is formed.
+        SOLVE_LOADA: begin
+          if (entered & engines_idle) begin
+            user <= 4'd0;
+            state <= (prep_state == PREP_DONE) ? SOLVE_D : SOLVE_YDIAG;
+            entered <= 1'b0;
+          end
+        end
+
+        SOLVE_YDIAG: begin
+          if (entered & engines_idle) begin
+            user <= 4'd0;
+            state <= SOLVE_D;
+            entered <= 1'b0;
+          end
+        end
+
+        SOLVE_D: begin
+          if (entered & list_done) begin
+            entered <= 1'b0;
+            state <= SOLVE_FACTOR;
+          end
+        end
+
+        SOLVE_FACTOR: begin
+          if ((walk_state == WALK_DONE) & (pivot_state == PV_DONE) & ~update_active & sweep_done & ~sweep_start) begin
+            clamp_status <= clamp_status | clamp_status_pivot;
+            state <= solve_return;
+            entered <= 1'b0;
+          end
+        end
+
+        // POWER(B, mu): p1 to REG_T0, q_k to the q vector, result in REG_T1
+        POWER_P1: begin
+          if (entered & engines_idle) begin
+            state <= POWER_Q;
+            entered <= 1'b0;
+          end
+        end
+
+        POWER_Q: begin
+          if (entered & engines_idle) begin
+            state <= POWER_INIT;
+            entered <= 1'b0;
+          end
+        end
+
+        POWER_INIT: begin
+          if (entered & list_done) begin
+            state <= power_return;
+            entered <= 1'b0;
+          end
+        end
+
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+endmodule

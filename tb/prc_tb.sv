@@ -1,0 +1,863 @@
+// Self-checking testbench for prc against the reference cases in tests/cases
+`timescale 1ns / 1ps
+
+module prc_tb;
+
+  localparam int DEPTH = 32768;
+  localparam int PACKET_WORDS = 257;
+  localparam int RESET_COUNT = 35;
+  localparam int QUEUE_DEPTH = 16;
+  localparam int MAX_FAILURES = 10;
+  localparam int IDLE_LIMIT = 100000;
+  localparam int MAX_COMPLETIONS = 256;
+
+  localparam int PARSE_DISCARD = 0;
+  localparam int PARSE_HEADER = 1;
+  localparam int PARSE_CONFIG = 2;
+  localparam int PARSE_CHANNEL = 3;
+
+  // ports
+  logic clk_core = 1'b0;
+  logic rst_n = 1'b1;
+  logic chan_valid = 1'b0;
+  logic chan_ready;
+  logic chan_last = 1'b0;
+  logic [63:0] chan_data = '0;
+  logic prec_valid;
+  logic prec_ready = 1'b0;
+  logic prec_last;
+  logic [63:0] prec_data;
+  logic slot_strobe = 1'b0;
+  logic slot_done;
+  logic slot_error;
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in = '0;
+  logic [7:0] scan_out;
+
+  prc dut (
+    .clk_core(clk_core),
+    .rst_n(rst_n),
+    .chan_valid(chan_valid),
+    .chan_ready(chan_ready),
+    .chan_last(chan_last),
+    .chan_data(chan_data),
+    .prec_valid(prec_valid),
+    .prec_ready(prec_ready),
+    .prec_last(prec_last),
+    .prec_data(prec_data),
+    .slot_strobe(slot_strobe),
+    .slot_done(slot_done),
+    .slot_error(slot_error),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run settings
+  real period_ns = 0.889;
+  string test = "workload";
+  int seed = 1;
+  longint cycle = 0;
+  longint cycle_limit = 200000;
+  int failures = 0;
+
+  // case files, each loaded at its own base: count at base, words from base + 1
+  logic [64:0] source_words [0:DEPTH-1];
+  logic [64:0] expect_words [0:DEPTH-1];
+  int case_done = 0;
+  int case_error = 0;
+  int extra_done = 0;
+  int extra_error = 0;
+
+  // stimulus
+  logic [31:0] random_state = 32'h2545_f491;
+  bit source_enabled = 1'b0;
+  bit source_eager = 1'b0;
+  int source_ptr = 0;
+  int source_end = 0;
+  int source_next_ptr = 0;
+  int source_next_end = 0;
+  bit source_next_pending = 1'b0;
+  int source_position = 0;
+  logic [7:0] source_packet_type = '0;
+  int source_channel_headers = 0;
+  int source_gap = 0;
+  int input_gap_percent = 0;
+  int input_burst_rate = 0;
+  int input_burst_max = 1;
+
+  bit sink_enabled = 1'b0;
+  int sink_first = 0;
+  int sink_ptr = 0;
+  int sink_end = 0;
+  int sink_position = 0;
+  int sink_gap = 0;
+  int sink_packets = 0;
+  int output_stall_percent = 0;
+  int output_burst_rate = 0;
+  int output_burst_max = 1;
+  int strobe_permille = 0;
+  bit strobe_request = 1'b0;
+  int strobe_count = 0;
+
+  // switch made at the first edge of the next reset
+  bit reset_switch = 1'b0;
+  bit reset_continue = 1'b0;
+  int reset_source_ptr = 0;
+  int reset_source_end = 0;
+  int reset_sink_ptr = 0;
+  int reset_sink_end = 0;
+
+  // reset tracking
+  int fall_edges = 0;
+  int rise_edges = 0;
+  bit reset_seen = 1'b0;
+  logic reset_window;
+  logic judged;
+  assign reset_window = (!rst_n && fall_edges >= 1) || (rst_n && reset_seen && rise_edges <= 1);
+  // chan_ready is a flop behind the synchronized reset, so it is judged from
+  // the third edge after rst_n rises
+  assign judged = rst_n && reset_seen && rise_edges >= 3;
+
+  always @(posedge clk_core) begin
+    if (!rst_n) begin
+      fall_edges <= fall_edges + 1;
+      rise_edges <= 0;
+      reset_seen <= 1'b1;
+    end else begin
+      fall_edges <= 0;
+      if (rise_edges < 1000) rise_edges <= rise_edges + 1;
+    end
+  end
+
+  // reference parser and slot state
+  int parse_state = PARSE_DISCARD;
+  int parse_words = 0;
+  logic [5:0] parse_index = '0;
+  logic [5:0] header_count = '0;
+  logic [3:0] header_iterations = '0;
+  logic [3:0] header_steps = '0;
+  int config_count = RESET_COUNT;
+  int config_iterations = 4;
+  int config_steps = 8;
+  logic [5:0] queue_index [0:QUEUE_DEPTH-1];
+  int queue_count [0:QUEUE_DEPTH-1];
+  int queue_iterations [0:QUEUE_DEPTH-1];
+  int queue_steps [0:QUEUE_DEPTH-1];
+  int queue_head = 0;
+  int queue_tail = 0;
+  int accepted_count = 0;
+  int completed_count = 0;
+  int drop_events = 0;
+  int close_error_events = 0;
+  int done_events = 0;
+  bit slot_open = 1'b0;
+  bit slot_clamp = 1'b0;
+  bit have_previous = 1'b0;
+  logic [5:0] previous_index = '0;
+  logic [5:0] current_index = '0;
+  int current_count = RESET_COUNT;
+  bit nondefault_loops = 1'b0;
+  bit expect_done = 1'b0;
+  bit expect_error = 1'b0;
+  int idle_cycles = 0;
+
+  longint completion_cycle [0:MAX_COMPLETIONS-1];
+  int completions = 0;
+
+  function automatic logic [31:0] next_random();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic int random_below(int limit);
+    if (limit <= 1) return 0;
+    return int'(next_random() % limit);
+  endfunction
+
+  task automatic finish_run();
+    $display("%s ended at cycle %0d with %0d failures", test, cycle, failures);
+    if (failures == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  task automatic fail(input string message);
+    $display("BENCH FAIL cycle %0d: %s", cycle, message);
+    failures = failures + 1;
+    if (failures >= MAX_FAILURES) finish_run();
+  endtask
+
+  // case loading
+  task automatic load_case(input string name, input int base, output int in_first, output int in_last,
+                           output int out_first, output int out_last);
+    string path;
+    int fd;
+    int fields;
+    int in_count;
+    int out_count;
+    path = {"tests/cases/", name, ".in.hex"};
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fail({"cannot read ", path});
+      finish_run();
+    end
+    $fclose(fd);
+    $readmemh(path, source_words, base);
+    in_count = int'(source_words[base]);
+    path = {"tests/cases/", name, ".out.hex"};
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fail({"cannot read ", path});
+      finish_run();
+    end
+    $fclose(fd);
+    $readmemh(path, expect_words, base);
+    out_count = int'(expect_words[base]);
+    path = {"tests/cases/", name, ".txt"};
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fail({"cannot read ", path});
+      finish_run();
+    end
+    fields = $fscanf(fd, "done %d error %d", case_done, case_error);
+    $fclose(fd);
+    if (fields != 2) begin
+      fail({"cannot parse ", path});
+      finish_run();
+    end
+    if (in_count <= 0 || base + in_count >= DEPTH || out_count < 0 || base + out_count >= DEPTH ||
+        out_count % PACKET_WORDS != 0 || source_words[base + in_count][64] !== 1'b1 ||
+        (out_count > 0 && expect_words[base + out_count][64] !== 1'b1)) begin
+      fail($sformatf("case %s has bad word counts (%0d in, %0d out)", name, in_count, out_count));
+      finish_run();
+    end
+    cycle_limit = cycle_limit + 80000 * (out_count / PACKET_WORDS);
+    in_first = base + 1;
+    in_last = base + 1 + in_count;
+    out_first = base + 1;
+    out_last = base + 1 + out_count;
+    $display("case %s: %0d input words, %0d output packets, done %0d error %0d", name, in_count,
+             out_count / PACKET_WORDS, case_done, case_error);
+  endtask
+
+  // reference state after reset
+  task automatic clear_reference();
+    parse_state = PARSE_DISCARD;
+    parse_words = 0;
+    config_count = RESET_COUNT;
+    config_iterations = 4;
+    config_steps = 8;
+    queue_head = 0;
+    queue_tail = 0;
+    accepted_count = 0;
+    completed_count = 0;
+    drop_events = 0;
+    close_error_events = 0;
+    done_events = 0;
+    slot_open = 1'b0;
+    slot_clamp = 1'b0;
+    have_previous = 1'b0;
+    expect_done = 1'b0;
+    expect_error = 1'b0;
+    completions = 0;
+  endtask
+
+  task automatic drop_packet();
+    drop_events = drop_events + 1;
+    expect_error = 1'b1;
+  endtask
+
+  // parser rules on one transferred input word
+  task automatic parse_word(input logic [63:0] data, input logic last);
+    logic [7:0] kind;
+    logic legal;
+    case (parse_state)
+      PARSE_DISCARD: begin
+        if (last) parse_state = PARSE_HEADER;
+      end
+      PARSE_HEADER: begin
+        kind = data[63:56];
+        legal = data[55:48] == 8'hb5 && ((kind == 8'h00 && data[47:32] == 16'd0) ||
+                                         (kind == 8'h01 && data[47:32] == 16'd1) ||
+                                         (kind == 8'h02 && data[47:32] == 16'd256));
+        if (!legal) begin
+          drop_packet();
+          parse_state = last ? PARSE_HEADER : PARSE_DISCARD;
+        end else if (kind == 8'h00) begin
+          if (!last) begin
+            drop_packet();
+            parse_state = PARSE_DISCARD;
+          end
+        end else if (last) begin
+          drop_packet();
+        end else if (kind == 8'h01) begin
+          header_count = data[29:24];
+          header_iterations = data[23:20];
+          header_steps = data[19:16];
+          parse_state = PARSE_CONFIG;
+        end else begin
+          parse_index = data[29:24];
+          parse_words = 0;
+          parse_state = PARSE_CHANNEL;
+        end
+      end
+      PARSE_CONFIG: begin
+        if (!last) begin
+          drop_packet();
+          parse_state = PARSE_DISCARD;
+        end else begin
+          parse_state = PARSE_HEADER;
+          if (header_count == 0 || header_iterations == 0 || header_steps == 0 || !data[55] || !data[23]) begin
+            drop_packet();
+          end else begin
+            config_count = int'(header_count);
+            config_iterations = int'(header_iterations);
+            config_steps = int'(header_steps);
+            $display("configuration (%0d iterations, %0d steps, %0d per slot) taken at cycle %0d with %0d subbands held",
+                     config_iterations, config_steps, config_count, cycle, accepted_count - completed_count);
+          end
+        end
+      end
+      default: begin
+        parse_words = parse_words + 1;
+        if (parse_words < 256 && last) begin
+          drop_packet();
+          parse_state = PARSE_HEADER;
+        end else if (parse_words == 256 && !last) begin
+          drop_packet();
+          parse_state = PARSE_DISCARD;
+        end else if (parse_words == 256) begin
+          if (queue_tail - queue_head >= QUEUE_DEPTH) fail("reference queue overflow");
+          queue_index[queue_tail % QUEUE_DEPTH] = parse_index;
+          queue_count[queue_tail % QUEUE_DEPTH] = config_count;
+          queue_iterations[queue_tail % QUEUE_DEPTH] = config_iterations;
+          queue_steps[queue_tail % QUEUE_DEPTH] = config_steps;
+          queue_tail = queue_tail + 1;
+          accepted_count = accepted_count + 1;
+          parse_state = PARSE_HEADER;
+        end
+      end
+    endcase
+  endtask
+
+  // slot rules on one transferred output word
+  task automatic slot_word(input logic [63:0] data, input int position);
+    logic [5:0] index;
+    if (position == 0) begin
+      index = data[55:50];
+      if (queue_head == queue_tail) begin
+        fail($sformatf("precoder header %h with no channel packet accepted", data));
+        current_count = RESET_COUNT;
+      end else begin
+        if (queue_index[queue_head % QUEUE_DEPTH] != index) begin
+          fail($sformatf("precoder header index %0d, channel packet index %0d", index,
+                         queue_index[queue_head % QUEUE_DEPTH]));
+        end
+        current_count = queue_count[queue_head % QUEUE_DEPTH];
+        if (queue_iterations[queue_head % QUEUE_DEPTH] != 4 || queue_steps[queue_head % QUEUE_DEPTH] != 8) begin
+          nondefault_loops = 1'b1;
+        end
+        queue_head = queue_head + 1;
+      end
+      if (slot_open && have_previous && index <= previous_index) begin
+        expect_done = 1'b1;
+        expect_error = 1'b1;
+        done_events = done_events + 1;
+        close_error_events = close_error_events + 1;
+        slot_clamp = 1'b0;
+      end
+      if (!slot_open) slot_clamp = 1'b0;
+      slot_open = 1'b1;
+      slot_clamp = slot_clamp | data[49];
+      have_previous = 1'b1;
+      previous_index = index;
+      current_index = index;
+    end
+    if (position == PACKET_WORDS - 1) begin
+      completed_count = completed_count + 1;
+      if (int'(current_index) == current_count - 1) begin
+        expect_done = 1'b1;
+        done_events = done_events + 1;
+        if (slot_clamp) begin
+          expect_error = 1'b1;
+          close_error_events = close_error_events + 1;
+        end
+        slot_open = 1'b0;
+        slot_clamp = 1'b0;
+      end
+    end
+  endtask
+
+  // one clock edge: checks, then drive the next cycle
+  always @(posedge clk_core) begin
+    bit chan_fire;
+    bit prec_fire;
+    bit reset_edge;
+    bit gap;
+    bit fire_strobe;
+    logic [64:0] expected;
+    int scan;
+    string state_name;
+
+    cycle = cycle + 1;
+    chan_fire = chan_valid && chan_ready;
+    prec_fire = prec_valid && prec_ready;
+    reset_edge = !rst_n && fall_edges == 0;
+
+    if (chan_fire || prec_fire) idle_cycles = 0;
+    else idle_cycles = idle_cycles + 1;
+    if (idle_cycles == IDLE_LIMIT && (source_enabled || sink_enabled)) begin
+      fail($sformatf("watchdog: no transfer for %0d cycles (%0d of %0d words sent, %0d of %0d received)",
+                     IDLE_LIMIT, source_ptr, source_end, sink_ptr, sink_end));
+      finish_run();
+    end
+    if (cycle >= cycle_limit) begin
+      fail($sformatf("watchdog: cycle limit %0d reached", cycle_limit));
+      finish_run();
+    end
+
+    // pulses and ready against the reference
+    if (judged) begin
+      if (slot_done !== expect_done) begin
+        fail($sformatf("slot_done %b, expected %b", slot_done, expect_done));
+      end
+      if (slot_error !== expect_error) begin
+        fail($sformatf("slot_error %b, expected %b (drops %0d, closes with error %0d)", slot_error, expect_error,
+                       drop_events, close_error_events));
+      end
+      if (!chan_ready && (parse_state != PARSE_HEADER || accepted_count - completed_count < 4)) begin
+        case (parse_state)
+          PARSE_DISCARD: state_name = "discarding";
+          PARSE_HEADER: state_name = "waiting for a header";
+          default: state_name = "in a packet";
+        endcase
+        fail($sformatf("chan_ready low at edge %0d after rst_n rose, parser %s, at most %0d channel buffers held",
+                       rise_edges + 1, state_name, accepted_count - completed_count));
+      end
+    end
+    expect_done = 1'b0;
+    expect_error = 1'b0;
+
+    // input transfer
+    if (chan_fire) begin
+      source_ptr = source_ptr + 1;
+      if (source_position == 0) begin
+        source_packet_type = chan_data[63:56];
+        if (chan_data[63:56] == 8'h02) source_channel_headers = source_channel_headers + 1;
+      end
+      source_position = chan_last ? 0 : source_position + 1;
+      if (judged) parse_word(chan_data, chan_last);
+      if (source_eager && rst_n) begin
+        $display("first input word after reset taken at edge %0d after rst_n rose", rise_edges + 1);
+      end
+      source_eager = 1'b0;
+    end
+
+    // output transfer
+    if (prec_fire) begin
+      if (sink_ptr >= sink_end) begin
+        fail($sformatf("unexpected output word %h last %b", prec_data, prec_last));
+      end else begin
+        expected = expect_words[sink_ptr];
+        if (prec_data !== expected[63:0] || prec_last !== expected[64]) begin
+          fail($sformatf("output word %0d (packet %0d word %0d): expected %h last %b, got %h last %b",
+                         sink_ptr - sink_first, sink_packets, sink_position, expected[63:0], expected[64], prec_data,
+                         prec_last));
+        end
+      end
+      if (prec_last !== (sink_position == PACKET_WORDS - 1)) begin
+        fail($sformatf("prec_last %b on packet word %0d", prec_last, sink_position));
+      end
+      if (judged) slot_word(prec_data, sink_position);
+      if (sink_position == PACKET_WORDS - 1 && completions < MAX_COMPLETIONS) begin
+        completion_cycle[completions] = cycle;
+        completions = completions + 1;
+      end
+      sink_ptr = sink_ptr + 1;
+      if (sink_position == PACKET_WORDS - 1) begin
+        sink_position = 0;
+        sink_packets = sink_packets + 1;
+      end else begin
+        sink_position = sink_position + 1;
+      end
+    end
+
+    // strobe sampled at this edge
+    if (slot_strobe && judged) begin
+      strobe_count = strobe_count + 1;
+      if (slot_open) expect_error = 1'b1;
+    end
+
+    // first edge of a reset
+    if (reset_edge) begin
+      clear_reference();
+      source_eager = source_enabled;
+      if (reset_switch) begin
+        if (reset_continue && (source_position != 0 || (chan_valid && !chan_fire))) begin
+          scan = source_ptr;
+          while (scan < source_end && !source_words[scan][64]) scan = scan + 1;
+          source_end = scan + 1;
+          source_next_ptr = reset_source_ptr;
+          source_next_end = reset_source_end;
+          source_next_pending = 1'b1;
+        end else begin
+          source_ptr = reset_source_ptr;
+          source_end = reset_source_end;
+          source_next_pending = 1'b0;
+          source_position = 0;
+        end
+        sink_first = reset_sink_ptr;
+        sink_ptr = reset_sink_ptr;
+        sink_end = reset_sink_end;
+        reset_switch = 1'b0;
+      end
+      sink_position = 0;
+      sink_packets = 0;
+    end
+
+    // next input word
+    if (!(chan_valid && !chan_fire) || reset_edge) begin
+      if (source_ptr >= source_end && source_next_pending) begin
+        source_ptr = source_next_ptr;
+        source_end = source_next_end;
+        source_next_pending = 1'b0;
+        source_position = 0;
+      end
+      gap = 1'b0;
+      if (source_gap > 0) begin
+        source_gap = source_gap - 1;
+        gap = 1'b1;
+      end else if (random_below(100000) < input_burst_rate) begin
+        source_gap = 1 + random_below(input_burst_max);
+        gap = 1'b1;
+      end else if (random_below(100) < input_gap_percent) begin
+        gap = 1'b1;
+      end
+      if (source_eager) gap = 1'b0;
+      if (source_enabled && source_ptr < source_end && !gap) begin
+        chan_valid <= 1'b1;
+        chan_data <= source_words[source_ptr][63:0];
+        chan_last <= source_words[source_ptr][64];
+      end else begin
+        chan_valid <= 1'b0;
+        chan_data <= {next_random(), next_random()};
+        chan_last <= next_random() >= 32'h8000_0000;
+      end
+    end
+
+    // strobe, taken only in a cycle with no output transfer
+    fire_strobe = 1'b0;
+    if (judged && (strobe_request || random_below(1000) < strobe_permille)) begin
+      fire_strobe = 1'b1;
+      strobe_request = 1'b0;
+    end
+    slot_strobe <= fire_strobe;
+
+    // next output ready
+    gap = 1'b0;
+    if (sink_gap > 0) begin
+      sink_gap = sink_gap - 1;
+      gap = 1'b1;
+    end else if (random_below(100000) < output_burst_rate) begin
+      sink_gap = 1 + random_below(output_burst_max);
+      gap = 1'b1;
+    end else if (random_below(100) < output_stall_percent) begin
+      gap = 1'b1;
+    end
+    prec_ready <= sink_enabled && !gap && !fire_strobe;
+  end
+
+  // protocol rules
+  property hold_until_taken(logic valid, logic ready, logic [64:0] word);
+    @(posedge clk_core) disable iff (!rst_n || !reset_seen) (valid && !ready) |=> (valid && $stable(word));
+  endproperty
+
+  precoder_hold: assert property (hold_until_taken(prec_valid, prec_ready, {prec_last, prec_data}))
+    else fail("prec_valid dropped or prec_data changed before the word was taken");
+
+  channel_hold: assert property (hold_until_taken(chan_valid, chan_ready, {chan_last, chan_data}))
+    else fail("bench source broke the channel handshake");
+
+  reset_quiet: assert property (@(posedge clk_core) reset_window |-> !chan_ready && !prec_valid && !slot_done && !slot_error)
+    else fail($sformatf("during reset chan_ready %b prec_valid %b slot_done %b slot_error %b", $sampled(chan_ready),
+                        $sampled(prec_valid), $sampled(slot_done), $sampled(slot_error)));
+
+  // run sequencing
+  task automatic apply_reset(input int length);
+    rst_n = 1'b0;
+    repeat (length) @(negedge clk_core);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic wait_finished(input string name);
+    int drain;
+    do @(negedge clk_core);
+    while (!(source_ptr >= source_end && !source_next_pending && !chan_valid && sink_ptr >= sink_end));
+    drain = 0;
+    while (drain < 200) begin
+      @(negedge clk_core);
+      drain = drain + 1;
+    end
+    if (queue_head != queue_tail) fail($sformatf("%0d accepted channel packets gave no output", queue_tail - queue_head));
+    if (done_events != case_done + extra_done || drop_events + close_error_events != case_error + extra_error) begin
+      fail($sformatf("%s: slot_done %0d and slot_error events %0d (drops %0d), expected done %0d error %0d",
+                     name, done_events, drop_events + close_error_events, drop_events, case_done + extra_done,
+                     case_error + extra_error));
+    end
+    $display("%s: %0d output packets, slot_done %0d, drops %0d, closes with error %0d, strobes %0d", name,
+             sink_packets, done_events, drop_events, close_error_events, strobe_count);
+  endtask
+
+  // index after the given number of channel packets
+  function automatic int packet_end(input int first, input int last, input int packets);
+    int scan;
+    int seen;
+    bit start;
+    logic [7:0] kind;
+    scan = first;
+    seen = 0;
+    start = 1'b1;
+    kind = '0;
+    while (scan < last && seen < packets) begin
+      if (start) kind = source_words[scan][63:56];
+      start = source_words[scan][64];
+      if (start && kind == 8'h02) seen = seen + 1;
+      scan = scan + 1;
+    end
+    return scan;
+  endfunction
+
+  task automatic append_input(input int first, input int last, inout int tail);
+    for (int i = first; i < last; i++) begin
+      source_words[tail] = source_words[i];
+      tail = tail + 1;
+    end
+  endtask
+
+  task automatic append_output(input int first, input int last, inout int tail);
+    for (int i = first; i < last; i++) begin
+      expect_words[tail] = expect_words[i];
+      tail = tail + 1;
+    end
+  endtask
+
+  task automatic start_streams(input int in_first, input int in_last, input int out_first, input int out_last);
+    source_ptr = in_first;
+    source_end = in_last;
+    source_position = 0;
+    sink_first = out_first;
+    sink_ptr = out_first;
+    sink_end = out_last;
+    source_enabled = 1'b1;
+    sink_enabled = 1'b1;
+  endtask
+
+  task automatic random_stalls();
+    input_gap_percent = random_below(60);
+    input_burst_rate = random_below(20);
+    input_burst_max = 500 + random_below(3000);
+    output_stall_percent = random_below(60);
+    output_burst_rate = random_below(5);
+    output_burst_max = 1000 + random_below(16000);
+    $display("stalls: input %0d%% and %0d bursts per 100k cycles up to %0d, output %0d%% and %0d per 100k up to %0d",
+             input_gap_percent, input_burst_rate, input_burst_max, output_stall_percent, output_burst_rate,
+             output_burst_max);
+  endtask
+
+  // runs
+  initial begin
+    int in_first;
+    int in_last;
+    int out_first;
+    int out_last;
+    int post_in_first;
+    int post_in_last;
+    int post_out_first;
+    int post_out_last;
+    int target;
+    int word;
+    int in_tail;
+    int out_tail;
+    string post_name;
+    int worst;
+    int interval;
+
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    random_state = 32'h2545_f491 ^ (32'(seed) * 32'h9e37_79b9);
+    if (random_state == 0) random_state = 32'h1;
+    $display("prc_tb: test %s seed %0d period %0.3f ns", test, seed, period_ns);
+
+    fork
+      forever begin
+        #(period_ns / 2.0) clk_core = ~clk_core;
+      end
+    join_none
+
+    repeat (3) @(negedge clk_core);
+    apply_reset(4);
+    repeat (2) @(negedge clk_core);
+
+    case (test)
+      "workload": begin
+        load_case("workload", 0, in_first, in_last, out_first, out_last);
+        strobe_request = 1'b1;
+        start_streams(in_first, in_last, out_first, out_last);
+        wait_finished("workload");
+        if (nondefault_loops) fail("workload case is not at the default loop counts");
+        if (completions < 3) begin
+          fail("workload needs at least three subbands for a steady-state figure");
+        end else begin
+          worst = 0;
+          for (int i = 2; i < completions; i++) begin
+            interval = int'(completion_cycle[i] - completion_cycle[i - 1]);
+            $display("subband %0d out %0d cycles after subband %0d", i, interval, i - 1);
+            if (interval > worst) worst = interval;
+          end
+          $display("first subband out after %0d cycles", completion_cycle[0]);
+          $display("FIGURE subband_cycles %0d", worst);
+        end
+      end
+
+      // first workload subband, then the stalls case, whose index 0 closes the open slot short
+      "stalls": begin
+        load_case("workload", 0, in_first, in_last, out_first, out_last);
+        load_case("stalls", DEPTH / 4, post_in_first, post_in_last, post_out_first, post_out_last);
+        in_tail = DEPTH / 2;
+        append_input(in_first, packet_end(in_first, in_last, 1), in_tail);
+        append_input(post_in_first, post_in_last, in_tail);
+        out_tail = DEPTH / 2;
+        append_output(out_first, out_first + PACKET_WORDS, out_tail);
+        append_output(post_out_first, post_out_last, out_tail);
+        extra_done = 1;
+        extra_error = 1;
+        random_stalls();
+        strobe_permille = 1;
+        strobe_request = 1'b1;
+        start_streams(DEPTH / 2, in_tail, DEPTH / 2, out_tail);
+        wait_finished("workload and stalls");
+      end
+
+      // singular cases, then a pivot clamped in a bisection step
+      "singular": begin
+        load_case("singular", 0, in_first, in_last, out_first, out_last);
+        extra_done = case_done;
+        extra_error = case_error;
+        load_case("pivot_clamp", DEPTH / 4, post_in_first, post_in_last, post_out_first, post_out_last);
+        in_tail = DEPTH / 2;
+        append_input(in_first, in_last, in_tail);
+        append_input(post_in_first, post_in_last, in_tail);
+        out_tail = DEPTH / 2;
+        append_output(out_first, out_last, out_tail);
+        append_output(post_out_first, post_out_last, out_tail);
+        strobe_permille = 1;
+        start_streams(DEPTH / 2, in_tail, DEPTH / 2, out_tail);
+        wait_finished("singular and pivot_clamp");
+      end
+
+      "config_change", "hard": begin
+        load_case(test, 0, in_first, in_last, out_first, out_last);
+        strobe_permille = 1;
+        start_streams(in_first, in_last, out_first, out_last);
+        wait_finished(test);
+      end
+
+      "framing": begin
+        load_case("framing", 0, in_first, in_last, out_first, out_last);
+        input_gap_percent = 20;
+        output_stall_percent = 10;
+        strobe_permille = 2;
+        start_streams(in_first, in_last, out_first, out_last);
+        wait_finished("framing");
+      end
+
+      // reset in mid channel packet at the minimum length, source finishes its packet
+      "reset_input": begin
+        load_case("workload", 0, in_first, in_last, out_first, out_last);
+        load_case("reset_a", DEPTH / 2, post_in_first, post_in_last, post_out_first, post_out_last);
+        start_streams(in_first, in_last, out_first, out_last);
+        target = 2 + random_below(4);
+        word = 1 + random_below(255);
+        do @(negedge clk_core);
+        while (!(source_channel_headers >= target && source_packet_type == 8'h02 && source_position >= word));
+        $display("reset at cycle %0d, input word %0d of channel packet %0d, output word %0d", cycle,
+                 source_position, source_channel_headers, sink_ptr - out_first);
+        reset_switch = 1'b1;
+        reset_continue = 1'b1;
+        reset_source_ptr = post_in_first;
+        reset_source_end = post_in_last;
+        reset_sink_ptr = post_out_first;
+        reset_sink_end = post_out_last;
+        strobe_request = 1'b1;
+        apply_reset(4);
+        wait_finished("reset_a");
+      end
+
+      // reset in mid precoder packet at the minimum length, source restarts
+      "reset_output": begin
+        load_case("stalls", 0, in_first, in_last, out_first, out_last);
+        load_case("reset_b", DEPTH / 2, post_in_first, post_in_last, post_out_first, post_out_last);
+        output_stall_percent = 30;
+        start_streams(in_first, in_last, out_first, out_last);
+        target = 1 + random_below(255);
+        do @(negedge clk_core);
+        while (!(sink_packets >= 1 && sink_position == target));
+        $display("reset at cycle %0d, output word %0d of packet %0d", cycle, sink_position, sink_packets);
+        reset_switch = 1'b1;
+        reset_continue = 1'b0;
+        reset_source_ptr = post_in_first;
+        reset_source_end = post_in_last;
+        reset_sink_ptr = post_out_first;
+        reset_sink_end = post_out_last;
+        strobe_request = 1'b1;
+        apply_reset(4);
+        wait_finished("reset_b");
+      end
+
+      // random traffic, a reset of random length, a second one soon after at the minimum length
+      "reset_random": begin
+        load_case("stalls", 0, in_first, in_last, out_first, out_last);
+        post_name = seed % 2 == 1 ? "reset_a" : "reset_b";
+        load_case(post_name, DEPTH / 2, post_in_first, post_in_last, post_out_first, post_out_last);
+        random_stalls();
+        strobe_permille = 1;
+        start_streams(in_first, in_last, out_first, out_last);
+        if (seed % 2 == 1) begin
+          target = 8 + random_below(in_last - in_first - 16);
+          do @(negedge clk_core);
+          while (source_ptr - in_first < target);
+        end else begin
+          target = random_below(out_last - out_first);
+          do @(negedge clk_core);
+          while (sink_ptr - out_first < target);
+          repeat (random_below(64)) @(negedge clk_core);
+        end
+        $display("reset at cycle %0d, input word %0d, output word %0d", cycle, source_ptr - in_first,
+                 sink_ptr - out_first);
+        reset_switch = 1'b1;
+        reset_continue = random_below(2) == 1;
+        reset_source_ptr = post_in_first;
+        reset_source_end = post_in_last;
+        reset_sink_ptr = post_out_first;
+        reset_sink_end = post_out_last;
+        apply_reset(4 + random_below(40));
+        repeat (random_below(24)) @(negedge clk_core);
+        $display("second reset at cycle %0d", cycle);
+        reset_switch = 1'b1;
+        reset_continue = 1'b1;
+        apply_reset(4);
+        wait_finished(post_name);
+      end
+
+      default: begin
+        fail({"unknown test ", test});
+      end
+    endcase
+    finish_run();
+  end
+
+endmodule
