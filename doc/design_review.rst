@@ -28,7 +28,8 @@ Plan review
      - Each channel buffer keeps a copy of the configuration in force when
        its header arrived, and the subband uses its copy. Loop exits compare
        against the copied counts.
-     - bench run config_change
+     - bench run config_change (a change with three subbands held; a change
+       that lowers the iteration count of a running subband is not run yet)
    * - R2
      - Two identical users, a rank-4 channel or a zero user make G singular.
        The zero-forcing start divides by a pivot of zero and B collapses to
@@ -37,7 +38,7 @@ Plan review
      - The start factors G + eps I (eps = 2^-14 of the largest diagonal of
        G). Every pivot below d_min is clamped to d_min and sets the clamp
        status, which reaches the header and slot_error.
-     - bench run singular; cases in tests/cases/singular
+     - bench run singular (cases singular and pivot_clamp)
    * - R3
      - With a 30 dB gain spread WMMSE switches weak users off and Delta
        spreads by up to 1e13. Under one block exponent G rounds to zero and
@@ -110,7 +111,7 @@ Plan review
      - After reset the parser discards through the next chan_last, and the
        source sends a no-operation packet after every reset (C1). Illegal
        headers and misplaced chan_last drop the packet.
-     - bench runs reset and framing
+     - bench runs reset_input, reset_output, reset_random and framing
    * - R13
      - At 40 dB SINR, 1 - Re(conj(u_k) T_kk) cancels to zero or below, so
        w_k is undefined.
@@ -144,7 +145,8 @@ Second reading
      - high
      - The source sends a one-word no-operation packet after every reset,
        which the discard consumes.
-     - bench run reset (first access after reset)
+     - bench runs reset_input, reset_output and reset_random (a word is
+       offered while reset is held, so the first ready cycle transfers)
    * - C2
      - A slot strobe arrives while two subbands of the previous slot wait.
        A count latched at the strobe either never matches or counts old
@@ -152,14 +154,15 @@ Second reading
      - high
      - Subbands per slot travels in each buffer's configuration copy, and
        slots are counted by subband index. The strobe changes no count.
-     - bench slot checks in runs stalls and framing
+     - bench run stalls (random strobes, each checked against the open
+       slot)
    * - C3
      - A dropped channel packet leaves its slot one short, so slot_done never
        comes, and later outputs are taken for the wrong subband.
      - high
      - Channel and precoder headers carry the subband index, and a slot that
        lost a packet is closed short with slot_done and slot_error.
-     - bench run framing
+     - bench runs stalls (a slot closed short) and framing
    * - C4
      - The output exponent is taken from a T of the previous B, so a column
        that grew in the last update saturates.

@@ -287,6 +287,215 @@ Status
    clamped, or when step 2 found p0 <= 0. It reaches the output header and
    slot_error.
 
+Cycle schedule
+--------------
+
+The engine issues dot products to the lanes one term per lane and cycle. Column
+c of both register file planes belongs to lane c mod LANES, so a group of
+dot products hands lane l the columns l, l + LANES and so on, and every lane
+reads and writes its own columns in the same cycle. A group needs ceil(8 /
+LANES) slots to cover a row (3, 2 and 2 at 3, 4 and 5 lanes). A dot product
+over a row of T or B (Q_k, q_k of POWER, p1) is split across the lanes: its
+scale E is known in advance from the largest exponent of the row, which the
+sequencer tracks as the row is written, each lane sums its own columns at that
+scale, and the partial sums are added down to lane 0 in LANES - 1 cycles.
+Any other dot product of up to 8 terms passes a 6-stage delay line in the lane
+until its scale is known.
+
+A lane result can be read by a dependent dot product 8 cycles after the term
+that completes it was issued: operand register, two multiply stages,
+alignment, accumulator, two narrowing stages and the write. A result that
+passed the delay line comes 6 cycles later.
+
+The tables give the cycles of one subband at the defaults (4 iterations, 8
+steps), measured on the RTL for one subband whose users' gains spread over
+30 dB, as the sum of the cycles spent in each phase. Where two engines run
+side by side, a phase counts the cycles until the later one is done.
+prc_scalar executes one command at a time, so its commands follow one another
+even where they do not depend on each other.
+
+.. list-table:: Subband cycles by phase
+   :header-rows: 1
+
+   * - Phase
+     - Count
+     - 3 lanes
+     - 4 lanes
+     - 5 lanes
+     - Scales with LANES
+   * - Gram and configuration load
+     - 1
+     - 1,674
+     - 1,054
+     - 1,054
+     - partly
+   * - Zero-forcing scale search
+     - 1
+     - 298
+     - 290
+     - 290
+     - no (scalar)
+   * - T = G B (iterations and final)
+     - 5
+     - 1,045
+     - 725
+     - 725
+     - yes
+   * - Q_k and Z_k
+     - 4
+     - 260
+     - 256
+     - 288
+     - no
+   * - Receive filters, weights, users on, mu_hi
+     - 4
+     - 3,664
+     - 3,664
+     - 3,664
+     - no (scalar)
+   * - SOLVE: load A and diagonal of Y
+     - 37
+     - 452
+     - 452
+     - 452
+     - no
+   * - SOLVE: D of every user
+     - 37
+     - 279
+     - 279
+     - 279
+     - no (scalar)
+   * - SOLVE: factor with forward pass
+     - 37
+     - 5,328
+     - 5,032
+     - 5,069
+     - little
+   * - SOLVE: back substitution
+     - 37
+     - 5,587
+     - 4,625
+     - 4,699
+     - little
+   * - POWER: q_k and p1 sweeps
+     - 33
+     - 1,749
+     - 1,749
+     - 2,046
+     - no
+   * - POWER: rest of the scalar sum
+     - 33
+     - 1,633
+     - 1,633
+     - 1,368
+     - no (scalar)
+   * - Bisection bookkeeping and loading the best B
+     - 36
+     - 556
+     - 564
+     - 660
+     - no
+   * - Column norms, exponents and output V
+     - 1
+     - 1,604
+     - 1,086
+     - 1,085
+     - yes
+   * - Total
+     -
+     - 24,129
+     - 21,409
+     - 21,679
+     -
+
+The testbench's workload run at 4 lanes measures 21,951 cycles from one
+precoder packet to the next, which adds the channel load and header handling
+to the sum above. The target of 16,000 cycles is not met. About 5,900 cycles
+are scalar commands that no lane work hides, and the factorization and back
+substitution are bound by the lane latency rather than by the number of
+lanes.
+
+The Gram makes four products per cycle from one streamed row and two rows
+buffered in the iter SRAMs at 4 and 5 lanes (the fifth lane rests), and two
+per cycle at 3 lanes, where each word is presented for two cycles. T takes 8
+x ceil(8 / LANES) groups of 8 terms, and the output 32 x 2 x ceil(8 / LANES)
+groups of 8 terms. A split dot product takes ceil(8 / LANES) + LANES - 1
+cycles, so Q_k, q_k and p1 do not gain from a fifth lane.
+
+Bisection step
+   The steps of one bisection step overlap as far as their data allow:
+
+   - While SOLVE(mid) runs, prc_scalar forms D for both possible next
+     midpoints, SHALF(SADD(lo, mid)) into the W registers and SHALF(SADD(mid,
+     hi)) into the G registers. SOLVE(mu_hi) does the same for the first
+     midpoint.
+   - Back substitution writes each entry of B also to the free half of iter
+     SRAM 1, so a feasible step only flips the half that holds B_best.
+   - POWER starts its scalar sum with the q_k sweep and takes each q_k once it
+     is written; the p1 sweep and then, for the next SOLVE, the loads of A and
+     of the diagonal of Y follow as soon as the sweep before them has issued.
+   - After the decision one command list stores the chosen D, moves lo or
+     hi, computes the next midpoint and starts the candidate D sets of the
+     step after, while the next SOLVE already runs: each D is pending until
+     it is stored, and the pivot process waits for it.
+
+   The zero-forcing SOLVE and SOLVE(mu_hi) form their D while A and Y load.
+
+Factorization
+   Two processes run side by side. A sweep list issues, for each pivot j, the
+   l_ij of every row i > j, the trailing update of column j+1, the copy of
+   column j of L into the factor store, the trailing update of the remaining
+   columns, and the q_i,j+1 of the next column. The forward pass on Y runs as
+   a second issue stream that takes the lanes whenever the sweep list has no
+   group ready. The pivot process clamps D_j, runs its reciprocal and issues
+   the diagonal updates of the rows below, D_(j+1) first. A scoreboard holds
+   every register file entry from the issue of the dot product that writes it
+   until the write, and three progress counts order the processes.
+
+Pivot recurrence
+   The recurrence from D_j through its reciprocal to the final D_(j+1) takes
+   13 cycles. An assertion in prc_sequencer holds it to at most 14 for every
+   pivot whose q_(j+1,j) was ready when r_j returned.
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Cycle
+        - Step
+      * - 0
+        - D_j is clamped to d_min and sent to prc_recip
+      * - 7
+        - r_j returns, r16_j = CF(r_j) and the operands of the update of
+          D_(j+1) are registered
+      * - 8
+        - product r16_j q_(j+1,j)
+      * - 9
+        - alignment to the larger scale and sum with D_(j+1)
+      * - 10, 11
+        - narrowing to SF
+      * - 12
+        - D_(j+1) is written
+      * - 13
+        - D_(j+1) is clamped and sent to prc_recip
+
+   The pivot period is longer than the recurrence, because q_(j+2,j+1) is
+   needed by the next pivot's first update and depends on r16_j through three
+   dependent dot products (l_(j+2,j), the trailing update of A_(j+2,j+1) and
+   the square), 24 cycles of lane latency. So D_(j+2) can be sent to
+   prc_recip no earlier than 7 + 1 + 24 + 6 = 38 cycles after D_j, about 19
+   cycles a pivot. Measured periods at 4 lanes are 13 cycles for the first pivot and
+   18 to 28 cycles for the others, 136 cycles per factorization on average.
+
+Back substitution
+   Row i is a dot product of 8 - i terms per column: Y_ic r16_i first, then
+   the rows below from row 7 up, so that row i+1, the one solved just before,
+   is the last term. A group of row i starts as soon as that last term will
+   find row i+1 written, timed from the last term of row i+1 (8 cycles, plus
+   6 when row i+1 passed the delay line); an assertion checks that no term
+   reads a pending entry. With the delay line at 6 stages for rows 5 to 0, a
+   row costs the larger of 15 cycles and the lanes' issue time, ceil(8 /
+   LANES) (8 - i) cycles, 125 cycles per SOLVE at 4 lanes.
+
 Reset and modes
 ---------------
 
@@ -454,3 +663,327 @@ operand negated), NEG, SCALE (exponent plus command_imm, zero stays zero),
 RECIP, MAX and CMPLE (flag = a <= b). The encodings are in prc_scalar.
 prc_recip has in_valid, in_data[34:0], out_valid and out_data[34:0], with a
 fixed latency of at most 8 cycles, and accepts a new operand every cycle.
+
+Floorplan and clocking
+----------------------
+
+The block is one flat macro whose floorplan follows the data flow from west to
+east: channel SRAMs and the stream input on the west edge, the lanes and the
+factor register file in the middle, the output SRAMs and the precoder stream on
+the east edge. The flow scripts in ``flow/scripts`` compute every position below
+from the core box and the SRAM sizes, so the figures here are those of the
+current synthesis, and they move with it.
+
+Outline
+~~~~~~~
+
+The core is sized from the synthesized netlist. Every flop is counted at the
+size of its scan twin (SDFHx1, 0.3645 um2, against 0.2916 um2 for DFFHQNx1),
+since the scan swap comes right after the floorplan is made. The eight SRAMs take
+6 x 16.72 x 42.0 + 2 x 16.72 x 21.6 = 4,936 um2. The core must hold both at 52%
+utilization, 1.25 wide to 1 tall:
+
+- cells: 19,544 um2 (142,317 cells, 21,844 of them flops), SRAMs 4,936 um2
+- core area: (19,544 + 4,936) / 0.52 = 47,077 um2
+- height: sqrt(47,077 / 1.25) = 194.07 um, rounded up to whole row pairs
+  (0.54 um) to 194.40 um
+- width: 1.25 x 194.40 = 243.00 um, a whole number of sites (0.054 um)
+
+The die adds a margin of 2.16 um (8 rows, 40 sites) on every side, which is the
+2 um SRAM keep-out rounded up to the row and site grid. An SRAM flush with the
+core edge then keeps its keep-out inside the die. The die is 247.32 x 198.72 um.
+
+Note that the synthesized size is far above the plan's: 142,000 cells and
+19,500 um2 against about 50,000 cells and 7,000 um2, mostly from 21,800 flops
+against 8,300 (the lanes' delay lines and the register file's vectors). The
+outline follows the netlist, so the die grows with it.
+
+Bands
+~~~~~
+
+Coordinates below are in um from the core's lower-left corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - x
+     - Contents
+     - Free area
+     - Density after placement
+   * - West
+     - 0 to 52.72
+     - chan SRAMs 0 and 1 flush with the west edge (MY), chan SRAMs 2 and 3
+       at x 34.02 (R0), with a 17.3 um pin channel between the columns; the
+       stream input logic in the gap between the north and south SRAMs
+     - 6,780 um2
+     - 52.3%
+   * - Center
+     - 52.72 to 224.28
+     - the bit-sliced lanes and register file, the reciprocal, scalar unit
+       and sequencer; iter SRAM 0 at the north edge and 1 at the south edge
+     - 32,370 um2
+     - 55.7%
+   * - East
+     - 224.28 to 243.00
+     - out SRAMs 0 and 1 flush with the east edge (R0), the stream output
+       logic between them
+     - 1,992 um2
+     - 56.5%
+
+The west band ends 2 um (one keep-out) east of the inner channel SRAMs
+(34.00 + 16.72 + 2), and the east band starts one keep-out west of the out
+SRAMs (243.00 - 16.72 - 2). A band's free area is its area less the SRAMs and
+their keep-outs. The floorplan check holds each band at or under 60% of its
+free area, because the block's average (58.5% after placement, with port, repair
+and scan buffers) hides the local density that routing sees.
+
+The pin channel is 17.28 um wide: two keep-outs of 2 um and 13.28 um
+(246 sites) of rows. It carries the pins of four SRAMs, which all sit on the
+SRAMs' inner edges on M4, and it holds their read-data registers (4 x 64 flops)
+and the hold buffers on their inputs.
+
+SRAMs
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Orientation
+     - Lower-left corner
+     - Pins face
+   * - u_chan_sram0, u_chan_sram1
+     - MY
+     - (0, 152.40), (0, 0)
+     - east, into the pin channel
+   * - u_chan_sram2, u_chan_sram3
+     - R0
+     - (34.02, 152.40), (34.02, 0)
+     - west, into the pin channel
+   * - u_iter_sram0
+     - MY
+     - (94.12, 172.80), east edge 2 um west of the register file column
+     - east, to the register file
+   * - u_iter_sram1
+     - R0
+     - (166.16, 0), west edge 2 um east of the register file column
+     - west, to the register file
+   * - u_out_sram0, u_out_sram1
+     - R0
+     - (226.26, 152.40), (226.26, 0)
+     - west, to the output logic
+
+Every SRAM is R0 or MY, never rotated, because its supply pins are horizontal
+M4 stripes that only vertical M5 straps can join. Each SRAM's x is rounded to
+the site grid (34.00 becomes 34.02), and its y onto the M4 track grid
+(0.048 um), so that its pins sit on tracks. Each SRAM keeps
+a 2 um keep-out, made by cutting the rows around it.
+
+Bit slices
+~~~~~~~~~~
+
+Each lane's datapath registers and the register file's entries are placed by
+``bitslice.tcl`` before global placement and fixed there. A scripted register
+is any register of 16 to 40 bits under ``lane_gen[i].u_lane`` or
+``u_factor_rf``. Slice b holds bit b of every scripted register, from bit 0 at
+the south, and every register is a column of flops at one x in all slices, so
+the operand buses between the register file and the lanes run straight east
+and west.
+
+The slices span the center band between the iter SRAMs and their keep-outs:
+they start 23.76 um above the core's south edge (21.6 + 2 um, rounded up to
+88 rows), and 40 slices must fit below 194.40 - 23.6 = 170.80 um. That gives
+(170.80 - 23.76) / 40 = 3.68 um, rounded down to 13 rows (3.51 um) a slice.
+Within a slice the registers of a column are spread over the 13 rows, and each
+register gets a slot of two flop widths (2.70 um), so the flops fill half of
+their rows and the logic that they feed can sit between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Registers
+     - Slots per slice row
+     - Width
+     - Centre x
+   * - lane 0, lane 1
+     - 34 each
+     - 3
+     - 8.1 um
+     - a quarter and three quarters of the band west of the register file
+   * - register file
+     - 236
+     - 19
+     - 51.3 um
+     - middle of the center band (138.50)
+   * - lane 2, lane 3
+     - 34 each
+     - 3
+     - 8.1 um
+     - a quarter and three quarters of the band east of the register file
+
+A slot that falls on a tap cell moves to the nearest free sites of its row, and
+that legal place is the slot that the bit-slice check holds the register to
+(within two sites, bit order intact). The current placement has 13,824
+scripted flops, all on their slots.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Edge and layer
+     - Place (die coordinates)
+   * - Channel stream
+     - chan_data[63:0], chan_valid, chan_ready, chan_last
+     - west, M4
+     - y 46.16 to 152.56, between the channel SRAMs, 1.59 um apart, bus
+       order from the south with the handshake in the middle
+   * - Precoder stream
+     - prec_data[63:0], prec_valid, prec_ready, prec_last
+     - east, M4
+     - y 46.16 to 152.56, between the out SRAMs, as on the west edge
+   * - Clock
+     - clk_core
+     - south, M5
+     - x 18.0, 18 um from the southwest corner, below the pin channel
+   * - Reset
+     - rst_n
+     - south, M5
+     - x 22.0
+   * - Scan enable and slot
+     - scan_en, slot_strobe, slot_done, slot_error
+     - south, M5
+     - x 138.66 to 142.66, below the register file column
+   * - Scan chains
+     - scan_in[i], scan_out[i]
+     - south, M5
+     - one pair 1 um either side of the middle of strip i, the core cut into
+       eight strips of 30.375 um
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width
+     - VDD to VSS spacing
+     - Pitch
+   * - M1, M2
+     - horizontal rails
+     - 0.018 um
+     - one row
+     - 0.54 um
+   * - M5
+     - vertical, also over every SRAM
+     - 0.12 um
+     - 0.072 um
+     - 5.4 um
+   * - M6
+     - horizontal
+     - 0.288 um
+     - 0.096 um
+     - 5.4 um
+   * - M7
+     - vertical
+     - 0.544 um
+     - 0.544 um
+     - 10.8 um
+   * - M8
+     - horizontal
+     - 1.6 um
+     - 1.6 um
+     - 21.6 um
+   * - M9
+     - vertical, the block's supply pins
+     - 1.6 um
+     - 1.6 um
+     - 21.6 um
+
+Every pitch is a multiple of 5.4 um, ten row pairs, so the via stacks of all
+layers meet at the same crossings. M5 joins the rails through M2 to M5 stacks
+and the SRAMs' M4 supply stripes through the SRAM grid. Between M6 and M7 the
+cuts (32 nm) are set 78 nm apart, since the kit's rules want 45 nm between V6
+cuts and pdngen packs them at 34 nm. Between M8 and M9 they are set 114 nm
+apart, the pitch that the kit's layout checks accept.
+
+The static drop was estimated on the placement with OpenROAD's analysis, fed
+from the M9 pins, M8 and M9 at 8.4 and 8.9 mohm/um, and a vectorless power at
+TT with an input activity of 0.2. That power is 405 mW (25 mW of it in the
+SRAMs), which gives a worst drop of 8.0% on VDD and 7.6% on VSS. The drop
+scales with the current, so the grid meets the 2% limit up to about 100 mW.
+The vectorless figure overstates the workload's power, which the bench's
+activity will give; if that exceeds 100 mW, the M5 and M6 pitches are halved.
+
+Clock
+~~~~~
+
+clk_core enters on M5 at the south edge, 18 um from the southwest corner, and
+runs on a trunk of BUFx16f buffers, placed by ``clock_trunk.tcl`` every 55 um
+under a double-width, double-spacing rule. The trunk climbs the west pin
+channel from its south end to the middle of the stream gap, then runs east to a
+tap over the register file column at the middle of the bit slices: 219 um and
+five buffers. The tree builder works below the tap and below each of the 243
+clock gates, with buffers from BUFx4 to BUFx12f, and clock wires are estimated
+at M5's resistance (19 mohm/um, against the platform's 51 for clock nets).
+
+.. list-table:: Depth plan and trial trees at SS, 5% late derate
+   :header-rows: 1
+
+   * - Figure
+     - Plan
+     - Trunk and tap
+     - Stock tree from the pin
+   * - clk_core pin to tap (5 buffers, 219 um)
+     - 100 ps
+     - 155 ps
+     -
+   * - tap to register and SRAM clock pins
+     - 200 ps
+     - 193 to 435 ps
+     -
+   * - insertion delay, longest
+     - 315 ps (limit 350)
+     - 596 ps
+     - 538 ps
+   * - skew
+     - 80 ps
+     - 242 ps
+     - 143 ps
+   * - port registers, farthest from the mean
+     - 44 ps
+     - 92 ps
+     - 70 ps
+
+Both trial trees were built on the first placement of the full RTL, without
+timing repair. Neither meets the plan. The trunk costs 31 ps a stage instead of
+20, and below the tap the tree builder balances each of the 243 gated nets on
+its own, so gated registers land up to 240 ps after free ones, as the design
+review feared (R9). The stock tree, built from the pin through the gates,
+balances better but is as deep. The next round puts the free-running registers
+behind matched buffer stages, hangs the SRAM clock pins on the register tree
+after it is built, and reviews the number of clock gates with the RTL.
+
+Insertion delay is the latency from the clk_core pin, after the outside
+driving cell, to every register and SRAM clock pin, late and derated, as
+``clock_report.tcl`` measures it.
+
+Scan
+~~~~
+
+``scan_swap.tcl`` replaces every DFFHQN by the SDFH of its drive right after
+the floorplan, with SE on scan_en, so placement sees the final cell sizes. The
+two synchronizer flops have an asynchronous set and stay as they are.
+After global placement ``scan_stitch.tcl`` orders the scan flops by location
+into 8 chains: the flops are cut into eight strips of equal count from west to
+east, and each chain climbs the western half of its strip and returns down the
+eastern half in bands of four rows, so both of its ports sit on the south edge
+under the strip. The chains hold 2,730 or 2,731 flops each (21,844 in all),
+every scan port has its own buffer, and no chain ends on a synchronizer flop.

@@ -1,7 +1,7 @@
 // Kimball-PRC weighted-MMSE precoder: stream interfaces, SRAMs, lanes and the
 // engine that runs the subband program.
 module prc #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  logic        clk_core,
   input  logic        rst_n,
@@ -294,7 +294,6 @@ module prc #(
   logic [2:0]          own_vector_select;
   logic [1:0]          own_vector_slot [LANES];
   logic [39:0]         own_a_data [LANES];
-  logic [39:0]         own_y_data [LANES];
   logic [2:0]          broadcast_select;
   logic [5:0]          broadcast_index;
   logic [39:0]         broadcast_constant;
@@ -430,7 +429,6 @@ module prc #(
     .own_vector_select     (own_vector_select),
     .own_vector_slot       (own_vector_slot),
     .own_a_data            (own_a_data),
-    .own_y_data            (own_y_data),
     .broadcast_select      (broadcast_select),
     .broadcast_index       (broadcast_index),
     .broadcast_constant    (broadcast_constant),
@@ -507,7 +505,6 @@ module prc #(
     .own_vector_select  (own_vector_select),
     .own_vector_slot    (own_vector_slot),
     .own_a_data         (own_a_data),
-    .own_y_data         (own_y_data),
     .broadcast_select   (broadcast_select),
     .broadcast_index    (broadcast_index),
     .broadcast_constant (broadcast_constant),

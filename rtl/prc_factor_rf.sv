@@ -18,7 +18,6 @@ module prc_factor_rf #(
   input  logic [2:0]  own_vector_select,
   input  logic [1:0]  own_vector_slot [LANES],
   output logic [39:0] own_a_data [LANES],
-  output logic [39:0] own_y_data [LANES],
 
   // broadcast operand
   input  logic [2:0]  broadcast_select,
@@ -360,6 +359,7 @@ module prc_factor_rf #(
             case (own_vector_select)
               VECTOR_C: vector_pick = vector_c[l+s*LANES];
               VECTOR_YJ: vector_pick = vector_yj[parity][l+s*LANES];
+              VECTOR_L: vector_pick = vector_l[parity][l+s*LANES];
               default: vector_pick = vector_l[parity][l+s*LANES];
             endcase
           end
@@ -368,7 +368,6 @@ module prc_factor_rf #(
     end
 
     assign own_a_data[l] = a_read;
-    assign own_y_data[l] = y_read;
     assign vector_entry = vector_pick;
 
     always_comb begin
@@ -377,6 +376,7 @@ module prc_factor_rf #(
         SELECT_VECTOR: operand_a[l] = vector_entry;
         SELECT_BROADCAST: operand_a[l] = broadcast;
         SELECT_STREAM: operand_a[l] = stream_a[l];
+        SELECT_OWN_A: operand_a[l] = a_read;
         default: operand_a[l] = a_read;
       endcase
     end
@@ -420,6 +420,7 @@ module prc_factor_rf #(
       BROADCAST_L: broadcast = pick8(vector_l[parity], broadcast_index[2:0]);
       BROADCAST_U: broadcast = pick8(vector_u[parity], broadcast_index[2:0]);
       BROADCAST_FACTOR: broadcast = factor_read;
+      BROADCAST_CONSTANT: broadcast = broadcast_constant;
       default: broadcast = broadcast_constant;
     endcase
   end

@@ -48,6 +48,26 @@ module prc_lane #(
   localparam int DELAY_STAGES = 6;
   localparam int QUEUE_DEPTH = 8;
 
+  // Radix-4 Booth product of two signed 16-bit values: eight rows of 0, +-a
+  // or +-2a, so synthesis builds half the adder tree of a plain multiply
+  function automatic logic signed [31:0] booth_product(input logic signed [15:0] a, input logic signed [15:0] b);
+    logic [2:0]         digit;
+    logic signed [31:0] multiple;
+    logic signed [31:0] rows [8];
+    for (int k = 0; k < 8; k++) begin
+      digit = (k == 0) ? {b[1], b[0], 1'b0} : b[2*k+1 -: 3];
+      case (digit)
+        3'b001, 3'b010: multiple = 32'(a);
+        3'b011: multiple = 32'(a) <<< 1;
+        3'b100: multiple = -(32'(a) <<< 1);
+        3'b101, 3'b110: multiple = -32'(a);
+        default: multiple = '0;
+      endcase
+      rows[k] = multiple <<< (2 * k);
+    end
+    return rows[0] + rows[1] + rows[2] + rows[3] + rows[4] + rows[5] + rows[6] + rows[7];
+  endfunction
+
   // Stage 0: operands
   logic                v0;
   logic                first0;
@@ -139,10 +159,10 @@ module prc_lane #(
   end
 
   always_ff @(posedge clk) begin
-    product_rr1 <= $signed(a0[15:0]) * $signed(b0[15:0]);
-    product_ii1 <= $signed(a0[31:16]) * $signed(b0[31:16]);
-    product_ri1 <= $signed(a0[15:0]) * $signed(b0[31:16]);
-    product_ir1 <= $signed(a0[31:16]) * $signed(b0[15:0]);
+    product_rr1 <= booth_product(a0[15:0], b0[15:0]);
+    product_ii1 <= booth_product(a0[31:16], b0[31:16]);
+    product_ri1 <= booth_product(a0[15:0], b0[31:16]);
+    product_ir1 <= booth_product(a0[31:16], b0[15:0]);
     first1 <= first0;
     last1 <= last0;
     pair1 <= pair0;

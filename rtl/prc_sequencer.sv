@@ -76,7 +76,6 @@ module prc_sequencer #(
   output logic [2:0]          own_vector_select,
   output logic [1:0]          own_vector_slot [LANES],
   input  logic [39:0]         own_a_data [LANES],
-  input  logic [39:0]         own_y_data [LANES],
   output logic [2:0]          broadcast_select,
   output logic [5:0]          broadcast_index,
   output logic [39:0]         broadcast_constant,
@@ -456,6 +455,26 @@ module prc_sequencer #(
     return {value[39], exponent[9:0], magnitude[23:0]};
   endfunction
 
+  // Radix-4 Booth product of two signed 16-bit values: eight rows of 0, +-a
+  // or +-2a, so synthesis builds half the adder tree of a plain multiply
+  function automatic logic signed [31:0] booth_product(input logic signed [15:0] a, input logic signed [15:0] b);
+    logic [2:0]         digit;
+    logic signed [31:0] multiple;
+    logic signed [31:0] rows [8];
+    for (int k = 0; k < 8; k++) begin
+      digit = (k == 0) ? {b[1], b[0], 1'b0} : b[2*k+1 -: 3];
+      case (digit)
+        3'b001, 3'b010: multiple = 32'(a);
+        3'b011: multiple = 32'(a) <<< 1;
+        3'b100: multiple = -(32'(a) <<< 1);
+        3'b101, 3'b110: multiple = -32'(a);
+        default: multiple = '0;
+      endcase
+      rows[k] = multiple <<< (2 * k);
+    end
+    return rows[0] + rows[1] + rows[2] + rows[3] + rows[4] + rows[5] + rows[6] + rows[7];
+  endfunction
+
   // Conjugate of a stored CF: -(-32768) saturates
   function automatic logic [39:0] conjugate(input logic [39:0] value);
     logic [15:0] negated;
@@ -528,7 +547,6 @@ module prc_sequencer #(
     SWEEP_P1,
     SWEEP_NV,
     SWEEP_OUT,
-    SWEEP_BSAVE,
     SWEEP_BLOAD
   } sweep_t;
 
@@ -650,7 +668,7 @@ module prc_sequencer #(
   // end (exclusive)
   function automatic logic [6:0] groups_of(input sweep_t kind, input logic [5:0] outer, input logic [2:0] j);
     case (kind)
-      SWEEP_ROWLOAD, SWEEP_GCOPY, SWEEP_BSAVE, SWEEP_BLOAD: return 7'd64;
+      SWEEP_ROWLOAD, SWEEP_GCOPY, SWEEP_BLOAD: return 7'd64;
       SWEEP_LOADA: return 7'(outer);
       SWEEP_YDIAG: return 7'd8;
       SWEEP_YUPD: return 7'(32'(j) / LANES + 1);
@@ -678,11 +696,13 @@ module prc_sequencer #(
     logic [4:0] column;
     logic [3:0] i;
     logic [3:0] k;
+    logic [3:0] back_term;
     logic [6:0] pair_step;
 
     column = '0;
     i = '0;
     k = '0;
+    back_term = '0;
     pair_step = '0;
     outer = sweep_outer;
     group = sweep_group;
@@ -743,14 +763,11 @@ module prc_sequencer #(
         end
       end
 
-      SWEEP_GCOPY, SWEEP_YDIAG, SWEEP_BSAVE: begin
+      SWEEP_GCOPY, SWEEP_YDIAG: begin
         shared_g.copy = 1'b1;
         shared_g.item = group[5:0];
         if (sweep_kind == SWEEP_GCOPY) begin
           shared_g.iter_addr0 = {1'b1, group[5:0]};
-        end
-        if (sweep_kind == SWEEP_BSAVE) begin
-          shared_g.iter_addr1 = {save_area, group[5:0]};
         end
         shared_g.broadcast_select = BROADCAST_C;
         shared_g.broadcast_index = {3'd0, group[2:0]};
@@ -930,10 +947,12 @@ module prc_sequencer #(
         end
       end
 
-      // Back substitution of row i
+      // Back substitution of row i: Y_ic r16_i first, then the rows below
+      // from the bottom up, so row i+1, the one just solved, comes last
       SWEEP_BACK: begin
         i = sweep_row;
-        k = 4'(i + 4'(term));
+        back_term = (term == 7'd0) ? 4'd0 : 4'(sweep_terms - term);
+        k = i + back_term;
         shared_g.a_select = SELECT_OWN_Y;
         shared_g.b_select = SELECT_BROADCAST;
         shared_g.broadcast_select = (term == 7'd0) ? BROADCAST_R : BROADCAST_FACTOR;
@@ -947,7 +966,7 @@ module prc_sequencer #(
           lane_g[l].product = (term != 7'd0) | (column <= 5'(i));
           lane_g[l].y_row = k[2:0];
           lane_g[l].y_slot = group[1:0];
-          lane_g[l].tag = tag(TAG_Y_OWN, {4'd0, i[2:0], group[1:0]});
+          lane_g[l].tag = tag(TAG_Y_OWN, {2'b01, 2'd0, i[2:0], group[1:0]});
         end
       end
 
@@ -1029,13 +1048,22 @@ module prc_sequencer #(
   assign sweep_advance = sweep_issuing & (~sweep_direct | (sweep_term != 7'd0) | group_ready);
 
   always_ff @(posedge clk) begin
-    if (sweep_start) begin
+    if (rst) begin
+      sweep_kind <= SWEEP_ROWLOAD;
+      pivot <= 3'd0;
+      sweep_row <= 4'd0;
+      sweep_direct <= 1'b0;
+      sweep_delay <= 3'd0;
+      sweep_outer <= 6'd0;
+      sweep_outer_end <= 6'd0;
+      sweep_group <= 7'd0;
+      sweep_groups <= 7'd1;
+      sweep_term <= 7'd0;
+      sweep_terms <= 7'd1;
+    end else if (sweep_start) begin
       logic [5:0] outer_start;
       logic [6:0] terms;
       sweep_kind <= sweep_start_kind;
-      if (sweep_start_kind == SWEEP_BSAVE) begin
-        save_area <= ~best_area;
-      end
       pivot <= sweep_start_pivot;
       sweep_row <= sweep_start_row;
       sweep_direct <= (sweep_start_kind == SWEEP_QCOL) | (sweep_start_kind == SWEEP_L) | (sweep_start_kind == SWEEP_TRAIL)
@@ -1379,12 +1407,12 @@ module prc_sequencer #(
       b_live[r] = row_b_live[r];
       b_exponent[r] = row_b_exponent[r];
     end
-    if (sweep_start & (sweep_start_kind == SWEEP_T)) begin
+    if (rst | (sweep_start & (sweep_start_kind == SWEEP_T))) begin
       for (int r = 0; r < 8; r++) begin
         t_live[r] = 1'b0;
       end
     end
-    if (sweep_start & (sweep_start_kind == SWEEP_BACK) & (sweep_row == 4'd7)) begin
+    if (rst | (sweep_start & (sweep_start_kind == SWEEP_BACK) & (sweep_start_row == 4'd7))) begin
       for (int r = 0; r < 8; r++) begin
         b_live[r] = 1'b0;
         diagonal_b_live[r] <= 1'b0;
@@ -1469,6 +1497,13 @@ module prc_sequencer #(
         end
       end
       for (int l = 0; l < LANES; l++) begin
+        column = 5'(32'(sweep_group) * LANES + l);
+        if (sweep_direct & sweep_advance & (sweep_kind == SWEEP_BACK) & lane_g[l].valid) begin
+          assert (~pending_y[{lane_g[l].y_row, column[2:0]}])
+            else $error("back substitution read a pending B entry");
+        end
+      end
+      for (int l = 0; l < LANES; l++) begin
         column = 5'(32'(issue_tag[l][1:0]) * LANES + l);
         row = issue_tag[l][4:2];
         if (issue_valid[l] & issue_last[l] & (sweep_direct | bulk_issue)) begin
@@ -1488,6 +1523,27 @@ module prc_sequencer #(
     end
   end
 
+  // Back substitution: row i of a group may start once its last term, which
+  // reads row i+1, issues no earlier than that row's result is written:
+  // 8 cycles after its last term, plus its delay line
+  logic [4:0] back_age [3];
+  logic [4:0] back_wait;
+
+  assign back_wait = 5'd9 + ((sweep_row >= 4'd5) ? 5'd0 : 5'd6) - 5'(4'd8 - sweep_row);
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < 3; g++) begin
+      if (rst) begin
+        back_age[g] <= 5'd31;
+      end else if ((sweep_kind == SWEEP_BACK) & sweep_advance & (sweep_term == sweep_terms - 7'd1)
+                   & (sweep_group == 7'(g))) begin
+        back_age[g] <= 5'd1;
+      end else if (back_age[g] != 5'd31) begin
+        back_age[g] <= back_age[g] + 5'd1;
+      end
+    end
+  end
+
   // Operands of the group at the counters
   always_comb begin
     logic [4:0] column;
@@ -1496,7 +1552,8 @@ module prc_sequencer #(
     case (sweep_kind)
       SWEEP_L: group_ready = (recip_count > 4'(pivot)) & (4'(yupd_count) + 4'd1 >= 4'(pivot));
       SWEEP_QCOL: group_ready = update_count_done >= 4'(pivot);
-      SWEEP_BACK: group_ready = (recip_count > 4'(sweep_row)) & (yupd_count == 4'd7);
+      SWEEP_BACK: group_ready = (recip_count > 4'(sweep_row)) & (yupd_count == 4'd7)
+                                & ((sweep_row == 4'd7) | (back_age[sweep_group[1:0]] >= back_wait));
       default: begin
       end
     endcase
@@ -1506,9 +1563,10 @@ module prc_sequencer #(
       case (sweep_kind)
         SWEEP_QCOL, SWEEP_L: lane_ready = ~pending_a[{lane_g[l].a_row, column[2:0]}];
         SWEEP_TRAIL: lane_ready = ~pending_a[{lane_g[l].a_row, column[2:0]}] & ~pending_l[pivot[0]][column[2:0]];
+        // row i+1 is timed by its age instead
         SWEEP_BACK: begin
           for (int r = 0; r < 8; r++) begin
-            if ((4'(r) >= sweep_row) & pending_y[{3'(r), column[2:0]}]) begin
+            if ((4'(r) >= sweep_row) & (4'(r) != sweep_row + 4'd1) & pending_y[{3'(r), column[2:0]}]) begin
               lane_ready = 1'b0;
             end
           end
@@ -1557,7 +1615,6 @@ module prc_sequencer #(
   logic [63:0] copy_iter_data [2];
   logic        copy_read;
   logic [5:0]  copy_read_index;
-  logic        copy_read_plane;
   logic [39:0] copy_read_data;
   logic        copy_diagonal;
   logic [2:0]  copy_diagonal_index;
@@ -1570,15 +1627,13 @@ module prc_sequencer #(
     logic [2:0] column;
     row = shared_2.item[5:3];
     column = shared_2.item[2:0];
-    copy_read = shared_2.copy & ((shared_2.kind == 5'(SWEEP_GCOPY)) | (shared_2.kind == 5'(SWEEP_BSAVE)));
-    copy_read_plane = shared_2.kind == 5'(SWEEP_BSAVE);
+    copy_read = shared_2.copy & (shared_2.kind == 5'(SWEEP_GCOPY));
     copy_read_index = shared_2.item;
     if ((shared_2.kind == 5'(SWEEP_GCOPY)) & (row > column)) begin
       copy_read_index = {column, row};
     end
     if (~copy_read & list_active) begin
-      copy_read_plane = 1'b0;
-      copy_read_index = {list_user, list_user};
+        copy_read_index = {list_user, list_user};
     end
   end
 
@@ -1598,7 +1653,7 @@ module prc_sequencer #(
     copy_read_data = '0;
     for (int l = 0; l < LANES; l++) begin
       if (3'(l) == 3'(32'(copy_read_index[2:0]) % LANES)) begin
-        copy_read_data = copy_read_plane ? own_y_data[l] : own_a_data[l];
+        copy_read_data = own_a_data[l];
       end
     end
   end
@@ -1645,11 +1700,6 @@ module prc_sequencer #(
           copy_bus_index = {column, column};
           copy_bus_data = broadcast;
         end
-        5'(SWEEP_BSAVE): begin
-          copy_iter_write = 2'b10;
-          copy_iter_addr[1] = {save_area, shared_2.item};
-          copy_iter_data[1] = {24'd0, copy_read_data};
-        end
         5'(SWEEP_BLOAD): begin
           copy_bus = 1'b1;
           copy_bus_kind = TAG_Y_OWN;
@@ -1675,7 +1725,8 @@ module prc_sequencer #(
     STEP_OP,
     STEP_WRITE,
     STEP_STORE,
-    STEP_SKIP_ZERO
+    STEP_SKIP_ZERO,
+    STEP_JUMP
   } step_kind_t;
 
   typedef enum logic [3:0] {
@@ -1713,7 +1764,10 @@ module prc_sequencer #(
     store_t     store;
     logic [6:0] target;
     logic       each;
+    logic       loop;
     logic       on_only;
+    logic       wait_q;
+    logic       wait_p1;
   } step_t;
 
   localparam logic [3:0] OP_MOV = 4'd0;
@@ -1726,7 +1780,7 @@ module prc_sequencer #(
   // Command lists
   localparam logic [6:0] LIST_CONFIG = 7'd0;
   localparam logic [6:0] LIST_USER = 7'd8;
-  localparam logic [6:0] LIST_MID = 7'd44;
+  localparam logic [6:0] LIST_MID = 7'd96;
   localparam logic [6:0] LIST_W_INIT = 7'd47;
   localparam logic [6:0] LIST_W_USER = 7'd49;
   localparam logic [6:0] LIST_MU_HI = 7'd51;
@@ -1740,6 +1794,9 @@ module prc_sequencer #(
   localparam logic [6:0] LIST_OFF = 7'd74;
   localparam logic [6:0] LIST_D_ALL = 7'd77;
   localparam logic [6:0] LIST_POWER_ALL = 7'd82;
+  localparam logic [6:0] LIST_HI_NEXT = 7'd90;
+  localparam logic [6:0] LIST_LO_NEXT = 7'd93;
+  localparam logic [6:0] LIST_SPEC = 7'd99;
 
   function automatic step_t op_step(input logic [3:0] op, input logic [4:0] dst, input logic dst_user,
                                     input logic [4:0] a, input logic a_user, input logic [4:0] b, input logic b_user);
@@ -1773,6 +1830,14 @@ module prc_sequencer #(
     s.store = store;
     s.a = a;
     s.b = b;
+    return s;
+  endfunction
+
+  function automatic step_t jump_step(input logic [6:0] target);
+    step_t s;
+    s = '0;
+    s.kind = STEP_JUMP;
+    s.target = target;
     return s;
   endfunction
 
@@ -1822,13 +1887,6 @@ module prc_sequencer #(
       7'd31: s = write_step(REG_DELTA, 1'b1, SOURCE_ZERO);
       7'd32: s = store_step(STORE_C_ZERO, REG_T0, REG_T1);
       7'd33: s = end_step();
-      // bisection midpoint
-      7'd44: s = op_step(OP_ADD, REG_MU, 1'b0, REG_LO, 1'b0, REG_HI, 1'b0);
-      7'd45: begin
-        s = op_step(OP_SCALE, REG_MU, 1'b0, REG_MU, 1'b0, REG_MU, 1'b0);
-        s.imm = 10'h3ff;
-      end
-      7'd46: s = end_step();
       // sum of the weights of users that are on, and mu_hi
       7'd47: s = write_step(REG_MU, 1'b0, SOURCE_ZERO);
       7'd48: s = end_step();
@@ -1887,27 +1945,100 @@ module prc_sequencer #(
         s.each = 1'b1;
       end
       7'd81: s = end_step();
-      // power of B: Delta_k q_k summed in increasing k, then p1 - mu p2
+      // power of B: Delta_k q_k summed in increasing k, then p1 - mu p2;
+      // REG_PINV is the product register here, since W and G hold the next D
       7'd82: s = write_step(REG_T1, 1'b0, SOURCE_ZERO);
       7'd83: begin
-        s = write_step(REG_G, 1'b1, SOURCE_Q);
-        s.each = 1'b1;
+        s = write_step(REG_PINV, 1'b0, SOURCE_Q);
         s.on_only = 1'b1;
+        s.wait_q = 1'b1;
       end
       7'd84: begin
-        s = op_step(OP_MUL, REG_G, 1'b1, REG_DELTA, 1'b1, REG_G, 1'b1);
-        s.each = 1'b1;
+        s = op_step(OP_MUL, REG_PINV, 1'b0, REG_DELTA, 1'b1, REG_PINV, 1'b0);
         s.on_only = 1'b1;
       end
       7'd85: begin
-        s = op_step(OP_ADD, REG_T1, 1'b0, REG_T1, 1'b0, REG_G, 1'b1);
-        s.each = 1'b1;
+        s = op_step(OP_ADD, REG_T1, 1'b0, REG_T1, 1'b0, REG_PINV, 1'b0);
+        s.loop = 1'b1;
+        s.target = 7'd83;
         s.on_only = 1'b1;
       end
       7'd86: s = op_step(OP_MUL, REG_T1, 1'b0, REG_MU, 1'b0, REG_T1, 1'b0);
       7'd87: s = op_step(OP_NEG, REG_T1, 1'b0, REG_T1, 1'b0, REG_T1, 1'b0);
-      7'd88: s = op_step(OP_ADD, REG_T1, 1'b0, REG_T0, 1'b0, REG_T1, 1'b0);
+      7'd88: begin
+        s = op_step(OP_ADD, REG_T1, 1'b0, REG_T0, 1'b0, REG_T1, 1'b0);
+        s.wait_p1 = 1'b1;
+      end
       7'd89: s = end_step();
+      // Next bisection midpoint: D from W when hi moves (or for the first
+      // midpoint) or from G when lo moves, the move, the midpoint, and then,
+      // while its SOLVE runs, D of both possible next midpoints:
+      // SHALF(SADD(lo, mu)) into W and SHALF(SADD(mu, hi)) into G
+      7'd90: begin
+        s = store_step(STORE_D_ON, REG_W, REG_W);
+        s.a_user = 1'b1;
+        s.each = 1'b1;
+      end
+      7'd91: s = op_step(OP_MOV, REG_HI, 1'b0, REG_MU, 1'b0, REG_MU, 1'b0);
+      7'd92: s = jump_step(7'd97);
+      7'd93: begin
+        s = store_step(STORE_D_ON, REG_G, REG_G);
+        s.a_user = 1'b1;
+        s.each = 1'b1;
+      end
+      7'd94: s = op_step(OP_MOV, REG_LO, 1'b0, REG_MU, 1'b0, REG_MU, 1'b0);
+      7'd95: s = jump_step(7'd97);
+      7'd96: begin
+        s = store_step(STORE_D_ON, REG_W, REG_W);
+        s.a_user = 1'b1;
+        s.each = 1'b1;
+      end
+      7'd97: s = op_step(OP_ADD, REG_MU, 1'b0, REG_LO, 1'b0, REG_HI, 1'b0);
+      7'd98: begin
+        s = op_step(OP_SCALE, REG_MU, 1'b0, REG_MU, 1'b0, REG_MU, 1'b0);
+        s.imm = 10'h3ff;
+      end
+      7'd99: s = op_step(OP_ADD, REG_T0, 1'b0, REG_LO, 1'b0, REG_MU, 1'b0);
+      7'd100: begin
+        s = op_step(OP_SCALE, REG_T0, 1'b0, REG_T0, 1'b0, REG_T0, 1'b0);
+        s.imm = 10'h3ff;
+      end
+      7'd101: begin
+        s = write_step(REG_W, 1'b1, SOURCE_GRAM);
+        s.each = 1'b1;
+        s.on_only = 1'b1;
+      end
+      7'd102: begin
+        s = op_step(OP_MUL, REG_T1, 1'b0, REG_T0, 1'b0, REG_DELTA, 1'b1);
+        s.on_only = 1'b1;
+      end
+      7'd103: begin
+        s = op_step(OP_ADD, REG_W, 1'b1, REG_W, 1'b1, REG_T1, 1'b0);
+        s.loop = 1'b1;
+        s.target = 7'd102;
+        s.on_only = 1'b1;
+      end
+      7'd104: s = op_step(OP_ADD, REG_T0, 1'b0, REG_MU, 1'b0, REG_HI, 1'b0);
+      7'd105: begin
+        s = op_step(OP_SCALE, REG_T0, 1'b0, REG_T0, 1'b0, REG_T0, 1'b0);
+        s.imm = 10'h3ff;
+      end
+      7'd106: begin
+        s = write_step(REG_G, 1'b1, SOURCE_GRAM);
+        s.each = 1'b1;
+        s.on_only = 1'b1;
+      end
+      7'd107: begin
+        s = op_step(OP_MUL, REG_T1, 1'b0, REG_T0, 1'b0, REG_DELTA, 1'b1);
+        s.on_only = 1'b1;
+      end
+      7'd108: begin
+        s = op_step(OP_ADD, REG_G, 1'b1, REG_G, 1'b1, REG_T1, 1'b0);
+        s.loop = 1'b1;
+        s.target = 7'd107;
+        s.on_only = 1'b1;
+      end
+      7'd109: s = end_step();
       default: s = end_step();
     endcase
     return s;
@@ -1929,11 +2060,34 @@ module prc_sequencer #(
   logic [39:0] scalar_store_c_data;
   logic        skip_zero;
 
+  // The power sum runs beside the lane sweeps of POWER: q_k is taken once
+  // written, and p1 once its sweep is done
+  logic [7:0] q_ready;
+  logic       power_p1_ready;
+  logic       step_ready;
+  logic       d_port_busy;
+  logic       d_store_start;
+
+  // The D stores of a bisection midpoint may run beside its SOLVE: each D
+  // is pending until stored, and a store yields the port to a pivot update
+  assign d_store_start = list_start & ((list_start_address == LIST_HI_NEXT) | (list_start_address == LIST_LO_NEXT)
+                                       | (list_start_address == LIST_MID));
+
+  always_ff @(posedge clk) begin
+    if (rst | (sweep_start & (sweep_start_kind == SWEEP_POWQ))) begin
+      q_ready <= 8'h00;
+    end else if (wb_q) begin
+      q_ready[wb_q_index] <= 1'b1;
+    end
+  end
+
   // An operation goes as soon as the unit takes it; every other step waits
   // until the operations before it have written their results
   assign step = list_step(list_pc);
   assign step_skip = step.on_only & ~user_on[list_user];
-  assign step_go = list_active & ~step_skip & ((step.kind == STEP_OP) ? command_ready : ~scalar_busy);
+  assign step_ready = (~step.wait_q | q_ready[list_user]) & (~step.wait_p1 | power_p1_ready)
+                    & ((step.kind != STEP_STORE) | ~d_port_busy);
+  assign step_go = list_active & ~step_skip & step_ready & ((step.kind == STEP_OP) ? command_ready : ~scalar_busy);
   assign list_writes = step_go & (step.kind == STEP_WRITE);
   assign list_done = ~list_active & ~scalar_busy & ~list_start;
 
@@ -1963,8 +2117,11 @@ module prc_sequencer #(
       case (step.kind)
         STEP_END: list_active <= 1'b0;
         STEP_SKIP_ZERO: list_pc <= skip_zero ? step.target : (list_pc + 7'd1);
+        STEP_JUMP: list_pc <= step.target;
         default: begin
-          if (step_next) begin
+          if (step.loop & (list_user != 3'd7)) begin
+            list_pc <= step.target;
+          end else if (step_next) begin
             list_pc <= list_pc + 7'd1;
           end
         end
@@ -1972,20 +2129,25 @@ module prc_sequencer #(
     end
   end
 
-  // A step marked each runs once per user, 0 to 7
+  // A step marked each runs once per user, 0 to 7; a step marked loop ends a
+  // run of steps that repeats once per user from its target
   assign step_next = ~step.each | (list_user == 3'd7);
 
   always_ff @(posedge clk) begin
-    if (list_start) begin
+    if (rst) begin
+      list_user <= 3'd0;
+    end else if (list_start) begin
       list_user <= list_user_next;
-    end else if (list_active & step.each & (step_go | step_skip)) begin
+    end else if (list_active & (step.each | step.loop) & (step_go | step_skip)) begin
       list_user <= list_user + 3'd1;
     end
   end
 
   // Live users: a user whose abs(u)^2 is zero is off
   always_ff @(posedge clk) begin
-    if (step_go & (step.kind == STEP_SKIP_ZERO)) begin
+    if (rst) begin
+      user_live <= 8'h00;
+    end else if (step_go & (step.kind == STEP_SKIP_ZERO)) begin
       user_live[list_user] <= ~skip_zero;
     end
   end
@@ -2096,7 +2258,7 @@ module prc_sequencer #(
   // q and r16 are real, so the product is one real multiply
   always_ff @(posedge clk) begin
     update_index_2 <= update_index_1;
-    update_product_2 <= $signed(update_r_1[15:0]) * $signed(update_q_1[15:0]);
+    update_product_2 <= booth_product(update_r_1[15:0], update_q_1[15:0]);
     update_product_live_2 <= (update_r_1[39:32] != 8'h80) & (update_q_1[39:32] != 8'h80);
     update_product_scale_2 <= 11'($signed(update_r_1[39:32])) + 11'($signed(update_q_1[39:32])) - 11'sd30;
     update_d_2 <= update_d_1[34] ? (25'sd0 - 25'(update_d_1[23:0])) : 25'(update_d_1[23:0]);
@@ -2188,6 +2350,10 @@ module prc_sequencer #(
   always_ff @(posedge clk) begin
     if (rst) begin
       bulk_active <= 1'b0;
+      bulk_j <= 3'd0;
+      bulk_row <= 4'd0;
+      bulk_group <= 7'd0;
+      yupd_count <= 4'd0;
     end else if (walk_start) begin
       bulk_active <= 1'b0;
       bulk_j <= 3'd0;
@@ -2216,7 +2382,7 @@ module prc_sequencer #(
 
   // l columns issued
   always_ff @(posedge clk) begin
-    if (walk_start) begin
+    if (rst | walk_start) begin
       l_count <= 4'd0;
     end else if (sweep_advance & (sweep_kind == SWEEP_L) & (sweep_term == sweep_terms - 7'd1)
                  & (sweep_group == sweep_groups - 7'd1) & (sweep_outer == sweep_outer_end)) begin
@@ -2333,6 +2499,8 @@ module prc_sequencer #(
   always_ff @(posedge clk) begin
     if (rst) begin
       walk_state <= WALK_IDLE;
+      walk_pivot <= 3'd0;
+      walk_row <= 4'd7;
     end else begin
       case (walk_state)
         WALK_IDLE: begin
@@ -2349,17 +2517,17 @@ module prc_sequencer #(
         end
         WALK_L: begin
           if (walk_can_start) begin
+            walk_state <= (walk_pivot == 3'd6) ? WALK_COPY : WALK_TRAIL_FIRST;
+          end
+        end
+        WALK_TRAIL_FIRST: begin
+          if (walk_can_start) begin
             walk_state <= WALK_COPY;
           end
         end
         WALK_COPY: begin
           if (walk_copy) begin
-            walk_state <= (walk_pivot == 3'd6) ? WALK_BACK : WALK_TRAIL_FIRST;
-          end
-        end
-        WALK_TRAIL_FIRST: begin
-          if (walk_can_start) begin
-            walk_state <= (walk_pivot <= 3'd4) ? WALK_TRAIL_REST : WALK_QCOL;
+            walk_state <= (walk_pivot == 3'd6) ? WALK_BACK : (walk_pivot <= 3'd4) ? WALK_TRAIL_REST : WALK_QCOL;
           end
         end
         WALK_TRAIL_REST: begin
@@ -2395,7 +2563,7 @@ module prc_sequencer #(
 
   // q columns issued
   always_ff @(posedge clk) begin
-    if (walk_start) begin
+    if (rst | walk_start) begin
       qcol_count <= 4'd0;
     end else if (sweep_issuing & ~sweep_advance) begin
       qcol_count <= qcol_count;
@@ -2426,6 +2594,12 @@ module prc_sequencer #(
     if (rst) begin
       pivot_state <= PV_IDLE;
       update_active <= 1'b0;
+      pivot_j <= 3'd0;
+      update_j <= 3'd0;
+      update_i <= 4'd1;
+      recip_count <= 4'd0;
+      update_count_done <= 4'd0;
+      clamp_status_pivot <= 1'b0;
     end else begin
       case (pivot_state)
         PV_CLAMP: begin
@@ -2487,8 +2661,18 @@ module prc_sequencer #(
       if (pivot_update) begin
         pending_d[pivot_update_index] <= 1'b1;
       end
+      if (d_store_start) begin
+        for (int e = 0; e < 8; e++) begin
+          pending_d[e] <= 1'b1;
+        end
+      end
+      if (scalar_store_d) begin
+        pending_d[list_user] <= 1'b0;
+      end
     end
   end
+
+  assign d_port_busy = update_5;
 
   // Pivot recurrence: from the reciprocal of D_j to that of D_(j+1) takes at
   // most 14 cycles whenever q_(j+1,j) was ready when r16_j came back
@@ -2520,14 +2704,11 @@ module prc_sequencer #(
   end
 
   // ---------------------------------------------------------------------
-  // While the scalar unit sums the power of a bisection step, B is saved as
-  // a candidate in the free half of iter SRAM 1, and A and the diagonal of Y
-  // are loaded for the next SOLVE. A feasible step then only flips the half
-  // that holds the best B.
+  // While the scalar unit sums the power of a bisection step, A and the
+  // diagonal of Y are loaded for the next SOLVE
 
   typedef enum logic [2:0] {
     PREP_IDLE,
-    PREP_SAVE,
     PREP_LOADA,
     PREP_YDIAG,
     PREP_DONE
@@ -2541,13 +2722,13 @@ module prc_sequencer #(
   sweep_t prep_kind;
 
   assign prep_busy = (prep_state != PREP_IDLE) & (prep_state != PREP_DONE);
-  assign prep_sweep = prep_busy & ~sweep_busy & ~sweep_start_main;
+  // after the POWER sweeps have issued: no shared entry, same lane delay
+  assign prep_sweep = prep_busy & ~sweep_issuing & ~shared_1.active & ~shared_2.active & ~sweep_start_main;
 
   always_comb begin
     case (prep_state)
-      PREP_LOADA: prep_kind = SWEEP_LOADA;
       PREP_YDIAG: prep_kind = SWEEP_YDIAG;
-      default: prep_kind = SWEEP_BSAVE;
+      default: prep_kind = SWEEP_LOADA;
     endcase
   end
 
@@ -2555,10 +2736,9 @@ module prc_sequencer #(
     if (rst) begin
       prep_state <= PREP_IDLE;
     end else if (prep_start) begin
-      prep_state <= PREP_SAVE;
+      prep_state <= PREP_LOADA;
     end else begin
       case (prep_state)
-        PREP_SAVE: if (prep_sweep) prep_state <= PREP_LOADA;
         PREP_LOADA: if (prep_sweep) prep_state <= PREP_YDIAG;
         PREP_YDIAG: if (prep_sweep) prep_state <= PREP_DONE;
         PREP_DONE: if (walk_start | prep_clear) prep_state <= PREP_IDLE;
@@ -2588,7 +2768,6 @@ module prc_sequencer #(
     ZF_MOVE,
     ZF_BETA_READ,
     ZF_BETA,
-    IT_RECIP_P,
     IT_T,
     IT_Q,
     IT_Z,
@@ -2631,6 +2810,73 @@ module prc_sequencer #(
   logic        move_high;
   logic        post_id;
   logic [1:0]  release_id;
+  logic        spec_wanted;
+
+  // SOLVE(mu_hi) forms D of the first midpoint; a bisection SOLVE runs
+  // beside the list of its midpoint, which forms both candidate D sets next
+  assign spec_wanted = solve_return == IT_SAVE_HI;
+
+  // B of a bisection SOLVE goes to the free half of iter SRAM 1 as back
+  // substitution writes it, so a feasible step only flips the half that
+  // holds the best B. An entry per column waits for the port, in column order.
+  logic        save_enable;
+  logic        save_valid [8];
+  logic [2:0]  save_row [8];
+  logic [39:0] save_data [8];
+  logic [2:0]  save_column;
+  logic        save_write;
+  logic        save_busy;
+
+  always_comb begin
+    save_busy = 1'b0;
+    for (int c = 0; c < 8; c++) begin
+      save_busy = save_busy | save_valid[c];
+    end
+  end
+
+  assign save_write = save_valid[save_column] & ~shared_g.iter_read[1] & ~copy_iter_write[1];
+
+  always_ff @(posedge clk) begin
+    logic [4:0] column;
+    if (rst) begin
+      save_enable <= 1'b0;
+      save_area <= 1'b0;
+      save_column <= 3'd0;
+      for (int c = 0; c < 8; c++) begin
+        save_valid[c] <= 1'b0;
+      end
+    end else begin
+      if (walk_start) begin
+        save_enable <= (solve_return == IT_SAVE_HI) | (solve_return == IT_POWER);
+        save_area <= ~best_area;
+        save_column <= 3'd0;
+      end else if (save_write) begin
+        save_column <= save_column + 3'd1;
+      end
+      if (save_write) begin
+        save_valid[save_column] <= 1'b0;
+      end
+      for (int l = 0; l < LANES; l++) begin
+        column = 5'(32'(result_tag[l][1:0]) * LANES + l);
+        if (save_enable & result_own[l] & (result_kind[l] == TAG_Y_OWN) & result_tag[l][7]) begin
+          assert (~save_valid[column[2:0]] | (save_write & (save_column == column[2:0])))
+            else $error("saved B entry of column %0d overwritten", column);
+          save_valid[column[2:0]] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    logic [4:0] column;
+    for (int l = 0; l < LANES; l++) begin
+      column = 5'(32'(result_tag[l][1:0]) * LANES + l);
+      if (result_own[l] & (result_kind[l] == TAG_Y_OWN) & result_tag[l][7]) begin
+        save_row[column[2:0]] <= result_tag[l][4:2];
+        save_data[column[2:0]] <= result_data[l];
+      end
+    end
+  end
 
   // One-cycle start of an engine in the first cycle of a state
   always_comb begin
@@ -2683,13 +2929,12 @@ module prc_sequencer #(
           sweep_start = 1'b1;
           sweep_start_kind = SWEEP_BETA;
         end
-        IT_RECIP_P: begin
-          list_start = 1'b1;
-          list_start_address = LIST_RECIP_P;
-        end
         IT_T, FINAL_T: begin
           sweep_start = 1'b1;
           sweep_start_kind = SWEEP_T;
+          // 1/P, again each iteration since POWER takes its register
+          list_start = state == IT_T;
+          list_start_address = LIST_RECIP_P;
         end
         IT_Q: begin
           sweep_start = 1'b1;
@@ -2715,17 +2960,15 @@ module prc_sequencer #(
           list_start = 1'b1;
           list_start_address = LIST_MU_HI;
         end
-        IT_SAVE_HI: begin
-          sweep_start = 1'b1;
-          sweep_start_kind = SWEEP_BSAVE;
-        end
         IT_MID: begin
           list_start = 1'b1;
           list_start_address = LIST_MID;
+          list_user_next = 3'd0;
         end
         IT_NEXT_STEP: begin
-          list_start = 1'b1;
-          list_start_address = move_high ? LIST_HI_MID : LIST_LO_MID;
+          list_start = step_count != config_steps;
+          list_start_address = move_high ? LIST_HI_NEXT : LIST_LO_NEXT;
+          list_user_next = 3'd0;
         end
         IT_LOAD_BEST: begin
           sweep_start = 1'b1;
@@ -2742,14 +2985,18 @@ module prc_sequencer #(
         SOLVE_LOADA: begin
           sweep_start = prep_state != PREP_DONE;
           sweep_start_kind = SWEEP_LOADA;
+          // D of every user while A and Y load; a bisection midpoint came with its D
+          list_start = solve_return != IT_POWER;
+          list_start_address = LIST_D_ALL;
+          list_user_next = 3'd0;
         end
         SOLVE_YDIAG: begin
           sweep_start = 1'b1;
           sweep_start_kind = SWEEP_YDIAG;
         end
-        SOLVE_D: begin
-          list_start = 1'b1;
-          list_start_address = LIST_D_ALL;
+        SOLVE_FACTOR: begin
+          list_start = spec_wanted;
+          list_start_address = LIST_SPEC;
           list_user_next = 3'd0;
         end
         POWER_P1: begin
@@ -2759,8 +3006,6 @@ module prc_sequencer #(
         POWER_Q: begin
           sweep_start = 1'b1;
           sweep_start_kind = SWEEP_POWQ;
-        end
-        POWER_INIT: begin
           list_start = 1'b1;
           list_start_address = LIST_POWER_ALL;
           list_user_next = 3'd0;
@@ -2799,20 +3044,33 @@ module prc_sequencer #(
   end
 
   logic engines_idle;
-  assign engines_idle = sweep_done & list_done & ~sweep_start & ~list_start & ~prep_busy;
+  logic sweeps_idle;
+  logic sweeps_issued;
+  assign engines_idle = sweep_done & list_done & ~sweep_start & ~list_start & ~prep_busy & ~save_busy;
+  assign sweeps_idle = sweep_done & ~sweep_start & ~prep_busy & ~save_busy;
+  assign sweeps_issued = ~sweep_issuing & ~shared_1.active & ~shared_2.active & ~sweep_start & ~prep_busy;
 
-  assign walk_start = ((state == SOLVE_YDIAG) | ((state == SOLVE_LOADA) & (prep_state == PREP_DONE))) & entered & engines_idle;
+  // p1 is in REG_T0 once the lanes wrote it
+  always_ff @(posedge clk) begin
+    if (rst | (sweep_start & (sweep_start_kind == SWEEP_POWQ))) begin
+      power_p1_ready <= 1'b0;
+    end else if (wb_scalar & (wb_scalar_addr == REG_T0)) begin
+      power_p1_ready <= 1'b1;
+    end
+  end
+
+  assign walk_start = ((state == SOLVE_YDIAG) | ((state == SOLVE_LOADA) & (prep_state == PREP_DONE))) & entered & sweeps_idle;
   assign prep_start = (state == POWER_INIT) & ~entered & (power_return == IT_DECIDE);
   assign prep_clear = state == IT_LOAD_BEST;
-  assign pivot_start = (state == SOLVE_D) & entered & list_done;
+  assign pivot_start = (state == SOLVE_D) & entered & (list_done | (solve_return == IT_POWER));
 
   // Vector reads
   always_comb begin
     vector_index = shared_2.item[2:0];
-    if (list_active) begin
-      vector_index = list_user;
-    end else if (pivot_state == PV_CLAMP) begin
+    if (pivot_state == PV_CLAMP) begin
       vector_index = pivot_j;
+    end else if (list_active) begin
+      vector_index = list_user;
     end else if (state == FINAL_EXPONENTS) begin
       vector_index = user[2:0];
     end
@@ -2868,6 +3126,12 @@ module prc_sequencer #(
     iter_addr[1] = copy_iter_write[1] ? copy_iter_addr[1] : shared_g.iter_addr1;
     iter_write_data[0] = copy_iter_data[0];
     iter_write_data[1] = copy_iter_data[1];
+    if (save_write) begin
+      iter_enable[1] = 1'b1;
+      iter_write[1] = 1'b1;
+      iter_addr[1] = {save_area, save_row[save_column], save_column};
+      iter_write_data[1] = {24'd0, save_data[save_column]};
+    end
     out_write = wb_out;
     out_write_id = out_pointer;
     out_addr = wb_out_tag[8:1];
@@ -2930,6 +3194,18 @@ module prc_sequencer #(
       out_pointer <= 1'b0;
       buffer_release <= 1'b0;
       out_post <= 1'b0;
+      post_id <= 1'b0;
+      release_id <= 2'd0;
+      solve_return <= IDLE;
+      power_return <= IDLE;
+      iteration <= 4'd0;
+      step_count <= 4'd0;
+      user <= 4'd0;
+      user_on <= 8'hff;
+      move_high <= 1'b0;
+      best_area <= 1'b0;
+      clamp_status <= 1'b0;
+      sweep_pass <= 4'd0;
     end else begin
       buffer_release <= 1'b0;
       out_post <= 1'b0;
@@ -3018,7 +3294,7 @@ module prc_sequencer #(
 
         ZF_POWER: begin
           power_return <= ZF_CHECK;
-          state <= POWER_P1;
+          state <= POWER_Q;
           entered <= 1'b0;
         end
 
@@ -3074,19 +3350,13 @@ module prc_sequencer #(
 
         ZF_BETA: begin
           if (entered & engines_idle) begin
-            state <= IT_RECIP_P;
-            entered <= 1'b0;
-          end
-        end
-
-        // Iterations
-        IT_RECIP_P: begin
-          if (entered & engines_idle) begin
             iteration <= 4'd0;
             state <= IT_T;
             entered <= 1'b0;
           end
         end
+
+        // Iterations
 
         IT_T: begin
           if (entered & engines_idle) begin
@@ -3187,7 +3457,7 @@ module prc_sequencer #(
         end
 
         IT_MID: begin
-          if (entered & engines_idle) begin
+          if (entered & sweeps_idle) begin
             solve_return <= IT_POWER;
             state <= SOLVE_LOADA;
             entered <= 1'b0;
@@ -3196,7 +3466,7 @@ module prc_sequencer #(
 
         IT_POWER: begin
           power_return <= IT_DECIDE;
-          state <= POWER_P1;
+          state <= POWER_Q;
           entered <= 1'b0;
         end
 
@@ -3211,9 +3481,10 @@ module prc_sequencer #(
         end
 
         IT_NEXT_STEP: begin
-          if (entered & engines_idle) begin
+          if (entered & sweeps_idle) begin
             entered <= 1'b0;
-            state <= (step_count == config_steps) ? IT_LOAD_BEST : IT_MID;
+            solve_return <= IT_POWER;
+            state <= (step_count == config_steps) ? IT_LOAD_BEST : SOLVE_LOADA;
           end
         end
 
@@ -3281,7 +3552,7 @@ module prc_sequencer #(
         // The sweep list starts once A and Y are loaded, and the pivot
         // process once every D is formed.
         SOLVE_LOADA: begin
-          if (entered & engines_idle) begin
+          if (entered & sweeps_idle) begin
             user <= 4'd0;
             state <= (prep_state == PREP_DONE) ? SOLVE_D : SOLVE_YDIAG;
             entered <= 1'b0;
@@ -3289,7 +3560,7 @@ module prc_sequencer #(
         end
 
         SOLVE_YDIAG: begin
-          if (entered & engines_idle) begin
+          if (entered & sweeps_idle) begin
             user <= 4'd0;
             state <= SOLVE_D;
             entered <= 1'b0;
@@ -3297,30 +3568,33 @@ module prc_sequencer #(
         end
 
         SOLVE_D: begin
-          if (entered & list_done) begin
+          if (entered & (list_done | (solve_return == IT_POWER))) begin
             entered <= 1'b0;
             state <= SOLVE_FACTOR;
           end
         end
 
         SOLVE_FACTOR: begin
-          if ((walk_state == WALK_DONE) & (pivot_state == PV_DONE) & ~update_active & sweep_done & ~sweep_start) begin
+          if (entered & (walk_state == WALK_DONE) & (pivot_state == PV_DONE) & ~update_active & sweep_done & ~sweep_start
+              & list_done) begin
             clamp_status <= clamp_status | clamp_status_pivot;
             state <= solve_return;
             entered <= 1'b0;
           end
         end
 
-        // POWER(B, mu): p1 to REG_T0, q_k to the q vector, result in REG_T1
-        POWER_P1: begin
-          if (entered & engines_idle) begin
-            state <= POWER_Q;
+        // POWER(B, mu): q_k to the q vector, then p1 to REG_T0, while the
+        // power list sums; the result lands in REG_T1. The sweeps follow one
+        // another as soon as they have issued.
+        POWER_Q: begin
+          if (entered & sweeps_issued) begin
+            state <= POWER_P1;
             entered <= 1'b0;
           end
         end
 
-        POWER_Q: begin
-          if (entered & engines_idle) begin
+        POWER_P1: begin
+          if (entered & sweeps_issued) begin
             state <= POWER_INIT;
             entered <= 1'b0;
           end

@@ -164,6 +164,10 @@ module prc_tb;
 
   longint completion_cycle [0:MAX_COMPLETIONS-1];
   int completions = 0;
+  longint channel_end_cycle = -1;
+  longint config_cycle = -1;
+  longint offer_cycle [0:MAX_COMPLETIONS-1];
+  int offers = 0;
 
   function automatic logic [31:0] next_random();
     random_state = random_state ^ (random_state << 13);
@@ -263,6 +267,9 @@ module prc_tb;
     expect_done = 1'b0;
     expect_error = 1'b0;
     completions = 0;
+    channel_end_cycle = -1;
+    config_cycle = -1;
+    offers = 0;
   endtask
 
   task automatic drop_packet();
@@ -316,6 +323,7 @@ module prc_tb;
             config_count = int'(header_count);
             config_iterations = int'(header_iterations);
             config_steps = int'(header_steps);
+            config_cycle = cycle;
             $display("configuration (%0d iterations, %0d steps, %0d per slot) taken at cycle %0d with %0d subbands held",
                      config_iterations, config_steps, config_count, cycle, accepted_count - completed_count);
           end
@@ -337,6 +345,7 @@ module prc_tb;
           queue_steps[queue_tail % QUEUE_DEPTH] = config_steps;
           queue_tail = queue_tail + 1;
           accepted_count = accepted_count + 1;
+          channel_end_cycle = cycle;
           parse_state = PARSE_HEADER;
         end
       end
@@ -437,9 +446,22 @@ module prc_tb;
         fail($sformatf("chan_ready low at edge %0d after rst_n rose, parser %s, at most %0d channel buffers held",
                        rise_edges + 1, state_name, accepted_count - completed_count));
       end
+      // A subband is released only after its output buffer was written, which
+      // waits for the packet two before it to leave, so six packets ahead of the
+      // output mean four held channel buffers.
+      if (chan_ready !== 1'b0 && parse_state == PARSE_HEADER && accepted_count - completed_count >= 6) begin
+        fail($sformatf("chan_ready %b while waiting for a header with %0d channel packets ahead of the output",
+                       chan_ready, accepted_count - completed_count));
+      end
     end
     expect_done = 1'b0;
     expect_error = 1'b0;
+
+    // cycle in which each precoder header is first offered
+    if (prec_valid === 1'b1 && sink_position == 0 && offers == sink_packets && offers < MAX_COMPLETIONS) begin
+      offer_cycle[offers] = cycle;
+      offers = offers + 1;
+    end
 
     // input transfer
     if (chan_fire) begin
@@ -644,6 +666,134 @@ module prc_tb;
     end
   endtask
 
+  function automatic logic [63:0] header_word(input logic [7:0] kind, input logic [7:0] sync, input logic [15:0] length,
+                                              input logic [5:0] field, input logic [3:0] iterations,
+                                              input logic [3:0] steps);
+    return {kind, sync, length, 2'(next_random()), field, iterations, steps, 16'(next_random())};
+  endfunction
+
+  function automatic logic [31:0] config_value(input bit normalized);
+    logic [31:0] value;
+    value = next_random();
+    value[23] = normalized;
+    return value;
+  endfunction
+
+  function automatic logic [15:0] wrong_length(input logic [15:0] length);
+    logic [15:0] value;
+    value = 16'(next_random());
+    if (value == length) value = value ^ 16'h0100;
+    return value;
+  endfunction
+
+  task automatic put_word(input logic [63:0] data, input bit last, inout int tail);
+    source_words[tail] = {last, data};
+    tail = tail + 1;
+  endtask
+
+  // One packet that the parser must drop exactly once, ending on a word with chan_last
+  task automatic append_junk(input int kind, inout int tail);
+    logic [7:0] sync;
+    logic [7:0] type_code;
+    logic [5:0] count;
+    logic [3:0] iterations;
+    logic [3:0] steps;
+    int words;
+    sync = 8'(next_random());
+    if (sync == 8'hb5) sync = 8'hb4;
+    type_code = 8'(3 + random_below(253));
+    count = 6'(1 + random_below(63));
+    iterations = 4'(1 + random_below(15));
+    steps = 4'(1 + random_below(15));
+    case (kind)
+      0: put_word(header_word(8'(random_below(3)), sync, 16'd0, count, iterations, steps), 1'b1, tail);
+      1: begin
+        put_word(header_word(type_code, 8'hb5, 16'(next_random()), count, iterations, steps), 1'b0, tail);
+        words = 1 + random_below(3);
+        for (int i = 0; i < words; i++) put_word({next_random(), next_random()}, i == words - 1, tail);
+      end
+      2: put_word(header_word(8'h00, 8'hb5, wrong_length(16'd0), count, iterations, steps), 1'b1, tail);
+      3: begin
+        put_word(header_word(8'h01, 8'hb5, wrong_length(16'd1), count, iterations, steps), 1'b0, tail);
+        put_word({config_value(1'b1), config_value(1'b1)}, 1'b1, tail);
+      end
+      4: begin
+        put_word(header_word(8'h02, 8'hb5, wrong_length(16'd256), count, iterations, steps), 1'b0, tail);
+        put_word({next_random(), next_random()}, 1'b1, tail);
+      end
+      5, 6, 7: begin
+        put_word(header_word(8'h01, 8'hb5, 16'd1, kind == 5 ? 6'd0 : count, kind == 6 ? 4'd0 : iterations,
+                             kind == 7 ? 4'd0 : steps), 1'b0, tail);
+        put_word({config_value(1'b1), config_value(1'b1)}, 1'b1, tail);
+      end
+      8, 9: begin
+        put_word(header_word(8'h01, 8'hb5, 16'd1, count, iterations, steps), 1'b0, tail);
+        put_word({config_value(kind != 8), config_value(kind != 9)}, 1'b1, tail);
+      end
+      10: put_word(header_word(8'h01, 8'hb5, 16'd1, count, iterations, steps), 1'b1, tail);
+      11: begin
+        put_word(header_word(8'h01, 8'hb5, 16'd1, count, iterations, steps), 1'b0, tail);
+        put_word({config_value(1'b1), config_value(1'b1)}, 1'b0, tail);
+        put_word({next_random(), next_random()}, 1'b1, tail);
+      end
+      12: put_word(header_word(8'h02, 8'hb5, 16'd256, count, iterations, steps), 1'b1, tail);
+      13: begin
+        put_word(header_word(8'h02, 8'hb5, 16'd256, count, iterations, steps), 1'b0, tail);
+        words = 1 + random_below(255);
+        for (int i = 0; i < words; i++) put_word({next_random(), next_random()}, i == words - 1, tail);
+      end
+      14: begin
+        put_word(header_word(8'h02, 8'hb5, 16'd256, count, iterations, steps), 1'b0, tail);
+        words = 257 + random_below(3);
+        for (int i = 0; i < words; i++) put_word({next_random(), next_random()}, i == words - 1, tail);
+      end
+      default: begin
+        put_word(header_word(8'h00, 8'hb5, 16'd0, count, iterations, steps), 1'b0, tail);
+        put_word({next_random(), next_random()}, 1'b1, tail);
+      end
+    endcase
+  endtask
+
+  // Copy a case stream with reserved header bits set at random and, after
+  // each packet but the first, the given number of dropped packets of every
+  // kind in turn. Reserved bits are ignored and a drop changes nothing, so the
+  // case's own output stands; only slot_error gains one pulse for each drop.
+  task automatic append_mixed(input int first, input int last, input int per_packet, inout int tail, inout int drops);
+    logic [63:0] header;
+    bit start;
+    int packets;
+    int kind;
+    int inserted;
+    start = 1'b1;
+    packets = 0;
+    kind = random_below(16);
+    inserted = 0;
+    for (int i = first; i < last; i++) begin
+      header = source_words[i][63:0];
+      if (start && header[55:48] == 8'hb5) begin
+        case (header[63:56])
+          8'h00: header[31:0] = next_random();
+          8'h01: header = {header[63:32], 2'(next_random()), header[29:16], 16'(next_random())};
+          8'h02: header = {header[63:32], 2'(next_random()), header[29:24], 19'(next_random()), header[4:0]};
+          default: begin
+          end
+        endcase
+      end
+      put_word(start ? header : source_words[i][63:0], source_words[i][64], tail);
+      start = source_words[i][64];
+      if (start) begin
+        packets = packets + 1;
+        for (int j = 0; j < per_packet && packets > 1; j++) begin
+          append_junk(kind, tail);
+          kind = (kind + 1) % 16;
+          inserted = inserted + 1;
+        end
+      end
+    end
+    drops = drops + inserted;
+    $display("%0d dropped packets inserted", inserted);
+  endtask
+
   task automatic start_streams(input int in_first, input int in_last, input int out_first, input int out_last);
     source_ptr = in_first;
     source_end = in_last;
@@ -684,6 +834,14 @@ module prc_tb;
     string post_name;
     int worst;
     int interval;
+    int packet_first;
+    int first_hold;
+    int second_hold;
+    int hold_cycles;
+    int gap_percent;
+    int burst_rate;
+    longint subband_time;
+    longint running_start;
 
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
@@ -723,23 +881,62 @@ module prc_tb;
         end
       end
 
-      // first workload subband, then the stalls case, whose index 0 closes the open slot short
+      // First workload subband twice, then the stalls case. Each index 0 after
+      // the first closes the open slot short. The stalls configuration lowers
+      // the loop counts from 4 and 8 to 2 and 3, and it is held back until the
+      // second copy of the subband, at the defaults, is past its second
+      // iteration (seed 1) or its third (seed 2), so its iteration count already
+      // stands above the new limit. The first copy runs alone and gives the
+      // time from a channel packet to its precoder header.
       "stalls": begin
         load_case("workload", 0, in_first, in_last, out_first, out_last);
         load_case("stalls", DEPTH / 4, post_in_first, post_in_last, post_out_first, post_out_last);
+        packet_first = packet_end(in_first, in_last, 0);
+        while (!source_words[packet_first][64]) packet_first = packet_first + 1;
+        packet_first = packet_first + 1;
         in_tail = DEPTH / 2;
         append_input(in_first, packet_end(in_first, in_last, 1), in_tail);
+        first_hold = in_tail;
+        append_input(packet_first, packet_end(in_first, in_last, 1), in_tail);
+        second_hold = in_tail;
         append_input(post_in_first, post_in_last, in_tail);
         out_tail = DEPTH / 2;
         append_output(out_first, out_first + PACKET_WORDS, out_tail);
+        append_output(out_first, out_first + PACKET_WORDS, out_tail);
         append_output(post_out_first, post_out_last, out_tail);
-        extra_done = 1;
-        extra_error = 1;
+        extra_done = 2;
+        extra_error = 2;
         random_stalls();
         strobe_permille = 1;
         strobe_request = 1'b1;
         start_streams(DEPTH / 2, in_tail, DEPTH / 2, out_tail);
-        wait_finished("workload and stalls");
+
+        source_end = first_hold;
+        do @(negedge clk_core);
+        while (!(completions >= 1));
+        subband_time = offer_cycle[0] - channel_end_cycle;
+        source_end = second_hold;
+        do @(negedge clk_core);
+        while (!(accepted_count >= 2));
+        running_start = channel_end_cycle;
+        hold_cycles = int'(subband_time * (seed % 2 == 1 ? 0.58 : 0.80));
+        while (cycle < running_start + hold_cycles) @(negedge clk_core);
+        gap_percent = input_gap_percent;
+        burst_rate = input_burst_rate;
+        input_gap_percent = 0;
+        input_burst_rate = 0;
+        source_end = in_tail;
+        while (config_cycle < 0 && offers < 2) @(negedge clk_core);
+        input_gap_percent = gap_percent;
+        input_burst_rate = burst_rate;
+        wait_finished("workload subband twice and stalls");
+        if (config_cycle < 0 || offers < 2 || config_cycle >= offer_cycle[1]) begin
+          fail($sformatf("configuration taken at cycle %0d, not while the second workload subband ran (out at cycle %0d)",
+                         config_cycle, offers < 2 ? -1 : offer_cycle[1]));
+        end else begin
+          $display("configuration taken %0d cycles into the running subband, %0d cycles before its output of %0d",
+                   config_cycle - running_start, offer_cycle[1] - config_cycle, subband_time);
+        end
       end
 
       // singular cases, then a pivot clamped in a bisection step
@@ -759,19 +956,58 @@ module prc_tb;
         wait_finished("singular and pivot_clamp");
       end
 
+      // Every buffer held. The output stays stopped until six channel packets are
+      // ahead of it and the next header waits, and then for longer than one
+      // subband takes, so a buffer released before its output shows on chan_ready.
+      "full": begin
+        load_case("workload", 0, in_first, in_last, out_first, out_last);
+        load_case("reset_b", DEPTH / 4, post_in_first, post_in_last, post_out_first, post_out_last);
+        in_tail = DEPTH / 2;
+        append_input(in_first, in_last, in_tail);
+        append_input(post_in_first, post_in_last, in_tail);
+        out_tail = DEPTH / 2;
+        append_output(out_first, out_last, out_tail);
+        append_output(post_out_first, post_out_last, out_tail);
+        strobe_permille = 1;
+        start_streams(DEPTH / 2, in_tail, DEPTH / 2, out_tail);
+        sink_enabled = 1'b0;
+        do @(negedge clk_core);
+        while (accepted_count < 1);
+        running_start = channel_end_cycle;
+        do @(negedge clk_core);
+        while (!(accepted_count - completed_count >= 6 && parse_state == PARSE_HEADER && chan_valid && !chan_ready));
+        subband_time = offer_cycle[0] - running_start;
+        hold_cycles = int'(subband_time * 3 / 2);
+        $display("output stopped with %0d channel packets ahead of it at cycle %0d, held for %0d cycles",
+                 accepted_count - completed_count, cycle, hold_cycles);
+        repeat (hold_cycles) @(negedge clk_core);
+        if (accepted_count != 6 || completed_count != 0) begin
+          fail($sformatf("%0d channel packets taken and %0d precoder packets sent while the output was stopped",
+                         accepted_count, completed_count));
+        end
+        output_stall_percent = 20;
+        sink_enabled = 1'b1;
+        wait_finished("workload and reset_b behind a stopped output");
+      end
+
+      // dropped packets between those of the case
       "config_change", "hard": begin
         load_case(test, 0, in_first, in_last, out_first, out_last);
+        in_tail = DEPTH / 2;
+        append_mixed(in_first, in_last, 1, in_tail, extra_error);
         strobe_permille = 1;
-        start_streams(in_first, in_last, out_first, out_last);
+        start_streams(DEPTH / 2, in_tail, out_first, out_last);
         wait_finished(test);
       end
 
       "framing": begin
         load_case("framing", 0, in_first, in_last, out_first, out_last);
+        in_tail = DEPTH / 2;
+        append_mixed(in_first, in_last, 2, in_tail, extra_error);
         input_gap_percent = 20;
         output_stall_percent = 10;
         strobe_permille = 2;
-        start_streams(in_first, in_last, out_first, out_last);
+        start_streams(DEPTH / 2, in_tail, out_first, out_last);
         wait_finished("framing");
       end
 
