@@ -53,7 +53,8 @@
       "+test=reset_input +seed=1",
       "+test=reset_output +seed=1",
       "+test=reset_random +seed=1",
-      "+test=reset_random +seed=2"
+      "+test=reset_random +seed=2",
+      "+test=full"
     ]
   },
   "spec": "doc/spec.rst",

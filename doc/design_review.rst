@@ -28,8 +28,8 @@ Plan review
      - Each channel buffer keeps a copy of the configuration in force when
        its header arrived, and the subband uses its copy. Loop exits compare
        against the copied counts.
-     - bench run config_change (a change with three subbands held; a change
-       that lowers the iteration count of a running subband is not run yet)
+     - bench runs config_change (three subbands held) and stalls (loop
+       counts lowered in the third or fourth iteration of a running subband)
    * - R2
      - Two identical users, a rank-4 channel or a zero user make G singular.
        The zero-forcing start divides by a pivot of zero and B collapses to

@@ -72,7 +72,7 @@ Packets
 
 Every packet is one header word followed by the number of data words that
 its length field gives, and ``chan_last`` marks its final word. Reserved bits
-are sent as zero and ignored.
+should be sent as zero, and the block ignores them.
 
 .. list-table:: Input header word
    :header-rows: 1
@@ -199,7 +199,8 @@ The parser takes the first word after a packet's end as the next header.
    every other state outside reset chan_ready is high. chan_ready is driven
    from a flop, so it falls in the cycle after the last word of the packet
    that fills the fourth buffer, and rises in the cycle after a buffer is
-   released.
+   released. A channel buffer is released only after its subband's precoder
+   packet has been written to an output buffer.
 
 Slots
 -----
