@@ -2,7 +2,7 @@ include = "signoff/prc.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/prc/results/asap7/prc/base/1_synth.v"
+synth = "build/prc/synth.v"
 odb = "build/prc/results/asap7/prc/base/6_final.odb"
 gds = "build/prc/results/asap7/prc/base/6_final.gds"
 

@@ -1,0 +1,85 @@
+# prc on ASAP7, OpenROAD-flow-scripts settings by stage
+
+PRC_ROOT := $(abspath $(dir $(DESIGN_CONFIG))..)
+export PRC_FLOW_DIR := $(PRC_ROOT)/flow
+
+export DESIGN_NAME = prc
+export DESIGN_NICKNAME = prc
+export PLATFORM = asap7
+
+# Kit
+# LVT is the primary flavour (flops, clock buffers, tie and fill cells); SLVT
+# is loaded for repair only.
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+
+# Timing corners for every OpenROAD stage
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Constraints
+# The flow keeps scan_en free of case analysis, so that its net is buffered
+# and the scan paths get hold repair; sign-off holds it per mode.
+export SDC_FILE = $(PRC_FLOW_DIR)/constraints/prc_func.sdc
+export PRC_SDC = $(SDC_FILE)
+export SCAN_EN_FREE = 1
+
+# Synthesis
+PRC_RTL ?= $(filter-out %/prc_clock_gate.sv,$(sort $(wildcard $(PRC_ROOT)/rtl/*.sv)))
+export VERILOG_FILES = $(PRC_RTL) $(PRC_FLOW_DIR)/cells/prc_clock_gate.v
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(PRC_FLOW_DIR)/scripts/synth.tcl
+
+# Floorplan
+# Outline, pins and the scan swap are our own scripts; the macros are placed
+# by query and the grid is our own.
+export PRE_FLOORPLAN_TCL = $(PRC_FLOW_DIR)/scripts/outline.tcl
+export FOOTPRINT_TCL = $(PRC_FLOW_DIR)/scripts/pins.tcl
+export POST_FLOORPLAN_TCL = $(PRC_FLOW_DIR)/scripts/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(PRC_FLOW_DIR)/scripts/macros.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(PRC_FLOW_DIR)/scripts/pdn.tcl
+export PRC_UTILIZATION = 0.52
+export PRC_ASPECT = 1.25
+
+# Placement
+# Scripted registers are placed and fixed before global placement, and the
+# chains are stitched by location after it.
+export PRE_GLOBAL_PLACE_TCL = $(PRC_FLOW_DIR)/scripts/bitslice.tcl
+export POST_GLOBAL_PLACE_TCL = $(PRC_FLOW_DIR)/scripts/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(PRC_FLOW_DIR)/scripts/post_place.tcl
+export PLACE_DENSITY = 0.60
+
+# Clock tree
+# Port budgets follow the built tree, so the SDC is read again after it and
+# timing repair runs in our own hook.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(PRC_FLOW_DIR)/scripts/clock_trunk.tcl
+export POST_CTS_TCL = $(PRC_FLOW_DIR)/scripts/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+export PRC_CTS_REPAIR ?= 1
+
+# Reports
+# The stock reports at the end of every stage add minutes at this size; the
+# checks and the clock report measure what we need.
+export SKIP_REPORT_METRICS = 1
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Stage inputs that the stock rules do not track
+FLOW_VARIANT ?= base
+PRC_RESULTS := $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
+$(PRC_RESULTS)/1_2_yosys.v: $(SYNTH_SCRIPT)
+$(PRC_RESULTS)/2_1_floorplan.odb: $(PRE_FLOORPLAN_TCL) $(FOOTPRINT_TCL) $(POST_FLOORPLAN_TCL) $(PRC_FLOW_DIR)/scripts/plan.tcl
+$(PRC_RESULTS)/2_2_floorplan_macro.odb: $(PRC_FLOW_DIR)/scripts/plan.tcl
+$(PRC_RESULTS)/3_3_place_gp.odb: $(PRE_GLOBAL_PLACE_TCL) $(POST_GLOBAL_PLACE_TCL)
+$(PRC_RESULTS)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)
+$(PRC_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(PRC_SDC)

@@ -1,0 +1,47 @@
+# Scan shift mode of prc at 100 MHz (ps, fF)
+
+# clk_core
+set clk_period 10000
+create_clock -name clk_core -period $clk_period [get_ports clk_core]
+set_clock_uncertainty -setup 25 [get_clocks clk_core]
+set_clock_uncertainty -hold 8 [get_clocks clk_core]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [get_clocks clk_core]
+}
+
+# Mode
+# Shift runs with scan_en high: every scan flop takes its scan input and
+# every clock gate is held open by its test enable.
+set_case_analysis 1 [get_ports scan_en]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+set_load 20 [get_ports {prec_valid prec_last prec_data[*]}]
+
+# On-chip variation
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late -cell_delay -net_delay 1.05
+set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64}]
+set_timing_derate -early -cell_delay 0.90 $sram_cells
+set_timing_derate -late -cell_delay 1.10 $sram_cells
+
+# Port budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk_core]
+
+# Every port, tester timing
+set inputs [all_inputs -no_clocks]
+set_input_delay {*}$outside -max 4000 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max 4000 [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]
+
+# Reset
+# rst_n is asynchronous and reaches only the set pins of the reset
+# synchronizer, whose second stage resolves the release. The recovery check
+# against clk_core is replaced by a bound of one functional period, which
+# still keeps the reset net short and buffered.
+set_max_delay 889 -ignore_clock_latency -from [get_ports rst_n]
+# No removal check on the asynchronous reset, for the same reason.
+set_false_path -hold -from [get_ports rst_n]

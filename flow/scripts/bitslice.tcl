@@ -1,0 +1,98 @@
+# Bit-slice placement of the lanes and the factor register file
+
+source $::env(PRC_FLOW_DIR)/scripts/plan.tcl
+
+set block $plan_block
+set dbu $plan_dbu
+set site_width 0.054
+
+# Row segments and their occupancy in sites from the core's west edge, from
+# the cells already placed (taps and end caps)
+set site [expr {round($site_width * $dbu)}]
+set core_left [[$block getCoreArea] xMin]
+set rows {}
+foreach row [$block getRows] {
+  lassign [$row getOrigin] x y
+  set first [expr {($x - $core_left) / $site}]
+  dict lappend rows $y [list $first [expr {$first + [$row getSiteCount]}] [$row getOrient]]
+}
+set taken {}
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced] || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  for {set used [expr {([$box xMin] - $core_left) / $site}]} {$used < ([$box xMax] - $core_left) / $site} {incr used} {
+    dict set taken [$box yMin] $used 1
+  }
+}
+
+# Nearest run of free sites to a wanted site, searching outward along the row
+proc free_site {taken rows y wanted width} {
+  for {set offset 0} {$offset < 200} {incr offset} {
+    foreach start [list [expr {$wanted + $offset}] [expr {$wanted - $offset}]] {
+      set inside 0
+      foreach segment [dict get $rows $y] {
+        lassign $segment first last orient
+        if {$start >= $first && $start + $width <= $last} {
+          set inside 1
+        }
+      }
+      set clear $inside
+      for {set used $start} {$clear && $used < $start + $width} {incr used} {
+        if {[dict exists $taken $y $used]} {
+          set clear 0
+        }
+      }
+      if {$clear} {
+        return [list $start $orient]
+      }
+    }
+  }
+  return {}
+}
+
+# Slots, legalized onto the nearest free sites and fixed before global
+# placement; the file of slots is what the placement check reads
+set slots [open $::env(RESULTS_DIR)/bitslice_slots.tsv w]
+puts $slots "instance\tcolumn\tregister\tbit\tx_um\ty_um"
+set placed 0
+dict for {column registers} $column_registers {
+  set count [dict size $registers]
+  if {$count == 0} {
+    utl::error FLW 930 "Bit-slice column $column has no registers."
+  }
+  set per_row [expr {int(ceil(double($count) / $slice_rows))}]
+  set left [expr {[dict get $column_centres $column] - $per_row * $slot_pitch / 2}]
+  set index 0
+  foreach register [lsort -dictionary [dict keys $registers]] {
+    set row_in_slice [expr {$index / $per_row}]
+    set x [expr {$left + ($index % $per_row + 0.5) * $slot_pitch - $flop_width / 2}]
+    foreach item [dict get $registers $register] {
+      lassign $item bit name
+      set inst [$block findInst $name]
+      set width [expr {[[$inst getMaster] getWidth] / $site}]
+      set y [expr {round(($slice_y0 + $bit * $slice_pitch + $row_in_slice * $row_height) * $dbu)}]
+      set wanted [expr {round(($x * $dbu - $core_left) / $site)}]
+      set free [free_site $taken $rows $y $wanted $width]
+      if {![llength $free]} {
+        utl::error FLW 931 "No free sites for $name near its slot."
+      }
+      lassign $free start orient
+      for {set used $start} {$used < $start + $width} {incr used} {
+        dict set taken $y $used 1
+      }
+      set location [expr {$core_left + $start * $site}]
+      $inst setOrient $orient
+      $inst setLocation $location $y
+      $inst setPlacementStatus LOCKED
+      puts $slots [format "%s\t%s\t%s\t%d\t%.3f\t%.3f" $name $column $register $bit \
+        [expr {$location / $dbu}] [expr {$y / $dbu}]]
+      incr placed
+    }
+    incr index
+  }
+  utl::info FLW 932 "Bit-slice column $column: $count registers, $per_row per slice row."
+}
+close $slots
+utl::info FLW 933 "Bit-slice placement: $placed registers fixed."
