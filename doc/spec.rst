@@ -312,7 +312,10 @@ steps), measured on the RTL for one subband whose users' gains spread over
 30 dB, as the sum of the cycles spent in each phase. Where two engines run
 side by side, a phase counts the cycles until the later one is done.
 prc_scalar executes one command at a time, so its commands follow one another
-even where they do not depend on each other.
+even where they do not depend on each other. A list step that writes a part
+of T_kk takes two cycles (the plane read, then the conversion to SF), and a
+list that stores c_k is done two cycles after the store, when the CF
+conversion has written c_k.
 
 .. list-table:: Subband cycles by phase
    :header-rows: 1
@@ -331,9 +334,9 @@ even where they do not depend on each other.
      - partly
    * - Zero-forcing scale search
      - 1
-     - 298
-     - 290
-     - 290
+     - 301
+     - 293
+     - 293
      - no (scalar)
    * - T = G B (iterations and final)
      - 5
@@ -349,9 +352,9 @@ even where they do not depend on each other.
      - no
    * - Receive filters, weights, users on, mu_hi
      - 4
-     - 3,664
-     - 3,664
-     - 3,664
+     - 3,760
+     - 3,760
+     - 3,760
      - no (scalar)
    * - SOLVE: load A and diagonal of Y
      - 37
@@ -403,14 +406,14 @@ even where they do not depend on each other.
      - yes
    * - Total
      -
-     - 24,129
-     - 21,409
-     - 21,679
+     - 24,228
+     - 21,508
+     - 21,778
      -
 
-The testbench's workload run at 4 lanes measures 21,951 cycles from one
+The testbench's workload run at 4 lanes measures 22,050 cycles from one
 precoder packet to the next, which adds the channel load and header handling
-to the sum above. The target of 16,000 cycles is not met. About 5,900 cycles
+to the sum above. The target of 16,000 cycles is not met. About 6,000 cycles
 are scalar commands that no lane work hides, and the factorization and back
 substitution are bound by the lane latency rather than by the number of
 lanes.
@@ -468,9 +471,10 @@ Pivot recurrence
         - r_j returns, r16_j = CF(r_j) and the operands of the update of
           D_(j+1) are registered
       * - 8
-        - product r16_j q_(j+1,j)
+        - product r16_j q_(j+1,j), negated, and the larger scale with both
+          alignment shifts
       * - 9
-        - alignment to the larger scale and sum with D_(j+1)
+        - alignment and sum with D_(j+1)
       * - 10, 11
         - narrowing to SF
       * - 12
@@ -522,7 +526,7 @@ chain inverts at every flop, and the shift test accounts for that.
 Units
 -----
 
-LANES sets the number of complex MAC lanes, 4 by default and legal from 3 to
+LANES sets the number of complex MAC lanes, 3 by default and legal from 3 to
 5. Every unit is one module under ``rtl/``. The top ``prc`` instantiates the
 units and the eight SRAM wrappers and holds the muxes that share each SRAM's
 single port.
@@ -683,18 +687,19 @@ since the scan swap comes right after the floorplan is made. The eight SRAMs tak
 6 x 16.72 x 42.0 + 2 x 16.72 x 21.6 = 4,936 um2. The core must hold both at 52%
 utilization, 1.25 wide to 1 tall:
 
-- cells: 19,544 um2 (142,317 cells, 21,844 of them flops), SRAMs 4,936 um2
-- core area: (19,544 + 4,936) / 0.52 = 47,077 um2
-- height: sqrt(47,077 / 1.25) = 194.07 um, rounded up to whole row pairs
-  (0.54 um) to 194.40 um
-- width: 1.25 x 194.40 = 243.00 um, a whole number of sites (0.054 um)
+- cells: 19,825 um2 (144,332 cells, 22,264 of them flops), SRAMs 4,936 um2
+- core area: (19,825 + 4,936) / 0.52 = 47,617 um2
+- height: sqrt(47,617 / 1.25) = 195.17 um, rounded up to whole row pairs
+  (0.54 um) to 195.48 um
+- width: 1.25 x 195.48 = 244.35 um, rounded up to whole sites (0.054 um)
+  to 244.40 um
 
 The die adds a margin of 2.16 um (8 rows, 40 sites) on every side, which is the
 2 um SRAM keep-out rounded up to the row and site grid. An SRAM flush with the
-core edge then keeps its keep-out inside the die. The die is 247.32 x 198.72 um.
+core edge then keeps its keep-out inside the die. The die is 248.72 x 199.80 um.
 
-Note that the synthesized size is far above the plan's: 142,000 cells and
-19,500 um2 against about 50,000 cells and 7,000 um2, mostly from 21,800 flops
+Note that the synthesized size is far above the plan's: 144,000 cells and
+19,800 um2 against about 50,000 cells and 7,000 um2, mostly from 22,300 flops
 against 8,300 (the lanes' delay lines and the register file's vectors). The
 outline follows the netlist, so the die grows with it.
 
@@ -716,26 +721,26 @@ Coordinates below are in um from the core's lower-left corner.
      - chan SRAMs 0 and 1 flush with the west edge (MY), chan SRAMs 2 and 3
        at x 34.02 (R0), with a 17.3 um pin channel between the columns; the
        stream input logic in the gap between the north and south SRAMs
-     - 6,780 um2
-     - 52.3%
+     - 6,836 um2
+     - 43.7%
    * - Center
-     - 52.72 to 224.28
+     - 52.72 to 225.68
      - the bit-sliced lanes and register file, the reciprocal, scalar unit
        and sequencer; iter SRAM 0 at the north edge and 1 at the south edge
-     - 32,370 um2
-     - 55.7%
+     - 32,829 um2
+     - 56.7%
    * - East
-     - 224.28 to 243.00
+     - 225.68 to 244.40
      - out SRAMs 0 and 1 flush with the east edge (R0), the stream output
        logic between them
-     - 1,992 um2
-     - 56.5%
+     - 2,012 um2
+     - 55.0%
 
 The west band ends 2 um (one keep-out) east of the inner channel SRAMs
 (34.00 + 16.72 + 2), and the east band starts one keep-out west of the out
-SRAMs (243.00 - 16.72 - 2). A band's free area is its area less the SRAMs and
+SRAMs (244.40 - 16.72 - 2). A band's free area is its area less the SRAMs and
 their keep-outs. The floorplan check holds each band at or under 60% of its
-free area, because the block's average (58.5% after placement, with port, repair
+free area, because the block's average (57.9% after placement, with port, repair
 and scan buffers) hides the local density that routing sees.
 
 The pin channel is 17.28 um wide: two keep-outs of 2 um and 13.28 um
@@ -755,23 +760,23 @@ SRAMs
      - Pins face
    * - u_chan_sram0, u_chan_sram1
      - MY
-     - (0, 152.40), (0, 0)
+     - (0, 153.46), (0, 0)
      - east, into the pin channel
    * - u_chan_sram2, u_chan_sram3
      - R0
-     - (34.02, 152.40), (34.02, 0)
+     - (34.02, 153.46), (34.02, 0)
      - west, into the pin channel
    * - u_iter_sram0
      - MY
-     - (94.12, 172.80), east edge 2 um west of the register file column
+     - (94.82, 173.86), east edge 2 um west of the register file column
      - east, to the register file
    * - u_iter_sram1
      - R0
-     - (166.16, 0), west edge 2 um east of the register file column
+     - (166.86, 0), west edge 2 um east of the register file column
      - west, to the register file
    * - u_out_sram0, u_out_sram1
      - R0
-     - (226.26, 152.40), (226.26, 0)
+     - (227.66, 153.46), (227.66, 0)
      - west, to the output logic
 
 Every SRAM is R0 or MY, never rotated, because its supply pins are horizontal
@@ -793,8 +798,8 @@ and west.
 
 The slices span the center band between the iter SRAMs and their keep-outs:
 they start 23.76 um above the core's south edge (21.6 + 2 um, rounded up to
-88 rows), and 40 slices must fit below 194.40 - 23.6 = 170.80 um. That gives
-(170.80 - 23.76) / 40 = 3.68 um, rounded down to 13 rows (3.51 um) a slice.
+88 rows), and 40 slices must fit below 195.48 - 23.6 = 171.88 um. That gives
+(171.88 - 23.76) / 40 = 3.70 um, rounded down to 13 rows (3.51 um) a slice.
 Within a slice the registers of a column are spread over the 13 rows, and each
 register gets a slot of two flop widths (2.70 um), so the flops fill half of
 their rows and the logic that they feed can sit between them.
@@ -816,7 +821,7 @@ their rows and the logic that they feed can sit between them.
      - 236
      - 19
      - 51.3 um
-     - middle of the center band (138.50)
+     - middle of the center band (139.20)
    * - lane 2, lane 3
      - 34 each
      - 3
@@ -841,12 +846,12 @@ Pins
    * - Channel stream
      - chan_data[63:0], chan_valid, chan_ready, chan_last
      - west, M4
-     - y 46.16 to 152.56, between the channel SRAMs, 1.59 um apart, bus
+     - y 46.16 to 153.64, between the channel SRAMs, 1.60 um apart, bus
        order from the south with the handshake in the middle
    * - Precoder stream
      - prec_data[63:0], prec_valid, prec_ready, prec_last
      - east, M4
-     - y 46.16 to 152.56, between the out SRAMs, as on the west edge
+     - y 46.16 to 153.64, between the out SRAMs, as on the west edge
    * - Clock
      - clk_core
      - south, M5
@@ -858,12 +863,12 @@ Pins
    * - Scan enable and slot
      - scan_en, slot_strobe, slot_done, slot_error
      - south, M5
-     - x 138.66 to 142.66, below the register file column
+     - x 139.36 to 143.36, below the register file column
    * - Scan chains
      - scan_in[i], scan_out[i]
      - south, M5
      - one pair 1 um either side of the middle of strip i, the core cut into
-       eight strips of 30.375 um
+       eight strips of 30.55 um
 
 Power grid
 ~~~~~~~~~~
@@ -985,5 +990,5 @@ After global placement ``scan_stitch.tcl`` orders the scan flops by location
 into 8 chains: the flops are cut into eight strips of equal count from west to
 east, and each chain climbs the western half of its strip and returns down the
 eastern half in bands of four rows, so both of its ports sit on the south edge
-under the strip. The chains hold 2,730 or 2,731 flops each (21,844 in all),
+under the strip. The chains hold 2,783 flops each (22,264 in all),
 every scan port has its own buffer, and no chain ends on a synchronizer flop.

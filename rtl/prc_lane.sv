@@ -49,23 +49,33 @@ module prc_lane #(
   localparam int QUEUE_DEPTH = 8;
 
   // Radix-4 Booth product of two signed 16-bit values: eight rows of 0, +-a
-  // or +-2a, so synthesis builds half the adder tree of a plain multiply
-  function automatic logic signed [31:0] booth_product(input logic signed [15:0] a, input logic signed [15:0] b);
+  // or +-2a, so synthesis builds half the adder tree of a plain multiply.
+  // Stage 1 sums the rows in two halves, rows 0 to 3 and rows 4 to 7, and
+  // stage 2 adds the halves. Every half fits in 32 bits. A negative row is
+  // inverted and its +1 joins the sum as one more operand, and a negated
+  // product only flips the sign of every row.
+  function automatic logic signed [31:0] booth_half(input logic signed [15:0] a, input logic signed [15:0] b,
+                                                    input int half, input logic negate);
     logic [2:0]         digit;
-    logic signed [31:0] multiple;
-    logic signed [31:0] rows [8];
-    for (int k = 0; k < 8; k++) begin
+    logic               negative;
+    logic signed [31:0] magnitude;
+    logic signed [31:0] rows [4];
+    logic [31:0]        carries;
+    carries = '0;
+    for (int r = 0; r < 4; r++) begin
+      int k;
+      k = 4 * half + r;
       digit = (k == 0) ? {b[1], b[0], 1'b0} : b[2*k+1 -: 3];
+      negative = digit[2] ^ negate;
       case (digit)
-        3'b001, 3'b010: multiple = 32'(a);
-        3'b011: multiple = 32'(a) <<< 1;
-        3'b100: multiple = -(32'(a) <<< 1);
-        3'b101, 3'b110: multiple = -32'(a);
-        default: multiple = '0;
+        3'b001, 3'b010, 3'b101, 3'b110: magnitude = 32'(a);
+        3'b011, 3'b100: magnitude = 32'(a) <<< 1;
+        default: magnitude = '0;
       endcase
-      rows[k] = multiple <<< (2 * k);
+      rows[r] = (magnitude ^ {32{negative}}) <<< (2 * k);
+      carries[2*k] = negative;
     end
-    return rows[0] + rows[1] + rows[2] + rows[3] + rows[4] + rows[5] + rows[6] + rows[7];
+    return rows[0] + rows[1] + rows[2] + rows[3] + $signed(carries);
   endfunction
 
   // Stage 0: operands
@@ -119,17 +129,14 @@ module prc_lane #(
   end
 
   // Stage 1: partial products and term scales
-  logic signed [31:0] product_rr1;
-  logic signed [31:0] product_ii1;
-  logic signed [31:0] product_ri1;
-  logic signed [31:0] product_ir1;
+  logic signed [31:0] product_rr1 [2];
+  logic signed [31:0] product_ii1 [2];
+  logic signed [31:0] product_ri1 [2];
+  logic signed [31:0] product_ir1 [2];
   logic               v1;
   logic               first1;
   logic               last1;
   logic               pair1;
-  logic               negate1;
-  logic               conj_a1;
-  logic               conj_b1;
   logic               uniform1;
   logic               scale_given1;
   logic signed [9:0]  scale1;
@@ -145,6 +152,19 @@ module prc_lane #(
   logic signed [9:0]  product_scale;
   logic signed [9:0]  initial_scale;
 
+  // A conjugate is exact here: it flips the sign of the imaginary partial
+  // products, so -(-32768) needs no saturation. The negate control folds into
+  // the same signs, and the signs go into the Booth rows.
+  logic negate_rr;
+  logic negate_ii;
+  logic negate_ri;
+  logic negate_ir;
+
+  assign negate_rr = negate0;
+  assign negate_ii = ~(negate0 ^ conj_a0 ^ conj_b0);
+  assign negate_ri = negate0 ^ conj_b0;
+  assign negate_ir = negate0 ^ conj_a0;
+
   assign product_live = product0 & (a0[39:32] != 8'h80) & (b0[39:32] != 8'h80);
   assign initial_live = initial0 & (initial_operand0[39:32] != 8'h80);
   assign product_scale = 10'($signed(a0[39:32])) + 10'($signed(b0[39:32])) - 10'sd30;
@@ -159,16 +179,15 @@ module prc_lane #(
   end
 
   always_ff @(posedge clk) begin
-    product_rr1 <= booth_product(a0[15:0], b0[15:0]);
-    product_ii1 <= booth_product(a0[31:16], b0[31:16]);
-    product_ri1 <= booth_product(a0[15:0], b0[31:16]);
-    product_ir1 <= booth_product(a0[31:16], b0[15:0]);
+    for (int h = 0; h < 2; h++) begin
+      product_rr1[h] <= booth_half(a0[15:0], b0[15:0], h, negate_rr);
+      product_ii1[h] <= booth_half(a0[31:16], b0[31:16], h, negate_ii);
+      product_ri1[h] <= booth_half(a0[15:0], b0[31:16], h, negate_ri);
+      product_ir1[h] <= booth_half(a0[31:16], b0[15:0], h, negate_ir);
+    end
     first1 <= first0;
     last1 <= last0;
     pair1 <= pair0;
-    negate1 <= negate0;
-    conj_a1 <= conj_a0;
-    conj_b1 <= conj_b0;
     uniform1 <= uniform0;
     scale_given1 <= scale_given0;
     scale1 <= $signed(scale0);
@@ -286,22 +305,9 @@ module prc_lane #(
   logic signed [32:0] sum_re1;
   logic signed [32:0] sum_im1;
 
-  // A conjugate is exact here: it flips the sign of the imaginary partial
-  // products, so -(-32768) needs no saturation. Each component is one add of
-  // two signed partial products, either of which may be negated (inverted,
-  // with its carry-in), and the negate control folds into the same signs.
-  logic negate_rr;
-  logic negate_ii;
-  logic negate_ri;
-  logic negate_ir;
-
-  assign negate_rr = negate1;
-  assign negate_ii = ~(negate1 ^ conj_a1 ^ conj_b1);
-  assign negate_ri = negate1 ^ conj_b1;
-  assign negate_ir = negate1 ^ conj_a1;
-
-  assign sum_re1 = (33'(product_rr1) ^ {33{negate_rr}}) + (33'(product_ii1) ^ {33{negate_ii}}) + 33'(negate_rr) + 33'(negate_ii);
-  assign sum_im1 = (33'(product_ri1) ^ {33{negate_ri}}) + (33'(product_ir1) ^ {33{negate_ir}}) + 33'(negate_ri) + 33'(negate_ir);
+  // Each component is one add of the halves of two signed products
+  assign sum_re1 = 33'(product_rr1[0]) + 33'(product_rr1[1]) + 33'(product_ii1[0]) + 33'(product_ii1[1]);
+  assign sum_im1 = 33'(product_ri1[0]) + 33'(product_ri1[1]) + 33'(product_ir1[0]) + 33'(product_ir1[1]);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -470,6 +476,19 @@ module prc_lane #(
   end
 
   // Stage 4: accumulator, one add per cycle
+  // The add is written as carry select, the upper half formed for both
+  // carries of the lower half, since mapping for area otherwise leaves a
+  // 40-bit ripple carry in the loop.
+  function automatic logic signed [39:0] carry_select_sum(input logic signed [39:0] a, input logic signed [39:0] b);
+    logic [20:0] low;
+    logic [19:0] high_carry;
+    logic [19:0] high_plain;
+    low = {1'b0, a[19:0]} + {1'b0, b[19:0]};
+    high_plain = a[39:20] + b[39:20];
+    high_carry = a[39:20] + b[39:20] + 20'd1;
+    return {low[20] ? high_carry : high_plain, low[19:0]};
+  endfunction
+
   logic signed [39:0] addend_re;
   logic signed [39:0] addend_im;
   logic signed [39:0] base_re;
@@ -488,8 +507,8 @@ module prc_lane #(
 
   always_ff @(posedge clk) begin
     if (v3) begin
-      accumulator_re <= base_re + addend_re;
-      accumulator_im <= base_im + addend_im;
+      accumulator_re <= carry_select_sum(base_re, addend_re);
+      accumulator_im <= carry_select_sum(base_im, addend_im);
     end
   end
 
@@ -541,8 +560,9 @@ module prc_lane #(
   logic               live5;
   logic signed [39:0] sum_re5;
   logic signed [39:0] sum_im5;
-  logic signed [11:0] shift5;
-  logic signed [11:0] scale5;
+  logic [6:0]         distance5;
+  logic signed [11:0] cf_base5;
+  logic signed [11:0] sf_base5;
   logic [1:0]         format5;
   logic [TAG_BITS-1:0] tag5;
   logic               sticky_re5;
@@ -582,8 +602,9 @@ module prc_lane #(
     sum_im5 <= accumulator_im;
     zero5 <= (result_format4 == FORMAT_SF) ? (accumulator_re == 40'd0) : ((accumulator_re == 40'd0) & (accumulator_im == 40'd0));
     live5 <= result_live4;
-    shift5 <= shift4;
-    scale5 <= 12'(result_scale4);
+    distance5 <= 7'(shift4 + 12'sd26);
+    cf_base5 <= 12'(result_scale4) + shift4 + 12'sd15;
+    sf_base5 <= 12'(result_scale4) + shift4 + 12'sd23;
     format5 <= result_format4;
     tag5 <= result_tag4;
     sticky_re5 <= (shift4 > 12'sd0) & ($signed(12'(trailing_zeros(accumulator_re))) < shift4);
@@ -592,13 +613,23 @@ module prc_lane #(
     outside_im5 <= ($signed(12'(significant_im)) - shift4) > 12'sd27;
   end
 
-  // Stage 6: shift into a 28-bit window, round half to even and range
-  function automatic logic signed [27:0] window(input logic signed [39:0] value, input logic signed [11:0] amount);
+  // Stage 6: shift into a 28-bit window, round half to even and range.
+  // Stage 5 adds the constants to the shift, so that the shifter and the
+  // exponents start from flops.
+  function automatic logic signed [27:0] window(input logic signed [39:0] value, input logic [6:0] distance);
     logic signed [65:0] wide;
-    logic [6:0]         distance;
     wide = {value, 26'd0};
-    distance = 7'(amount + 12'sd26);
     return 28'(wide >>> distance);
+  endfunction
+
+  // Increment in carry-select form, the upper half formed with and without
+  // the carry, since mapping for area otherwise leaves a ripple carry
+  function automatic logic signed [27:0] increment(input logic signed [27:0] value, input logic up);
+    logic [14:0] low;
+    logic [13:0] high;
+    low = {1'b0, value[13:0]} + 15'(up);
+    high = value[27:14] + 14'd1;
+    return {low[14] ? high : value[27:14], low[13:0]};
   endfunction
 
   function automatic logic signed [27:0] round_candidate(input logic signed [27:0] shifted, input logic sticky, input int candidate);
@@ -615,21 +646,43 @@ module prc_lane #(
       end
     end
     up = guard & (rest | quotient[0]);
-    return quotient + 28'(up);
+    return increment(quotient, up);
   endfunction
 
-  function automatic logic fits16(input logic signed [27:0] value);
-    return (value >= -28'sd32768) && (value <= 28'sd32767);
+  // Whether candidate c fits 16 bits once rounded, found from the quotient
+  // before the increment, so that the test runs beside the incrementer
+  function automatic logic round_fits16(input logic signed [27:0] shifted, input logic sticky, input int candidate);
+    logic signed [27:0] quotient;
+    logic               guard;
+    logic               rest;
+    logic               up;
+    logic               in_range;
+    logic               at_top;
+    logic               below_bottom;
+    quotient = shifted >>> (candidate + 1);
+    guard = shifted[candidate];
+    rest = sticky;
+    for (int i = 0; i < 3; i++) begin
+      if (i < candidate) begin
+        rest = rest | shifted[i];
+      end
+    end
+    up = guard & (rest | quotient[0]);
+    // The range tests are written on the bits, which map to balanced trees
+    in_range = (quotient[27:15] == 13'h0000) | (quotient[27:15] == 13'h1fff);
+    at_top = (quotient[27:15] == 13'h0000) & (quotient[14:0] == 15'h7fff);
+    below_bottom = (quotient[27:16] == 12'hfff) & (quotient[15:0] == 16'h7fff);
+    return (in_range & ~(at_top & up)) | (below_bottom & up);
   endfunction
 
   function automatic logic [15:0] saturate16(input logic signed [27:0] value, input logic outside, input logic sign);
     if (outside) begin
       return sign ? 16'h8000 : 16'h7fff;
     end
-    if (value > 28'sd32767) begin
+    if (~value[27] & (value[26:15] != 12'h000)) begin
       return 16'h7fff;
     end
-    if (value < -28'sd32768) begin
+    if (value[27] & (value[26:15] != 12'hfff)) begin
       return 16'h8000;
     end
     return value[15:0];
@@ -642,8 +695,8 @@ module prc_lane #(
   logic [39:0]        narrowed;
 
   always_comb begin
-    shifted_re = window(sum_re5, shift5);
-    shifted_im = window(sum_im5, shift5);
+    shifted_re = window(sum_re5, distance5);
+    shifted_im = window(sum_im5, distance5);
     for (int c = 0; c < 3; c++) begin
       round_re[c] = round_candidate(shifted_re, sticky_re5, c);
       round_im[c] = round_candidate(shifted_im, sticky_im5, c);
@@ -659,15 +712,15 @@ module prc_lane #(
 
   always_comb begin
     cf_choice = 2'd2;
-    if (fits16(round_re[1]) & fits16(round_im[1])) begin
+    if (round_fits16(shifted_re, sticky_re5, 1) & round_fits16(shifted_im, sticky_im5, 1)) begin
       cf_choice = 2'd1;
     end
-    if (fits16(round_re[0]) & fits16(round_im[0])) begin
+    if (round_fits16(shifted_re, sticky_re5, 0) & round_fits16(shifted_im, sticky_im5, 0)) begin
       cf_choice = 2'd0;
     end
     cf_re = round_re[cf_choice];
     cf_im = round_im[cf_choice];
-    cf_exponent = scale5 + shift5 + 12'sd15 + 12'(cf_choice);
+    cf_exponent = cf_base5 + 12'(cf_choice);
     if (zero5 | ~live5 | (cf_exponent <= -12'sd128)) begin
       cf_result = {8'h80, 32'd0};
     end else if (cf_exponent > 12'sd127) begin
@@ -688,12 +741,12 @@ module prc_lane #(
 
   always_comb begin
     sf_sign = sum_re5[39];
-    sf_magnitude = sf_sign ? 28'(28'sd0 - round_re[0]) : 28'(round_re[0]);
+    sf_magnitude = sf_sign ? 28'(increment(~round_re[0], 1'b1)) : 28'(round_re[0]);
     sf_next = sf_magnitude[24];
     if (sf_next) begin
-      sf_magnitude = sf_sign ? 28'(28'sd0 - round_re[1]) : 28'(round_re[1]);
+      sf_magnitude = sf_sign ? 28'(increment(~round_re[1], 1'b1)) : 28'(round_re[1]);
     end
-    sf_exponent = scale5 + shift5 + 12'sd23 + 12'(sf_next);
+    sf_exponent = sf_base5 + 12'(sf_next);
     if (zero5 | ~live5 | (sf_exponent < -12'sd512)) begin
       sf_result = {1'b0, 10'h200, 24'd0};
     end else if (sf_exponent > 12'sd511) begin

@@ -81,11 +81,19 @@ module prc_scalar (
   assign command_ready = ~busy;
   assign accept = command_valid & ~busy;
 
-  // Register file reads, one-hot AND-OR to keep the four ports small
+  // Register file reads, one-hot AND-OR to keep the four ports small. A
+  // write still pending in the write stage is passed to every read.
+  logic        pending_write;
+  logic [4:0]  pending_address;
+  logic [34:0] pending_value;
+
   function automatic logic [34:0] read_register(input logic [4:0] address);
     read_register = '0;
     for (int i = 0; i < 32; i++) begin
       read_register = read_register | (registers[i] & {35{address == 5'(i)}});
+    end
+    if (pending_write & (pending_address == address)) begin
+      read_register = pending_value;
     end
   endfunction
 
@@ -486,9 +494,24 @@ module prc_scalar (
   assign write_address = write_enable ? write_addr : dst;
   assign write_value = write_enable ? write_data : result;
 
+  // The register file is written one cycle later from the write stage, so
+  // that the long write data paths end at a single register.
   always_ff @(posedge clk) begin
-    if (write_enable | result_write) begin
-      registers[write_address] <= write_value;
+    if (rst) begin
+      pending_write <= 1'b0;
+    end else begin
+      pending_write <= write_enable | result_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pending_address <= write_address;
+    pending_value <= write_value;
+  end
+
+  always_ff @(posedge clk) begin
+    if (pending_write) begin
+      registers[pending_address] <= pending_value;
     end
   end
 

@@ -257,26 +257,73 @@ module prc_sequencer #(
     return quotient + 26'(up);
   endfunction
 
-  function automatic logic fits16(input logic signed [25:0] value);
-    return (value >= -26'sd32768) && (value <= 26'sd32767);
+  // Whether candidate c fits 16 bits once rounded, found from the quotient
+  // before the increment, so that the test runs beside the incrementer
+  function automatic logic round_fits16(input logic signed [25:0] shifted, input logic sticky, input int candidate);
+    logic signed [25:0] quotient;
+    logic               guard;
+    logic               rest;
+    logic               up;
+    quotient = shifted >>> (candidate + 1);
+    guard = shifted[candidate];
+    rest = sticky;
+    for (int i = 0; i < 3; i++) begin
+      if (i < candidate) begin
+        rest = rest | shifted[i];
+      end
+    end
+    up = guard & (rest | quotient[0]);
+    return ((quotient >= -26'sd32768) && (quotient <= 26'sd32766)) || ((quotient == 26'sd32767) && !up)
+        || ((quotient == -26'sd32769) && up);
   endfunction
 
   // CF of two SF values as one exact complex number, one rounding. The
   // component with the larger exponent rounds at 2^8, 2^9 or 2^10 of its
-  // mantissa, the other one the exponent difference further down.
-  function automatic logic [39:0] cf_of_pair(input logic [34:0] real_part, input logic [34:0] imag_part);
+  // mantissa, the other one the exponent difference further down. The
+  // conversion is split into alignment and rounding, so that it can take two
+  // cycles.
+  typedef struct packed {
+    logic               zero;
+    logic               real_major;
+    logic [9:0]         exponent;
+    logic signed [25:0] major_shifted;
+    logic signed [25:0] minor_shifted;
+    logic               major_sticky;
+    logic               minor_sticky;
+  } cf_aligned_t;
+
+  function automatic cf_aligned_t cf_align(input logic [34:0] real_part, input logic [34:0] imag_part);
+    cf_aligned_t        aligned;
     logic               real_zero;
     logic               imag_zero;
-    logic               real_major;
     logic [34:0]        major;
     logic [34:0]        minor;
     logic signed [25:0] major_value;
     logic signed [25:0] minor_value;
     logic [10:0]        distance;
-    logic signed [25:0] major_shifted;
-    logic signed [25:0] minor_shifted;
-    logic               major_sticky;
-    logic               minor_sticky;
+    real_zero = real_part[23:0] == 24'd0;
+    imag_zero = imag_part[23:0] == 24'd0;
+    aligned.zero = real_zero & imag_zero;
+    aligned.real_major = imag_zero | (~real_zero & ($signed(real_part[33:24]) >= $signed(imag_part[33:24])));
+    major = aligned.real_major ? real_part : imag_part;
+    minor = aligned.real_major ? imag_part : real_part;
+    aligned.exponent = major[33:24];
+    major_value = major[34] ? (26'sd0 - 26'(major[23:0])) : 26'(major[23:0]);
+    minor_value = (real_zero | imag_zero) ? 26'sd0 : (minor[34] ? (26'sd0 - 26'(minor[23:0])) : 26'(minor[23:0]));
+    distance = 11'($signed(major[33:24]) - $signed(minor[33:24]));
+    aligned.major_shifted = major_value >>> 7;
+    aligned.major_sticky = major_value[6:0] != 7'd0;
+    if (distance > 11'd18) begin
+      aligned.minor_shifted = minor_value[25] ? -26'sd1 : 26'sd0;
+      aligned.minor_sticky = minor_value != 26'sd0;
+    end else begin
+      aligned.minor_shifted = minor_value >>> (distance + 11'd7);
+      aligned.minor_sticky = 11'(trailing_zeros26(minor_value)) < (distance + 11'd7);
+    end
+    return aligned;
+  endfunction
+
+  function automatic logic [39:0] cf_round(input cf_aligned_t aligned);
     logic signed [25:0] major_round [3];
     logic signed [25:0] minor_round [3];
     logic signed [25:0] pick_major;
@@ -284,39 +331,23 @@ module prc_sequencer #(
     logic signed [11:0] exponent;
     logic [1:0]         choice;
     logic [39:0]        result;
-    real_zero = real_part[23:0] == 24'd0;
-    imag_zero = imag_part[23:0] == 24'd0;
-    if (real_zero & imag_zero) begin
+    if (aligned.zero) begin
       return CF_ZERO;
-    end
-    real_major = imag_zero | (~real_zero & ($signed(real_part[33:24]) >= $signed(imag_part[33:24])));
-    major = real_major ? real_part : imag_part;
-    minor = real_major ? imag_part : real_part;
-    major_value = major[34] ? (26'sd0 - 26'(major[23:0])) : 26'(major[23:0]);
-    minor_value = (real_zero | imag_zero) ? 26'sd0 : (minor[34] ? (26'sd0 - 26'(minor[23:0])) : 26'(minor[23:0]));
-    distance = 11'($signed(major[33:24]) - $signed(minor[33:24]));
-    major_shifted = major_value >>> 7;
-    major_sticky = major_value[6:0] != 7'd0;
-    if (distance > 11'd18) begin
-      minor_shifted = minor_value[25] ? -26'sd1 : 26'sd0;
-      minor_sticky = minor_value != 26'sd0;
-    end else begin
-      minor_shifted = minor_value >>> (distance + 11'd7);
-      minor_sticky = 11'(trailing_zeros26(minor_value)) < (distance + 11'd7);
     end
     choice = 2'd2;
     for (int c = 0; c < 3; c++) begin
-      major_round[c] = round_candidate(major_shifted, major_sticky, c);
-      minor_round[c] = round_candidate(minor_shifted, minor_sticky, c);
+      major_round[c] = round_candidate(aligned.major_shifted, aligned.major_sticky, c);
+      minor_round[c] = round_candidate(aligned.minor_shifted, aligned.minor_sticky, c);
     end
     for (int c = 2; c >= 0; c--) begin
-      if (fits16(major_round[c]) & fits16(minor_round[c])) begin
+      if (round_fits16(aligned.major_shifted, aligned.major_sticky, c)
+          & round_fits16(aligned.minor_shifted, aligned.minor_sticky, c)) begin
         choice = 2'(c);
       end
     end
     pick_major = major_round[choice];
     pick_minor = minor_round[choice];
-    exponent = 12'($signed(major[33:24])) + 12'(choice);
+    exponent = 12'($signed(aligned.exponent)) + 12'(choice);
     if (exponent > 12'sd127) begin
       result[39:32] = 8'd127;
       result[15:0] = (pick_major == 26'sd0) ? 16'd0 : ((pick_major > 26'sd0) ? 16'h7fff : 16'h8000);
@@ -326,10 +357,14 @@ module prc_sequencer #(
     end else begin
       result = {exponent[7:0], pick_minor[15:0], pick_major[15:0]};
     end
-    if (~real_major) begin
+    if (~aligned.real_major) begin
       result = {result[39:32], result[15:0], result[31:16]};
     end
     return result;
+  endfunction
+
+  function automatic logic [39:0] cf_of_pair(input logic [34:0] real_part, input logic [34:0] imag_part);
+    return cf_round(cf_align(real_part, imag_part));
   endfunction
 
   // Exact a <= b
@@ -418,61 +453,66 @@ module prc_sequencer #(
 
   // NS of x 2^(scale - 1), second stage: the shift (significant bits less 25)
   // and the sticky bit below it come from the first stage
-  function automatic logic [34:0] sf_narrow(input logic signed [39:0] value, input logic signed [11:0] scale,
-                                            input logic signed [11:0] shift, input logic sticky);
-    logic signed [65:0] wide;
-    logic [6:0]         distance;
-    logic signed [27:0] shifted;
-    logic signed [27:0] quotient;
+  // The stage before adds the constants to the shift (distance is shift + 26
+  // and base is scale + shift + 23) and hands over the magnitude of the
+  // value. Round half to even is symmetric, so rounding the magnitude gives
+  // the magnitude of the rounded value without a negation after the round.
+  function automatic logic [34:0] sf_narrow(input logic [40:0] value_magnitude, input logic sign, input logic zero,
+                                            input logic [6:0] distance, input logic signed [11:0] base, input logic sticky);
+    logic [66:0]        wide;
+    logic [27:0]        shifted;
+    logic [27:0]        quotient;
     logic               up;
     logic [27:0]        magnitude;
     logic               next;
     logic signed [11:0] exponent;
-    if (value == 40'sd0) begin
+    if (zero) begin
       return SF_ZERO;
     end
-    wide = {value, 26'd0};
-    distance = 7'(shift + 12'sd26);
-    shifted = 28'(wide >>> distance);
-    quotient = shifted >>> 1;
+    wide = {value_magnitude, 26'd0};
+    shifted = 28'(wide >> distance);
+    quotient = shifted >> 1;
     up = shifted[0] & (sticky | quotient[0]);
-    quotient = quotient + 28'(up);
-    magnitude = value[39] ? 28'(28'sd0 - quotient) : 28'(quotient);
+    magnitude = quotient + 28'(up);
     next = magnitude[24];
     if (next) begin
-      quotient = shifted >>> 2;
+      quotient = shifted >> 2;
       up = shifted[1] & (shifted[0] | sticky | quotient[0]);
-      quotient = quotient + 28'(up);
-      magnitude = value[39] ? 28'(28'sd0 - quotient) : 28'(quotient);
+      magnitude = quotient + 28'(up);
     end
-    exponent = scale + shift + 12'sd23 + 12'(next);
+    exponent = base + 12'(next);
     if (exponent < -12'sd512) begin
       return SF_ZERO;
     end
     if (exponent > 12'sd511) begin
-      return {value[39], 10'd511, 24'hffffff};
+      return {sign, 10'd511, 24'hffffff};
     end
-    return {value[39], exponent[9:0], magnitude[23:0]};
+    return {sign, exponent[9:0], magnitude[23:0]};
   endfunction
 
-  // Radix-4 Booth product of two signed 16-bit values: eight rows of 0, +-a
-  // or +-2a, so synthesis builds half the adder tree of a plain multiply
-  function automatic logic signed [31:0] booth_product(input logic signed [15:0] a, input logic signed [15:0] b);
+  // Negated radix-4 Booth product of two signed 16-bit values: eight rows of
+  // 0, -+a or -+2a, so synthesis builds half the adder tree of a plain
+  // multiply. A negative row is inverted and its +1 joins the sum as one
+  // more operand.
+  function automatic logic signed [31:0] booth_negated_product(input logic signed [15:0] a, input logic signed [15:0] b);
     logic [2:0]         digit;
-    logic signed [31:0] multiple;
+    logic               negative;
+    logic signed [31:0] magnitude;
     logic signed [31:0] rows [8];
+    logic [31:0]        carries;
+    carries = '0;
     for (int k = 0; k < 8; k++) begin
       digit = (k == 0) ? {b[1], b[0], 1'b0} : b[2*k+1 -: 3];
+      negative = ~digit[2];
       case (digit)
-        3'b001, 3'b010: multiple = 32'(a);
-        3'b011: multiple = 32'(a) <<< 1;
-        3'b100: multiple = -(32'(a) <<< 1);
-        3'b101, 3'b110: multiple = -32'(a);
-        default: multiple = '0;
+        3'b001, 3'b010, 3'b101, 3'b110: magnitude = 32'(a);
+        3'b011, 3'b100: magnitude = 32'(a) <<< 1;
+        default: magnitude = '0;
       endcase
-      rows[k] = multiple <<< (2 * k);
+      rows[k] = (magnitude ^ {32{negative}}) <<< (2 * k);
+      carries[2*k] = negative;
     end
-    return rows[0] + rows[1] + rows[2] + rows[3] + rows[4] + rows[5] + rows[6] + rows[7];
+    return rows[0] + rows[1] + rows[2] + rows[3] + rows[4] + rows[5] + rows[6] + rows[7] + $signed(carries);
   endfunction
 
   // Conjugate of a stored CF: -(-32768) saturates
@@ -517,8 +557,14 @@ module prc_sequencer #(
   logic [2:0]  list_user;
   logic [34:0] pair_real;
   logic [34:0] pair_imag;
+  cf_aligned_t pair_aligned;
   logic [39:0] pair_cf;
+  logic [39:0] pivot_cf;
   logic [15:0] component_value;
+  logic        component_step;
+  logic        component_held;
+  logic [15:0] component_held_value;
+  logic [7:0]  component_held_exponent;
   logic [34:0] component_sf;
 
   // ---------------------------------------------------------------------
@@ -649,19 +695,29 @@ module prc_sequencer #(
   logic              power_scale_live;
   logic signed [9:0] power_scale;
 
+  // Largest live term as a tree of pairs, three compares deep. The terms
+  // are kept in flops, formed from the values that c and the B diagonal
+  // take at their writes.
+  logic              power_leaf_live [8];
+  logic signed [9:0] power_leaf_term [8];
+  logic              power_live [15];
+  logic signed [9:0] power_term [15];
+
   always_comb begin
-    logic signed [9:0] term;
-    power_scale_live = 1'b0;
-    power_scale = '0;
     for (int k = 0; k < 8; k++) begin
-      term = 10'(diagonal_b_exponent[k]) + 10'(c_exponent[k]) - 10'sd30;
-      if (diagonal_b_live[k] & (c_exponent[k] != -8'sd128)) begin
-        if (~power_scale_live | (term > power_scale)) begin
-          power_scale = term;
-        end
-        power_scale_live = 1'b1;
+      power_live[k] = power_leaf_live[k];
+      power_term[k] = power_leaf_term[k];
+    end
+    for (int n = 0; n < 7; n++) begin
+      power_live[8+n] = power_live[2*n] | power_live[2*n+1];
+      if (~power_live[2*n] | (power_live[2*n+1] & (power_term[2*n+1] > power_term[2*n]))) begin
+        power_term[8+n] = power_term[2*n+1];
+      end else begin
+        power_term[8+n] = power_term[2*n];
       end
     end
+    power_scale_live = power_live[14];
+    power_scale = power_term[14];
   end
 
   // Groups of an outer step run from the first group with a live lane to the
@@ -1391,61 +1447,133 @@ module prc_sequencer #(
     end
   end
 
-  // Exponent tracking for the split dot products; lanes that write one row in
-  // the same cycle are merged before the registers are updated
+  // Exponent tracking for the split dot products. The lanes that write a row
+  // in the same cycle and the register of the row are candidates for its
+  // largest exponent, and every pair is compared at once, so that neither
+  // the lanes nor the start decode form a chain of compares. On equal
+  // exponents the lower candidate wins.
+  localparam int CANDIDATES = LANES + 1;
+
+  logic              lane_t_valid [LANES][8];
+  logic              lane_b_valid [LANES][8];
+  logic signed [7:0] lane_exponent [LANES];
+  logic              clear_t;
+  logic              clear_b;
+
+  always_comb begin
+    logic [4:0] column;
+    logic [2:0] row;
+    logic       live;
+    for (int l = 0; l < LANES; l++) begin
+      column = 5'(32'(result_tag[l][1:0]) * LANES + l);
+      row = result_tag[l][4:2];
+      lane_exponent[l] = $signed(result_data[l][39:32]);
+      live = result_own[l] & (lane_exponent[l] != -8'sd128);
+      for (int r = 0; r < 8; r++) begin
+        lane_t_valid[l][r] = live & (sweep_kind == SWEEP_T) & (result_kind[l] == TAG_A_OWN) & (column[2:0] != row)
+                           & (row == 3'(r));
+        lane_b_valid[l][r] = live & (sweep_kind == SWEEP_BACK) & (result_kind[l] == TAG_Y_OWN) & (row == 3'(r));
+      end
+    end
+  end
+
+  // Largest exponent of the valid candidates; the last candidate is the register
+  function automatic logic signed [7:0] largest_exponent(input logic valid [CANDIDATES],
+                                                         input logic signed [7:0] exponent [CANDIDATES]);
+    logic              wins;
+    logic signed [7:0] result;
+    result = '0;
+    for (int i = 0; i < CANDIDATES; i++) begin
+      wins = valid[i];
+      for (int j = 0; j < CANDIDATES; j++) begin
+        if (j < i) begin
+          wins = wins & (~valid[j] | (exponent[i] > exponent[j]));
+        end else if (j > i) begin
+          wins = wins & (~valid[j] | (exponent[i] >= exponent[j]));
+        end
+      end
+      result = result | (exponent[i] & {8{wins}});
+    end
+    return result;
+  endfunction
+
+  assign clear_t = rst | (sweep_start & (sweep_start_kind == SWEEP_T));
+  assign clear_b = rst | (sweep_start & (sweep_start_kind == SWEEP_BACK) & (sweep_start_row == 4'd7));
+
   always_ff @(posedge clk) begin
+    logic              t_valid [CANDIDATES];
+    logic              b_valid [CANDIDATES];
+    logic signed [7:0] t_candidate [CANDIDATES];
+    logic signed [7:0] b_candidate [CANDIDATES];
+    logic              t_any;
+    logic              b_any;
+    for (int r = 0; r < 8; r++) begin
+      t_any = 1'b0;
+      b_any = 1'b0;
+      for (int l = 0; l < LANES; l++) begin
+        t_valid[l] = lane_t_valid[l][r];
+        b_valid[l] = lane_b_valid[l][r];
+        t_candidate[l] = lane_exponent[l];
+        b_candidate[l] = lane_exponent[l];
+        t_any = t_any | lane_t_valid[l][r];
+        b_any = b_any | lane_b_valid[l][r];
+      end
+      t_valid[LANES] = ~clear_t & row_t_live[r];
+      b_valid[LANES] = ~clear_b & row_b_live[r];
+      t_candidate[LANES] = row_t_exponent[r];
+      b_candidate[LANES] = row_b_exponent[r];
+      row_t_live[r] <= t_valid[LANES] | t_any;
+      row_b_live[r] <= b_valid[LANES] | b_any;
+      if (t_any) begin
+        row_t_exponent[r] <= largest_exponent(t_valid, t_candidate);
+      end
+      if (b_any) begin
+        row_b_exponent[r] <= largest_exponent(b_valid, b_candidate);
+      end
+    end
+  end
+
+  // Diagonal of B and c, the scale of p1
+  logic              diagonal_b_live_next [8];
+  logic signed [7:0] diagonal_b_exponent_next [8];
+  logic signed [7:0] c_exponent_next [8];
+
+  always_comb begin
     logic [4:0]        column;
     logic [2:0]        row;
     logic signed [7:0] exponent;
-    logic              t_live [8];
-    logic signed [7:0] t_exponent [8];
-    logic              b_live [8];
-    logic signed [7:0] b_exponent [8];
     for (int r = 0; r < 8; r++) begin
-      t_live[r] = row_t_live[r];
-      t_exponent[r] = row_t_exponent[r];
-      b_live[r] = row_b_live[r];
-      b_exponent[r] = row_b_exponent[r];
-    end
-    if (rst | (sweep_start & (sweep_start_kind == SWEEP_T))) begin
-      for (int r = 0; r < 8; r++) begin
-        t_live[r] = 1'b0;
-      end
-    end
-    if (rst | (sweep_start & (sweep_start_kind == SWEEP_BACK) & (sweep_start_row == 4'd7))) begin
-      for (int r = 0; r < 8; r++) begin
-        b_live[r] = 1'b0;
-        diagonal_b_live[r] <= 1'b0;
-      end
+      diagonal_b_live_next[r] = clear_b ? 1'b0 : diagonal_b_live[r];
+      diagonal_b_exponent_next[r] = diagonal_b_exponent[r];
     end
     for (int l = 0; l < LANES; l++) begin
       column = 5'(32'(result_tag[l][1:0]) * LANES + l);
       row = result_tag[l][4:2];
       exponent = $signed(result_data[l][39:32]);
-      if (result_own[l] & (exponent != -8'sd128)) begin
-        if ((sweep_kind == SWEEP_T) & (result_kind[l] == TAG_A_OWN) & (column[2:0] != row)) begin
-          if (~t_live[row] | (exponent > t_exponent[row])) begin
-            t_exponent[row] = exponent;
-          end
-          t_live[row] = 1'b1;
-        end
-        if ((sweep_kind == SWEEP_BACK) & (result_kind[l] == TAG_Y_OWN)) begin
-          if (~b_live[row] | (exponent > b_exponent[row])) begin
-            b_exponent[row] = exponent;
-          end
-          b_live[row] = 1'b1;
-          if (column[2:0] == row) begin
-            diagonal_b_exponent[row] <= exponent;
-            diagonal_b_live[row] <= 1'b1;
-          end
-        end
+      if (result_own[l] & (exponent != -8'sd128) & (sweep_kind == SWEEP_BACK) & (result_kind[l] == TAG_Y_OWN)
+          & (column[2:0] == row)) begin
+        diagonal_b_exponent_next[row] = exponent;
+        diagonal_b_live_next[row] = 1'b1;
       end
     end
+    for (int k = 0; k < 8; k++) begin
+      c_exponent_next[k] = (write_c & (write_c_index == 3'(k))) ? $signed(write_c_data[39:32]) : c_exponent[k];
+    end
+  end
+
+  always_ff @(posedge clk) begin
     for (int r = 0; r < 8; r++) begin
-      row_t_live[r] <= t_live[r];
-      row_t_exponent[r] <= t_exponent[r];
-      row_b_live[r] <= b_live[r];
-      row_b_exponent[r] <= b_exponent[r];
+      diagonal_b_live[r] <= diagonal_b_live_next[r];
+      diagonal_b_exponent[r] <= diagonal_b_exponent_next[r];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    logic live;
+    for (int k = 0; k < 8; k++) begin
+      live = diagonal_b_live_next[k] & (c_exponent_next[k] != -8'sd128);
+      power_leaf_live[k] <= live;
+      power_leaf_term[k] <= live ? (10'(diagonal_b_exponent_next[k]) + 10'(c_exponent_next[k]) - 10'sd30) : 10'sd0;
     end
   end
 
@@ -1611,6 +1739,10 @@ module prc_sequencer #(
   // Copies between the SRAMs and the register file
 
   logic [1:0]  copy_iter_write;
+  logic        gram_store;
+  logic [5:0]  gram_store_item;
+  logic [39:0] gram_store_data;
+  logic [39:0] gram_store_entry;
   logic [6:0]  copy_iter_addr [2];
   logic [63:0] copy_iter_data [2];
   logic        copy_read;
@@ -1618,7 +1750,6 @@ module prc_sequencer #(
   logic [39:0] copy_read_data;
   logic        copy_diagonal;
   logic [2:0]  copy_diagonal_index;
-  logic [39:0] copy_entry;
 
   // Own-port read of a copy or a scalar source: every lane looks at the row
   // and slot of the entry, and the column's owner answers
@@ -1674,7 +1805,6 @@ module prc_sequencer #(
     copy_iter_data[1] = chan_data;
     copy_diagonal = 1'b0;
     copy_diagonal_index = row;
-    copy_entry = (row <= column) ? copy_read_data : conjugate(copy_read_data);
     if (shared_2.copy) begin
       case (shared_2.kind)
         5'(SWEEP_ROWLOAD): begin
@@ -1683,9 +1813,6 @@ module prc_sequencer #(
           copy_iter_addr[1] = {2'd0, shared_2.item[4:0]};
         end
         5'(SWEEP_GCOPY): begin
-          copy_iter_write = 2'b01;
-          copy_iter_addr[0] = {1'b1, shared_2.item};
-          copy_iter_data[0] = {24'd0, copy_entry};
           copy_diagonal = row == column;
         end
         // A_ij (i > j) goes to row j, column i of plane A
@@ -1710,6 +1837,24 @@ module prc_sequencer #(
       endcase
     end
   end
+
+  // A Gram entry goes to iter SRAM 0 one cycle after its copy, from flops,
+  // because its read shares the own-column read ports of the lanes
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      gram_store <= 1'b0;
+    end else begin
+      gram_store <= shared_2.copy & (shared_2.kind == 5'(SWEEP_GCOPY));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    gram_store_item <= shared_2.item;
+    gram_store_data <= copy_read_data;
+  end
+
+  // Entries below the diagonal are stored conjugated
+  assign gram_store_entry = (gram_store_item[5:3] <= gram_store_item[2:0]) ? gram_store_data : conjugate(gram_store_data);
 
   // Broadcast select: the sweep's, or a copy's
   always_comb begin
@@ -2086,10 +2231,9 @@ module prc_sequencer #(
   assign step = list_step(list_pc);
   assign step_skip = step.on_only & ~user_on[list_user];
   assign step_ready = (~step.wait_q | q_ready[list_user]) & (~step.wait_p1 | power_p1_ready)
-                    & ((step.kind != STEP_STORE) | ~d_port_busy);
+                    & ((step.kind != STEP_STORE) | ~d_port_busy) & (~component_step | component_held);
   assign step_go = list_active & ~step_skip & step_ready & ((step.kind == STEP_OP) ? command_ready : ~scalar_busy);
   assign list_writes = step_go & (step.kind == STEP_WRITE);
-  assign list_done = ~list_active & ~scalar_busy & ~list_start;
 
   function automatic logic [4:0] user_register(input logic [4:0] base, input logic user, input logic [2:0] k);
     return user ? (base + 5'(k)) : base;
@@ -2189,8 +2333,33 @@ module prc_sequencer #(
   end
 
   assign scalar_store_d = step_go & (step.kind == STEP_STORE) & ((step.store == STORE_D) | (step.store == STORE_D_ON));
-  assign scalar_store_c = step_go & (step.kind == STEP_STORE) & ((step.store == STORE_C) | (step.store == STORE_C_ZERO));
-  assign scalar_store_c_data = (step.store == STORE_C) ? pair_cf : CF_ZERO;
+  // A store of c_k writes the registers read in its step two cycles later,
+  // when their conversion is done. An end step follows every such store,
+  // and the list is done no earlier than that write.
+  logic       store_c [2];
+  logic       store_c_zero [2];
+  logic [2:0] store_c_index [2];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      store_c[0] <= 1'b0;
+      store_c[1] <= 1'b0;
+    end else begin
+      store_c[0] <= step_go & (step.kind == STEP_STORE) & ((step.store == STORE_C) | (step.store == STORE_C_ZERO));
+      store_c[1] <= store_c[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    store_c_zero[0] <= step.store == STORE_C_ZERO;
+    store_c_index[0] <= list_user;
+    store_c_zero[1] <= store_c_zero[0];
+    store_c_index[1] <= store_c_index[0];
+  end
+
+  assign scalar_store_c = store_c[1];
+  assign list_done = ~list_active & ~scalar_busy & ~list_start & ~store_c[0] & ~store_c[1];
+  assign scalar_store_c_data = store_c_zero[1] ? CF_ZERO : pair_cf;
 
   // ---------------------------------------------------------------------
   // Pivot unit: clamp, reciprocal and the diagonal updates
@@ -2211,10 +2380,11 @@ module prc_sequencer #(
   logic [2:0]  update_index_2;
   logic signed [31:0] update_product_2;
   logic               update_product_live_2;
-  logic signed [10:0] update_product_scale_2;
+  logic [6:0]         update_product_align_2;
   logic signed [24:0] update_d_2;
   logic               update_d_live_2;
-  logic signed [10:0] update_d_scale_2;
+  logic [6:0]         update_d_align_2;
+  logic signed [11:0] update_top_2;
 
   logic        update_3;
   logic [2:0]  update_index_3;
@@ -2223,9 +2393,11 @@ module prc_sequencer #(
 
   logic        update_4;
   logic [2:0]  update_index_4;
-  logic signed [39:0] update_sum_4;
-  logic signed [11:0] update_scale_4;
-  logic signed [11:0] update_shift_4;
+  logic [40:0]        update_magnitude_4;
+  logic               update_sign_4;
+  logic               update_zero_4;
+  logic [6:0]         update_distance_4;
+  logic signed [11:0] update_base_4;
   logic               update_sticky_4;
 
   logic        update_5;
@@ -2255,54 +2427,90 @@ module prc_sequencer #(
     update_r_1 <= pivot_r16;
   end
 
-  // q and r16 are real, so the product is one real multiply
-  always_ff @(posedge clk) begin
-    update_index_2 <= update_index_1;
-    update_product_2 <= booth_product(update_r_1[15:0], update_q_1[15:0]);
-    update_product_live_2 <= (update_r_1[39:32] != 8'h80) & (update_q_1[39:32] != 8'h80);
-    update_product_scale_2 <= 11'($signed(update_r_1[39:32])) + 11'($signed(update_q_1[39:32])) - 11'sd30;
-    update_d_2 <= update_d_1[34] ? (25'sd0 - 25'(update_d_1[23:0])) : 25'(update_d_1[23:0]);
-    update_d_live_2 <= update_d_1[23:0] != 24'd0;
-    update_d_scale_2 <= 11'($signed(update_d_1[33:24])) - 11'sd23;
-  end
-
-  function automatic logic signed [39:0] align_term(input logic signed [39:0] value, input logic [11:0] distance);
-    if (distance == 12'd0) begin
-      return value <<< 1;
-    end
-    if (distance > 12'd48) begin
-      return value >>> 39;
-    end
-    return value >>> (distance - 12'd1);
+  // The sum is written as carry select, the upper half formed for both
+  // carries of the lower half, since mapping for area otherwise leaves a
+  // 40-bit ripple carry
+  function automatic logic signed [39:0] carry_select_sum(input logic signed [39:0] a, input logic signed [39:0] b);
+    logic [20:0] low;
+    logic [19:0] high_carry;
+    logic [19:0] high_plain;
+    low = {1'b0, a[19:0]} + {1'b0, b[19:0]};
+    high_plain = a[39:20] + b[39:20];
+    high_carry = a[39:20] + b[39:20] + 20'd1;
+    return {low[20] ? high_carry : high_plain, low[19:0]};
   endfunction
 
+  // Alignment of a term to the common scale: one place left at distance 0,
+  // else distance - 1 places right, where 39 places or more leave the sign
+  function automatic logic [6:0] align_code(input logic [11:0] distance);
+    if (distance == 12'd0) begin
+      return 7'h40;
+    end
+    if (distance > 12'd40) begin
+      return 7'd39;
+    end
+    return 7'(distance - 12'd1);
+  endfunction
+
+  function automatic logic signed [39:0] align_term(input logic signed [39:0] value, input logic [6:0] code);
+    if (code[6]) begin
+      return value <<< 1;
+    end
+    return value >>> code[5:0];
+  endfunction
+
+  // q and r16 are real, so the product is one real multiply. The common
+  // scale and both alignments are settled beside the multiply, so
+  // that stage 3 only shifts and adds.
+  logic               product_live_1;
+  logic               d_live_1;
+  logic signed [10:0] product_scale_1;
+  logic signed [10:0] d_scale_1;
+  logic signed [11:0] top_1;
+
+  assign product_live_1 = (update_r_1[39:32] != 8'h80) & (update_q_1[39:32] != 8'h80);
+  assign d_live_1 = update_d_1[23:0] != 24'd0;
+  assign product_scale_1 = 11'($signed(update_r_1[39:32])) + 11'($signed(update_q_1[39:32])) - 11'sd30;
+  assign d_scale_1 = 11'($signed(update_d_1[33:24])) - 11'sd23;
+  assign top_1 = (~d_live_1 | (product_live_1 & (product_scale_1 > d_scale_1))) ? 12'(product_scale_1) : 12'(d_scale_1);
+
   always_ff @(posedge clk) begin
-    logic signed [11:0] top;
+    update_index_2 <= update_index_1;
+    update_product_2 <= booth_negated_product(update_r_1[15:0], update_q_1[15:0]);
+    update_product_live_2 <= product_live_1;
+    update_product_align_2 <= align_code(12'(top_1 - 12'(product_scale_1)));
+    update_d_2 <= update_d_1[34] ? (25'sd0 - 25'(update_d_1[23:0])) : 25'(update_d_1[23:0]);
+    update_d_live_2 <= d_live_1;
+    update_d_align_2 <= align_code(12'(top_1 - 12'(d_scale_1)));
+    update_top_2 <= top_1;
+  end
+
+
+  always_ff @(posedge clk) begin
     logic signed [39:0] product_aligned;
     logic signed [39:0] d_aligned;
-    top = 12'(update_d_scale_2);
-    if (~update_d_live_2 | (update_product_live_2 & (update_product_scale_2 > update_d_scale_2))) begin
-      top = 12'(update_product_scale_2);
-    end
-    product_aligned = update_product_live_2 ? align_term(40'sd0 - 40'(update_product_2), 12'(top - 12'(update_product_scale_2))) : 40'sd0;
-    d_aligned = update_d_live_2 ? align_term(40'(update_d_2), 12'(top - 12'(update_d_scale_2))) : 40'sd0;
+    product_aligned = update_product_live_2 ? align_term(40'(update_product_2), update_product_align_2) : 40'sd0;
+    d_aligned = update_d_live_2 ? align_term(40'(update_d_2), update_d_align_2) : 40'sd0;
     update_index_3 <= update_index_2;
-    update_sum_3 <= product_aligned + d_aligned;
-    update_scale_3 <= top;
+    update_sum_3 <= carry_select_sum(product_aligned, d_aligned);
+    update_scale_3 <= update_top_2;
   end
 
   always_ff @(posedge clk) begin
+    logic signed [11:0] shift;
+    shift = $signed(12'(significant40(update_sum_3))) - 12'sd25;
     update_index_4 <= update_index_3;
-    update_sum_4 <= update_sum_3;
-    update_scale_4 <= update_scale_3;
-    update_shift_4 <= $signed(12'(significant40(update_sum_3))) - 12'sd25;
-    update_sticky_4 <= ($signed(12'(significant40(update_sum_3))) > 12'sd25)
-                     & ($signed(12'(trailing_zeros40(update_sum_3))) < ($signed(12'(significant40(update_sum_3))) - 12'sd25));
+    update_magnitude_4 <= update_sum_3[39] ? (41'd0 - 41'(update_sum_3)) : 41'(update_sum_3);
+    update_sign_4 <= update_sum_3[39];
+    update_zero_4 <= update_sum_3 == 40'sd0;
+    update_distance_4 <= 7'(shift + 12'sd26);
+    update_base_4 <= update_scale_3 + shift + 12'sd23;
+    update_sticky_4 <= (shift > 12'sd0) & ($signed(12'(trailing_zeros40(update_sum_3))) < shift);
   end
 
   always_ff @(posedge clk) begin
     update_index_5 <= update_index_4;
-    update_d_5 <= sf_narrow(update_sum_4, update_scale_4, update_shift_4, update_sticky_4);
+    update_d_5 <= sf_narrow(update_magnitude_4, update_sign_4, update_zero_4, update_distance_4, update_base_4, update_sticky_4);
   end
 
   // ---------------------------------------------------------------------
@@ -2588,7 +2796,7 @@ module prc_sequencer #(
   assign update_r16_ready = (recip_count > 4'(update_j)) | (pivot_recip_done & (pivot_j == update_j));
   assign pivot_update = update_active & update_r16_ready & (qcol_count > 4'(update_j))
                       & ~pending_q[update_i[2:0]] & ~pending_d[update_i[2:0]];
-  assign pivot_r16 = (recip_count > 4'(update_j)) ? r16_buffer[update_j[0]] : pair_cf;
+  assign pivot_r16 = (recip_count > 4'(update_j)) ? r16_buffer[update_j[0]] : pivot_cf;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -2612,7 +2820,7 @@ module prc_sequencer #(
         end
         PV_WAIT: begin
           if (pivot_recip_done) begin
-            r16_buffer[pivot_j[0]] <= pair_cf;
+            r16_buffer[pivot_j[0]] <= pivot_cf;
             recip_count <= 4'(pivot_j) + 4'd1;
             pivot_j <= pivot_j + 3'd1;
             pivot_state <= (pivot_j == 3'd7) ? PV_DONE : PV_CLAMP;
@@ -2811,6 +3019,7 @@ module prc_sequencer #(
   logic        post_id;
   logic [1:0]  release_id;
   logic        spec_wanted;
+  logic        beta_wait;
 
   // SOLVE(mu_hi) forms D of the first midpoint; a bisection SOLVE runs
   // beside the list of its midpoint, which forms both candidate D sets next
@@ -3083,7 +3292,7 @@ module prc_sequencer #(
     write_q_index = wb_q_index;
     write_q_data = wb_q_data;
     write_c = scalar_store_c;
-    write_c_index = list_user;
+    write_c_index = store_c_index[1];
     write_c_data = scalar_store_c_data;
     if ((state == ZF_SETUP) & (user < 4'd8)) begin
       write_c = 1'b1;
@@ -3100,7 +3309,7 @@ module prc_sequencer #(
     end
     write_r = pivot_recip_done;
     write_r_index = pivot_j;
-    write_r_data = pair_cf;
+    write_r_data = pivot_cf;
     write_yj = pivot_fire;
     write_yj_index = {pivot_j[0], pivot_j};
     write_yj_data = vector_c_data;
@@ -3110,8 +3319,8 @@ module prc_sequencer #(
 
   // Exponents of c for the scale of p1
   always_ff @(posedge clk) begin
-    if (write_c) begin
-      c_exponent[write_c_index] <= $signed(write_c_data[39:32]);
+    for (int k = 0; k < 8; k++) begin
+      c_exponent[k] <= c_exponent_next[k];
     end
   end
 
@@ -3126,6 +3335,12 @@ module prc_sequencer #(
     iter_addr[1] = copy_iter_write[1] ? copy_iter_addr[1] : shared_g.iter_addr1;
     iter_write_data[0] = copy_iter_data[0];
     iter_write_data[1] = copy_iter_data[1];
+    if (gram_store) begin
+      iter_enable[0] = 1'b1;
+      iter_write[0] = 1'b1;
+      iter_addr[0] = {1'b1, gram_store_item};
+      iter_write_data[0] = {24'd0, gram_store_entry};
+    end
     if (save_write) begin
       iter_enable[1] = 1'b1;
       iter_write[1] = 1'b1;
@@ -3143,23 +3358,43 @@ module prc_sequencer #(
     end
   end
 
-  // One CF converter and one component converter serve every user, since
-  // their uses never meet in a cycle: r16 when a reciprocal returns, CF(beta)
-  // once per subband and c_k in the user lists; the Gram diagonal and T_kk
-  always_comb begin
-    pair_real = scalar_read_data_a;
-    pair_imag = scalar_read_data_b;
-    if (pivot_recip_done) begin
-      pair_real = pivot_recip_result;
-      pair_imag = SF_ZERO;
-    end else if (state == ZF_BETA_READ) begin
-      pair_imag = SF_ZERO;
+  // One CF converter serves CF(beta) once per subband and c_k in the user
+  // lists, since their uses never meet in a cycle. It takes the scalar
+  // register reads one cycle late and rounds one cycle after the alignment,
+  // so its result comes two cycles after the read. r16 has a real-only
+  // converter of its own, so the pivot recurrence does not wait.
+  always_ff @(posedge clk) begin
+    pair_real <= scalar_read_data_a;
+    pair_imag <= (state == ZF_BETA_READ) ? SF_ZERO : scalar_read_data_b;
+  end
+
+  always_ff @(posedge clk) begin
+    pair_aligned <= cf_align(pair_real, pair_imag);
+  end
+
+  assign pair_cf = cf_round(pair_aligned);
+  assign pivot_cf = cf_of_pair(pivot_recip_result, SF_ZERO);
+  assign component_value = (list_active & (step.source == SOURCE_T_IM)) ? copy_read_data[31:16] : copy_read_data[15:0];
+
+  // A write of a part of T_kk reads the plane in its first cycle and
+  // converts the flopped entry in its second
+  assign component_step = list_active & (step.kind == STEP_WRITE)
+                        & ((step.source == SOURCE_T_RE) | (step.source == SOURCE_T_IM));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      component_held <= 1'b0;
+    end else begin
+      component_held <= component_step & ~step_go & ~list_start;
     end
   end
 
-  assign pair_cf = cf_of_pair(pair_real, pair_imag);
-  assign component_value = (list_active & (step.source == SOURCE_T_IM)) ? copy_read_data[31:16] : copy_read_data[15:0];
-  assign component_sf = sf_of_component(component_value, copy_read_data[39:32]);
+  always_ff @(posedge clk) begin
+    component_held_value <= component_value;
+    component_held_exponent <= copy_read_data[39:32];
+  end
+
+  assign component_sf = sf_of_component(component_held_value, component_held_exponent);
 
   // Header of the precoder packet
   always_comb begin
@@ -3173,10 +3408,31 @@ module prc_sequencer #(
   assign out_count = config_count;
   assign buffer_release_id = release_id;
 
-  // SF of a Gram diagonal entry, and of the parts of T_kk
+  // SF of a Gram diagonal entry, from the copy of the cycle before
+  logic        diagonal_capture;
+  logic        diagonal_pending;
+  logic [2:0]  diagonal_index;
+  logic [15:0] diagonal_value;
+  logic [7:0]  diagonal_exponent;
   logic [34:0] diagonal_sf;
 
-  assign diagonal_sf = component_sf;
+  assign diagonal_capture = (state == GRAM_COPY) & copy_diagonal & shared_2.copy;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      diagonal_pending <= 1'b0;
+    end else begin
+      diagonal_pending <= diagonal_capture;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    diagonal_index <= copy_diagonal_index;
+    diagonal_value <= component_value;
+    diagonal_exponent <= copy_read_data[39:32];
+  end
+
+  assign diagonal_sf = sf_of_component(diagonal_value, diagonal_exponent);
 
   // Zero-forcing start exponent: smallest b with 2^(2b) p0 >= P
   logic signed [11:0] start_exponent;
@@ -3184,12 +3440,22 @@ module prc_sequencer #(
 
   assign start_difference = 12'($signed(config_power[33:24])) - 12'($signed(scalar_read_data_a[33:24]))
                           + 12'(scalar_read_data_a[23:0] < config_power[23:0]);
+  // The start exponent is taken from a flop, so ZF_CHECK acts in its second cycle
+  logic signed [11:0] start_exponent_held;
+  logic               p0_unusable;
+
   assign start_exponent = (start_difference + 12'sd1) >>> 1;
+
+  always_ff @(posedge clk) begin
+    start_exponent_held <= start_exponent;
+    p0_unusable <= (scalar_read_data_a[23:0] == 24'd0) | scalar_read_data_a[34];
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= IDLE;
       entered <= 1'b0;
+      beta_wait <= 1'b0;
       buffer_pointer <= 2'd0;
       out_pointer <= 1'b0;
       buffer_release <= 1'b0;
@@ -3253,14 +3519,9 @@ module prc_sequencer #(
           end
         end
 
+        // A diagonal entry is converted and compared one cycle after its copy
         GRAM_COPY: begin
-          if (copy_diagonal & shared_2.copy) begin
-            gram_diagonal[copy_diagonal_index] <= diagonal_sf;
-            if (~sf_less_equal(diagonal_sf, gram_max)) begin
-              gram_max <= diagonal_sf;
-            end
-          end
-          if (entered & engines_idle) begin
+          if (entered & engines_idle & ~diagonal_capture) begin
             state <= GRAM_DONE;
           end
         end
@@ -3300,16 +3561,18 @@ module prc_sequencer #(
 
         // p0 in REG_T1
         ZF_CHECK: begin
-          entered <= 1'b0;
-          if ((scalar_read_data_a[23:0] == 24'd0) | scalar_read_data_a[34]) begin
-            clamp_status <= 1'b1;
-            beta_cf <= CF_ONE;
-            state <= ZF_BETA;
-          end else begin
-            fsm_value <= sf_scale(SF_ONE, start_exponent - 12'sd1);
-            fsm_value_hi <= sf_scale(SF_ONE, start_exponent);
-            step_count <= 4'd0;
-            state <= ZF_VALUES;
+          if (entered) begin
+            entered <= 1'b0;
+            if (p0_unusable) begin
+              clamp_status <= 1'b1;
+              beta_cf <= CF_ONE;
+              state <= ZF_BETA;
+            end else begin
+              fsm_value <= sf_scale(SF_ONE, start_exponent_held - 12'sd1);
+              fsm_value_hi <= sf_scale(SF_ONE, start_exponent_held);
+              step_count <= 4'd0;
+              state <= ZF_VALUES;
+            end
           end
         end
 
@@ -3342,10 +3605,18 @@ module prc_sequencer #(
           end
         end
 
+        // lo is read in the first cycle and converted in the next two
         ZF_BETA_READ: begin
-          beta_cf <= pair_cf;
-          state <= ZF_BETA;
-          entered <= 1'b0;
+          if (entered) begin
+            beta_wait <= 1'b0;
+            if (~beta_wait) begin
+              beta_cf <= pair_cf;
+              state <= ZF_BETA;
+              entered <= 1'b0;
+            end
+          end else begin
+            beta_wait <= 1'b1;
+          end
         end
 
         ZF_BETA: begin
@@ -3611,6 +3882,12 @@ module prc_sequencer #(
           state <= IDLE;
         end
       endcase
+      if (diagonal_pending) begin
+        gram_diagonal[diagonal_index] <= diagonal_sf;
+        if (~sf_less_equal(diagonal_sf, gram_max)) begin
+          gram_max <= diagonal_sf;
+        end
+      end
     end
   end
 
