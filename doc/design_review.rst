@@ -185,3 +185,42 @@ matrix entry. This keeps every lane an integer multiply-accumulate, because a
 dot product aligns its terms to the largest term exponent before the exact
 sum, and it removes the row-scaling steps from SOLVE. The same failing cases
 (R3, R4) are run against it in the model acceptance.
+
+Known weaknesses
+----------------
+
+These were found by running the model and the RTL, and are not fixed yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Case
+     - Severity
+     - Status
+   * - Two identical users: the power formula of POWER cancels terms of size
+       1/(mu Delta), and the 16-bit pivot reciprocal leaves an error of
+       about 2^-17 of G_kk. The start power reads 631 instead of 1.40, so
+       the rate is 19.9 against 34.0 in double precision.
+     - medium
+     - open. Computing POWER as the trace of B^H G B (one T = G B per
+       bisection step) fixes both known cases in the model but costs about
+       3,600 cycles per subband.
+   * - A pivot clamp in the pivot_clamp case gives an output power of 33.9
+       against a budget of 1.
+     - high
+     - open, same cause and fix as above.
+   * - On a rank-4 mix, (B^H T)_jj can come out negative for a column whose
+       B is not zero. The column then gets x_j = -32 and its samples
+       saturate.
+     - medium
+     - open. The interface states what -32 means, and the clamp status does
+       not flag it.
+   * - The subband takes 24,770 cycles at 3 lanes against 16,000. About
+       6,000 cycles are scalar commands that run one at a time.
+     - high
+     - open. A scalar unit that accepts a command every cycle with
+       dependency tracking is the planned fix.
+   * - The design is about twice the planned 50,000 cells.
+     - medium
+     - the size stands as measured, and the floorplan is derived from it.

@@ -54,6 +54,7 @@ set column_patterns {
   rf    {^u_factor_rf\.(.+)\[(\d+)\]_reg$}
   lane2 {^lane_gen\[2\]\.u_lane\.(.+)\[(\d+)\]_reg$}
   lane3 {^lane_gen\[3\]\.u_lane\.(.+)\[(\d+)\]_reg$}
+  lane4 {^lane_gen\[4\]\.u_lane\.(.+)\[(\d+)\]_reg$}
 }
 set found {}
 foreach inst [$plan_block getInsts] {
@@ -78,6 +79,14 @@ dict for {key bits} $found {
   }
 }
 
+# LANES is 3 to 5, so the columns of lanes that are not built are dropped
+foreach column {lane3 lane4} {
+  if {[dict size [dict get $column_registers $column]] == 0} {
+    dict unset column_registers $column
+  }
+}
+set east_lanes [lsearch -all -inline -regexp [dict keys $column_registers] {^lane[2-4]$}]
+
 # Columns: the register file at the middle of the band, two lanes centred in
 # equal shares on either side. Each register column takes one slot of two
 # flop widths, so the flops fill half of their rows.
@@ -91,9 +100,12 @@ set east_share [expr {([lindex $center_band 1] - [lindex $rf_column 1]) / 2}]
 set column_centres [dict create \
   lane0 [expr {[lindex $center_band 0] + 0.5 * $west_share}] \
   lane1 [expr {[lindex $center_band 0] + 1.5 * $west_share}] \
-  rf $center_mid \
-  lane2 [expr {[lindex $rf_column 1] + 0.5 * $east_share}] \
-  lane3 [expr {[lindex $rf_column 1] + 1.5 * $east_share}]]
+  rf $center_mid]
+set east_width [expr {2 * $east_share / [llength $east_lanes]}]
+foreach column $east_lanes {
+  set index [lsearch $east_lanes $column]
+  dict set column_centres $column [expr {[lindex $rf_column 1] + ($index + 0.5) * $east_width}]
+}
 
 # iter SRAMs beside the register file column, pins toward it
 set iter0_x [expr {[lindex $rf_column 0] - $keepout - $sram_width}]
