@@ -224,3 +224,9 @@ These were found by running the model and the RTL, and are not fixed yet.
    * - The design is about twice the planned 50,000 cells.
      - medium
      - the size stands as measured, and the floorplan is derived from it.
+   * - prc_scalar implements CMPLE and a flag output, but the sequencer
+       compares SF values with its own logic and never reads the flag, so
+       that compare serves no function.
+     - low
+     - open. Either the sequencer uses the scalar unit's compare or the
+       operation is removed.
