@@ -5,3 +5,4 @@ timing-1,993c7c9,3,synthesis (no wires),-714,-4300,not run,,,15856,97335,own yos
 lanes-3,28050c7,3,synthesis (yosys quick count),,,,,,,99498,sizing count for LANES
 lanes-4,28050c7,4,synthesis (yosys quick count),,,,,,,112498,sizing count for LANES
 lanes-5,28050c7,5,synthesis (yosys quick count),,,,,,,128241,sizing count for LANES
+place-2,2b68355,3,global and detailed placement,-1188,,not run,4.70% of tiles (placement estimate),not run,17783,128356,RTL of 28050c7; CI flow with its checks and signoff --early passing

@@ -8,9 +8,9 @@ zero-forcing, runs a configured number of WMMSE iterations (default 4, with
 precoder. It is built as one flat hard macro, `prc`, in ASAP7 at 1.125 GHz
 (889 ps), with eight SRAMs.
 
-![placed prc](runs/place-1/placed-small.png)
+![placed prc](runs/place-2/placed-small.png)
 
-Placement place-1 (LANES = 4): SRAMs in blue, the scripted bit-slice
+Placement place-2 (LANES = 3): SRAMs in blue, the scripted bit-slice
 columns of the lanes and the register file in red.
 
 The design is not signed off. It has been taken through placement and a
@@ -25,9 +25,10 @@ trial clock tree; routing, GDS and the whole sign-off run come next.
 | Reciprocal | 24 bits after one Newton step | within 0.645 ulp over every mantissa | tests/test_recip.py, 9cc547e |
 | Pivot recurrence | 14 cycles | 13 cycles, held by an RTL assertion | bench, 993c7c9 |
 | Cells | about 50,000 planned | 97,335 at LANES = 3 (yosys, before scan and buffering); 144,340 at LANES = 4 in the flow's synthesis | timing-1, 993c7c9; place-1, 28050c7 |
-| Setup at SS, 5% OCV, 25 ps uncertainty | WNS no worse than -45 ps after placement | -1,103 ps in global placement at LANES = 4; -714 ps synthesized at LANES = 3 after pipelining (no wires) | place-1, 28050c7; timing-1, 993c7c9 |
+| Setup at SS, 5% OCV, 25 ps uncertainty | WNS no worse than -45 ps after placement | -1,188 ps in global placement at LANES = 3 (-1,103 at 4); -714 ps synthesized at LANES = 3 after pipelining (no wires) | place-2 and place-1, 28050c7; timing-1, 993c7c9 |
 | Clock insertion delay | 350 ps | 587 ps on a trial tree (flow's report) | place-1, 28050c7 |
 | Clock skew | 80 ps | 303 ps on the same tree | place-1, 28050c7 |
+| Utilization and band density | 52% at floorplan, each band at most 60% of its free area | 57.5% after placement; bands 39.7%, 57.5%, 42.3% | place-2, 28050c7 |
 | SLVT share | 25% of cells | not measured | |
 | Static IR drop | 2% per rail | not run | |
 | Bench, coverage | every run passes, 90% lines and branches | 12 of 12 runs; 98.0% lines, 96.0% branches | signoff --only bench,coverage, 993c7c9 |
