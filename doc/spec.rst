@@ -698,7 +698,7 @@ The die adds a margin of 2.16 um (8 rows, 40 sites) on every side, which is the
 2 um SRAM keep-out rounded up to the row and site grid. An SRAM flush with the
 core edge then keeps its keep-out inside the die. The die is 248.72 x 199.80 um.
 
-Note that the synthesized size is far above the plan's: 144,000 cells and
+Note that the synthesized size is far above the estimate of the unit table: 144,000 cells and
 19,800 um2 against about 50,000 cells and 7,000 um2, mostly from 22,300 flops
 against 8,300 (the lanes' delay lines and the register file's vectors). The
 outline follows the netlist, so the die grows with it.
@@ -743,7 +743,7 @@ their keep-outs. The floorplan check holds each band at or under 60% of its
 free area, because the block's average (57.9% after placement, with port, repair
 and scan buffers) hides the local density that routing sees.
 
-The pin channel is 17.28 um wide: two keep-outs of 2 um and 13.28 um
+The pin channel is 17.28 um wide (17.30 after rounding to sites): two keep-outs of 2 um and 13.28 um
 (246 sites) of rows. It carries the pins of four SRAMs, which all sit on the
 SRAMs' inner edges on M4, and it holds their read-data registers (4 x 64 flops)
 and the hold buffers on their inputs.
@@ -921,11 +921,11 @@ apart, the pitch that the kit's layout checks accept.
 
 The static drop was estimated on the placement with OpenROAD's analysis, fed
 from the M9 pins, M8 and M9 at 8.4 and 8.9 mohm/um, and a vectorless power at
-TT with an input activity of 0.2. That power is 405 mW (25 mW of it in the
-SRAMs), which gives a worst drop of 8.0% on VDD and 7.6% on VSS. The drop
-scales with the current, so the grid meets the 2% limit up to about 100 mW.
+TT with an input activity of 0.2. That power is 420 mW (25 mW of it in the
+SRAMs), which gives a worst drop of 11.6% on VDD and 12.0% on VSS. The drop
+scales with the current, so the grid meets the 2% limit up to about 70 mW.
 The vectorless figure overstates the workload's power, which the bench's
-activity will give; if that exceeds 100 mW, the M5 and M6 pitches are halved.
+activity will give; if that exceeds 70 mW, the M5 and M6 pitches are halved.
 
 Clock
 ~~~~~
@@ -934,7 +934,7 @@ clk_core enters on M5 at the south edge, 18 um from the southwest corner, and
 runs on a trunk of BUFx16f buffers, placed by ``clock_trunk.tcl`` every 55 um
 under a double-width, double-spacing rule. The trunk climbs the west pin
 channel from its south end to the middle of the stream gap, then runs east to a
-tap over the register file column at the middle of the bit slices: 219 um and
+tap over the register file column at the middle of the bit slices: 220 um and
 five buffers. The tree builder works below the tap and below each of the 243
 clock gates, with buffers from BUFx4 to BUFx12f, and clock wires are estimated
 at M5's resistance (19 mohm/um, against the platform's 51 for clock nets).
@@ -946,32 +946,32 @@ at M5's resistance (19 mohm/um, against the platform's 51 for clock nets).
      - Plan
      - Trunk and tap
      - Stock tree from the pin
-   * - clk_core pin to tap (5 buffers, 219 um)
+   * - clk_core pin to tap (5 buffers, 220 um)
      - 100 ps
-     - 155 ps
+     - 154 ps
      -
    * - tap to register and SRAM clock pins
      - 200 ps
-     - 193 to 435 ps
+     - 188 to 444 ps
      -
    * - insertion delay, longest
      - 315 ps (limit 350)
-     - 596 ps
-     - 538 ps
+     - 604 ps
+     - 578 ps
    * - skew
      - 80 ps
-     - 242 ps
-     - 143 ps
+     - 256 ps
+     - 153 ps
    * - port registers, farthest from the mean
      - 44 ps
-     - 92 ps
-     - 70 ps
+     - 95 ps
+     - 56 ps
 
-Both trial trees were built on the first placement of the full RTL, without
+Both trial trees were built on the same placement of the full RTL, without
 timing repair. Neither meets the plan. The trunk costs 31 ps a stage instead of
 20, and below the tap the tree builder balances each of the 243 gated nets on
-its own, so gated registers land up to 240 ps after free ones, as the design
-review feared (R9). The stock tree, built from the pin through the gates,
+its own, so gated registers land up to 256 ps after free ones, as the Kimball-PRC
+design review found (R9). The stock tree, built from the pin through the gates,
 balances better but is as deep. The next round puts the free-running registers
 behind matched buffer stages, hangs the SRAM clock pins on the register tree
 after it is built, and reviews the number of clock gates with the RTL.

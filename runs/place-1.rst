@@ -61,20 +61,34 @@ round of RTL pipelining.
 Trial clock tree
 ----------------
 
-A trial clock tree (flow/scripts/clock_trunk.tcl ahead of the tree
-builder) on an earlier placement of the same RTL and flow gave clock
-latencies from 284 ps (a register-file clock gate) to 587 ps (a lane
-register), so about 303 ps of setup skew between the worst pair, against
-350 ps of insertion delay and 80 ps of skew. From the flow's report::
+Two trial trees were built on this placement, without timing repair, and
+measured with flow/scripts/clock_report.tcl (latency from the clk_core pin
+after the outside driver, at SS with the 5% late derate). The table with
+the plan's budgets is in the specification, section Floorplan and clocking.
 
-    586.53 source latency lane_gen[0].u_lane.result_tag[1]_reg/CLK ^
-   -284.35 target latency u_factor_rf.vector[4].buffer[1].u_yj_gate.u_icg/CLK ^
-    303.08 setup skew
+.. list-table::
+   :header-rows: 1
 
-These figures come from the flow's own report. Our measurement script
-(flow/scripts/clock_report.tcl, with the plan's definition of insertion
-delay and the spread of port registers) was not run on this tree, and the
-equal gate depth of every register group below the tap is not in place.
+   * - Figure
+     - Limit
+     - Trunk and tap
+     - Stock tree
+   * - Insertion delay, longest
+     - 350 ps
+     - 604 ps
+     - 578 ps
+   * - Skew
+     - 80 ps
+     - 256 ps
+     - 153 ps
+   * - Port registers, farthest from the mean
+     - 44 ps
+     - 95 ps
+     - 56 ps
+
+Below the tap the tree builder balances each of the 243 gated nets on its
+own, so gated registers land up to 256 ps after free ones (review item R9).
+The matched buffer stages for free-running groups are not in place yet.
 
 Not run
 -------

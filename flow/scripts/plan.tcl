@@ -87,9 +87,10 @@ foreach column {lane3 lane4} {
 }
 set east_lanes [lsearch -all -inline -regexp [dict keys $column_registers] {^lane[2-4]$}]
 
-# Columns: the register file at the middle of the band, two lanes centred in
-# equal shares on either side. Each register column takes one slot of two
-# flop widths, so the flops fill half of their rows.
+# Columns: the register file at the middle of the band, lanes 0 and 1 centred
+# in equal shares west of it and the other lanes in equal shares east of it.
+# Each register column takes one slot of two flop widths, so the flops fill
+# half of their rows.
 proc column_width {registers rows pitch} {
   return [expr {int(ceil(double([dict size $registers]) / $rows)) * $pitch}]
 }
