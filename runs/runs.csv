@@ -6,3 +6,4 @@ lanes-3,28050c7,3,synthesis (yosys quick count),,,,,,,99498,sizing count for LAN
 lanes-4,28050c7,4,synthesis (yosys quick count),,,,,,,112498,sizing count for LANES
 lanes-5,28050c7,5,synthesis (yosys quick count),,,,,,,128241,sizing count for LANES
 place-2,2b68355,3,global and detailed placement,-1188,,not run,4.70% of tiles (placement estimate),not run,17783,128356,RTL of 28050c7; CI flow with its checks and signoff --early passing
+place-3,6a219cd,3,global and detailed placement,-522,,not run,4.04% of tiles (placement estimate),not run,18166,130168,RTL after the path pipelining of 993c7c9; full CI run on a clean clone passed

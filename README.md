@@ -25,7 +25,7 @@ trial clock tree; routing, GDS and the whole sign-off run come next.
 | Reciprocal | 24 bits after one Newton step | within 0.645 ulp over every mantissa | tests/test_recip.py, 9cc547e |
 | Pivot recurrence | 14 cycles | 13 cycles, held by an RTL assertion | bench, 993c7c9 |
 | Cells | about 50,000 planned | 97,335 at LANES = 3 (yosys, before scan and buffering); 144,340 at LANES = 4 in the flow's synthesis | timing-1, 993c7c9; place-1, 28050c7 |
-| Setup at SS, 5% OCV, 25 ps uncertainty | WNS no worse than -45 ps after placement | -1,188 ps in global placement at LANES = 3 (-1,103 at 4); -714 ps synthesized at LANES = 3 after pipelining (no wires) | place-2 and place-1, 28050c7; timing-1, 993c7c9 |
+| Setup at SS, 5% OCV, 25 ps uncertainty | WNS no worse than -45 ps after placement | -522 ps in global placement at LANES = 3 after pipelining (-1,188 before) | place-3, 993c7c9; place-2, 28050c7 |
 | Clock insertion delay | 350 ps | 604 ps with the trunk, 578 ps with a stock tree (flow/scripts/clock_report.tcl) | trial trees on place-1, 28050c7 |
 | Clock skew | 80 ps | 256 ps with the trunk, 153 ps stock | trial trees on place-1, 28050c7 |
 | Port registers around the mean arrival | 44 ps | 95 ps with the trunk, 56 ps stock | trial trees on place-1, 28050c7 |
