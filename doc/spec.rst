@@ -687,20 +687,19 @@ since the scan swap comes right after the floorplan is made. The eight SRAMs tak
 6 x 16.72 x 42.0 + 2 x 16.72 x 21.6 = 4,936 um2. The core must hold both at 52%
 utilization, 1.25 wide to 1 tall:
 
-- cells: 19,825 um2 (144,332 cells, 22,264 of them flops), SRAMs 4,936 um2
-- core area: (19,825 + 4,936) / 0.52 = 47,617 um2
-- height: sqrt(47,617 / 1.25) = 195.17 um, rounded up to whole row pairs
-  (0.54 um) to 195.48 um
-- width: 1.25 x 195.48 = 244.35 um, rounded up to whole sites (0.054 um)
-  to 244.40 um
+- cells: 18,166 um2 (130,160 cells, 21,078 of them flops), SRAMs 4,936 um2
+- core area: (18,166 + 4,936) / 0.52 = 44,427 um2
+- height: sqrt(44,427 / 1.25) = 188.53 um, rounded up to whole row pairs
+  (0.54 um) to 189.00 um
+- width: 1.25 x 189.00 = 236.25 um, a whole number of sites (0.054 um)
 
 The die adds a margin of 2.16 um (8 rows, 40 sites) on every side, which is the
 2 um SRAM keep-out rounded up to the row and site grid. An SRAM flush with the
-core edge then keeps its keep-out inside the die. The die is 248.72 x 199.80 um.
+core edge then keeps its keep-out inside the die. The die is 240.57 x 193.32 um.
 
-Note that the synthesized size is far above the estimate of the unit table: 144,000 cells and
-19,800 um2 against about 50,000 cells and 7,000 um2, mostly from 22,300 flops
-against 8,300 (the lanes' delay lines and the register file's vectors). The
+Note that the synthesized size is far above the estimate of the unit table: 130,000 cells and
+18,200 um2 at 3 lanes against about 50,000 cells and 7,000 um2 at 4, mostly
+from 21,100 flops against 8,300 (the lanes' delay lines and the register file's vectors). The
 outline follows the netlist, so the die grows with it.
 
 Bands
@@ -721,32 +720,34 @@ Coordinates below are in um from the core's lower-left corner.
      - chan SRAMs 0 and 1 flush with the west edge (MY), chan SRAMs 2 and 3
        at x 34.02 (R0), with a 17.3 um pin channel between the columns; the
        stream input logic in the gap between the north and south SRAMs
-     - 6,836 um2
-     - 43.7%
+     - 6,494 um2
+     - 48.8%
    * - Center
-     - 52.72 to 225.68
+     - 52.72 to 217.53
      - the bit-sliced lanes and register file, the reciprocal, scalar unit
        and sequencer; iter SRAM 0 at the north edge and 1 at the south edge
-     - 32,829 um2
-     - 56.7%
+     - 30,167 um2
+     - 53.6%
    * - East
-     - 225.68 to 244.40
+     - 217.53 to 236.25
      - out SRAMs 0 and 1 flush with the east edge (R0), the stream output
        logic between them
-     - 2,012 um2
-     - 55.0%
+     - 1,890 um2
+     - 49.9%
 
 The west band ends 2 um (one keep-out) east of the inner channel SRAMs
 (34.00 + 16.72 + 2), and the east band starts one keep-out west of the out
-SRAMs (244.40 - 16.72 - 2). A band's free area is its area less the SRAMs and
+SRAMs (236.25 - 16.72 - 2). A band's free area is its area less the SRAMs and
 their keep-outs. The floorplan check holds each band at or under 60% of its
-free area, because the block's average (57.9% after placement, with port, repair
+free area, because the block's average (56.5% after placement, with port, repair
 and scan buffers) hides the local density that routing sees.
 
-The pin channel is 17.28 um wide (17.30 after rounding to sites): two keep-outs of 2 um and 13.28 um
-(246 sites) of rows. It carries the pins of four SRAMs, which all sit on the
-SRAMs' inner edges on M4, and it holds their read-data registers (4 x 64 flops)
-and the hold buffers on their inputs.
+The pin channel is 17.28 um wide (17.30 after rounding to sites): two
+keep-outs of 2 um and 13.28 um (246 sites) of rows. It carries the pins of four
+SRAMs, which all sit on the SRAMs' inner edges on M4. Soft blockages cover the
+channel beside the SRAMs, so global placement leaves these pin mouths to the
+hold and repair buffers that the pins need, and the read-data registers settle
+in the stream gap between the north and south SRAMs.
 
 SRAMs
 ~~~~~
@@ -760,23 +761,23 @@ SRAMs
      - Pins face
    * - u_chan_sram0, u_chan_sram1
      - MY
-     - (0, 153.46), (0, 0)
+     - (0, 146.98), (0, 0)
      - east, into the pin channel
    * - u_chan_sram2, u_chan_sram3
      - R0
-     - (34.02, 153.46), (34.02, 0)
+     - (34.02, 146.98), (34.02, 0)
      - west, into the pin channel
    * - u_iter_sram0
      - MY
-     - (94.82, 173.86), east edge 2 um west of the register file column
+     - (90.77, 167.38), east edge 2 um west of the register file column
      - east, to the register file
    * - u_iter_sram1
      - R0
-     - (166.86, 0), west edge 2 um east of the register file column
+     - (162.76, 0), west edge 2 um east of the register file column
      - west, to the register file
    * - u_out_sram0, u_out_sram1
      - R0
-     - (227.66, 153.46), (227.66, 0)
+     - (219.51, 146.98), (219.51, 0)
      - west, to the output logic
 
 Every SRAM is R0 or MY, never rotated, because its supply pins are horizontal
@@ -798,8 +799,8 @@ and west.
 
 The slices span the center band between the iter SRAMs and their keep-outs:
 they start 23.76 um above the core's south edge (21.6 + 2 um, rounded up to
-88 rows), and 40 slices must fit below 195.48 - 23.6 = 171.88 um. That gives
-(171.88 - 23.76) / 40 = 3.70 um, rounded down to 13 rows (3.51 um) a slice.
+88 rows), and 40 slices must fit below 189.00 - 23.6 = 165.40 um. That gives
+(165.40 - 23.76) / 40 = 3.54 um, rounded down to 13 rows (3.51 um) a slice.
 Within a slice the registers of a column are spread over the 13 rows, and each
 register gets a slot of two flop widths (2.70 um), so the flops fill half of
 their rows and the logic that they feed can sit between them.
@@ -813,7 +814,7 @@ their rows and the logic that they feed can sit between them.
      - Width
      - Centre x
    * - lane 0, lane 1
-     - 34 each
+     - 30 each
      - 3
      - 8.1 um
      - a quarter and three quarters of the band west of the register file
@@ -821,16 +822,17 @@ their rows and the logic that they feed can sit between them.
      - 236
      - 19
      - 51.3 um
-     - middle of the center band (139.20)
-   * - lane 2, lane 3
-     - 34 each
+     - middle of the center band (135.13)
+   * - lane 2 to LANES - 1
+     - 30 each
      - 3
      - 8.1 um
-     - a quarter and three quarters of the band east of the register file
+     - equal shares of the band east of the register file (at 3 lanes,
+       the middle of it)
 
 A slot that falls on a tap cell moves to the nearest free sites of its row, and
 that legal place is the slot that the bit-slice check holds the register to
-(within two sites, bit order intact). The current placement has 13,824
+(within two sites, bit order intact). The current placement has 12,222
 scripted flops, all on their slots.
 
 Pins
@@ -846,12 +848,12 @@ Pins
    * - Channel stream
      - chan_data[63:0], chan_valid, chan_ready, chan_last
      - west, M4
-     - y 46.16 to 153.64, between the channel SRAMs, 1.60 um apart, bus
+     - y 46.16 to 147.16, between the channel SRAMs, 1.51 um apart, bus
        order from the south with the handshake in the middle
    * - Precoder stream
      - prec_data[63:0], prec_valid, prec_ready, prec_last
      - east, M4
-     - y 46.16 to 153.64, between the out SRAMs, as on the west edge
+     - y 46.16 to 147.16, between the out SRAMs, as on the west edge
    * - Clock
      - clk_core
      - south, M5
@@ -863,12 +865,12 @@ Pins
    * - Scan enable and slot
      - scan_en, slot_strobe, slot_done, slot_error
      - south, M5
-     - x 139.36 to 143.36, below the register file column
+     - x 135.29 to 139.29, below the register file column
    * - Scan chains
      - scan_in[i], scan_out[i]
      - south, M5
      - one pair 1 um either side of the middle of strip i, the core cut into
-       eight strips of 30.55 um
+       eight strips of 29.53 um
 
 Power grid
 ~~~~~~~~~~
@@ -921,11 +923,13 @@ apart, the pitch that the kit's layout checks accept.
 
 The static drop was estimated on the placement with OpenROAD's analysis, fed
 from the M9 pins, M8 and M9 at 8.4 and 8.9 mohm/um, and a vectorless power at
-TT with an input activity of 0.2. That power is 420 mW (25 mW of it in the
-SRAMs), which gives a worst drop of 11.6% on VDD and 12.0% on VSS. The drop
-scales with the current, so the grid meets the 2% limit up to about 70 mW.
+TT with an input activity of 0.2. That power is 315 mW (25 mW of it in the
+SRAMs), which gives a worst drop of 12.9% on VDD and 12.0% on VSS. The drop
+scales with the current, so the grid meets the 2% limit up to about 49 mW.
 The vectorless figure overstates the workload's power, which the bench's
-activity will give; if that exceeds 70 mW, the M5 and M6 pitches are halved.
+activity will give. The worst drop is local, where the rails end at the SRAM
+keep-outs, so denser M5 and M6 straps there come first if the workload's power
+is above that.
 
 Clock
 ~~~~~
@@ -934,10 +938,13 @@ clk_core enters on M5 at the south edge, 18 um from the southwest corner, and
 runs on a trunk of BUFx16f buffers, placed by ``clock_trunk.tcl`` every 55 um
 under a double-width, double-spacing rule. The trunk climbs the west pin
 channel from its south end to the middle of the stream gap, then runs east to a
-tap over the register file column at the middle of the bit slices: 220 um and
-five buffers. The tree builder works below the tap and below each of the 243
+tap over the register file column at the middle of the bit slices: 210 um and
+five buffers. The tree builder works below the tap and below each of the 242
 clock gates, with buffers from BUFx4 to BUFx12f, and clock wires are estimated
 at M5's resistance (19 mohm/um, against the platform's 51 for clock nets).
+The tree builder clones a clock gate whose sinks lie far apart, and below our
+own roots it leaves the clone's clock pin open, so ``post_cts.tcl`` joins that
+pin to its original's clock net.
 
 .. list-table:: Depth plan and trial trees at SS, 5% late derate
    :header-rows: 1
@@ -946,31 +953,31 @@ at M5's resistance (19 mohm/um, against the platform's 51 for clock nets).
      - Plan
      - Trunk and tap
      - Stock tree from the pin
-   * - clk_core pin to tap (5 buffers, 220 um)
+   * - clk_core pin to tap (5 buffers, 210 um)
      - 100 ps
-     - 154 ps
+     - 158 ps
      -
    * - tap to register and SRAM clock pins
      - 200 ps
-     - 188 to 444 ps
+     - 200 to 510 ps
      -
    * - insertion delay, longest
      - 315 ps (limit 350)
-     - 604 ps
-     - 578 ps
+     - 668 ps
+     - 554 ps
    * - skew
      - 80 ps
-     - 256 ps
-     - 153 ps
+     - 310 ps
+     - 155 ps
    * - port registers, farthest from the mean
      - 44 ps
-     - 95 ps
-     - 56 ps
+     - 165 ps
+     - 81 ps
 
 Both trial trees were built on the same placement of the full RTL, without
-timing repair. Neither meets the plan. The trunk costs 31 ps a stage instead of
-20, and below the tap the tree builder balances each of the 243 gated nets on
-its own, so gated registers land up to 256 ps after free ones, as the Kimball-PRC
+timing repair. Neither meets the plan. The trunk costs 32 ps a stage instead of
+20, and below the tap the tree builder balances each of the 242 gated nets on
+its own, so gated registers land up to 310 ps after free ones, as the Kimball-PRC
 design review found (R9). The stock tree, built from the pin through the gates,
 balances better but is as deep. The next round puts the free-running registers
 behind matched buffer stages, hangs the SRAM clock pins on the register tree
@@ -990,5 +997,5 @@ After global placement ``scan_stitch.tcl`` orders the scan flops by location
 into 8 chains: the flops are cut into eight strips of equal count from west to
 east, and each chain climbs the western half of its strip and returns down the
 eastern half in bands of four rows, so both of its ports sit on the south edge
-under the strip. The chains hold 2,783 flops each (22,264 in all),
+under the strip. The chains hold 2,634 or 2,635 flops each (21,078 in all),
 every scan port has its own buffer, and no chain ends on a synchronizer flop.

@@ -63,8 +63,10 @@ Trial clock tree
 
 Two trial trees were built on this placement, without timing repair, and
 measured with flow/scripts/clock_report.tcl (latency from the clk_core pin
-after the outside driver, at SS with the 5% late derate). The table with
-the plan's budgets is in the specification, section Floorplan and clocking.
+after the outside driver, at SS with the 5% late derate). A later trial on
+the LANES = 3 placement of 2b68355 (668 ps and 554 ps of insertion, 310 ps
+and 155 ps of skew) is in the specification, section Floorplan and
+clocking, with the plan's budgets.
 
 .. list-table::
    :header-rows: 1

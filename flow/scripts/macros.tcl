@@ -28,3 +28,16 @@ foreach name [dict keys $macro_slots] {
     utl::error FLW 902 "Planned macro $name is not in the netlist."
   }
 }
+
+# Soft blockages in the pin channel beside the channel SRAMs
+# Global placement keeps the SRAMs' pin mouths free, so that the hold and
+# repair buffers of their pins find room there and routing doesn't crowd.
+set channel_x0 [expr {$chan_column0 + $sram_width + $keepout}]
+set channel_x1 [expr {$chan_column1 - $keepout}]
+foreach {y0 y1} [list $core_y0 [expr {$core_y0 + $chan_height + $keepout}] \
+    [expr {$north_chan - $keepout}] $core_y1] {
+  set blockage [odb::dbBlockage_create $plan_block \
+    [expr {round($channel_x0 * $plan_dbu)}] [expr {round($y0 * $plan_dbu)}] \
+    [expr {round($channel_x1 * $plan_dbu)}] [expr {round($y1 * $plan_dbu)}]]
+  $blockage setSoft
+}

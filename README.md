@@ -26,12 +26,12 @@ trial clock tree; routing, GDS and the whole sign-off run come next.
 | Pivot recurrence | 14 cycles | 13 cycles, held by an RTL assertion | bench, 993c7c9 |
 | Cells | about 50,000 planned | 97,335 at LANES = 3 (yosys, before scan and buffering); 144,340 at LANES = 4 in the flow's synthesis | timing-1, 993c7c9; place-1, 28050c7 |
 | Setup at SS, 5% OCV, 25 ps uncertainty | WNS no worse than -45 ps after placement | -522 ps in global placement at LANES = 3 after pipelining (-1,188 before) | place-3, 993c7c9; place-2, 28050c7 |
-| Clock insertion delay | 350 ps | 604 ps with the trunk, 578 ps with a stock tree (flow/scripts/clock_report.tcl) | trial trees on place-1, 28050c7 |
-| Clock skew | 80 ps | 256 ps with the trunk, 153 ps stock | trial trees on place-1, 28050c7 |
-| Port registers around the mean arrival | 44 ps | 95 ps with the trunk, 56 ps stock | trial trees on place-1, 28050c7 |
+| Clock insertion delay | 350 ps | 668 ps with the trunk, 554 ps with a stock tree (flow/scripts/clock_report.tcl) | trial trees on the LANES = 3 placement of 2b68355 |
+| Clock skew | 80 ps | 310 ps with the trunk, 155 ps stock | same trial trees |
+| Port registers around the mean arrival | 44 ps | 165 ps with the trunk, 81 ps stock | same trial trees |
 | Utilization and band density | 52% at floorplan, each band at most 60% of its free area | 57.5% after placement; bands 39.7%, 57.5%, 42.3% | place-2, 28050c7 |
-| SLVT share | 25% of cells | not measured | |
-| Static IR drop | 2% per rail | estimate only: 11.6% on VDD and 12.0% on VSS at a vectorless 420 mW (TT, activity 0.2), not the workload's power | placement of place-1's RTL, see the specification, Power grid |
+| SLVT share | 25% of cells | 0.8% (1,131 cells) after placement | placement of 2b68355 |
+| Static IR drop | 2% per rail | estimate only: 12.9% on VDD and 12.0% on VSS at a vectorless 315 mW (TT, activity 0.2), not the workload's power | LANES = 3 placement of 2b68355, see the specification, Power grid |
 | Bench, coverage | every run passes, 90% lines and branches | 12 of 12 runs; 98.0% lines, 96.0% branches | signoff --only bench,coverage, 993c7c9 |
 | Mutants | 26 of 30, 14 of 20 in control | 23 of 30 | signoff --only mutants, 993c7c9 |
 
