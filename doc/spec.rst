@@ -328,9 +328,9 @@ conversion has written c_k.
      - Scales with LANES
    * - Gram and configuration load
      - 1
-     - 1,674
-     - 1,054
-     - 1,054
+     - 1,675
+     - 1,055
+     - 1,055
      - partly
    * - Zero-forcing scale search
      - 1
@@ -400,15 +400,15 @@ conversion has written c_k.
      - no
    * - Column norms, exponents and output V
      - 1
-     - 1,604
-     - 1,086
-     - 1,085
+     - 1,597
+     - 1,079
+     - 1,078
      - yes
    * - Total
      -
-     - 24,228
-     - 21,508
-     - 21,778
+     - 24,222
+     - 21,502
+     - 21,772
      -
 
 The testbench's workload run at 4 lanes measures 22,050 cycles from one
@@ -537,11 +537,14 @@ single port.
    * - Module
      - Contents
    * - prc_lane (x LANES)
-     - 16 x 16 complex multiply in two stages, alignment shift, 40-bit
-       accumulator closing in one cycle, CF and SF narrowing
+     - 16 x 16 complex multiply in two stages (Booth rows reduced to
+       carry-save form, then one add), alignment shift, 40-bit accumulator
+       closing in one cycle, CF and SF narrowing, and operand registers of
+       its own for the forward pass on Y
    * - prc_factor_rf
      - two planes of 8 x 8 CF entries, D and 1/D, flattened LANES-wide
-       reads, one pivot read, one write port per plane
+       reads, the operand reads of the forward pass on Y, one pivot read,
+       one write port per plane
    * - prc_recip
      - reciprocal pipeline, SF in and SF out
    * - prc_scalar

@@ -297,7 +297,15 @@ module prc #(
   logic [2:0]          broadcast_select;
   logic [5:0]          broadcast_index;
   logic [39:0]         broadcast_constant;
-  logic [39:0]         broadcast;
+  logic [2:0]          bulk_read_row;
+  logic                bulk_read_parity;
+  logic [1:0]          bulk_read_slot;
+  logic                issue_bulk;
+  logic [39:0]         bulk_a;
+  logic [39:0]         bulk_b [LANES];
+  logic [39:0]         own_y_data [LANES];
+  logic [2:0]          copy_c_index;
+  logic [39:0]         copy_c_data;
   logic [39:0]         stream_a [LANES];
   logic [39:0]         stream_b [LANES];
   logic [2:0]          a_select;
@@ -314,6 +322,9 @@ module prc #(
   logic [39:0]         vector_q_data;
   logic [39:0]         vector_l_data;
   logic [39:0]         vector_c_data;
+  logic [2:0]          pivot_index;
+  logic [34:0]         pivot_d_data;
+  logic [39:0]         q_entries [8];
 
   logic                bus_valid [LANES];
   logic [2:0]          bus_kind [LANES];
@@ -432,7 +443,12 @@ module prc #(
     .broadcast_select      (broadcast_select),
     .broadcast_index       (broadcast_index),
     .broadcast_constant    (broadcast_constant),
-    .broadcast             (broadcast),
+    .bulk_read_row         (bulk_read_row),
+    .bulk_read_parity      (bulk_read_parity),
+    .bulk_read_slot        (bulk_read_slot),
+    .issue_bulk            (issue_bulk),
+    .copy_c_index          (copy_c_index),
+    .copy_c_data           (copy_c_data),
     .stream_a              (stream_a),
     .stream_b              (stream_b),
     .a_select              (a_select),
@@ -446,6 +462,9 @@ module prc #(
     .vector_q_data         (vector_q_data),
     .vector_l_data         (vector_l_data),
     .vector_c_data         (vector_c_data),
+    .pivot_index           (pivot_index),
+    .pivot_d_data          (pivot_d_data),
+    .q_entries             (q_entries),
     .bus_valid             (bus_valid),
     .bus_kind              (bus_kind),
     .bus_row               (bus_row),
@@ -508,7 +527,14 @@ module prc #(
     .broadcast_select   (broadcast_select),
     .broadcast_index    (broadcast_index),
     .broadcast_constant (broadcast_constant),
-    .broadcast          (broadcast),
+    .bulk_row           (bulk_read_row),
+    .bulk_parity        (bulk_read_parity),
+    .bulk_slot          (bulk_read_slot),
+    .bulk_a             (bulk_a),
+    .bulk_b             (bulk_b),
+    .own_y_data         (own_y_data),
+    .copy_c_index       (copy_c_index),
+    .copy_c_data        (copy_c_data),
     .stream_a           (stream_a),
     .stream_b           (stream_b),
     .a_select           (a_select),
@@ -525,6 +551,9 @@ module prc #(
     .vector_q_data      (vector_q_data),
     .vector_l_data      (vector_l_data),
     .vector_c_data      (vector_c_data),
+    .pivot_index        (pivot_index),
+    .pivot_d_data       (pivot_d_data),
+    .q_entries          (q_entries),
     .bus_valid          (bus_valid),
     .bus_kind           (bus_kind),
     .bus_row            (bus_row),
@@ -592,6 +621,10 @@ module prc #(
       .operand_a             (operand_a[i]),
       .operand_b             (operand_b[i]),
       .operand_initial       (operand_initial[i]),
+      .issue_bulk            (issue_bulk),
+      .bulk_a                (bulk_a),
+      .bulk_b                (bulk_b[i]),
+      .bulk_initial          (own_y_data[i]),
       .neighbour_re          (accumulator_re[i+1]),
       .neighbour_im          (accumulator_im[i+1]),
       .accumulator_re        (accumulator_re[i]),

@@ -23,7 +23,18 @@ module prc_factor_rf #(
   input  logic [2:0]  broadcast_select,
   input  logic [5:0]  broadcast_index,
   input  logic [39:0] broadcast_constant,
-  output logic [39:0] broadcast,
+
+  // operands of the forward pass on Y, read beside the sweep's own
+  input  logic [2:0]  bulk_row,
+  input  logic        bulk_parity,
+  input  logic [1:0]  bulk_slot,
+  output logic [39:0] bulk_a,
+  output logic [39:0] bulk_b [LANES],
+  output logic [39:0] own_y_data [LANES],
+
+  // c entry of a copy to the diagonal of Y
+  input  logic [2:0]  copy_c_index,
+  output logic [39:0] copy_c_data,
 
   // lane operand bus
   input  logic [39:0] stream_a [LANES],
@@ -44,6 +55,9 @@ module prc_factor_rf #(
   output logic [39:0] vector_q_data,
   output logic [39:0] vector_l_data,
   output logic [39:0] vector_c_data,
+  input  logic [2:0]  pivot_index,
+  output logic [34:0] pivot_d_data,
+  output logic [39:0] q_entries [8],
 
   // column writes, one bus per lane
   input  logic        bus_valid [LANES],
@@ -368,7 +382,17 @@ module prc_factor_rf #(
     end
 
     assign own_a_data[l] = a_read;
+    assign own_y_data[l] = y_read;
     assign vector_entry = vector_pick;
+
+    always_comb begin
+      bulk_b[l] = '0;
+      for (int s = 0; s < SLOTS; s++) begin
+        if ((l + s * LANES < 8) && (bulk_slot == 2'(s))) begin
+          bulk_b[l] = vector_yj[bulk_parity][l+s*LANES];
+        end
+      end
+    end
 
     always_comb begin
       case (a_select)
@@ -403,6 +427,10 @@ module prc_factor_rf #(
 
   // Broadcast operand
   logic [39:0] factor_read;
+  logic [39:0] broadcast;
+
+  assign bulk_a = pick8(vector_l[bulk_parity], bulk_row);
+  assign copy_c_data = pick8(vector_c, copy_c_index);
 
   always_comb begin
     factor_read = '0;
@@ -440,5 +468,7 @@ module prc_factor_rf #(
   assign vector_q_data = pick8(vector_q, vector_index);
   assign vector_l_data = pick8(vector_l[0], vector_index);
   assign vector_c_data = pick8(vector_c, vector_index);
+  assign pivot_d_data = 35'(pick8(vector_d_wide, pivot_index));
+  assign q_entries = vector_q;
 
 endmodule

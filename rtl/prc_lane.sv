@@ -30,6 +30,10 @@ module prc_lane #(
   input  logic [39:0]         operand_a,
   input  logic [39:0]         operand_b,
   input  logic [39:0]         operand_initial,
+  input  logic                issue_bulk,
+  input  logic [39:0]         bulk_a,
+  input  logic [39:0]         bulk_b,
+  input  logic [39:0]         bulk_initial,
 
   input  logic [39:0]         neighbour_re,
   input  logic [39:0]         neighbour_im,
@@ -48,34 +52,63 @@ module prc_lane #(
   localparam int DELAY_STAGES = 6;
   localparam int QUEUE_DEPTH = 8;
 
-  // Radix-4 Booth product of two signed 16-bit values: eight rows of 0, +-a
-  // or +-2a, so synthesis builds half the adder tree of a plain multiply.
-  // Stage 1 sums the rows in two halves, rows 0 to 3 and rows 4 to 7, and
-  // stage 2 adds the halves. Every half fits in 32 bits. A negative row is
-  // inverted and its +1 joins the sum as one more operand, and a negated
-  // product only flips the sign of every row.
-  function automatic logic signed [31:0] booth_half(input logic signed [15:0] a, input logic signed [15:0] b,
-                                                    input int half, input logic negate);
+  // Radix-4 Booth rows of a signed 16 x 16 product: eight rows of 0, +-a
+  // or +-2a and a ninth row that holds the +1 of every inverted row. A
+  // negated product only flips the sign of every row. Rows are 34 bits wide,
+  // so that a sum of two products (up to 2^31) stays exact.
+  function automatic logic [8:0][33:0] booth_rows(input logic signed [15:0] a, input logic signed [15:0] b,
+                                                  input logic negate);
     logic [2:0]         digit;
     logic               negative;
-    logic signed [31:0] magnitude;
-    logic signed [31:0] rows [4];
-    logic [31:0]        carries;
-    carries = '0;
-    for (int r = 0; r < 4; r++) begin
-      int k;
-      k = 4 * half + r;
+    logic signed [33:0] magnitude;
+    logic [8:0][33:0]   rows;
+    rows = '0;
+    for (int k = 0; k < 8; k++) begin
       digit = (k == 0) ? {b[1], b[0], 1'b0} : b[2*k+1 -: 3];
       negative = digit[2] ^ negate;
       case (digit)
-        3'b001, 3'b010, 3'b101, 3'b110: magnitude = 32'(a);
-        3'b011, 3'b100: magnitude = 32'(a) <<< 1;
+        3'b001, 3'b010, 3'b101, 3'b110: magnitude = 34'(a);
+        3'b011, 3'b100: magnitude = 34'(a) <<< 1;
         default: magnitude = '0;
       endcase
-      rows[r] = (magnitude ^ {32{negative}}) <<< (2 * k);
-      carries[2*k] = negative;
+      rows[k] = (magnitude ^ {34{negative}}) << (2 * k);
+      rows[8][2*k] = negative;
     end
-    return rows[0] + rows[1] + rows[2] + rows[3] + $signed(carries);
+    return rows;
+  endfunction
+
+  // Full-adder row: three rows in, sum and carry rows out
+  function automatic logic [1:0][33:0] full_add(input logic [33:0] x, input logic [33:0] y, input logic [33:0] z);
+    logic [1:0][33:0] result;
+    result[0] = x ^ y ^ z;
+    result[1] = ((x & y) | (x & z) | (y & z)) << 1;
+    return result;
+  endfunction
+
+  // Eighteen rows to two in six levels of full adders
+  function automatic logic [1:0][33:0] compress18(input logic [17:0][33:0] rows);
+    logic [11:0][33:0] level1;
+    logic [7:0][33:0]  level2;
+    logic [5:0][33:0]  level3;
+    logic [3:0][33:0]  level4;
+    logic [2:0][33:0]  level5;
+    for (int g = 0; g < 6; g++) begin
+      level1[2*g +: 2] = full_add(rows[3*g], rows[3*g+1], rows[3*g+2]);
+    end
+    for (int g = 0; g < 4; g++) begin
+      level2[2*g +: 2] = full_add(level1[3*g], level1[3*g+1], level1[3*g+2]);
+    end
+    for (int g = 0; g < 2; g++) begin
+      level3[2*g +: 2] = full_add(level2[3*g], level2[3*g+1], level2[3*g+2]);
+    end
+    level3[4] = level2[6];
+    level3[5] = level2[7];
+    for (int g = 0; g < 2; g++) begin
+      level4[2*g +: 2] = full_add(level3[3*g], level3[3*g+1], level3[3*g+2]);
+    end
+    level5[1:0] = full_add(level4[0], level4[1], level4[2]);
+    level5[2] = level4[3];
+    return full_add(level5[0], level5[1], level5[2]);
   endfunction
 
   // Stage 0: operands
@@ -85,9 +118,10 @@ module prc_lane #(
   logic                product0;
   logic                initial0;
   logic                pair0;
-  logic                negate0;
-  logic                conj_a0;
-  logic                conj_b0;
+  logic                negate_rr0;
+  logic                negate_ii0;
+  logic                negate_ri0;
+  logic                negate_ir0;
   logic                uniform0;
   logic                scale_given0;
   logic                scale_live0;
@@ -98,6 +132,13 @@ module prc_lane #(
   logic [39:0]         a0;
   logic [39:0]         b0;
   logic [39:0]         initial_operand0;
+  logic                bulk0;
+  logic [39:0]         bulk_a0;
+  logic [39:0]         bulk_b0;
+  logic [39:0]         bulk_initial0;
+  logic [39:0]         a_in;
+  logic [39:0]         b_in;
+  logic [39:0]         initial_in;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -113,9 +154,10 @@ module prc_lane #(
     product0 <= issue_product;
     initial0 <= issue_initial;
     pair0 <= issue_pair;
-    negate0 <= issue_negate;
-    conj_a0 <= issue_conj_a;
-    conj_b0 <= issue_conj_b;
+    negate_rr0 <= issue_negate;
+    negate_ii0 <= ~(issue_negate ^ issue_conj_a ^ issue_conj_b);
+    negate_ri0 <= issue_negate ^ issue_conj_b;
+    negate_ir0 <= issue_negate ^ issue_conj_a;
     uniform0 <= issue_uniform;
     scale_given0 <= issue_scale_given;
     scale_live0 <= issue_scale_live;
@@ -126,13 +168,21 @@ module prc_lane #(
     a0 <= operand_a;
     b0 <= operand_b;
     initial_operand0 <= operand_initial;
+    bulk0 <= issue_bulk;
+    bulk_a0 <= bulk_a;
+    bulk_b0 <= bulk_b;
+    bulk_initial0 <= bulk_initial;
   end
 
-  // Stage 1: partial products and term scales
-  logic signed [31:0] product_rr1 [2];
-  logic signed [31:0] product_ii1 [2];
-  logic signed [31:0] product_ri1 [2];
-  logic signed [31:0] product_ir1 [2];
+  // The forward pass on Y comes on operand registers of its own, so the
+  // register file reads of a sweep never wait for the choice between them
+  assign a_in = bulk0 ? bulk_a0 : a0;
+  assign b_in = bulk0 ? bulk_b0 : b0;
+  assign initial_in = bulk0 ? bulk_initial0 : initial_operand0;
+
+  // Stage 1: both components of the product in carry-save form, and term scales
+  logic [1:0][33:0]   product_re1;
+  logic [1:0][33:0]   product_im1;
   logic               v1;
   logic               first1;
   logic               last1;
@@ -155,20 +205,26 @@ module prc_lane #(
   // A conjugate is exact here: it flips the sign of the imaginary partial
   // products, so -(-32768) needs no saturation. The negate control folds into
   // the same signs, and the signs go into the Booth rows.
-  logic negate_rr;
-  logic negate_ii;
-  logic negate_ri;
-  logic negate_ir;
+  logic [17:0][33:0] rows_re;
+  logic [17:0][33:0] rows_im;
 
-  assign negate_rr = negate0;
-  assign negate_ii = ~(negate0 ^ conj_a0 ^ conj_b0);
-  assign negate_ri = negate0 ^ conj_b0;
-  assign negate_ir = negate0 ^ conj_a0;
+  assign rows_re = {booth_rows(a_in[31:16], b_in[31:16], negate_ii0), booth_rows(a_in[15:0], b_in[15:0], negate_rr0)};
+  assign rows_im = {booth_rows(a_in[31:16], b_in[15:0], negate_ir0), booth_rows(a_in[15:0], b_in[31:16], negate_ri0)};
 
-  assign product_live = product0 & (a0[39:32] != 8'h80) & (b0[39:32] != 8'h80);
-  assign initial_live = initial0 & (initial_operand0[39:32] != 8'h80);
-  assign product_scale = 10'($signed(a0[39:32])) + 10'($signed(b0[39:32])) - 10'sd30;
-  assign initial_scale = 10'($signed(initial_operand0[39:32])) - 10'sd30;
+  // Scales of both operand sources are formed before the choice between them
+  logic              product_live_direct;
+  logic              product_live_bulk;
+  logic signed [9:0] product_scale_direct;
+  logic signed [9:0] product_scale_bulk;
+
+  assign product_live_direct = (a0[39:32] != 8'h80) & (b0[39:32] != 8'h80);
+  assign product_live_bulk = (bulk_a0[39:32] != 8'h80) & (bulk_b0[39:32] != 8'h80);
+  assign product_scale_direct = 10'($signed(a0[39:32])) + 10'($signed(b0[39:32])) - 10'sd30;
+  assign product_scale_bulk = 10'($signed(bulk_a0[39:32])) + 10'($signed(bulk_b0[39:32])) - 10'sd30;
+  assign product_live = product0 & (bulk0 ? product_live_bulk : product_live_direct);
+  assign initial_live = initial0 & (initial_in[39:32] != 8'h80);
+  assign product_scale = bulk0 ? product_scale_bulk : product_scale_direct;
+  assign initial_scale = 10'($signed(initial_in[39:32])) - 10'sd30;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -179,12 +235,8 @@ module prc_lane #(
   end
 
   always_ff @(posedge clk) begin
-    for (int h = 0; h < 2; h++) begin
-      product_rr1[h] <= booth_half(a0[15:0], b0[15:0], h, negate_rr);
-      product_ii1[h] <= booth_half(a0[31:16], b0[31:16], h, negate_ii);
-      product_ri1[h] <= booth_half(a0[15:0], b0[31:16], h, negate_ri);
-      product_ir1[h] <= booth_half(a0[31:16], b0[15:0], h, negate_ir);
-    end
+    product_re1 <= compress18(rows_re);
+    product_im1 <= compress18(rows_im);
     first1 <= first0;
     last1 <= last0;
     pair1 <= pair0;
@@ -195,8 +247,8 @@ module prc_lane #(
     initial_live1 <= initial_live;
     product_scale1 <= product_scale;
     initial_scale1 <= initial_scale;
-    initial_re1 <= 32'($signed(initial_operand0[15:0])) <<< 15;
-    initial_im1 <= 32'($signed(initial_operand0[31:16])) <<< 15;
+    initial_re1 <= 32'($signed(initial_in[15:0])) <<< 15;
+    initial_im1 <= 32'($signed(initial_in[31:16])) <<< 15;
   end
 
   // Largest term scale of the open dot product
@@ -292,7 +344,6 @@ module prc_lane #(
   logic               pair2;
   logic               uniform2;
   logic               scale_given2;
-  logic signed [9:0]  scale2;
   logic               product_live2;
   logic               initial_live2;
   logic signed [9:0]  product_scale2;
@@ -302,12 +353,12 @@ module prc_lane #(
   logic signed [31:0] initial_re2;
   logic signed [31:0] initial_im2;
 
-  logic signed [32:0] sum_re1;
-  logic signed [32:0] sum_im1;
+  logic [33:0]        sum_re1;
+  logic [33:0]        sum_im1;
 
-  // Each component is one add of the halves of two signed products
-  assign sum_re1 = 33'(product_rr1[0]) + 33'(product_rr1[1]) + 33'(product_ii1[0]) + 33'(product_ii1[1]);
-  assign sum_im1 = 33'(product_ri1[0]) + 33'(product_ri1[1]) + 33'(product_ir1[0]) + 33'(product_ir1[1]);
+  // Each component is one add of its carry-save pair
+  assign sum_re1 = product_re1[0] + product_re1[1];
+  assign sum_im1 = product_im1[0] + product_im1[1];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -323,15 +374,26 @@ module prc_lane #(
     pair2 <= pair1;
     uniform2 <= uniform1;
     scale_given2 <= scale_given1;
-    scale2 <= scale1;
     product_live2 <= product_live1;
     initial_live2 <= initial_live1;
     product_scale2 <= product_scale1;
     initial_scale2 <= initial_scale1;
-    product_re2 <= sum_re1;
-    product_im2 <= sum_im1;
+    product_re2 <= $signed(sum_re1[32:0]);
+    product_im2 <= $signed(sum_im1[32:0]);
     initial_re2 <= initial_re1;
     initial_im2 <= initial_im1;
+  end
+
+  // Tap select, a copy of the sequencer's delay that changes only while the
+  // lanes are empty, so the lag of one cycle reaches no term
+  logic delay_on;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      delay_on <= 1'b0;
+    end else begin
+      delay_on <= issue_delay != 3'd0;
+    end
   end
 
   // Delay line for products of long dot products: a sweep takes the products
@@ -353,9 +415,9 @@ module prc_lane #(
       end
     end else begin
       // Stages past the tap are emptied, so a later, longer delay finds no stale term
-      delay_valid[0] <= v2 & (issue_delay != 3'd0);
+      delay_valid[0] <= v2 & delay_on;
       for (int i = 1; i < DELAY_STAGES; i++) begin
-        delay_valid[i] <= delay_valid[i-1] & (issue_delay != 3'd0);
+        delay_valid[i] <= delay_valid[i-1] & delay_on;
       end
     end
   end
@@ -385,7 +447,6 @@ module prc_lane #(
   logic               tap_last;
   logic               tap_pair;
   logic               tap_live;
-  logic signed [9:0]  tap_scale;
   logic signed [32:0] tap_re;
   logic signed [32:0] tap_im;
   logic               tap_initial_live;
@@ -396,34 +457,41 @@ module prc_lane #(
     tap_last = last2;
     tap_pair = pair2;
     tap_live = product_live2;
-    tap_scale = product_scale2;
     tap_re = product_re2;
     tap_im = product_im2;
     tap_initial_live = initial_live2;
-    if (issue_delay != 3'd0) begin
+    if (delay_on) begin
       tap_valid = delay_valid[DELAY_STAGES-1];
       tap_first = delay_first[DELAY_STAGES-1];
       tap_last = delay_last[DELAY_STAGES-1];
       tap_pair = delay_pair[DELAY_STAGES-1];
       tap_live = delay_live[DELAY_STAGES-1];
-      tap_scale = delay_scale[DELAY_STAGES-1];
       tap_re = delay_re[DELAY_STAGES-1];
       tap_im = delay_im[DELAY_STAGES-1];
       tap_initial_live = 1'b0;
     end
   end
 
-  // Stage 3: alignment to the dot product scale
-  function automatic logic signed [39:0] align(input logic signed [32:0] value, input logic [9:0] distance);
+  // Stage 3: alignment to the dot product scale. A term moves one place left
+  // at distance 0, else distance - 1 places right; from 40 places on only
+  // the sign is left, since every term fits 33 bits.
+  function automatic logic [6:0] align_code(input logic [9:0] distance);
+    if (distance == 10'd0) begin
+      return 7'h40;
+    end
+    if (distance >= 10'd40) begin
+      return 7'd39;
+    end
+    return 7'(distance - 10'd1);
+  endfunction
+
+  function automatic logic signed [39:0] align(input logic signed [32:0] value, input logic [6:0] code);
     logic signed [39:0] wide;
     wide = 40'(value);
-    if (distance == 10'd0) begin
+    if (code[6]) begin
       return wide <<< 1;
     end
-    if (distance > 10'd48) begin
-      return wide >>> 39;
-    end
-    return wide >>> (distance - 10'd1);
+    return wide >>> code[5:0];
   endfunction
 
   logic               v3;
@@ -441,15 +509,41 @@ module prc_lane #(
   logic [TAG_BITS-1:0] result_tag3;
 
   logic signed [9:0]  head_scale;
-  logic signed [9:0]  align_scale;
-  logic [9:0]         product_distance;
-  logic [9:0]         initial_distance;
+  logic [6:0]         code_given;
+  logic [6:0]         code_head;
+  logic [6:0]         code_delayed;
+  logic [6:0]         initial_code_given;
+  logic [6:0]         initial_code_head;
+  logic [6:0]         product_code;
+  logic [6:0]         initial_code;
 
-  // A given scale only ever rides the undelayed path
-  assign head_scale = queue_scale[queue_read];
-  assign align_scale = ((issue_delay == 3'd0) & scale_given2) ? scale2 : head_scale;
-  assign product_distance = uniform2 ? 10'd0 : 10'(align_scale - tap_scale);
-  assign initial_distance = 10'(align_scale - initial_scale2);
+  // Every candidate distance is formed beside the others, and the code is
+  // picked after. A given scale only ever rides the undelayed path.
+  assign code_head = align_code(10'(head_scale - product_scale2));
+  assign code_delayed = align_code(10'(head_scale - delay_scale[DELAY_STAGES-1]));
+  assign initial_code_head = align_code(10'(head_scale - initial_scale2));
+
+  // A given scale is known a stage early, so its codes come from flops
+  always_ff @(posedge clk) begin
+    code_given <= align_code(10'(scale1 - product_scale1));
+    initial_code_given <= align_code(10'(scale1 - initial_scale1));
+  end
+
+  // Scale at the head of the queue, kept in a register of its own: the entry
+  // that becomes the head, or the one written there in the same cycle
+  logic [2:0] read_next;
+
+  assign read_next = queue_read + 3'(queue_pop);
+
+  always_ff @(posedge clk) begin
+    if (queue_push & (queue_write == read_next)) begin
+      head_scale <= dot_scale;
+    end else begin
+      head_scale <= queue_scale[read_next];
+    end
+  end
+  assign product_code = uniform2 ? 7'h40 : (delay_on ? code_delayed : (scale_given2 ? code_given : code_head));
+  assign initial_code = scale_given2 ? initial_code_given : initial_code_head;
   assign queue_pop = tap_valid & tap_last;
 
   always_ff @(posedge clk) begin
@@ -464,10 +558,10 @@ module prc_lane #(
     first3 <= tap_first;
     last3 <= tap_last;
     pair3 <= tap_pair;
-    aligned_re3 <= tap_live ? align(tap_re, product_distance) : 40'sd0;
-    aligned_im3 <= tap_live ? align(tap_im, product_distance) : 40'sd0;
-    aligned_initial_re3 <= tap_initial_live ? align(33'(initial_re2), initial_distance) : 40'sd0;
-    aligned_initial_im3 <= tap_initial_live ? align(33'(initial_im2), initial_distance) : 40'sd0;
+    aligned_re3 <= tap_live ? align(tap_re, product_code) : 40'sd0;
+    aligned_im3 <= tap_live ? align(tap_im, product_code) : 40'sd0;
+    aligned_initial_re3 <= tap_initial_live ? align(33'(initial_re2), initial_code) : 40'sd0;
+    aligned_initial_im3 <= tap_initial_live ? align(33'(initial_im2), initial_code) : 40'sd0;
     result_live3 <= queue_live[queue_read];
     result_scale3 <= head_scale;
     result_format3 <= queue_format[queue_read];
@@ -495,9 +589,17 @@ module prc_lane #(
   logic signed [39:0] base_im;
   logic               done4;
   logic               result_live4;
-  logic signed [9:0]  result_scale4;
+  logic signed [11:0] base4;
+  logic signed [11:0] sample_shift4;
+  logic [6:0]         sample_distance4;
+  logic signed [11:0] sample_threshold4;
+  logic signed [11:0] sample_unclamped3;
+  logic signed [11:0] sample_shift3;
+
+  // Shift of an output sample, settled a stage early
+  assign sample_unclamped3 = 12'($signed(result_sample_exponent3)) - 12'(result_scale3) - 12'sd15;
+  assign sample_shift3 = (sample_unclamped3 > 12'sd40) ? 12'sd40 : ((sample_unclamped3 < -12'sd18) ? -12'sd18 : sample_unclamped3);
   logic [1:0]         result_format4;
-  logic [5:0]         result_sample_exponent4;
   logic [TAG_BITS-1:0] result_tag4;
 
   assign addend_re = pair3 ? $signed(neighbour_re) : aligned_re3;
@@ -522,44 +624,95 @@ module prc_lane #(
 
   always_ff @(posedge clk) begin
     result_live4 <= result_live3;
-    result_scale4 <= result_scale3;
     result_format4 <= result_format3;
-    result_sample_exponent4 <= result_sample_exponent3;
+    base4 <= 12'(result_scale3) - 12'sd2;
+    sample_shift4 <= sample_shift3;
+    sample_distance4 <= 7'(sample_shift3 + 12'sd26);
+    sample_threshold4 <= sample_shift3 + 12'sd27;
     result_tag4 <= result_tag3;
   end
 
   // Stage 5: significant bits and the shift of the narrowing
   // Candidate c rounds at 2^(shift + 1 + c); the stage also settles the
   // sticky bit below the shift and whether the shifted value leaves the window.
-  function automatic logic [5:0] significant(input logic [39:0] value);
-    logic [39:0] magnitude;
-    logic [5:0]  count;
-    magnitude = value ^ {40{value[39]}};
-    count = 6'd0;
-    for (int i = 0; i < 40; i++) begin
-      if (magnitude[i]) begin
-        count = 6'(i + 1);
+  // Bit positions come from trees of pairs, six levels deep.
+  function automatic logic [6:0] highest_one(input logic [39:0] value);
+    logic [63:0] padded;
+    logic        found [64];
+    logic [5:0]  position [64];
+    padded = 64'(value);
+    for (int i = 0; i < 64; i++) begin
+      found[i] = padded[i];
+      position[i] = '0;
+    end
+    for (int level = 0; level < 6; level++) begin
+      for (int i = 0; i < (32 >> level); i++) begin
+        position[i] = found[2*i+1] ? (position[2*i+1] | 6'(1 << level)) : position[2*i];
+        found[i] = found[2*i+1] | found[2*i];
       end
     end
-    return count;
+    return {found[0], position[0]};
   endfunction
 
-  function automatic logic [5:0] trailing_zeros(input logic [39:0] value);
-    logic [5:0] count;
-    count = 6'd40;
-    for (int i = 39; i >= 0; i--) begin
-      if (value[i]) begin
-        count = 6'(i);
+  function automatic logic [6:0] lowest_one(input logic [39:0] value);
+    logic [63:0] padded;
+    logic        found [64];
+    logic [5:0]  position [64];
+    padded = 64'(value);
+    for (int i = 0; i < 64; i++) begin
+      found[i] = padded[i];
+      position[i] = '0;
+    end
+    for (int level = 0; level < 6; level++) begin
+      for (int i = 0; i < (32 >> level); i++) begin
+        position[i] = found[2*i] ? position[2*i] : (position[2*i+1] | 6'(1 << level));
+        found[i] = found[2*i+1] | found[2*i];
       end
     end
-    return count;
+    return {found[0], position[0]};
+  endfunction
+
+  // Bit i of the result is the AND of bits i down to 0, in five levels
+  function automatic logic [39:0] prefix_and40(input logic [39:0] value);
+    logic [39:0] result;
+    result = value;
+    for (int level = 0; level < 6; level++) begin
+      for (int i = 39; i >= (1 << level); i--) begin
+        result[i] = result[i] & result[i - (1 << level)];
+      end
+    end
+    return result;
+  endfunction
+
+  function automatic logic [27:0] prefix_and28(input logic [27:0] value);
+    logic [27:0] result;
+    result = value;
+    for (int level = 0; level < 5; level++) begin
+      for (int i = 27; i >= (1 << level); i--) begin
+        result[i] = result[i] & result[i - (1 << level)];
+      end
+    end
+    return result;
+  endfunction
+
+  // Magnitude of a two's complement value, exact for -2^39
+  function automatic logic [40:0] magnitude40(input logic [39:0] value);
+    logic [39:0] ones;
+    logic [39:0] run;
+    logic [39:0] carry;
+    ones = value ^ {40{value[39]}};
+    run = prefix_and40(ones);
+    carry = {run[38:0], 1'b1} & {40{value[39]}};
+    return {1'b0, ones ^ carry};
   endfunction
 
   logic               done5;
   logic               zero5;
   logic               live5;
-  logic signed [39:0] sum_re5;
+  logic signed [40:0] sum_re5;
   logic signed [39:0] sum_im5;
+  logic               sign_re5;
+  logic               sign_im5;
   logic [6:0]         distance5;
   logic signed [11:0] cf_base5;
   logic signed [11:0] sf_base5;
@@ -570,24 +723,34 @@ module prc_lane #(
   logic               outside_re5;
   logic               outside_im5;
 
+  // Leading sign bits: bit i of the one's complement magnitude is set where
+  // bits i and i + 1 differ, so the sign bit drives no wide fanout. A CF
+  // result needs the longer component, the bit length of the two ORed.
+  logic [39:0]        change_re;
+  logic [39:0]        change_im;
+  logic [6:0]         highest_main;
+  logic [6:0]         highest_re;
+  logic [6:0]         highest_im;
+  logic [6:0]         lowest_re;
+  logic [6:0]         lowest_im;
+  logic [5:0]         significant_main;
   logic [5:0]         significant_re;
   logic [5:0]         significant_im;
-  logic [5:0]         significant_max;
-  logic signed [11:0] shift4;
-  logic signed [11:0] sample_shift;
+  logic [6:0]         zeros_re;
+  logic [6:0]         zeros_im;
 
-  assign significant_re = significant(accumulator_re);
-  assign significant_im = significant(accumulator_im);
-  assign significant_max = (significant_re > significant_im) ? significant_re : significant_im;
-  assign sample_shift = 12'($signed(result_sample_exponent4)) - 12'(result_scale4) - 12'sd15;
-
-  always_comb begin
-    case (result_format4)
-      FORMAT_SF: shift4 = 12'(significant_re) - 12'sd25;
-      FORMAT_SAMPLE: shift4 = (sample_shift > 12'sd40) ? 12'sd40 : ((sample_shift < -12'sd18) ? -12'sd18 : sample_shift);
-      default: shift4 = 12'(significant_max) - 12'sd17;
-    endcase
-  end
+  assign change_re = {1'b0, accumulator_re[38:0] ^ accumulator_re[39:1]};
+  assign change_im = {1'b0, accumulator_im[38:0] ^ accumulator_im[39:1]};
+  assign highest_main = highest_one((result_format4 == FORMAT_SF) ? change_re : (change_re | change_im));
+  assign highest_re = highest_one(change_re);
+  assign highest_im = highest_one(change_im);
+  assign lowest_re = lowest_one(accumulator_re);
+  assign lowest_im = lowest_one(accumulator_im);
+  assign significant_main = highest_main[6] ? (highest_main[5:0] + 6'd1) : 6'd0;
+  assign significant_re = highest_re[6] ? (highest_re[5:0] + 6'd1) : 6'd0;
+  assign significant_im = highest_im[6] ? (highest_im[5:0] + 6'd1) : 6'd0;
+  assign zeros_re = lowest_re[6] ? {1'b0, lowest_re[5:0]} : 7'd40;
+  assign zeros_im = lowest_im[6] ? {1'b0, lowest_im[5:0]} : 7'd40;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -597,39 +760,60 @@ module prc_lane #(
     end
   end
 
+  // An SF result is rounded from the magnitude, which round half to even
+  // treats as the sign does, so the stage after needs no negation. The
+  // sticky bit is set when a set bit lies below the shift, and only an
+  // output sample can leave the window.
   always_ff @(posedge clk) begin
-    sum_re5 <= accumulator_re;
+    sum_re5 <= (result_format4 == FORMAT_SF) ? $signed(magnitude40(accumulator_re)) : 41'($signed(accumulator_re));
     sum_im5 <= accumulator_im;
+    sign_re5 <= accumulator_re[39];
+    sign_im5 <= accumulator_im[39];
     zero5 <= (result_format4 == FORMAT_SF) ? (accumulator_re == 40'd0) : ((accumulator_re == 40'd0) & (accumulator_im == 40'd0));
     live5 <= result_live4;
-    distance5 <= 7'(shift4 + 12'sd26);
-    cf_base5 <= 12'(result_scale4) + shift4 + 12'sd15;
-    sf_base5 <= 12'(result_scale4) + shift4 + 12'sd23;
+    case (result_format4)
+      FORMAT_SF: distance5 <= 7'(significant_main) + 7'd1;
+      FORMAT_SAMPLE: distance5 <= sample_distance4;
+      default: distance5 <= 7'(significant_main) + 7'd9;
+    endcase
+    cf_base5 <= base4 + 12'(significant_main);
+    sf_base5 <= base4 + 12'(significant_main);
     format5 <= result_format4;
     tag5 <= result_tag4;
-    sticky_re5 <= (shift4 > 12'sd0) & ($signed(12'(trailing_zeros(accumulator_re))) < shift4);
-    sticky_im5 <= (shift4 > 12'sd0) & ($signed(12'(trailing_zeros(accumulator_im))) < shift4);
-    outside_re5 <= ($signed(12'(significant_re)) - shift4) > 12'sd27;
-    outside_im5 <= ($signed(12'(significant_im)) - shift4) > 12'sd27;
+    case (result_format4)
+      FORMAT_SF: begin
+        sticky_re5 <= (zeros_re + 7'd25) < 7'(significant_main);
+        sticky_im5 <= (zeros_im + 7'd25) < 7'(significant_main);
+      end
+      FORMAT_SAMPLE: begin
+        sticky_re5 <= $signed(12'(zeros_re)) < sample_shift4;
+        sticky_im5 <= $signed(12'(zeros_im)) < sample_shift4;
+      end
+      default: begin
+        sticky_re5 <= (zeros_re + 7'd17) < 7'(significant_main);
+        sticky_im5 <= (zeros_im + 7'd17) < 7'(significant_main);
+      end
+    endcase
+    outside_re5 <= $signed(12'(significant_re)) > sample_threshold4;
+    outside_im5 <= $signed(12'(significant_im)) > sample_threshold4;
   end
 
   // Stage 6: shift into a 28-bit window, round half to even and range.
   // Stage 5 adds the constants to the shift, so that the shifter and the
   // exponents start from flops.
-  function automatic logic signed [27:0] window(input logic signed [39:0] value, input logic [6:0] distance);
-    logic signed [65:0] wide;
+  function automatic logic signed [27:0] window(input logic signed [40:0] value, input logic [6:0] distance);
+    logic signed [66:0] wide;
     wide = {value, 26'd0};
     return 28'(wide >>> distance);
   endfunction
 
-  // Increment in carry-select form, the upper half formed with and without
-  // the carry, since mapping for area otherwise leaves a ripple carry
+  // Increment with the carry of every bit from a prefix tree
   function automatic logic signed [27:0] increment(input logic signed [27:0] value, input logic up);
-    logic [14:0] low;
-    logic [13:0] high;
-    low = {1'b0, value[13:0]} + 15'(up);
-    high = value[27:14] + 14'd1;
-    return {low[14] ? high : value[27:14], low[13:0]};
+    logic [27:0] run;
+    logic [27:0] carry;
+    run = prefix_and28(value);
+    carry = {run[26:0], 1'b1} & {28{up}};
+    return value ^ carry;
   endfunction
 
   function automatic logic signed [27:0] round_candidate(input logic signed [27:0] shifted, input logic sticky, input int candidate);
@@ -696,21 +880,29 @@ module prc_lane #(
 
   always_comb begin
     shifted_re = window(sum_re5, distance5);
-    shifted_im = window(sum_im5, distance5);
+    shifted_im = window(41'(sum_im5), distance5);
     for (int c = 0; c < 3; c++) begin
       round_re[c] = round_candidate(shifted_re, sticky_re5, c);
       round_im[c] = round_candidate(shifted_im, sticky_im5, c);
     end
   end
 
-  // Narrowing to CF
+  // Narrowing to CF. The exponent and its range of each candidate are
+  // formed beside the rounding.
   logic [1:0]         cf_choice;
   logic signed [27:0] cf_re;
   logic signed [27:0] cf_im;
-  logic signed [11:0] cf_exponent;
+  logic signed [11:0] cf_exponent [3];
+  logic               cf_low [3];
+  logic               cf_high [3];
   logic [39:0]        cf_result;
 
   always_comb begin
+    for (int c = 0; c < 3; c++) begin
+      cf_exponent[c] = cf_base5 + 12'(c);
+      cf_low[c] = cf_exponent[c] <= -12'sd128;
+      cf_high[c] = cf_exponent[c] > 12'sd127;
+    end
     cf_choice = 2'd2;
     if (round_fits16(shifted_re, sticky_re5, 1) & round_fits16(shifted_im, sticky_im5, 1)) begin
       cf_choice = 2'd1;
@@ -720,39 +912,39 @@ module prc_lane #(
     end
     cf_re = round_re[cf_choice];
     cf_im = round_im[cf_choice];
-    cf_exponent = cf_base5 + 12'(cf_choice);
-    if (zero5 | ~live5 | (cf_exponent <= -12'sd128)) begin
+    if (zero5 | ~live5 | cf_low[cf_choice]) begin
       cf_result = {8'h80, 32'd0};
-    end else if (cf_exponent > 12'sd127) begin
+    end else if (cf_high[cf_choice]) begin
       cf_result[39:32] = 8'd127;
       cf_result[31:16] = (cf_im == 28'sd0) ? 16'd0 : (cf_im > 28'sd0 ? 16'h7fff : 16'h8000);
       cf_result[15:0] = (cf_re == 28'sd0) ? 16'd0 : (cf_re > 28'sd0 ? 16'h7fff : 16'h8000);
     end else begin
-      cf_result = {cf_exponent[7:0], cf_im[15:0], cf_re[15:0]};
+      cf_result = {cf_exponent[cf_choice][7:0], cf_im[15:0], cf_re[15:0]};
     end
   end
 
-  // Narrowing to SF
-  logic               sf_sign;
-  logic [27:0]        sf_magnitude;
+  // Narrowing to SF, from the rounded magnitude
   logic               sf_next;
-  logic signed [11:0] sf_exponent;
+  logic [27:0]        sf_magnitude;
+  logic signed [11:0] sf_exponent [2];
+  logic               sf_low [2];
+  logic               sf_high [2];
   logic [34:0]        sf_result;
 
   always_comb begin
-    sf_sign = sum_re5[39];
-    sf_magnitude = sf_sign ? 28'(increment(~round_re[0], 1'b1)) : 28'(round_re[0]);
-    sf_next = sf_magnitude[24];
-    if (sf_next) begin
-      sf_magnitude = sf_sign ? 28'(increment(~round_re[1], 1'b1)) : 28'(round_re[1]);
+    for (int c = 0; c < 2; c++) begin
+      sf_exponent[c] = sf_base5 + 12'(c);
+      sf_low[c] = sf_exponent[c] < -12'sd512;
+      sf_high[c] = sf_exponent[c] > 12'sd511;
     end
-    sf_exponent = sf_base5 + 12'(sf_next);
-    if (zero5 | ~live5 | (sf_exponent < -12'sd512)) begin
+    sf_next = round_re[0][24];
+    sf_magnitude = sf_next ? 28'(round_re[1]) : 28'(round_re[0]);
+    if (zero5 | ~live5 | sf_low[sf_next]) begin
       sf_result = {1'b0, 10'h200, 24'd0};
-    end else if (sf_exponent > 12'sd511) begin
-      sf_result = {sf_sign, 10'd511, 24'hffffff};
+    end else if (sf_high[sf_next]) begin
+      sf_result = {sign_re5, 10'd511, 24'hffffff};
     end else begin
-      sf_result = {sf_sign, sf_exponent[9:0], sf_magnitude[23:0]};
+      sf_result = {sign_re5, sf_exponent[sf_next][9:0], sf_magnitude[23:0]};
     end
   end
 
@@ -760,7 +952,7 @@ module prc_lane #(
   logic [31:0] sample_result;
 
   assign sample_result = (zero5 | ~live5) ? 32'd0
-                       : {saturate16(round_im[0], outside_im5, sum_im5[39]), saturate16(round_re[0], outside_re5, sum_re5[39])};
+                       : {saturate16(round_im[0], outside_im5, sign_im5), saturate16(round_re[0], outside_re5, sign_re5)};
 
   always_comb begin
     case (format5)

@@ -79,7 +79,12 @@ module prc_sequencer #(
   output logic [2:0]          broadcast_select,
   output logic [5:0]          broadcast_index,
   output logic [39:0]         broadcast_constant,
-  input  logic [39:0]         broadcast,
+  output logic [2:0]          bulk_read_row,
+  output logic                bulk_read_parity,
+  output logic [1:0]          bulk_read_slot,
+  output logic                issue_bulk,
+  output logic [2:0]          copy_c_index,
+  input  logic [39:0]         copy_c_data,
   output logic [39:0]         stream_a [LANES],
   output logic [39:0]         stream_b [LANES],
   output logic [2:0]          a_select,
@@ -93,6 +98,9 @@ module prc_sequencer #(
   input  logic [39:0]         vector_q_data,
   input  logic [39:0]         vector_l_data,
   input  logic [39:0]         vector_c_data,
+  output logic [2:0]          pivot_index,
+  input  logic [34:0]         pivot_d_data,
+  input  logic [39:0]         q_entries [8],
 
   // register file writes
   output logic                bus_valid [LANES],
@@ -650,6 +658,7 @@ module prc_sequencer #(
   logic [5:0]   sweep_outer;
   logic [5:0]   sweep_outer_end;
   logic [6:0]   sweep_group;
+  logic [4:0]   group_column;
   logic [6:0]   sweep_groups;
   logic [6:0]   sweep_term;
   logic [6:0]   sweep_terms;
@@ -849,7 +858,7 @@ module prc_sequencer #(
         shared_g.b_select = SELECT_BROADCAST;
         shared_g.format = FORMAT_CF;
         for (int l = 0; l < LANES; l++) begin
-          column = 5'(32'(group) * LANES + l);
+          column = group_column + 5'(l);
           lane_g[l].valid = column < 5'd8;
           lane_g[l].product = 1'b1;
           lane_g[l].y_row = outer[2:0];
@@ -867,7 +876,7 @@ module prc_sequencer #(
         shared_g.iter_read = 2'b01;
         shared_g.iter_addr0 = {1'b1, outer[2:0], term[2:0]};
         for (int l = 0; l < LANES; l++) begin
-          column = 5'(32'(group) * LANES + l);
+          column = group_column + 5'(l);
           lane_g[l].valid = column < 5'd8;
           lane_g[l].product = 1'b1;
           lane_g[l].y_row = term[2:0];
@@ -927,7 +936,7 @@ module prc_sequencer #(
         shared_g.conj_b = 1'b1;
         shared_g.format = FORMAT_SF;
         for (int l = 0; l < LANES; l++) begin
-          column = 5'(32'(group) * LANES + l);
+          column = group_column + 5'(l);
           lane_g[l].valid = column < 5'd8;
           lane_g[l].product = 1'b1;
           lane_g[l].a_row = column[2:0];
@@ -946,7 +955,7 @@ module prc_sequencer #(
         shared_g.broadcast_index = {3'd0, j};
         shared_g.format = FORMAT_CF;
         for (int l = 0; l < LANES; l++) begin
-          column = 5'(32'(group) * LANES + l);
+          column = group_column + 5'(l);
           lane_g[l].valid = (column < 5'd8) & (column > 5'(j));
           lane_g[l].product = 1'b1;
           lane_g[l].a_row = j;
@@ -969,7 +978,7 @@ module prc_sequencer #(
         shared_g.negate = 1'b1;
         shared_g.format = FORMAT_CF;
         for (int l = 0; l < LANES; l++) begin
-          column = 5'(32'(group) * LANES + l);
+          column = group_column + 5'(l);
           lane_g[l].valid = (column < 5'd8) & (column > 5'(k));
           lane_g[l].product = 1'b1;
           lane_g[l].initial_term = 1'b1;
@@ -992,7 +1001,7 @@ module prc_sequencer #(
         shared_g.negate = 1'b1;
         shared_g.format = FORMAT_CF;
         for (int l = 0; l < LANES; l++) begin
-          column = 5'(32'(group) * LANES + l);
+          column = group_column + 5'(l);
           lane_g[l].valid = column <= 5'(j);
           lane_g[l].product = 1'b1;
           lane_g[l].initial_term = column < 5'(j);
@@ -1017,7 +1026,7 @@ module prc_sequencer #(
         shared_g.negate = term != 7'd0;
         shared_g.format = FORMAT_CF;
         for (int l = 0; l < LANES; l++) begin
-          column = 5'(32'(group) * LANES + l);
+          column = group_column + 5'(l);
           lane_g[l].valid = column < 5'd8;
           lane_g[l].product = (term != 7'd0) | (column <= 5'(i));
           lane_g[l].y_row = k[2:0];
@@ -1033,7 +1042,7 @@ module prc_sequencer #(
         shared_g.conj_a = 1'b1;
         shared_g.format = FORMAT_SF;
         for (int l = 0; l < LANES; l++) begin
-          column = 5'(32'(group) * LANES + l);
+          column = group_column + 5'(l);
           lane_g[l].valid = column < 5'd8;
           lane_g[l].product = 1'b1;
           lane_g[l].a_row = term[2:0];
@@ -1113,6 +1122,7 @@ module prc_sequencer #(
       sweep_outer <= 6'd0;
       sweep_outer_end <= 6'd0;
       sweep_group <= 7'd0;
+      group_column <= 5'd0;
       sweep_groups <= 7'd1;
       sweep_term <= 7'd0;
       sweep_terms <= 7'd1;
@@ -1180,6 +1190,7 @@ module prc_sequencer #(
       sweep_outer <= outer_start;
       sweep_groups <= groups_of(sweep_start_kind, outer_start, sweep_start_pivot);
       sweep_group <= first_group_of(sweep_start_kind, outer_start, sweep_start_pivot);
+      group_column <= 5'(32'(first_group_of(sweep_start_kind, outer_start, sweep_start_pivot)) * LANES);
       sweep_term <= 7'd0;
       sweep_terms <= terms;
     end else if (sweep_advance) begin
@@ -1189,8 +1200,10 @@ module prc_sequencer #(
         sweep_term <= 7'd0;
         if (sweep_group != sweep_groups - 7'd1) begin
           sweep_group <= sweep_group + 7'd1;
+          group_column <= group_column + 5'(LANES);
         end else begin
           sweep_group <= next_first_group;
+          group_column <= 5'(32'(next_first_group) * LANES);
           sweep_outer <= sweep_outer + 6'd1;
           sweep_groups <= next_groups;
         end
@@ -1250,7 +1263,7 @@ module prc_sequencer #(
       issue_pair[l] = lane_i[l].pair;
       issue_tag[l] = lane_i[l].tag;
       issue_sample_exponent[l] = lane_i[l].sample_exponent;
-      own_vector_slot[l] = lane_i[l].v_slot;
+      own_vector_slot[l] = lane_r[l].v_slot;
       capture_u[l] = lane_i[l].capture & issue_valid[l];
     end
   end
@@ -1265,12 +1278,26 @@ module prc_sequencer #(
   assign issue_scale = shared_i.scale;
   assign issue_format = shared_i.format;
   assign issue_delay = sweep_delay;
-  assign own_vector_select = shared_i.vector_select;
-  assign a_select = shared_i.a_select;
-  assign b_select = shared_i.b_select;
-  assign initial_select = shared_i.initial_select;
+  assign issue_bulk = bulk_issue;
   assign broadcast_constant = beta_cf;
-  assign parity = bulk_issue ? bulk_j[0] : pivot[0];
+  assign parity = pivot[0];
+
+  // Register file reads are steered by flops alone: the direct sweep's
+  // counters, else the end of the descriptor pipeline. The forward pass on Y
+  // reads its operands on ports of its own, and the lanes choose between
+  // the two, so no read waits for the readiness of a group.
+  shared_desc_t shared_r;
+  lane_desc_t   lane_r [LANES];
+
+  assign shared_r = sweep_direct ? shared_g : shared_2;
+  assign lane_r = sweep_direct ? lane_g : lane_2;
+  assign own_vector_select = shared_r.vector_select;
+  assign a_select = shared_r.a_select;
+  assign b_select = shared_r.b_select;
+  assign initial_select = shared_r.initial_select;
+  assign bulk_read_row = bulk_row[2:0];
+  assign bulk_read_parity = bulk_j[0];
+  assign bulk_read_slot = bulk_group[1:0];
 
   // Stream operands from the SRAM read words
   always_comb begin
@@ -1568,18 +1595,65 @@ module prc_sequencer #(
     end
   end
 
+  // The terms follow the exponents a cycle later, from flops; the p1 sweep
+  // starts many cycles after the last write of c or of the B diagonal
   always_ff @(posedge clk) begin
     logic live;
     for (int k = 0; k < 8; k++) begin
-      live = diagonal_b_live_next[k] & (c_exponent_next[k] != -8'sd128);
+      live = diagonal_b_live[k] & (c_exponent[k] != -8'sd128);
       power_leaf_live[k] <= live;
-      power_leaf_term[k] <= live ? (10'(diagonal_b_exponent_next[k]) + 10'(c_exponent_next[k]) - 10'sd30) : 10'sd0;
+      power_leaf_term[k] <= live ? (10'(diagonal_b_exponent[k]) + 10'(c_exponent[k]) - 10'sd30) : 10'sd0;
     end
   end
 
   // ---------------------------------------------------------------------
   // Scoreboard of the register file sweeps: an entry is pending from the
-  // issue of the dot product that writes it until the write
+  // issue of the dot product that writes it until the write. The entries
+  // that an issue marks are decoded from each stream's descriptor beside
+  // the readiness test, and the issue only enables them.
+
+  typedef struct packed {
+    logic [63:0]     a;
+    logic [63:0]     y;
+    logic [1:0][7:0] l;
+    logic [1:0][7:0] yj;
+    logic [7:0]      q;
+  } marks_t;
+
+  function automatic marks_t issue_marks(input lane_desc_t lanes [LANES]);
+    marks_t     marks;
+    logic [4:0] column;
+    logic [2:0] row;
+    logic [2:0] kind;
+    marks = '0;
+    for (int l = 0; l < LANES; l++) begin
+      column = 5'(32'(lanes[l].tag[1:0]) * LANES + l);
+      row = lanes[l].tag[4:2];
+      kind = lanes[l].tag[TAG_BITS-1:TAG_BITS-3];
+      if (lanes[l].valid & lanes[l].last) begin
+        case (kind)
+          TAG_A_OWN: marks.a[{row, column[2:0]}] = 1'b1;
+          TAG_Y_OWN: marks.y[{row, column[2:0]}] = 1'b1;
+          TAG_L_OWN: marks.l[lanes[l].tag[6]][column[2:0]] = 1'b1;
+          TAG_Q_OWN: marks.q[column[2:0]] = 1'b1;
+          default: begin
+          end
+        endcase
+        if ((kind == TAG_Y_OWN) & lanes[l].tag[5]) begin
+          marks.yj[lanes[l].tag[6]][column[2:0]] = 1'b1;
+        end
+      end
+    end
+    return marks;
+  endfunction
+
+  marks_t mark_g;
+  marks_t mark_b;
+  logic   direct_go;
+
+  assign mark_g = issue_marks(lane_g);
+  assign mark_b = issue_marks(lane_b);
+  assign direct_go = sweep_direct & sweep_advance;
 
   logic pending_a [64];
   logic pending_y [64];
@@ -1625,27 +1699,31 @@ module prc_sequencer #(
         end
       end
       for (int l = 0; l < LANES; l++) begin
-        column = 5'(32'(sweep_group) * LANES + l);
+        column = group_column + 5'(l);
         if (sweep_direct & sweep_advance & (sweep_kind == SWEEP_BACK) & lane_g[l].valid) begin
           assert (~pending_y[{lane_g[l].y_row, column[2:0]}])
             else $error("back substitution read a pending B entry");
         end
       end
-      for (int l = 0; l < LANES; l++) begin
-        column = 5'(32'(issue_tag[l][1:0]) * LANES + l);
-        row = issue_tag[l][4:2];
-        if (issue_valid[l] & issue_last[l] & (sweep_direct | bulk_issue)) begin
-          case (issue_tag[l][TAG_BITS-1:TAG_BITS-3])
-            TAG_A_OWN: pending_a[{row, column[2:0]}] <= 1'b1;
-            TAG_Y_OWN: pending_y[{row, column[2:0]}] <= 1'b1;
-            TAG_L_OWN: pending_l[issue_tag[l][6]][column[2:0]] <= 1'b1;
-            TAG_Q_OWN: pending_q[column[2:0]] <= 1'b1;
-            default: begin
-            end
-          endcase
-          if ((issue_tag[l][TAG_BITS-1:TAG_BITS-3] == TAG_Y_OWN) & issue_tag[l][5]) begin
-            pending_yj[issue_tag[l][6]][column[2:0]] <= 1'b1;
+      for (int e = 0; e < 64; e++) begin
+        if ((direct_go & mark_g.a[e]) | (bulk_issue & mark_b.a[e])) begin
+          pending_a[e] <= 1'b1;
+        end
+        if ((direct_go & mark_g.y[e]) | (bulk_issue & mark_b.y[e])) begin
+          pending_y[e] <= 1'b1;
+        end
+      end
+      for (int e = 0; e < 8; e++) begin
+        for (int b = 0; b < 2; b++) begin
+          if ((direct_go & mark_g.l[b][e]) | (bulk_issue & mark_b.l[b][e])) begin
+            pending_l[b][e] <= 1'b1;
           end
+          if ((direct_go & mark_g.yj[b][e]) | (bulk_issue & mark_b.yj[b][e])) begin
+            pending_yj[b][e] <= 1'b1;
+          end
+        end
+        if ((direct_go & mark_g.q[e]) | (bulk_issue & mark_b.q[e])) begin
+          pending_q[e] <= 1'b1;
         end
       end
     end
@@ -1687,7 +1765,7 @@ module prc_sequencer #(
     endcase
     for (int l = 0; l < LANES; l++) begin
       lane_ready = 1'b1;
-      column = 5'(32'(sweep_group) * LANES + l);
+      column = group_column + 5'(l);
       case (sweep_kind)
         SWEEP_QCOL, SWEEP_L: lane_ready = ~pending_a[{lane_g[l].a_row, column[2:0]}];
         SWEEP_TRAIL: lane_ready = ~pending_a[{lane_g[l].a_row, column[2:0]}] & ~pending_l[pivot[0]][column[2:0]];
@@ -1718,11 +1796,28 @@ module prc_sequencer #(
     end
   end
 
+  // The count of issues is known last, so it picks one of the sums formed before it
+  localparam int COUNT_BITS = $clog2(LANES + 1);
+
+  logic [9:0]            pending_taken;
+  logic [9:0]            pending_sum [LANES+1];
+  logic [COUNT_BITS-1:0] issued_index;
+
+  assign issued_index = COUNT_BITS'(issued_count);
+
+  assign pending_taken = pending - 10'(taken_count);
+
+  always_comb begin
+    for (int k = 0; k <= LANES; k++) begin
+      pending_sum[k] = pending_taken + 10'(k);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       pending <= '0;
     end else begin
-      pending <= pending + 10'(issued_count) - 10'(taken_count);
+      pending <= pending_sum[issued_index];
     end
   end
 
@@ -1768,13 +1863,30 @@ module prc_sequencer #(
     end
   end
 
+  // Plane reads take the copy's entry whenever no sweep can issue. The
+  // forward pass on Y has the Y port while it is active, since back
+  // substitution, the only direct sweep that reads Y, waits for its end.
+  logic copy_port;
+
+  assign copy_port = ~sweep_direct & ~bulk_active & ~(shared_2.active & ~shared_2.copy);
+  assign copy_c_index = shared_2.item[2:0];
+
+  always_ff @(posedge clk) begin
+    if (~rst) begin
+      assert (~(bulk_active & direct_go & (sweep_kind == SWEEP_BACK)))
+        else $error("back substitution issued beside the forward pass");
+      assert (~(shared_2.active & ~shared_2.copy & (sweep_direct | bulk_active)))
+        else $error("descriptor pipeline issued beside a direct sweep");
+    end
+  end
+
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      own_a_row[l] = lane_i[l].a_row;
-      own_a_slot[l] = lane_i[l].a_slot;
-      own_y_row[l] = lane_i[l].y_row;
-      own_y_slot[l] = lane_i[l].y_slot;
-      if (~issuing) begin
+      own_a_row[l] = lane_r[l].a_row;
+      own_a_slot[l] = lane_r[l].a_slot;
+      own_y_row[l] = bulk_active ? lane_b[l].y_row : lane_r[l].y_row;
+      own_y_slot[l] = bulk_active ? lane_b[l].y_slot : lane_r[l].y_slot;
+      if (copy_port) begin
         own_a_row[l] = copy_read_index[5:3];
         own_a_slot[l] = 2'(32'(copy_read_index[2:0]) / LANES);
         own_y_row[l] = copy_read_index[5:3];
@@ -1825,7 +1937,7 @@ module prc_sequencer #(
           copy_bus = 1'b1;
           copy_bus_kind = TAG_Y_OWN;
           copy_bus_index = {column, column};
-          copy_bus_data = broadcast;
+          copy_bus_data = copy_c_data;
         end
         5'(SWEEP_BLOAD): begin
           copy_bus = 1'b1;
@@ -1858,8 +1970,8 @@ module prc_sequencer #(
 
   // Broadcast select: the sweep's, or a copy's
   always_comb begin
-    broadcast_select = shared_i.broadcast_select;
-    broadcast_index = shared_i.broadcast_index;
+    broadcast_select = shared_r.broadcast_select;
+    broadcast_index = shared_r.broadcast_index;
   end
 
   // ---------------------------------------------------------------------
@@ -2784,7 +2896,8 @@ module prc_sequencer #(
   // Pivot process: clamp D_j and start its reciprocal in one cycle, then
   // write r16_j. A second process issues the diagonal updates pivot by pivot,
   // D_(j+1) first, so the next clamp waits only for that one.
-  assign clamped_pivot = sf_less_equal(pivot_floor, vector_d_data) ? vector_d_data : pivot_floor;
+  assign pivot_index = pivot_j;
+  assign clamped_pivot = sf_less_equal(pivot_floor, pivot_d_data) ? pivot_d_data : pivot_floor;
   assign diagonal_final = (pivot_j == 3'd0) | (update_j >= pivot_j)
                         | ((update_j == pivot_j - 3'd1) & (update_i > 4'(pivot_j))) | ~update_active;
   assign pivot_fire = (pivot_state == PV_CLAMP) & ~pending_d[pivot_j] & diagonal_final;
@@ -2812,7 +2925,7 @@ module prc_sequencer #(
       case (pivot_state)
         PV_CLAMP: begin
           if (pivot_fire) begin
-            if (~sf_less_equal(pivot_floor, vector_d_data)) begin
+            if (~sf_less_equal(pivot_floor, pivot_d_data)) begin
               clamp_status_pivot <= 1'b1;
             end
             pivot_state <= PV_WAIT;
@@ -3098,8 +3211,6 @@ module prc_sequencer #(
     list_start = 1'b0;
     list_start_address = LIST_CONFIG;
     list_user_next = user[2:0];
-    fsm_read_a = REG_T1;
-    fsm_read_b = REG_P;
     if (~entered) begin
       case (state)
         LOAD_CONFIG: begin
@@ -3235,22 +3346,26 @@ module prc_sequencer #(
       sweep_start_outer_first = walk_outer_first;
       sweep_start_outer_last = walk_outer_last;
     end
-    case (state)
-      ZF_CHECK: fsm_read_a = REG_T1;
-      ZF_DECIDE: begin
-        fsm_read_a = REG_T0;
-        fsm_read_b = REG_P;
-      end
-      ZF_BETA_READ: fsm_read_a = REG_LO;
-      IT_MAX, IT_ON: fsm_read_a = user_register(REG_G, 1'b1, user[2:0]);
-      IT_DECIDE: begin
-        fsm_read_a = REG_T1;
-        fsm_read_b = REG_P;
-      end
-      default: begin
-      end
-    endcase
   end
+
+  // Read address of the state machine, from a flop. It follows the state a
+  // cycle late, so a state that reads in its first cycle shares its address
+  // with the state before it, and the gain loops address the next user.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fsm_read_a <= REG_T1;
+    end else begin
+      case (state)
+        ZF_STEP, ZF_DECIDE: fsm_read_a <= REG_T0;
+        ZF_MOVE, ZF_BETA_READ: fsm_read_a <= REG_LO;
+        IT_USER: fsm_read_a <= REG_G;
+        IT_MAX, IT_ON: fsm_read_a <= user_register(REG_G, 1'b1, user[2:0] + 3'd1);
+        default: fsm_read_a <= REG_T1;
+      endcase
+    end
+  end
+
+  assign fsm_read_b = REG_P;
 
   logic engines_idle;
   logic sweeps_idle;
@@ -3280,8 +3395,6 @@ module prc_sequencer #(
       vector_index = pivot_j;
     end else if (list_active) begin
       vector_index = list_user;
-    end else if (state == FINAL_EXPONENTS) begin
-      vector_index = user[2:0];
     end
   end
 
@@ -3434,6 +3547,24 @@ module prc_sequencer #(
 
   assign diagonal_sf = sf_of_component(diagonal_value, diagonal_exponent);
 
+  // The converted entry is held a cycle before its compare with the largest
+  logic        diagonal_ready;
+  logic [2:0]  diagonal_ready_index;
+  logic [34:0] diagonal_ready_sf;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      diagonal_ready <= 1'b0;
+    end else begin
+      diagonal_ready <= diagonal_pending;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    diagonal_ready_index <= diagonal_index;
+    diagonal_ready_sf <= diagonal_sf;
+  end
+
   // Zero-forcing start exponent: smallest b with 2^(2b) p0 >= P
   logic signed [11:0] start_exponent;
   logic signed [11:0] start_difference;
@@ -3519,9 +3650,9 @@ module prc_sequencer #(
           end
         end
 
-        // A diagonal entry is converted and compared one cycle after its copy
+        // A diagonal entry is converted one cycle after its copy and compared in the next
         GRAM_COPY: begin
-          if (entered & engines_idle & ~diagonal_capture) begin
+          if (entered & engines_idle & ~diagonal_capture & ~diagonal_pending) begin
             state <= GRAM_DONE;
           end
         end
@@ -3787,13 +3918,12 @@ module prc_sequencer #(
           end
         end
 
+        // Every column exponent at once, from the column norms in the q vector
         FINAL_EXPONENTS: begin
-          column_exponent[user[2:0]] <= output_exponent(vector_q_data[34:0]);
-          if (user == 4'd7) begin
-            state <= OUT_WAIT;
-          end else begin
-            user <= user + 4'd1;
+          for (int k = 0; k < 8; k++) begin
+            column_exponent[k] <= output_exponent(q_entries[k][34:0]);
           end
+          state <= OUT_WAIT;
         end
 
         OUT_WAIT: begin
@@ -3882,10 +4012,10 @@ module prc_sequencer #(
           state <= IDLE;
         end
       endcase
-      if (diagonal_pending) begin
-        gram_diagonal[diagonal_index] <= diagonal_sf;
-        if (~sf_less_equal(diagonal_sf, gram_max)) begin
-          gram_max <= diagonal_sf;
+      if (diagonal_ready) begin
+        gram_diagonal[diagonal_ready_index] <= diagonal_ready_sf;
+        if (~sf_less_equal(diagonal_ready_sf, gram_max)) begin
+          gram_max <= diagonal_ready_sf;
         end
       end
     end

@@ -104,9 +104,11 @@ module prc_stream_out (
   // Read issue
   // A read is issued only when the FIFO has room for every word in flight,
   // counting the word that leaves the FIFO in this cycle.
+  // The room is settled from flops, and prec_ready only decides whether the
+  // word that leaves frees one more place, since its input budget is short.
   assign inflight = 2'(out_read != 2'b00) + 2'(macro_valid[0]) + 2'(macro_valid[1]);
-  assign reserved = 3'(inflight) + fifo_count - 3'(pop);
-  assign issue = active && !issue_count[8] && reserved < 3'(DEPTH);
+  assign reserved = 3'(inflight) + fifo_count;
+  assign issue = active && !issue_count[8] && ((reserved < 3'(DEPTH)) || (pop && (reserved == 3'(DEPTH))));
 
   always_ff @(posedge clk) begin
     if (rst) begin
