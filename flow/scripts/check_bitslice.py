@@ -1,10 +1,12 @@
-"""Bit-slice placement check: every scripted register within two sites of its
-slot, in its slot's row, and each register's bits in ascending order upward.
+"""Bit-slice placement check on a placed or routed database: every scripted
+register within two sites of its slot, in its slot's row, and each register's
+bits in ascending order upward.
 
 Run under OpenROAD's Python: openroad -python -exit check_bitslice.py DATABASE SLOTS
 """
 
 import csv
+import pathlib
 import sys
 
 import odb
@@ -14,9 +16,17 @@ TOLERANCE_SITES = 2
 
 
 def main(database_path, slots_path):
+    for path in (database_path, slots_path):
+        if not pathlib.Path(path).is_file():
+            print("FAIL: no file", path)
+            return 1
     database = odb.dbDatabase.create()
     odb.read_db(database, database_path)
-    block = database.getChip().getBlock()
+    chip = database.getChip()
+    if chip is None or chip.getBlock() is None:
+        print("FAIL: no block in", database_path)
+        return 1
+    block = chip.getBlock()
     dbu = block.getDefUnits()
 
     with open(slots_path, newline="") as handle:

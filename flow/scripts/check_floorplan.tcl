@@ -1,4 +1,4 @@
-# Floorplan and scan check on a placed database (DATABASE, CONFIG)
+# Floorplan and scan check on a placed or routed database (DATABASE, CONFIG)
 
 set failures {}
 proc fail {text} {
@@ -166,20 +166,36 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# Scan chains: traced from each scan_in through buffers and flops to its scan_out
+# Scan chains: traced from each scan_in through buffers and flops to its scan_out.
+# Repair can put buffers and inverters between a flop and its scan load, also
+# inside a functional buffer tree, so each hop searches the whole tree.
 proc next_hop {net} {
   set hops {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
+  set queue [list $net]
+  set seen {}
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
       continue
     }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    set pin [[$iterm getMTerm] getName]
-    if {[string match SDFH* $master] && $pin eq "SI"} {
-      lappend hops [list flop $inst [[$inst findITerm QN] getNet]]
-    } elseif {[string match BUFx* $master]} {
-      lappend hops [list buffer $inst [[$inst findITerm Y] getNet]]
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend hops [list port [$bterm getName] NULL]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match SDFH* $master] && $pin eq "SI"} {
+        lappend hops [list flop $inst [[$inst findITerm QN] getNet]]
+      } elseif {[regexp {^(BUF|HB|INV)} $master] && $pin eq "A"} {
+        lappend queue [[$inst findITerm Y] getNet]
+      }
     }
   }
   return $hops
@@ -196,28 +212,25 @@ foreach bterm [$block getBTerms] {
   set length 0
   set last ""
   set ended 0
-  while {$net ne "NULL" && $length < 100000} {
-    set out [lsearch -inline -regexp [lmap term [$net getBTerms] {$term getName}] {^scan_out}]
-    if {$out ne ""} {
-      set ended 1
+  while {1} {
+    set hops [next_hop $net]
+    if {[llength $hops] != 1} {
       break
     }
-    set hops [next_hop $net]
-    set flops [lsearch -all -inline -index 0 $hops flop]
-    set buffers [lsearch -all -inline -index 0 $hops buffer]
-    if {[llength $flops] == 1} {
-      lassign [lindex $flops 0] kind inst net
-      incr length
-      set last [$inst getName]
-      dict incr on_chain $last
-    } elseif {[llength $flops] == 0 && [llength $buffers] >= 1} {
-      set net [lindex [lindex $buffers 0] 2]
-    } else {
+    lassign [lindex $hops 0] kind target net
+    if {$kind eq "port"} {
+      set ended [string equal [string map {\\ {}} $target] "scan_out\[$chain\]"]
+      break
+    }
+    incr length
+    set last [$target getName]
+    dict incr on_chain $last
+    if {[dict get $on_chain $last] > 1} {
       break
     }
   }
   if {!$ended} {
-    fail "scan chain $chain does not reach a scan_out port"
+    fail "scan chain $chain does not reach scan_out\[$chain\] (stops after $length flops at [string map {\\ {}} $last])"
   }
   if {[string match *reset_sync* $last]} {
     fail "scan chain $chain ends on the reset synchronizer ($last)"
