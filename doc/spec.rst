@@ -804,9 +804,13 @@ The slices span the center band between the iter SRAMs and their keep-outs:
 they start 23.76 um above the core's south edge (21.6 + 2 um, rounded up to
 88 rows), and 40 slices must fit below 189.00 - 23.6 = 165.40 um. That gives
 (165.40 - 23.76) / 40 = 3.54 um, rounded down to 13 rows (3.51 um) a slice.
-Within a slice the registers of a column are spread over the 13 rows, and each
+Within a slice the registers of a column are spread over the 13 rows. A lane
 register gets a slot of two flop widths (2.70 um), so the flops fill half of
-their rows and the logic that they feed can sit between them.
+their rows and the logic that they feed can sit between them. A register file
+entry gets three flop widths (4.05 um). Its write muxes and read trees are the
+densest logic of the block, and with slots of two widths the column overflowed
+the horizontal layers in global routing (over 10,000 gcells at the platform's
+layer reserve). With three widths the same settings route with no overflow.
 
 .. list-table::
    :header-rows: 1
@@ -824,7 +828,7 @@ their rows and the logic that they feed can sit between them.
    * - register file
      - 236
      - 19
-     - 51.3 um
+     - 77.0 um
      - middle of the center band (135.13)
    * - lane 2 to LANES - 1
      - 30 each

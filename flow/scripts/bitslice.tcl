@@ -63,11 +63,12 @@ dict for {column registers} $column_registers {
     utl::error FLW 930 "Bit-slice column $column has no registers."
   }
   set per_row [expr {int(ceil(double($count) / $slice_rows))}]
-  set left [expr {[dict get $column_centres $column] - $per_row * $slot_pitch / 2}]
+  set pitch [dict get $column_pitches $column]
+  set left [expr {[dict get $column_centres $column] - $per_row * $pitch / 2}]
   set index 0
   foreach register [lsort -dictionary [dict keys $registers]] {
     set row_in_slice [expr {$index / $per_row}]
-    set x [expr {$left + ($index % $per_row + 0.5) * $slot_pitch - $flop_width / 2}]
+    set x [expr {$left + ($index % $per_row + 0.5) * $pitch - $flop_width / 2}]
     foreach item [dict get $registers $register] {
       lassign $item bit name
       set inst [$block findInst $name]

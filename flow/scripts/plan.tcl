@@ -45,7 +45,11 @@ set slice_y0 [expr {$core_y0 + ceil(($iter_height + $keepout) / $row_height) * $
 set slice_pitch [expr {floor(($core_y1 - $iter_height - $keepout - $slice_y0) / $slice_bits / $row_height) * $row_height}]
 set slice_rows [expr {int(round($slice_pitch / $row_height))}]
 set flop_width [expr {[[[ord::get_db] findMaster SDFHx1_ASAP7_75t_L] getWidth] / $plan_dbu}]
+# Lane registers get slots of two flop widths, the register file's of three.
+# The file's entries, write muxes and read trees are the densest logic of the
+# block, and at two widths its column overflowed horizontally in global routing.
 set slot_pitch [expr {2 * $flop_width}]
+set rf_slot_pitch [expr {3 * $flop_width}]
 
 # Scripted registers: a lane's or the register file's registers of 16 to 40 bits
 set column_patterns {
@@ -94,7 +98,7 @@ set east_lanes [lsearch -all -inline -regexp [dict keys $column_registers] {^lan
 proc column_width {registers rows pitch} {
   return [expr {int(ceil(double([dict size $registers]) / $rows)) * $pitch}]
 }
-set rf_width [column_width [dict get $column_registers rf] $slice_rows $slot_pitch]
+set rf_width [column_width [dict get $column_registers rf] $slice_rows $rf_slot_pitch]
 set rf_column [list [expr {$center_mid - $rf_width / 2}] [expr {$center_mid + $rf_width / 2}]]
 set west_share [expr {([lindex $rf_column 0] - [lindex $center_band 0]) / 2}]
 set east_share [expr {([lindex $center_band 1] - [lindex $rf_column 1]) / 2}]
@@ -106,6 +110,10 @@ set east_width [expr {2 * $east_share / [llength $east_lanes]}]
 foreach column $east_lanes {
   set index [lsearch $east_lanes $column]
   dict set column_centres $column [expr {[lindex $rf_column 1] + ($index + 0.5) * $east_width}]
+}
+set column_pitches {}
+foreach column [dict keys $column_registers] {
+  dict set column_pitches $column [expr {$column eq "rf" ? $rf_slot_pitch : $slot_pitch}]
 }
 
 # iter SRAMs beside the register file column, pins toward it
