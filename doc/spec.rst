@@ -809,8 +809,8 @@ register gets a slot of two flop widths (2.70 um), so the flops fill half of
 their rows and the logic that they feed can sit between them. A register file
 entry gets three flop widths (4.05 um). Its write muxes and read trees are the
 densest logic of the block, and with slots of two widths the column overflowed
-the horizontal layers in global routing (over 10,000 gcells at the platform's
-layer reserve). With three widths the same settings route with no overflow.
+the horizontal layers in global routing, even with the reduced reserves of
+``grt.tcl``. With three widths it routes with no overflow at those reserves.
 
 .. list-table::
    :header-rows: 1
