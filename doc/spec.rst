@@ -314,8 +314,12 @@ side by side, a phase counts the cycles until the later one is done.
 prc_scalar executes one command at a time, so its commands follow one another
 even where they do not depend on each other. A list step that writes a part
 of T_kk takes two cycles (the plane read, then the conversion to SF), and a
-list that stores c_k is done two cycles after the store, when the CF
-conversion has written c_k.
+list that stores c_k is done two cycles after the store. The CF conversion
+takes a cycle each for the register read, the alignment and the rounding, so
+c_k can be read one cycle after its list is done. No engine reads c that
+early, since the next reader is a later sweep or the pivot process, and an
+assertion in prc_sequencer checks it. CF(beta) is written in the first cycle
+of its sweep, two cycles before the sweep reads it.
 
 .. list-table:: Subband cycles by phase
    :header-rows: 1
@@ -568,7 +572,9 @@ Channel buffers and output buffers
    after its last word is written until the sequencer releases it after the
    output phase.
    prc_stream_in owns a channel SRAM's port while it fills that buffer, and
-   the sequencer owns it otherwise. The sequencer writes output buffers 0, 1,
+   the sequencer owns it otherwise. The subband index, E_H and configuration
+   copy of a buffer are written with the first data word of its packet, from
+   the header held in the write data register. The sequencer writes output buffers 0, 1,
    0 and so on, and posts each with its header. prc_stream_out owns an output
    SRAM's port from the post until the packet's last word has left.
 

@@ -259,27 +259,28 @@ module prc_lane #(
   logic               running_live;
   logic signed [9:0]  running_scale;
 
+  // The three compares run side by side, and the picks follow from them
+  logic initial_above_product;
+  logic running_above_product;
+  logic running_above_initial;
+  logic take_initial;
+  logic take_running;
+
+  assign initial_above_product = initial_scale > product_scale;
+  assign running_above_product = running_scale > product_scale;
+  assign running_above_initial = running_scale > initial_scale;
+
   always_comb begin
-    term_live = product_live & v0;
-    term_scale = product_scale;
-    if (initial_live & v0) begin
-      if (~term_live | (initial_scale > product_scale)) begin
-        term_scale = initial_scale;
-      end
-      term_live = 1'b1;
-    end
+    term_live = (product_live | initial_live) & v0;
+    take_initial = initial_live & v0 & (~(product_live & v0) | initial_above_product);
+    term_scale = take_initial ? initial_scale : product_scale;
   end
 
   // A dot product split across lanes comes with its scale, the largest over all lanes
   always_comb begin
-    dot_live = term_live;
-    dot_scale = term_scale;
-    if (~first0 & running_live) begin
-      dot_live = 1'b1;
-      if (~term_live | (running_scale > term_scale)) begin
-        dot_scale = running_scale;
-      end
-    end
+    take_running = ~first0 & running_live & (~term_live | (take_initial ? running_above_initial : running_above_product));
+    dot_live = term_live | (~first0 & running_live);
+    dot_scale = take_running ? running_scale : term_scale;
     if (scale_given0) begin
       dot_live = scale_live0;
       dot_scale = $signed(scale0);
@@ -316,10 +317,20 @@ module prc_lane #(
   always_ff @(posedge clk) begin
     if (queue_push) begin
       queue_live[queue_write] <= dot_live;
-      queue_scale[queue_write] <= dot_scale;
       queue_format[queue_write] <= format0;
       queue_sample_exponent[queue_write] <= sample_exponent0;
       queue_tag[queue_write] <= tag0;
+    end
+  end
+
+  // The scales are written entry by entry, so they stay registers and the
+  // head scale below stays a register too, instead of a memory read port
+  // whose address register would put the entry select into stage 3
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if (queue_push & (queue_write == 3'(i))) begin
+        queue_scale[i] <= dot_scale;
+      end
     end
   end
 
@@ -531,15 +542,25 @@ module prc_lane #(
 
   // Scale at the head of the queue, kept in a register of its own: the entry
   // that becomes the head, or the one written there in the same cycle
-  logic [2:0] read_next;
+  logic [2:0]        read_next;
+  logic signed [9:0] head_entry;
 
   assign read_next = queue_read + 3'(queue_pop);
+
+  always_comb begin
+    head_entry = queue_scale[0];
+    for (int i = 1; i < QUEUE_DEPTH; i++) begin
+      if (read_next == 3'(i)) begin
+        head_entry = queue_scale[i];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (queue_push & (queue_write == read_next)) begin
       head_scale <= dot_scale;
     end else begin
-      head_scale <= queue_scale[read_next];
+      head_scale <= head_entry;
     end
   end
   assign product_code = uniform2 ? 7'h40 : (delay_on ? code_delayed : (scale_given2 ? code_given : code_head));

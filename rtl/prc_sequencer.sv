@@ -658,7 +658,9 @@ module prc_sequencer #(
   logic [5:0]   sweep_outer;
   logic [5:0]   sweep_outer_end;
   logic [6:0]   sweep_group;
-  logic [4:0]   group_column;
+  // Column of each lane in the group, a register per lane so that the
+  // operand checks of the group start without an adder
+  logic [4:0]   lane_column [LANES];
   logic [6:0]   sweep_groups;
   logic [6:0]   sweep_term;
   logic [6:0]   sweep_terms;
@@ -858,7 +860,7 @@ module prc_sequencer #(
         shared_g.b_select = SELECT_BROADCAST;
         shared_g.format = FORMAT_CF;
         for (int l = 0; l < LANES; l++) begin
-          column = group_column + 5'(l);
+          column = lane_column[l];
           lane_g[l].valid = column < 5'd8;
           lane_g[l].product = 1'b1;
           lane_g[l].y_row = outer[2:0];
@@ -876,7 +878,7 @@ module prc_sequencer #(
         shared_g.iter_read = 2'b01;
         shared_g.iter_addr0 = {1'b1, outer[2:0], term[2:0]};
         for (int l = 0; l < LANES; l++) begin
-          column = group_column + 5'(l);
+          column = lane_column[l];
           lane_g[l].valid = column < 5'd8;
           lane_g[l].product = 1'b1;
           lane_g[l].y_row = term[2:0];
@@ -936,7 +938,7 @@ module prc_sequencer #(
         shared_g.conj_b = 1'b1;
         shared_g.format = FORMAT_SF;
         for (int l = 0; l < LANES; l++) begin
-          column = group_column + 5'(l);
+          column = lane_column[l];
           lane_g[l].valid = column < 5'd8;
           lane_g[l].product = 1'b1;
           lane_g[l].a_row = column[2:0];
@@ -955,7 +957,7 @@ module prc_sequencer #(
         shared_g.broadcast_index = {3'd0, j};
         shared_g.format = FORMAT_CF;
         for (int l = 0; l < LANES; l++) begin
-          column = group_column + 5'(l);
+          column = lane_column[l];
           lane_g[l].valid = (column < 5'd8) & (column > 5'(j));
           lane_g[l].product = 1'b1;
           lane_g[l].a_row = j;
@@ -978,7 +980,7 @@ module prc_sequencer #(
         shared_g.negate = 1'b1;
         shared_g.format = FORMAT_CF;
         for (int l = 0; l < LANES; l++) begin
-          column = group_column + 5'(l);
+          column = lane_column[l];
           lane_g[l].valid = (column < 5'd8) & (column > 5'(k));
           lane_g[l].product = 1'b1;
           lane_g[l].initial_term = 1'b1;
@@ -1001,7 +1003,7 @@ module prc_sequencer #(
         shared_g.negate = 1'b1;
         shared_g.format = FORMAT_CF;
         for (int l = 0; l < LANES; l++) begin
-          column = group_column + 5'(l);
+          column = lane_column[l];
           lane_g[l].valid = column <= 5'(j);
           lane_g[l].product = 1'b1;
           lane_g[l].initial_term = column < 5'(j);
@@ -1026,7 +1028,7 @@ module prc_sequencer #(
         shared_g.negate = term != 7'd0;
         shared_g.format = FORMAT_CF;
         for (int l = 0; l < LANES; l++) begin
-          column = group_column + 5'(l);
+          column = lane_column[l];
           lane_g[l].valid = column < 5'd8;
           lane_g[l].product = (term != 7'd0) | (column <= 5'(i));
           lane_g[l].y_row = k[2:0];
@@ -1042,7 +1044,7 @@ module prc_sequencer #(
         shared_g.conj_a = 1'b1;
         shared_g.format = FORMAT_SF;
         for (int l = 0; l < LANES; l++) begin
-          column = group_column + 5'(l);
+          column = lane_column[l];
           lane_g[l].valid = column < 5'd8;
           lane_g[l].product = 1'b1;
           lane_g[l].a_row = term[2:0];
@@ -1096,6 +1098,29 @@ module prc_sequencer #(
   assign next_groups = groups_of(sweep_kind, sweep_outer + 6'd1, pivot);
   assign next_first_group = first_group_of(sweep_kind, sweep_outer + 6'd1, pivot);
 
+  // First outer step and terms per dot product of a starting sweep
+  logic [5:0] start_outer;
+  logic [6:0] start_terms;
+
+  always_comb begin
+    start_outer = 6'd0;
+    start_terms = 7'd1;
+    case (sweep_start_kind)
+      SWEEP_LOADA: start_outer = 6'd1;
+      SWEEP_GRAM: begin
+        start_outer = 6'({sweep_pass[2:0], 1'b0});
+        start_terms = (LANES >= 4) ? 7'd33 : 7'd64;
+      end
+      SWEEP_T, SWEEP_NV, SWEEP_OUT: start_terms = 7'd8;
+      SWEEP_Q, SWEEP_POWQ, SWEEP_P1: start_terms = 7'(SLOTS + LANES - 1);
+      SWEEP_TRAIL: start_outer = sweep_start_outer_first;
+      SWEEP_YUPD: start_outer = 6'(sweep_start_pivot) + 6'd1;
+      SWEEP_BACK: start_terms = 7'(4'd8 - sweep_start_row);
+      default: begin
+      end
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       sweep_issuing <= 1'b0;
@@ -1122,77 +1147,52 @@ module prc_sequencer #(
       sweep_outer <= 6'd0;
       sweep_outer_end <= 6'd0;
       sweep_group <= 7'd0;
-      group_column <= 5'd0;
+      for (int l = 0; l < LANES; l++) begin
+        lane_column[l] <= 5'(l);
+      end
       sweep_groups <= 7'd1;
       sweep_term <= 7'd0;
       sweep_terms <= 7'd1;
     end else if (sweep_start) begin
-      logic [5:0] outer_start;
-      logic [6:0] terms;
       sweep_kind <= sweep_start_kind;
       pivot <= sweep_start_pivot;
       sweep_row <= sweep_start_row;
       sweep_direct <= (sweep_start_kind == SWEEP_QCOL) | (sweep_start_kind == SWEEP_L) | (sweep_start_kind == SWEEP_TRAIL)
                     | (sweep_start_kind == SWEEP_YUPD) | (sweep_start_kind == SWEEP_BACK);
-      outer_start = 6'd0;
       sweep_outer_end <= 6'd0;
-      terms = 7'd1;
       sweep_delay <= 3'd0;
       case (sweep_start_kind)
-        SWEEP_LOADA: begin
-          outer_start = 6'd1;
-          sweep_outer_end <= 6'd7;
-        end
-        SWEEP_GRAM: begin
-          outer_start = 6'({sweep_pass[2:0], 1'b0});
-          sweep_outer_end <= 6'd7;
-          terms = (LANES >= 4) ? 7'd33 : 7'd64;
-        end
-        SWEEP_BETA: begin
+        SWEEP_LOADA, SWEEP_GRAM, SWEEP_BETA, SWEEP_Q, SWEEP_POWQ, SWEEP_YUPD: begin
           sweep_outer_end <= 6'd7;
         end
         SWEEP_T: begin
           sweep_outer_end <= 6'd7;
-          terms = 7'd8;
           sweep_delay <= 3'd6;
         end
-        SWEEP_Q, SWEEP_POWQ: begin
-          sweep_outer_end <= 6'd7;
-          terms = 7'(SLOTS + LANES - 1);
-        end
-        SWEEP_P1: begin
-          terms = 7'(SLOTS + LANES - 1);
-        end
         SWEEP_NV: begin
-          terms = 7'd8;
           sweep_delay <= 3'd6;
         end
         SWEEP_OUT: begin
           sweep_outer_end <= 6'd31;
-          terms = 7'd8;
           sweep_delay <= 3'd6;
         end
         SWEEP_TRAIL: begin
-          outer_start = sweep_start_outer_first;
           sweep_outer_end <= sweep_start_outer_last;
         end
-        SWEEP_YUPD: begin
-          outer_start = 6'(sweep_start_pivot) + 6'd1;
-          sweep_outer_end <= 6'd7;
-        end
         SWEEP_BACK: begin
-          terms = 7'(4'd8 - sweep_start_row);
           sweep_delay <= (sweep_start_row >= 4'd6) ? 3'd0 : 3'd6;
         end
         default: begin
         end
       endcase
-      sweep_outer <= outer_start;
-      sweep_groups <= groups_of(sweep_start_kind, outer_start, sweep_start_pivot);
-      sweep_group <= first_group_of(sweep_start_kind, outer_start, sweep_start_pivot);
-      group_column <= 5'(32'(first_group_of(sweep_start_kind, outer_start, sweep_start_pivot)) * LANES);
+      sweep_outer <= start_outer;
+      sweep_groups <= groups_of(sweep_start_kind, start_outer, sweep_start_pivot);
+      sweep_group <= first_group_of(sweep_start_kind, start_outer, sweep_start_pivot);
+      for (int l = 0; l < LANES; l++) begin
+        lane_column[l] <= 5'(32'(first_group_of(sweep_start_kind, start_outer, sweep_start_pivot)) * LANES + l);
+      end
       sweep_term <= 7'd0;
-      sweep_terms <= terms;
+      sweep_terms <= start_terms;
     end else if (sweep_advance) begin
       if (sweep_term != sweep_terms - 7'd1) begin
         sweep_term <= sweep_term + 7'd1;
@@ -1200,13 +1200,26 @@ module prc_sequencer #(
         sweep_term <= 7'd0;
         if (sweep_group != sweep_groups - 7'd1) begin
           sweep_group <= sweep_group + 7'd1;
-          group_column <= group_column + 5'(LANES);
+          for (int l = 0; l < LANES; l++) begin
+            lane_column[l] <= lane_column[l] + 5'(LANES);
+          end
         end else begin
           sweep_group <= next_first_group;
-          group_column <= 5'(32'(next_first_group) * LANES);
+          for (int l = 0; l < LANES; l++) begin
+            lane_column[l] <= 5'(32'(next_first_group) * LANES + l);
+          end
           sweep_outer <= sweep_outer + 6'd1;
           sweep_groups <= next_groups;
         end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      if (~rst & sweep_issuing) begin
+        assert (lane_column[l] == 5'(32'(sweep_group) * LANES + l))
+          else $error("lane %0d column %0d is not that of group %0d", l, lane_column[l], sweep_group);
       end
     end
   end
@@ -1263,7 +1276,7 @@ module prc_sequencer #(
       issue_pair[l] = lane_i[l].pair;
       issue_tag[l] = lane_i[l].tag;
       issue_sample_exponent[l] = lane_i[l].sample_exponent;
-      own_vector_slot[l] = lane_r[l].v_slot;
+      own_vector_slot[l] = sweep_direct ? direct_read.v_slot : lane_2[l].v_slot;
       capture_u[l] = lane_i[l].capture & issue_valid[l];
     end
   end
@@ -1282,19 +1295,138 @@ module prc_sequencer #(
   assign broadcast_constant = beta_cf;
   assign parity = pivot[0];
 
-  // Register file reads are steered by flops alone: the direct sweep's
-  // counters, else the end of the descriptor pipeline. The forward pass on Y
-  // reads its operands on ports of its own, and the lanes choose between
-  // the two, so no read waits for the readiness of a group.
-  shared_desc_t shared_r;
-  lane_desc_t   lane_r [LANES];
+  // Register file reads are steered by flops alone: a register of the
+  // direct sweep's selects, else the end of the descriptor pipeline. The
+  // selects cross to the register file column, so they leave here with no
+  // logic in front of them. The register is loaded with the selects of the
+  // next cycle, formed from the start values and from the counters after an
+  // advance, and the start and advance decisions only pick one. The forward
+  // pass on Y reads its operands on ports of its own, and the lanes choose
+  // between the two, so no read waits for the readiness of a group.
+  typedef struct packed {
+    logic [2:0] a_select;
+    logic [2:0] b_select;
+    logic [1:0] initial_select;
+    logic [2:0] vector_select;
+    logic [2:0] broadcast_select;
+    logic [5:0] broadcast_index;
+    logic [2:0] a_row;
+    logic [1:0] a_slot;
+    logic [2:0] y_row;
+    logic [1:0] y_slot;
+    logic [1:0] v_slot;
+  } direct_read_t;
 
-  assign shared_r = sweep_direct ? shared_g : shared_2;
-  assign lane_r = sweep_direct ? lane_g : lane_2;
-  assign own_vector_select = shared_r.vector_select;
-  assign a_select = shared_r.a_select;
-  assign b_select = shared_r.b_select;
-  assign initial_select = shared_r.initial_select;
+  // The same selects as the descriptor above, for the direct sweeps, where
+  // every lane reads the same row and slot of its own columns
+  function automatic direct_read_t direct_reads(input sweep_t kind, input logic [2:0] j, input logic [5:0] outer,
+                                                input logic [3:0] row, input logic [6:0] group, input logic [6:0] term,
+                                                input logic [6:0] terms);
+    direct_read_t r;
+    logic [3:0] k;
+    logic [3:0] back_term;
+    r = '0;
+    r.broadcast_select = BROADCAST_CONSTANT;
+    k = 4'(outer);
+    case (kind)
+      SWEEP_QCOL, SWEEP_L: begin
+        r.a_select = SELECT_OWN_A;
+        r.b_select = (kind == SWEEP_QCOL) ? SELECT_SELF : SELECT_BROADCAST;
+        r.broadcast_select = BROADCAST_R;
+        r.broadcast_index = {3'd0, j};
+        r.a_row = j;
+        r.a_slot = group[1:0];
+      end
+      SWEEP_TRAIL: begin
+        r.initial_select = 2'd1;
+        r.a_select = SELECT_VECTOR;
+        r.vector_select = VECTOR_L;
+        r.b_select = SELECT_BROADCAST;
+        r.broadcast_select = BROADCAST_U;
+        r.broadcast_index = {3'd0, k[2:0]};
+        r.a_row = k[2:0];
+        r.a_slot = group[1:0];
+        r.v_slot = group[1:0];
+      end
+      SWEEP_YUPD: begin
+        r.initial_select = 2'd2;
+        r.a_select = SELECT_BROADCAST;
+        r.broadcast_select = BROADCAST_L;
+        r.broadcast_index = {3'd0, k[2:0]};
+        r.b_select = SELECT_VECTOR;
+        r.vector_select = VECTOR_YJ;
+        r.y_row = k[2:0];
+        r.y_slot = group[1:0];
+        r.v_slot = group[1:0];
+      end
+      SWEEP_BACK: begin
+        back_term = (term == 7'd0) ? 4'd0 : 4'(terms - term);
+        k = row + back_term;
+        r.a_select = SELECT_OWN_Y;
+        r.b_select = SELECT_BROADCAST;
+        r.broadcast_select = (term == 7'd0) ? BROADCAST_R : BROADCAST_FACTOR;
+        r.broadcast_index = (term == 7'd0) ? {3'd0, row[2:0]} : {k[2:0], row[2:0]};
+        r.y_row = k[2:0];
+        r.y_slot = group[1:0];
+      end
+      default: begin
+      end
+    endcase
+    return r;
+  endfunction
+
+  direct_read_t direct_read;
+  logic [6:0]   advance_term;
+  logic [6:0]   advance_group;
+  logic [5:0]   advance_outer;
+
+  always_comb begin
+    advance_term = sweep_term + 7'd1;
+    advance_group = sweep_group;
+    advance_outer = sweep_outer;
+    if (sweep_term == sweep_terms - 7'd1) begin
+      advance_term = 7'd0;
+      if (sweep_group != sweep_groups - 7'd1) begin
+        advance_group = sweep_group + 7'd1;
+      end else begin
+        advance_group = next_first_group;
+        advance_outer = sweep_outer + 6'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      direct_read <= '0;
+    end else if (sweep_start) begin
+      direct_read <= direct_reads(sweep_start_kind, sweep_start_pivot, start_outer, sweep_start_row,
+                                  first_group_of(sweep_start_kind, start_outer, sweep_start_pivot), 7'd0, start_terms);
+    end else if (sweep_advance) begin
+      direct_read <= direct_reads(sweep_kind, pivot, advance_outer, sweep_row, advance_group, advance_term, sweep_terms);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (~rst & sweep_direct) begin
+      assert ((direct_read.a_select == shared_g.a_select) & (direct_read.b_select == shared_g.b_select)
+              & (direct_read.initial_select == shared_g.initial_select)
+              & (direct_read.vector_select == shared_g.vector_select)
+              & (direct_read.broadcast_select == shared_g.broadcast_select)
+              & (direct_read.broadcast_index == shared_g.broadcast_index))
+        else $error("registered selects of the direct sweep differ from its descriptor");
+      for (int l = 0; l < LANES; l++) begin
+        assert ((direct_read.a_row == lane_g[l].a_row) & (direct_read.a_slot == lane_g[l].a_slot)
+                & (direct_read.y_row == lane_g[l].y_row) & (direct_read.y_slot == lane_g[l].y_slot)
+                & (direct_read.v_slot == lane_g[l].v_slot))
+          else $error("registered rows of the direct sweep differ from those of lane %0d", l);
+      end
+    end
+  end
+
+  assign own_vector_select = sweep_direct ? direct_read.vector_select : shared_2.vector_select;
+  assign a_select = sweep_direct ? direct_read.a_select : shared_2.a_select;
+  assign b_select = sweep_direct ? direct_read.b_select : shared_2.b_select;
+  assign initial_select = sweep_direct ? direct_read.initial_select : shared_2.initial_select;
   assign bulk_read_row = bulk_row[2:0];
   assign bulk_read_parity = bulk_j[0];
   assign bulk_read_slot = bulk_group[1:0];
@@ -1699,7 +1831,7 @@ module prc_sequencer #(
         end
       end
       for (int l = 0; l < LANES; l++) begin
-        column = group_column + 5'(l);
+        column = lane_column[l];
         if (sweep_direct & sweep_advance & (sweep_kind == SWEEP_BACK) & lane_g[l].valid) begin
           assert (~pending_y[{lane_g[l].y_row, column[2:0]}])
             else $error("back substitution read a pending B entry");
@@ -1765,7 +1897,7 @@ module prc_sequencer #(
     endcase
     for (int l = 0; l < LANES; l++) begin
       lane_ready = 1'b1;
-      column = group_column + 5'(l);
+      column = lane_column[l];
       case (sweep_kind)
         SWEEP_QCOL, SWEEP_L: lane_ready = ~pending_a[{lane_g[l].a_row, column[2:0]}];
         SWEEP_TRAIL: lane_ready = ~pending_a[{lane_g[l].a_row, column[2:0]}] & ~pending_l[pivot[0]][column[2:0]];
@@ -1786,38 +1918,73 @@ module prc_sequencer #(
     end
   end
 
-  // Results still to come back
+  // Results still to come back. The dot products closed by each issue
+  // source are counted beside the choice of source, which is known last, so
+  // it only picks a count.
+  logic [3:0] issued_direct;
+  logic [3:0] issued_bulk;
+  logic [3:0] issued_pipe;
   logic [3:0] issued_count;
 
   always_comb begin
-    issued_count = '0;
+    issued_direct = '0;
+    issued_bulk = '0;
+    issued_pipe = '0;
     for (int l = 0; l < LANES; l++) begin
-      issued_count = issued_count + 4'(issue_valid[l] & issue_last[l]);
+      issued_direct = issued_direct + 4'(lane_g[l].valid & lane_g[l].last);
+      issued_bulk = issued_bulk + 4'(lane_b[l].valid & lane_b[l].last);
+      issued_pipe = issued_pipe + 4'(lane_2[l].valid & lane_2[l].last);
+    end
+    if (~shared_g.active | shared_g.copy) begin
+      issued_direct = '0;
+    end
+    if (~shared_b.active | shared_b.copy) begin
+      issued_bulk = '0;
+    end
+    if (~shared_2.active | shared_2.copy | sweep_direct) begin
+      issued_pipe = '0;
+    end
+    if (sweep_direct & sweep_advance) begin
+      issued_count = issued_direct;
+    end else if (bulk_issue) begin
+      issued_count = issued_bulk;
+    end else begin
+      issued_count = issued_pipe;
     end
   end
 
-  // The count of issues is known last, so it picks one of the sums formed before it
-  localparam int COUNT_BITS = $clog2(LANES + 1);
+  always_ff @(posedge clk) begin
+    logic [3:0] closed;
+    closed = '0;
+    for (int l = 0; l < LANES; l++) begin
+      closed = closed + 4'(issue_valid[l] & issue_last[l]);
+    end
+    if (~rst) begin
+      assert (issued_count == closed)
+        else $error("issue count %0d differs from the %0d dot products closed", issued_count, closed);
+    end
+  end
 
-  logic [9:0]            pending_taken;
-  logic [9:0]            pending_sum [LANES+1];
-  logic [COUNT_BITS-1:0] issued_index;
+  // The counts of issues and of results taken are known last, so their
+  // difference picks one of the sums formed from the flops before them
+  localparam int INDEX_BITS = $clog2(2 * LANES + 1);
 
-  assign issued_index = COUNT_BITS'(issued_count);
-
-  assign pending_taken = pending - 10'(taken_count);
+  logic [9:0]            pending_sum [2*LANES+1];
+  logic [INDEX_BITS-1:0] pending_index;
 
   always_comb begin
-    for (int k = 0; k <= LANES; k++) begin
-      pending_sum[k] = pending_taken + 10'(k);
+    for (int k = 0; k <= 2 * LANES; k++) begin
+      pending_sum[k] = pending + 10'(k) - 10'(LANES);
     end
   end
+
+  assign pending_index = INDEX_BITS'(4'(LANES) + issued_count - taken_count);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       pending <= '0;
     end else begin
-      pending <= pending_sum[issued_index];
+      pending <= pending_sum[pending_index];
     end
   end
 
@@ -1847,19 +2014,36 @@ module prc_sequencer #(
   logic [2:0]  copy_diagonal_index;
 
   // Own-port read of a copy or a scalar source: every lane looks at the row
-  // and slot of the entry, and the column's owner answers
-  always_comb begin
-    logic [2:0] row;
-    logic [2:0] column;
-    row = shared_2.item[5:3];
-    column = shared_2.item[2:0];
-    copy_read = shared_2.copy & (shared_2.kind == 5'(SWEEP_GCOPY));
-    copy_read_index = shared_2.item;
-    if ((shared_2.kind == 5'(SWEEP_GCOPY)) & (row > column)) begin
-      copy_read_index = {column, row};
+  // and slot of the entry, and the column's owner answers. A Gram copy reads
+  // the upper triangle, so its index is swapped below the diagonal, a cycle
+  // early from the descriptor stage before.
+  logic [5:0] item_index;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      item_index <= '0;
+    end else if ((shared_1.kind == 5'(SWEEP_GCOPY)) & (shared_1.item[5:3] > shared_1.item[2:0])) begin
+      item_index <= {shared_1.item[2:0], shared_1.item[5:3]};
+    end else begin
+      item_index <= shared_1.item;
     end
+  end
+
+  always_comb begin
+    copy_read = shared_2.copy & (shared_2.kind == 5'(SWEEP_GCOPY));
+    copy_read_index = item_index;
     if (~copy_read & list_active) begin
-        copy_read_index = {list_user, list_user};
+      copy_read_index = {list_user, list_user};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (~rst & (shared_2.kind == 5'(SWEEP_GCOPY)) & (shared_2.item[5:3] > shared_2.item[2:0])) begin
+      assert (item_index == {shared_2.item[2:0], shared_2.item[5:3]})
+        else $error("swapped Gram copy index %0d is wrong", item_index);
+    end else if (~rst) begin
+      assert (item_index == shared_2.item)
+        else $error("copy index %0d differs from the descriptor", item_index);
     end
   end
 
@@ -1882,10 +2066,10 @@ module prc_sequencer #(
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      own_a_row[l] = lane_r[l].a_row;
-      own_a_slot[l] = lane_r[l].a_slot;
-      own_y_row[l] = bulk_active ? lane_b[l].y_row : lane_r[l].y_row;
-      own_y_slot[l] = bulk_active ? lane_b[l].y_slot : lane_r[l].y_slot;
+      own_a_row[l] = sweep_direct ? direct_read.a_row : lane_2[l].a_row;
+      own_a_slot[l] = sweep_direct ? direct_read.a_slot : lane_2[l].a_slot;
+      own_y_row[l] = bulk_active ? lane_b[l].y_row : (sweep_direct ? direct_read.y_row : lane_2[l].y_row);
+      own_y_slot[l] = bulk_active ? lane_b[l].y_slot : (sweep_direct ? direct_read.y_slot : lane_2[l].y_slot);
       if (copy_port) begin
         own_a_row[l] = copy_read_index[5:3];
         own_a_slot[l] = 2'(32'(copy_read_index[2:0]) / LANES);
@@ -1970,8 +2154,8 @@ module prc_sequencer #(
 
   // Broadcast select: the sweep's, or a copy's
   always_comb begin
-    broadcast_select = shared_r.broadcast_select;
-    broadcast_index = shared_r.broadcast_index;
+    broadcast_select = sweep_direct ? direct_read.broadcast_select : shared_2.broadcast_select;
+    broadcast_index = sweep_direct ? direct_read.broadcast_index : shared_2.broadcast_index;
   end
 
   // ---------------------------------------------------------------------
@@ -2338,6 +2522,7 @@ module prc_sequencer #(
     end
   end
 
+
   // An operation goes as soon as the unit takes it; every other step waits
   // until the operations before it have written their results
   assign step = list_step(list_pc);
@@ -2347,9 +2532,19 @@ module prc_sequencer #(
   assign step_go = list_active & ~step_skip & step_ready & ((step.kind == STEP_OP) ? command_ready : ~scalar_busy);
   assign list_writes = step_go & (step.kind == STEP_WRITE);
 
+  // Per-user register blocks start at multiples of 8, so the user number
+  // replaces the low bits of the base instead of being added to it
   function automatic logic [4:0] user_register(input logic [4:0] base, input logic user, input logic [2:0] k);
-    return user ? (base + 5'(k)) : base;
+    return user ? {base[4:3], k} : base;
   endfunction
+
+  always_ff @(posedge clk) begin
+    if (~rst & list_active) begin
+      assert ((~step.dst_user | (step.dst[2:0] == 3'd0)) & (~step.a_user | (step.a[2:0] == 3'd0))
+              & (~step.b_user | (step.b[2:0] == 3'd0)))
+        else $error("per-user register base %0d, %0d or %0d is not a multiple of 8", step.dst, step.a, step.b);
+    end
+  end
 
   always_comb begin
     command_valid = step_go & (step.kind == STEP_OP);
@@ -2445,20 +2640,24 @@ module prc_sequencer #(
   end
 
   assign scalar_store_d = step_go & (step.kind == STEP_STORE) & ((step.store == STORE_D) | (step.store == STORE_D_ON));
-  // A store of c_k writes the registers read in its step two cycles later,
+  // A store of c_k writes the registers read in its step three cycles later,
   // when their conversion is done. An end step follows every such store,
-  // and the list is done no earlier than that write.
-  logic       store_c [2];
-  logic       store_c_zero [2];
-  logic [2:0] store_c_index [2];
+  // and the list is done two cycles after the store, a cycle before the
+  // write. No engine reads c that soon after a user list, which an assertion
+  // holds, so the last conversion stage costs no cycle.
+  logic       store_c [3];
+  logic       store_c_zero [3];
+  logic [2:0] store_c_index [3];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       store_c[0] <= 1'b0;
       store_c[1] <= 1'b0;
+      store_c[2] <= 1'b0;
     end else begin
       store_c[0] <= step_go & (step.kind == STEP_STORE) & ((step.store == STORE_C) | (step.store == STORE_C_ZERO));
       store_c[1] <= store_c[0];
+      store_c[2] <= store_c[1];
     end
   end
 
@@ -2467,11 +2666,24 @@ module prc_sequencer #(
     store_c_index[0] <= list_user;
     store_c_zero[1] <= store_c_zero[0];
     store_c_index[1] <= store_c_index[0];
+    store_c_zero[2] <= store_c_zero[1];
+    store_c_index[2] <= store_c_index[1];
   end
 
-  assign scalar_store_c = store_c[1];
-  assign list_done = ~list_active & ~scalar_busy & ~list_start & ~store_c[0] & ~store_c[1];
-  assign scalar_store_c_data = store_c_zero[1] ? CF_ZERO : pair_cf;
+  assign scalar_store_c = store_c[2];
+  assign list_done = ~list_active & ~scalar_busy & ~store_c[0] & ~store_c[1];
+
+  always_ff @(posedge clk) begin
+    if (~rst & store_c[2]) begin
+      assert (~sweep_issuing & ~shared_1.active & ~shared_2.active & ~bulk_active & ~pivot_fire)
+        else $error("c read while its conversion is in flight");
+    end
+    if (~rst & beta_capture) begin
+      assert (~shared_1.active & ~shared_2.active)
+        else $error("CF(beta) read before it is written");
+    end
+  end
+  assign scalar_store_c_data = store_c_zero[2] ? CF_ZERO : pair_cf;
 
   // ---------------------------------------------------------------------
   // Pivot unit: clamp, reciprocal and the diagonal updates
@@ -3133,6 +3345,7 @@ module prc_sequencer #(
   logic [1:0]  release_id;
   logic        spec_wanted;
   logic        beta_wait;
+  logic        beta_capture;
 
   // SOLVE(mu_hi) forms D of the first midpoint; a bisection SOLVE runs
   // beside the list of its midpoint, which forms both candidate D sets next
@@ -3367,12 +3580,19 @@ module prc_sequencer #(
 
   assign fsm_read_b = REG_P;
 
+  // The state machine reads these only with entered set, and it starts its
+  // own engines only in the first cycle of a state, so its starts are left
+  // out here. That keeps the start decode off every state transition.
   logic engines_idle;
   logic sweeps_idle;
   logic sweeps_issued;
-  assign engines_idle = sweep_done & list_done & ~sweep_start & ~list_start & ~prep_busy & ~save_busy;
-  assign sweeps_idle = sweep_done & ~sweep_start & ~prep_busy & ~save_busy;
-  assign sweeps_issued = ~sweep_issuing & ~shared_1.active & ~shared_2.active & ~sweep_start & ~prep_busy;
+  logic walk_sweep_start;
+  logic prep_sweep_start;
+  assign walk_sweep_start = walk_sweep & walk_can_start;
+  assign prep_sweep_start = prep_busy & ~sweep_issuing & ~shared_1.active & ~shared_2.active;
+  assign engines_idle = sweep_done & list_done & ~walk_sweep_start & ~prep_busy & ~save_busy;
+  assign sweeps_idle = sweep_done & ~walk_sweep_start & ~prep_busy & ~save_busy;
+  assign sweeps_issued = ~sweep_issuing & ~shared_1.active & ~shared_2.active & ~walk_sweep_start & ~prep_busy;
 
   // p1 is in REG_T0 once the lanes wrote it
   always_ff @(posedge clk) begin
@@ -3405,7 +3625,7 @@ module prc_sequencer #(
     write_q_index = wb_q_index;
     write_q_data = wb_q_data;
     write_c = scalar_store_c;
-    write_c_index = store_c_index[1];
+    write_c_index = store_c_index[2];
     write_c_data = scalar_store_c_data;
     if ((state == ZF_SETUP) & (user < 4'd8)) begin
       write_c = 1'b1;
@@ -3473,8 +3693,8 @@ module prc_sequencer #(
 
   // One CF converter serves CF(beta) once per subband and c_k in the user
   // lists, since their uses never meet in a cycle. It takes the scalar
-  // register reads one cycle late and rounds one cycle after the alignment,
-  // so its result comes two cycles after the read. r16 has a real-only
+  // register reads one cycle late, then aligns and rounds in a cycle each,
+  // so its result comes three cycles after the read. r16 has a real-only
   // converter of its own, so the pivot recurrence does not wait.
   always_ff @(posedge clk) begin
     pair_real <= scalar_read_data_a;
@@ -3485,7 +3705,10 @@ module prc_sequencer #(
     pair_aligned <= cf_align(pair_real, pair_imag);
   end
 
-  assign pair_cf = cf_round(pair_aligned);
+  always_ff @(posedge clk) begin
+    pair_cf <= cf_round(pair_aligned);
+  end
+
   assign pivot_cf = cf_of_pair(pivot_recip_result, SF_ZERO);
   assign component_value = (list_active & (step.source == SOURCE_T_IM)) ? copy_read_data[31:16] : copy_read_data[15:0];
 
@@ -3587,6 +3810,7 @@ module prc_sequencer #(
       state <= IDLE;
       entered <= 1'b0;
       beta_wait <= 1'b0;
+      beta_capture <= 1'b0;
       buffer_pointer <= 2'd0;
       out_pointer <= 1'b0;
       buffer_release <= 1'b0;
@@ -3607,6 +3831,10 @@ module prc_sequencer #(
       buffer_release <= 1'b0;
       out_post <= 1'b0;
       entered <= 1'b1;
+      beta_capture <= 1'b0;
+      if (beta_capture) begin
+        beta_cf <= pair_cf;
+      end
       case (state)
         IDLE: begin
           if (buffer_full[buffer_pointer]) begin
@@ -3736,12 +3964,14 @@ module prc_sequencer #(
           end
         end
 
-        // lo is read in the first cycle and converted in the next two
+        // lo is read in the first cycle and converted in the next three.
+        // CF(beta) lands in the first cycle of ZF_BETA, two cycles before
+        // its sweep reads it.
         ZF_BETA_READ: begin
           if (entered) begin
             beta_wait <= 1'b0;
             if (~beta_wait) begin
-              beta_cf <= pair_cf;
+              beta_capture <= 1'b1;
               state <= ZF_BETA;
               entered <= 1'b0;
             end
@@ -3787,7 +4017,6 @@ module prc_sequencer #(
             entered <= 1'b0;
             if (user == 4'd7) begin
               user <= 4'd0;
-              gain_max <= SF_ZERO;
               state <= IT_MAX;
             end else begin
               user <= user + 4'd1;
@@ -3795,8 +4024,10 @@ module prc_sequencer #(
           end
         end
 
+        // Every g_k is zero or positive, so the first user loads the
+        // maximum outright instead of comparing against a cleared register
         IT_MAX: begin
-          if (~sf_less_equal(scalar_read_data_a, gain_max)) begin
+          if ((user == 4'd0) | ~sf_less_equal(scalar_read_data_a, gain_max)) begin
             gain_max <= scalar_read_data_a;
           end
           if (user == 4'd7) begin
@@ -3976,8 +4207,8 @@ module prc_sequencer #(
         end
 
         SOLVE_FACTOR: begin
-          if (entered & (walk_state == WALK_DONE) & (pivot_state == PV_DONE) & ~update_active & sweep_done & ~sweep_start
-              & list_done) begin
+          if (entered & (walk_state == WALK_DONE) & (pivot_state == PV_DONE) & ~update_active & sweep_done
+              & ~walk_sweep_start & ~prep_sweep_start & list_done) begin
             clamp_status <= clamp_status | clamp_status_pivot;
             state <= solve_return;
             entered <= 1'b0;

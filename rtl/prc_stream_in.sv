@@ -81,6 +81,7 @@ module prc_stream_in (
   logic [4:0]  exponent_copy [4];
 
   logic        gated_clk;
+  logic        copy_pending;
 
   assign accept = chan_valid & chan_ready;
 
@@ -241,11 +242,25 @@ module prc_stream_in (
     chan_write_addr <= word_count;
   end
 
+  // Buffer copies are written with the word after the channel header, from
+  // the header in the write data register, so the header decode of the input
+  // word does not drive their enables. fill_pointer and the configuration
+  // cannot change in between, and the buffer turns full 256 words later.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      copy_pending <= 1'b0;
+    end else if (channel_start) begin
+      copy_pending <= 1'b1;
+    end else if (accept) begin
+      copy_pending <= 1'b0;
+    end
+  end
+
   always_ff @(posedge gated_clk) begin
-    if (channel_start) begin
+    if (copy_pending) begin
       config_copy[fill_pointer] <= config_current;
-      index_copy[fill_pointer] <= chan_data[29:24];
-      exponent_copy[fill_pointer] <= chan_data[4:0];
+      index_copy[fill_pointer] <= chan_write_data[29:24];
+      exponent_copy[fill_pointer] <= chan_write_data[4:0];
     end
   end
 
