@@ -352,6 +352,9 @@ module prc_factor_rf #(
     end
   end
 
+  logic [39:0] factor_read;
+  logic [39:0] broadcast;
+
   // Own-column reads
   for (genvar l = 0; l < LANES; l++) begin : lane
     logic [39:0] vector_entry;
@@ -426,8 +429,6 @@ module prc_factor_rf #(
   end
 
   // Broadcast operand
-  logic [39:0] factor_read;
-  logic [39:0] broadcast;
 
   assign bulk_a = pick8(vector_l[bulk_parity], bulk_row);
   assign copy_c_data = pick8(vector_c, copy_c_index);

@@ -1265,6 +1265,22 @@ module prc_sequencer #(
     end
   end
 
+  // Direct-sweep read selects
+  typedef struct packed {
+    logic [2:0] a_select;
+    logic [2:0] b_select;
+    logic [1:0] initial_select;
+    logic [2:0] vector_select;
+    logic [2:0] broadcast_select;
+    logic [5:0] broadcast_index;
+    logic [2:0] a_row;
+    logic [1:0] a_slot;
+    logic [2:0] y_row;
+    logic [1:0] y_slot;
+    logic [1:0] v_slot;
+  } direct_read_t;
+  direct_read_t direct_read;
+
   assign issuing = shared_i.active & ~shared_i.copy;
 
   always_comb begin
@@ -1303,19 +1319,6 @@ module prc_sequencer #(
   // advance, and the start and advance decisions only pick one. The forward
   // pass on Y reads its operands on ports of its own, and the lanes choose
   // between the two, so no read waits for the readiness of a group.
-  typedef struct packed {
-    logic [2:0] a_select;
-    logic [2:0] b_select;
-    logic [1:0] initial_select;
-    logic [2:0] vector_select;
-    logic [2:0] broadcast_select;
-    logic [5:0] broadcast_index;
-    logic [2:0] a_row;
-    logic [1:0] a_slot;
-    logic [2:0] y_row;
-    logic [1:0] y_slot;
-    logic [1:0] v_slot;
-  } direct_read_t;
 
   // The same selects as the descriptor above, for the direct sweeps, where
   // every lane reads the same row and slot of its own columns
@@ -1375,7 +1378,6 @@ module prc_sequencer #(
     return r;
   endfunction
 
-  direct_read_t direct_read;
   logic [6:0]   advance_term;
   logic [6:0]   advance_group;
   logic [5:0]   advance_outer;
@@ -2673,16 +2675,6 @@ module prc_sequencer #(
   assign scalar_store_c = store_c[2];
   assign list_done = ~list_active & ~scalar_busy & ~store_c[0] & ~store_c[1];
 
-  always_ff @(posedge clk) begin
-    if (~rst & store_c[2]) begin
-      assert (~sweep_issuing & ~shared_1.active & ~shared_2.active & ~bulk_active & ~pivot_fire)
-        else $error("c read while its conversion is in flight");
-    end
-    if (~rst & beta_capture) begin
-      assert (~shared_1.active & ~shared_2.active)
-        else $error("CF(beta) read before it is written");
-    end
-  end
   assign scalar_store_c_data = store_c_zero[2] ? CF_ZERO : pair_cf;
 
   // ---------------------------------------------------------------------
@@ -4249,6 +4241,18 @@ module prc_sequencer #(
           gram_max <= diagonal_ready_sf;
         end
       end
+    end
+  end
+
+  // c and CF(beta) reads against their conversions
+  always_ff @(posedge clk) begin
+    if (~rst & store_c[2]) begin
+      assert (~sweep_issuing & ~shared_1.active & ~shared_2.active & ~bulk_active & ~pivot_fire)
+        else $error("c read while its conversion is in flight");
+    end
+    if (~rst & beta_capture) begin
+      assert (~shared_1.active & ~shared_2.active)
+        else $error("CF(beta) read before it is written");
     end
   end
 
