@@ -1,6 +1,7 @@
 """Write the channel-stream test cases in tests/cases/ from fixed seeds."""
 
 import argparse
+import math
 import pathlib
 import sys
 
@@ -178,6 +179,92 @@ def framing():
     return words
 
 
+def weak_users():
+    # Users far below the rest, which WMMSE switches off in the second iteration:
+    # user 5 alone, then users 2 and 3, the two leaves of one node of the p1 scale tree
+    rng = np.random.default_rng(109)
+    setting = config(2, 3, 2)
+    words = nop_packet() + config_packet(setting)
+    scale = np.sqrt(100.0 * 2.0 ** -7)
+    for index, (weak, gain_db) in enumerate([((5,), -50.0), ((2, 3), -60.0)]):
+        h = channels.draw(rng, "iid")
+        h[list(weak)] *= 10.0 ** (gain_db / 20.0)
+        words += packet(index, channels.quantize(h * scale))
+    return words
+
+
+def squares(total, rng, count=16):
+    """count integers of at most 32767 in magnitude whose squares sum to total exactly."""
+    for _ in range(100):
+        values = []
+        rest = total
+        for i in range(count):
+            left = count - i
+            size = math.isqrt(rest if left <= 4 else 2 * rest // left)
+            if left > 4:
+                size = int(size * rng.uniform(0.6, 1.0))
+            size = min(size, 32767)
+            values.append(size if rng.random() < 0.5 else -size)
+            rest -= size * size
+        if rest == 0:
+            return values
+    raise ValueError(f"no split of {total} into {count} squares")
+
+
+def orthogonal_packet(index, seed, largest, gap, third):
+    """Users on disjoint antennas, G_00 = largest 2^14 and G_33 = third 2^(14 - gap) in units of the sample scale."""
+    rng = np.random.default_rng(seed)
+    norms = [largest << 14] + [int(rng.integers(1 << 14, 1 << 15)) << int(rng.integers(6, 13)) for _ in range(7)]
+    norms[3] = third << (14 - gap)
+    re = np.zeros((8, 64), dtype=np.int64)
+    im = np.zeros((8, 64), dtype=np.int64)
+    for k, total in enumerate(norms):
+        values = squares(total, rng)
+        re[k, 8 * k:8 * k + 8] = values[0::2]
+        im[k, 8 * k:8 * k + 8] = values[1::2]
+    return packet(index, (re, im, 16))
+
+
+def orthogonal():
+    # G is diagonal, so the pivots of the zero-forcing start are G_kk + eps.
+    # Both diagonals make D_3 (mantissa 0x863930, then 0x86a110) take the carry
+    # out of bit 9 of the first compressor level in prc_recip, with 1/D_3 one
+    # ulp from a rounding boundary of its 16-bit CF. The other users are drawn
+    # so that a one-ulp change of 1/D_3 reaches the output.
+    setting = config(2, 3, 2)
+    words = nop_packet() + config_packet(setting)
+    words += orthogonal_packet(0, 100, 30000, 5, 17121)
+    words += orthogonal_packet(1, 106, 20000, 4, 17213)
+    return words
+
+
+def small_parts():
+    # Each pair of users meets on two antennas of its own, one giving G_kj an
+    # imaginary part of -2^17, 1023 x 1025 or a random size, the other a real
+    # part of -1. Narrowed, that -1 rounds to 0 with a carry through every bit,
+    # and the output samples of the -1 antennas fall within an LSB of zero.
+    rng = np.random.default_rng(111)
+    re = np.zeros((8, 64), dtype=np.int64)
+    im = np.zeros((8, 64), dtype=np.int64)
+    pairs = [(k, j) for k in range(8) for j in range(k + 1, 8)]
+    for p, (k, j) in enumerate(pairs):
+        if p % 3 == 0:
+            a, b, sign = 1 << 8, 1 << 9, 1
+        elif p % 3 == 1:
+            a, b, sign = 1023, 1025, -1
+        else:
+            a, b, sign = int(rng.integers(3000, 30000)), int(rng.integers(3000, 30000)), int(rng.choice([-1, 1]))
+        re[k, 2 * p] = a
+        im[j, 2 * p] = sign * b
+        re[k, 2 * p + 1] = 1
+        re[j, 2 * p + 1] = -1
+    for k in range(8):
+        re[k, 56 + k] = int(rng.integers(20000, 32000))
+        im[k, 56 + k] = int(rng.integers(-8000, 8000))
+    setting = config(2, 2, 1)
+    return nop_packet() + config_packet(setting) + packet(0, (re, im, 16))
+
+
 def reset_a():
     rng = np.random.default_rng(107)
     setting = config(1, 1, 2, power=0.5, sigma2=0.02)
@@ -204,6 +291,9 @@ CASES = {
     "pivot_clamp": pivot_clamp,
     "hard": hard,
     "framing": framing,
+    "weak_users": weak_users,
+    "orthogonal": orthogonal,
+    "small_parts": small_parts,
     "reset_a": reset_a,
     "reset_b": reset_b,
 }

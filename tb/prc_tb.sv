@@ -666,6 +666,20 @@ module prc_tb;
     end
   endtask
 
+  // A whole case at the tails, its pulse counts added to the expected ones.
+  // Each case is loaded at the bottom and copied before the next one is loaded.
+  task automatic append_case(input string name, inout int in_tail, inout int out_tail);
+    int in_first;
+    int in_last;
+    int out_first;
+    int out_last;
+    load_case(name, 0, in_first, in_last, out_first, out_last);
+    append_input(in_first, in_last, in_tail);
+    append_output(out_first, out_last, out_tail);
+    extra_done = extra_done + case_done;
+    extra_error = extra_error + case_error;
+  endtask
+
   function automatic logic [63:0] header_word(input logic [7:0] kind, input logic [7:0] sync, input logic [15:0] length,
                                               input logic [5:0] field, input logic [3:0] iterations,
                                               input logic [3:0] steps);
@@ -939,21 +953,23 @@ module prc_tb;
         end
       end
 
-      // singular cases, then a pivot clamped in a bisection step
+      // Singular channels, a pivot clamped in a bisection step, weak users that
+      // are switched off, users on disjoint antennas, and Gram entries with a
+      // real part of -1. Every case closes its own slot, so the cases follow
+      // one another in one stream.
       "singular": begin
-        load_case("singular", 0, in_first, in_last, out_first, out_last);
-        extra_done = case_done;
-        extra_error = case_error;
-        load_case("pivot_clamp", DEPTH / 4, post_in_first, post_in_last, post_out_first, post_out_last);
         in_tail = DEPTH / 2;
-        append_input(in_first, in_last, in_tail);
-        append_input(post_in_first, post_in_last, in_tail);
         out_tail = DEPTH / 2;
-        append_output(out_first, out_last, out_tail);
-        append_output(post_out_first, post_out_last, out_tail);
+        append_case("singular", in_tail, out_tail);
+        append_case("pivot_clamp", in_tail, out_tail);
+        append_case("weak_users", in_tail, out_tail);
+        append_case("orthogonal", in_tail, out_tail);
+        append_case("small_parts", in_tail, out_tail);
+        case_done = 0;
+        case_error = 0;
         strobe_permille = 1;
         start_streams(DEPTH / 2, in_tail, DEPTH / 2, out_tail);
-        wait_finished("singular and pivot_clamp");
+        wait_finished("singular, pivot_clamp, weak_users, orthogonal and small_parts");
       end
 
       // Every buffer held. The output stays stopped until six channel packets are
