@@ -64,6 +64,9 @@ export PRE_CTS_TCL = $(PRC_FLOW_DIR)/scripts/clock_trunk.tcl
 export POST_CTS_TCL = $(PRC_FLOW_DIR)/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 export PRC_CTS_REPAIR ?= 1
+export PRC_SETUP_REPAIR_MINUTES ?= 20
+export PRC_SETUP_REPAIR_TNS ?= 2
+export PRC_SETUP_REPAIR_PASSES ?= 10
 
 # Reports
 # The stock reports at the end of every stage add minutes at this size; the
@@ -71,8 +74,21 @@ export PRC_CTS_REPAIR ?= 1
 export SKIP_REPORT_METRICS = 1
 
 # Routing
+# Signals route on M2 to M7 from M1 pins; M8 and M9 carry only the grid.
+# Layer capacity is set in our own hook, and repair at global route runs in
+# a second hook in place of the stock one, with a time budget.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(PRC_FLOW_DIR)/scripts/grt.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(PRC_FLOW_DIR)/scripts/grt_repair.tcl
+export PRC_GRT_REPAIR ?= 1
+export PRC_GRT_REPAIR_MINUTES ?= 0
+export PRC_GRT_REPAIR_DESIGN ?= 0
+export PRC_GRT_REPAIR_TNS ?= 10
+export PRC_GRT_REPAIR_PASSES ?= 50
+export PRE_DETAIL_ROUTE_TCL = $(PRC_FLOW_DIR)/scripts/route.tcl
 
 # Stage inputs that the stock rules do not track
 FLOW_VARIANT ?= base
@@ -83,3 +99,13 @@ $(PRC_RESULTS)/2_2_floorplan_macro.odb: $(PRC_FLOW_DIR)/scripts/plan.tcl
 $(PRC_RESULTS)/3_3_place_gp.odb: $(PRE_GLOBAL_PLACE_TCL) $(POST_GLOBAL_PLACE_TCL)
 $(PRC_RESULTS)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)
 $(PRC_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(PRC_SDC)
+
+# Finishing
+# Decap and fill go in before detailed routing (route.tcl), so the stock fill
+# step after it finds no free site. The clock tree's SLVT buffers need fill of
+# their own flavour beside them.
+export FILL_CELLS = $(addsuffix L,$(FILL_CELLS_T)) $(addsuffix SL,$(FILL_CELLS_T))
+export PRE_FINAL_REPORT_TCL = $(PRC_FLOW_DIR)/scripts/finish.tcl
+$(PRC_RESULTS)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL)
+$(PRC_RESULTS)/5_2_route.odb: $(PRE_DETAIL_ROUTE_TCL)
+$(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)/6_report.log: $(PRE_FINAL_REPORT_TCL)

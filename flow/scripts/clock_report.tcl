@@ -1,45 +1,101 @@
-# Clock insertion delay, skew and port-register spread at SS (DATABASE, SDC)
+# Clock insertion delay, skew and port-register spread at one corner (DATABASE, SDC, CORNER, optional SPEF)
 
-foreach lib [glob $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_{L,SL}VT_SS_*.lib*] {
+# One corner a session: with several loaded, latencies mix corners
+set corner $::env(CORNER)
+set kit $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+switch $corner {
+  slow { set flavour SS }
+  fast { set flavour FF }
+  default {
+    puts "Error: CORNER must be slow or fast, not $corner."
+    exit 1
+  }
+}
+foreach lib [glob $kit/asap7sc7p5t_*_{L,SL}VT_${flavour}_*.lib*] {
   read_liberty $lib
 }
 foreach sram {fakeram_256x64 fakeram7_128x64} {
-  read_liberty $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/$sram.lib
+  read_liberty $kit/$sram.lib
 }
 read_db $::env(DATABASE)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_wire_rc -clock -layer M5
-estimate_parasitics -placement
-
-# Latest rising arrival at a pin, in ps
-proc late_arrival {pin} {
-  return [get_property $pin arrival_max_rise]
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+  read_spef $::env(SPEF)
+} else {
+  estimate_parasitics -placement
 }
 
-# Latency runs from the clk_core pin, after the outside driver, to every
-# register and SRAM clock pin, late and with the SDC's 5% derate
-set source [late_arrival [get_pins -of_objects [get_nets clk_core] -filter "direction == input"]]
-set latencies {}
+proc give_up {message} {
+  puts "Error: $message"
+  exit 1
+}
+
+# Late rising arrival, or nothing where no clock reaches the pin
+proc late_arrival {pin} {
+  if {[llength [get_property $pin clocks]] == 0} {
+    return ""
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+    return ""
+  }
+  return $arrival
+}
+
+set clocks [get_clocks -quiet clk_core]
+if {[llength $clocks] != 1 || ![get_property $clocks is_propagated]} {
+  give_up "clk_core is missing or not propagated."
+}
+
+# Latency counts from the clk_core pin, after the outside driving cell, to
+# every register and SRAM clock pin, late and with the SDC's derates
+set source [get_property [sta::get_port_pin [get_ports clk_core]] arrival_max_rise]
+if {![string is double -strict $source]} {
+  give_up "no arrival at the clk_core pin."
+}
+
+set registers {}
+set unclocked {}
 foreach pin [sta::all_registers -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {[string match {ICG*} [get_property $cell ref_name]] || [string match {fakeram*} [get_property $cell ref_name]]} {
+    continue
+  }
   set arrival [late_arrival $pin]
-  if {$arrival ne "" && $arrival ne "INF" && $arrival ne "-INF"} {
-    dict set latencies [get_full_name [get_cells -of_objects $pin]] [expr {$arrival - $source}]
+  if {$arrival eq "" || $arrival <= $source} {
+    lappend unclocked [get_full_name $pin]
+  } else {
+    dict set registers [get_full_name $cell] [expr {$arrival - $source}]
   }
 }
-set srams [get_cells -hierarchical *u_macro]
-foreach inst $srams {
-  set pin [get_pins [get_full_name $inst]/clk]
-  dict set latencies [get_full_name $inst] [expr {[late_arrival $pin] - $source}]
+set srams {}
+foreach cell [get_cells -hierarchical -filter "ref_name =~ fakeram*"] {
+  set arrival [late_arrival [get_pins [get_full_name $cell]/clk]]
+  if {$arrival eq "" || $arrival <= $source} {
+    lappend unclocked [get_full_name $cell]/clk
+  } else {
+    dict set srams [get_full_name $cell] [expr {$arrival - $source}]
+  }
+}
+if {[llength $unclocked] > 0} {
+  give_up "[llength $unclocked] clock pins have no clock arrival, first [lindex $unclocked 0]."
+}
+if {[dict size $registers] == 0 || [dict size $srams] == 0} {
+  give_up "found [dict size $registers] registers and [dict size $srams] SRAMs with a clock."
 }
 
+set latencies [dict merge $registers $srams]
 set values [dict values $latencies]
 set longest [tcl::mathfunc::max {*}$values]
 set shortest [tcl::mathfunc::min {*}$values]
-set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 set slowest [lindex [lsort -real -stride 2 -index 1 -decreasing $latencies] 0]
 set fastest [lindex [lsort -real -stride 2 -index 1 $latencies] 0]
+set register_values [dict values $registers]
+set mean [expr {[tcl::mathop::+ {*}$register_values] / [llength $register_values]}]
+set register_skew [expr {[tcl::mathfunc::max {*}$register_values] - [tcl::mathfunc::min {*}$register_values]}]
 
 # Registers on port paths; scan_en is held by case analysis and rst_n only
 # reaches the synchronizer's set pins, so neither counts
@@ -51,23 +107,50 @@ foreach path [find_timing_paths -from $inputs -group_path_count 100000 -endpoint
 foreach path [find_timing_paths -to [all_outputs] -group_path_count 100000 -endpoint_path_count 1] {
   lappend port_cells [get_full_name [get_cells -of_objects [get_property $path startpoint]]]
 }
-set port_registers [lsort -unique $port_cells]
+set port_registers {}
+foreach cell [lsort -unique $port_cells] {
+  if {[dict exists $registers $cell]} {
+    lappend port_registers $cell
+  }
+}
+if {[llength $port_registers] == 0} {
+  give_up "no registers found on port paths."
+}
 set spread 0.0
 set spread_cell ""
 foreach cell $port_registers {
-  if {[dict exists $latencies $cell] && abs([dict get $latencies $cell] - $mean) > $spread} {
-    set spread [expr {abs([dict get $latencies $cell] - $mean)}]
+  set distance [expr {abs([dict get $registers $cell] - $mean)}]
+  if {$distance > $spread} {
+    set spread $distance
     set spread_cell $cell
   }
 }
 
-puts [format "Clock pins: %d (registers and SRAMs)" [llength $values]]
-puts [format "Insertion delay: %.1f ps at %s (limit 350)" $longest $slowest]
-puts [format "Shortest: %.1f ps at %s" $shortest $fastest]
-puts [format "Skew: %.1f ps (limit 80)" [expr {$longest - $shortest}]]
-puts [format "Mean arrival: %.1f ps" $mean]
-puts [format "Port registers: %d, largest distance from the mean %.1f ps at %s (limit 44)" \
-  [llength $port_registers] $spread $spread_cell]
-foreach inst $srams {
-  puts [format "SRAM %s: %.1f ps" [get_full_name $inst] [dict get $latencies [get_full_name $inst]]]
+# Figures against the limits; insertion delay is bound at the slow corner only
+set misses 0
+proc figure {label value limit {where ""}} {
+  upvar misses misses
+  if {$limit ne "" && $value > $limit} {
+    set verdict "over the limit of $limit"
+    incr misses
+  } elseif {$limit ne ""} {
+    set verdict "limit $limit"
+  } else {
+    set verdict ""
+  }
+  puts [format "%-28s %7.1f ps  %s" $label $value [join [lsearch -all -inline -not -exact [list $verdict $where] ""] ", "]]
+}
+puts "Corner $corner, [dict size $registers] registers and [dict size $srams] SRAMs"
+figure "Insertion delay" $longest [expr {$corner eq "slow" ? 350 : ""}] $slowest
+figure "Shortest latency" $shortest "" $fastest
+figure "Skew" [expr {$longest - $shortest}] 80
+figure "Skew, registers only" $register_skew 80
+figure "Mean register latency" $mean ""
+figure "Port registers from mean" $spread 44 "[llength $port_registers] registers, farthest $spread_cell"
+dict for {cell latency} $srams {
+  puts [format "SRAM %-28s %7.1f ps" $cell $latency]
+}
+if {$misses > 0} {
+  puts "Clock tree misses $misses limits at the $corner corner."
+  exit 2
 }

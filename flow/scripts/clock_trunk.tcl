@@ -14,8 +14,8 @@ set gap_y [expr {([lindex $stream_gap 0] + [lindex $stream_gap 1]) / 2}]
 set tap_y [expr {$slice_y0 + $slice_bits * $slice_pitch / 2}]
 set corners [list [list $channel_x [expr {$core_y0 + 0.5}]] [list $channel_x $gap_y] [list $center_mid $gap_y] [list $center_mid $tap_y]]
 
-# A BUFx16f every 55 um along the path, under a double-width rule
-set spacing 55.0
+# A buffer every 70 um along the path
+set spacing 70.0
 set points [list [lindex $corners 0]]
 set carried 0.0
 foreach from [lrange $corners 0 end-1] to [lrange $corners 1 end] {
@@ -35,15 +35,90 @@ if {$carried < $spacing / 2} {
 }
 lappend points [lindex $corners end]
 
-# Sinks move from the pin's net to the tap
+# SRAM clock pins leave the clock before the tree is built and join the
+# register tree afterwards in post_cts.tcl. Left on, they get a macro tree of
+# their own that is balanced apart from the registers.
+set ::prc_sram_clock_pins {}
+foreach iterm [$clock_net getITerms] {
+  if {[[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
+    lappend ::prc_sram_clock_pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+    $iterm disconnect
+  }
+}
+
+# Clock gates split by location
+# A lane's gate clocks 1,805 registers across the whole core, and its tree
+# was two levels deeper than any other, which every other branch then waited
+# for. Such a gate is copied, and its registers are cut at the median of the
+# longer side until each copy clocks at most gate_sinks of them.
+set gate_sinks 120
+proc cut_by_location {sinks limit} {
+  if {[llength $sinks] <= $limit} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [cut_by_location [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [cut_by_location [lrange $sorted $half end] $limit]]
+}
+set copies 0
+foreach gate [$block getInsts] {
+  set gate_master [$gate getMaster]
+  if {![string match ICG* [$gate_master getName]]} {
+    continue
+  }
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  set groups [cut_by_location $sinks $gate_sinks]
+  if {[llength $groups] == 1} {
+    continue
+  }
+  set part 0
+  foreach group $groups {
+    set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group]))}]
+    if {$part == 0} {
+      $gate setLocation $x $y
+    } else {
+      set copy [odb::dbInst_create $block $gate_master [$gate getName]_part$part]
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block [$gated_net getName]_part$part]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr copies
+    }
+    incr part
+  }
+}
+utl::info FLW 941 "Clock gates: $copies copies added."
+
+# Trunk buffers, sinks moved to the tap
 set sinks {}
 foreach iterm [$clock_net getITerms] {
   if {[$iterm isInputSignal]} {
     lappend sinks $iterm
   }
 }
-set master [$db findMaster BUFx16f_ASAP7_75t_L]
-create_ndr -name clock_trunk -width 2* -spacing 2*
+set master [$db findMaster BUFx16f_ASAP7_75t_SL]
 set driver_net $clock_net
 set index 0
 foreach point $points {
@@ -61,24 +136,29 @@ foreach iterm $sinks {
   $iterm disconnect
   $iterm connect $driver_net
 }
+set ::prc_tap_net [$driver_net getName]
+utl::info FLW 940 "Clock trunk: $index buffers, tap net $::prc_tap_net with [llength $sinks] sinks, [llength $::prc_sram_clock_pins] SRAM clock pins held back."
+
+# Double width and spacing on the trunk
+create_ndr -name clock_trunk \
+  -width {M2 0.036 M3 0.036 M4 0.048 M5 0.048 M6 0.064 M7 0.064} \
+  -spacing {M2 0.036 M3 0.036 M4 0.048 M5 0.048 M6 0.064 M7 0.064}
 for {set trunk 0} {$trunk < $index - 1} {incr trunk} {
   assign_ndr -ndr clock_trunk -net clock_trunk_$trunk
 }
-utl::info FLW 940 "Clock trunk: $index buffers, tap net [$driver_net getName] with [llength $sinks] sinks."
 
-# Trees below the tap and below each clock gate
-# The gated nets get plain names, since the tree builder can't find nets by
-# escaped hierarchical names.
-set tree_nets [list [$driver_net getName]]
-set gate 0
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    set net [[$inst findITerm GCLK] getNet]
-    $net rename gated_clock_$gate
-    lappend tree_nets gated_clock_$gate
-    incr gate
-  }
-}
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -clk_nets $tree_nets \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L]
+# Tree root at the tap
+# The tree builder follows the clock gates only from a clock's own root net,
+# and only then balances the gated trees against the free-running registers
+# with delay buffers. With -clk_nets every gated net would be a root of its
+# own. The clock therefore starts at the tap while the tree is built, and
+# post_cts.tcl puts it back on the pin.
+set period [get_property [get_clocks clk_core] period]
+delete_clock [get_clocks clk_core]
+create_clock -name clk_core -period $period [get_pins clock_trunk_[expr {$index - 1}]/Y]
+
+# Clock buffers are SLVT, since LVT buffers alone leave the insertion delay
+# well over its limit at this size
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} -root_buf BUFx12f_ASAP7_75t_SL]
 set_wire_rc -clock -layer M5

@@ -1,36 +1,201 @@
-# Constraints again on the built tree, then timing repair
+# SRAMs onto the tree, constraints again on the built tree, then timing repair
 
-# The tree builder clones a clock gate whose sinks lie far apart, and below
-# our own roots it leaves the clone's clock pin open. Join it to the clock net
-# of the gate that it was cloned from.
 set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# The tree builder clones a clock gate whose sinks lie far apart and may
+# leave the clone's clock pin open. Join it to the clock net of the gate that
+# shares its enable.
 foreach inst [$block getInsts] {
-  set clock [$inst findITerm CLK]
-  if {![string match ICG* [[$inst getMaster] getName]] || [$clock getNet] ne "NULL"} {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
   }
-  regsub {^clone_\d+_} [$inst getName] {} original
-  set net [[[$block findInst $original] findITerm CLK] getNet]
+  set clock [$inst findITerm CLK]
+  if {[$clock getNet] ne "NULL"} {
+    continue
+  }
+  set net ""
+  foreach iterm [[[$inst findITerm ENA] getNet] getITerms] {
+    set twin [$iterm getInst]
+    if {[string match ICG* [[$twin getMaster] getName]] && [[$twin findITerm CLK] getNet] ne "NULL"} {
+      set net [[$twin findITerm CLK] getNet]
+      break
+    }
+  }
+  if {$net eq ""} {
+    utl::error FLW 953 "Clock gate [$inst getName] has an open clock pin and no twin."
+  }
   $clock connect $net
   utl::info FLW 950 "Clock pin of [$inst getName] joined to [$net getName]."
 }
 
-# Supply pins of the tree's buffers
-global_connect
-
-# Port budgets now count from the registers' mean clock arrival, so the SDC
-# is read again before any repair
+# The clock goes back to the pin, and port budgets now count from the
+# registers' mean arrival, so the SDC is read again before any repair
+delete_clock [get_clocks clk_core]
 set ::clock_tree_built 1
 source $::env(PRC_SDC)
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
-# PRC_CTS_REPAIR=0 leaves the tree as built, for a trial
-if {![info exists ::env(PRC_CTS_REPAIR)] || $::env(PRC_CTS_REPAIR)} {
-  repair_timing_helper
-  detailed_placement
-  estimate_parasitics -placement
+source $::env(PRC_FLOW_DIR)/scripts/cts_balance.tcl
+
+# Leaf nets of the free-running register tree, found from the tap through
+# buffers only
+set leaf_nets {}
+set pending [list [$block findNet $::prc_tap_net]]
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[string match BUF* [$master getName]]} {
+      set output [[[$iterm getInst] findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend pending $output
+      }
+    } elseif {[$master isSequential]} {
+      incr registers
+    }
+  }
+  if {$registers > 0} {
+    lappend leaf_nets $net
+  }
 }
+
+# Each SRAM clock pin gets a buffer of its own beside it. It is driven first
+# from the net above the nearest leaf, and then from the net on that leaf's
+# path whose arrival, plus the delay that the buffer and the SRAM pin showed
+# there, comes nearest the registers' mean latency. Nets whose driver is
+# more than 40 um away are left out, since their wire would add delay.
+set sram_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
+set sram_buffers {}
+foreach pin $::prc_sram_clock_pins {
+  lassign $pin name terminal
+  set iterm [[$block findInst $name] findITerm $terminal]
+  set box [$iterm getBBox]
+  set x [$box xCenter]
+  set y [$box yCenter]
+  set best ""
+  set best_distance 0
+  foreach net $leaf_nets {
+    lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  set path {}
+  set net $best
+  while {[$net getName] ne $::prc_tap_net} {
+    set driver [[$net getFirstOutput] getInst]
+    set net [[$driver findITerm A] getNet]
+    lappend path $net
+  }
+  set index [llength $sram_buffers]
+  set buffer [odb::dbInst_create $block $sram_buffer sram_clock_$index]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [lindex $path 0]
+  set net [odb::dbNet_create $block sram_clock_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  lappend sram_buffers [list $buffer $name $terminal $path]
+}
+detailed_placement
+estimate_parasitics -placement
+
+proc net_arrival {net} {
+  set driver [$net getFirstOutput]
+  return [get_property [get_pins [string map {\\ {}} [[$driver getInst] getName]]/[[$driver getMTerm] getName]] arrival_max_rise]
+}
+set register_latencies {}
+foreach pin [sta::all_registers -clock_pins] {
+  if {![string match {fakeram*} [get_property [get_cells -of_objects $pin] ref_name]]
+      && ![string match {ICG*} [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend register_latencies [get_property $pin arrival_max_rise]
+  }
+}
+set mean [expr {[tcl::mathop::+ {*}$register_latencies] / [llength $register_latencies]}]
+set reach [expr {40 * $dbu}]
+foreach entry $sram_buffers {
+  lassign $entry buffer name terminal path
+  set arrival [get_property [get_pins $name/$terminal] arrival_max_rise]
+  set stage [expr {$arrival - [net_arrival [lindex $path 0]]}]
+  lassign [$buffer getLocation] x y
+  set best [lindex $path 0]
+  foreach net $path {
+    lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
+    if {abs($driver_x - $x) + abs($driver_y - $y) > $reach} {
+      continue
+    }
+    if {abs([net_arrival $net] + $stage - $mean) < abs([net_arrival $best] + $stage - $mean)} {
+      set best $net
+    }
+  }
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $best
+  utl::info FLW 951 [format "Clock pin of %s driven by %s from %s, expected %.1f ps against a mean of %.1f ps." \
+    $name [$buffer getName] [$best getName] [expr {[net_arrival $best] + $stage}] $mean]
+}
+
+# Supply pins of the tree's buffers. Parasitics are estimated after it, since
+# repair refuses to start on nets that changed since the last estimate.
+global_connect
+estimate_parasitics -placement
 report_clock_skew -setup
 report_worst_slack -max
+report_worst_slack -min
+
+# PRC_CTS_REPAIR=0 leaves the tree as built, for a trial
+if {[info exists ::env(PRC_CTS_REPAIR)] && !$::env(PRC_CTS_REPAIR)} {
+  return
+}
+
+# Setup repair within a time budget
+# Setup still misses by far more than repair can mend here, so repair runs in
+# rounds on the worst few percent of endpoints, and no round starts that the
+# budget would not hold, going by the last one.
+# scan_en is held low meanwhile, as in the functional mode, since its free
+# input delay fails every clock gate's SE check by some 700 ps and would take
+# all the effort. Hold repair below runs with it free again.
+set_case_analysis 0 [get_ports scan_en]
+set budget [expr {[clock seconds] + 60 * $::env(PRC_SETUP_REPAIR_MINUTES)}]
+set worst [sta::worst_slack -max]
+set total [sta::total_negative_slack -max]
+set round 0
+while {[clock seconds] + $round < $budget} {
+  set start [clock seconds]
+  repair_timing -setup -setup_margin 0 -repair_tns $::env(PRC_SETUP_REPAIR_TNS) \
+    -max_passes $::env(PRC_SETUP_REPAIR_PASSES) -skip_last_gasp -verbose
+  set round [expr {[clock seconds] - $start}]
+  set slack [sta::worst_slack -max]
+  set negative [sta::total_negative_slack -max]
+  utl::info FLW 952 [format "Setup round of %d s: worst slack %.1f ps, total %.0f ns." \
+    $round $slack [expr {$negative / 1000.0}]]
+  if {$slack < $worst + 1.0 && $negative < $total + 0.01 * abs($total)} {
+    break
+  }
+  set worst $slack
+  set total $negative
+}
+
+unset_case_analysis [get_ports scan_en]
+
+# Hold repair at both corners, in full
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+detailed_placement
+estimate_parasitics -placement
+
+# Setup figures in the functional mode, hold with scan_en free
+set_case_analysis 0 [get_ports scan_en]
+report_clock_skew -setup
+report_worst_slack -max
+report_tns
+unset_case_analysis [get_ports scan_en]
 report_worst_slack -min
