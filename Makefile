@@ -66,7 +66,10 @@ check-bitslice: $(BUILD_DIR)/placed.odb
 # Clock tree figures
 .PHONY: clock-report
 clock-report: cts
-	DATABASE=$(RESULTS)/4_cts.odb SDC=flow/constraints/prc_func.sdc $(OPENROAD) flow/scripts/clock_report.tcl
+	status=0; for corner in slow fast; do \
+	  DATABASE=$(RESULTS)/4_cts.odb SDC=flow/constraints/prc_func.sdc CORNER=$$corner \
+	    $(OPENROAD) flow/scripts/clock_report.tcl || status=1; \
+	done; exit $$status
 
 .PHONY: layout-image
 layout-image: $(BUILD_DIR)/placed.odb
@@ -81,8 +84,8 @@ clean-flow:
 FORCE:
 
 # Tests
-.PHONY: ci test-model test-unit signoff-function signoff-early
-ci: test-model test-unit signoff-function checks signoff-early
+.PHONY: ci test-model test-unit test-xprop signoff-function signoff-early
+ci: test-model test-unit test-xprop signoff-function checks signoff-early
 
 test-model:
 	python3 -m pytest -q tests
@@ -90,8 +93,86 @@ test-model:
 test-unit:
 	python3 tests/unit/run.py
 
+# Four-state run of the elaborated RTL: no control output unknown after reset
+test-xprop:
+	python3 tests/xprop/run.py
+
 signoff-function:
 	signoff run signoff/prc.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 signoff-early: $(BUILD_DIR)/placed.odb
 	signoff run signoff/prc.toml --early $(BUILD_DIR)/placed.odb --out build/signoff/early
+
+# Own checks on the later stages
+include flow/checks.mk
+
+# Routing and finishing
+# HANDOFF names the variant whose database the views are built from: base,
+# or eco after the ECO round.
+HANDOFF ?= base
+HANDOFF_RESULTS := $(WORK_HOME)/results/asap7/prc/$(HANDOFF)
+ECO_RESULTS := $(WORK_HOME)/results/asap7/prc/eco
+VIEWS_DIR := $(abspath $(BUILD_DIR))/views
+
+.PHONY: grt route finish gds eco views view-files signoff
+grt:
+	$(ORFS) grt
+route:
+	$(ORFS) route
+finish:
+	$(ORFS) finish
+gds: finish
+
+# ECO round on the routed block, written as the fill stage of the eco variant
+eco: finish
+	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb flow/scripts/eco.tcl flow/scripts/route.tcl
+	$(ORFS) FLOW_VARIANT=eco PRC_ECO_SOURCE=$(RESULTS) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
+# Hand-off views, each timing model in a session with its corner alone
+views: $(if $(filter eco,$(HANDOFF)),eco,finish)
+	$(MAKE) --no-print-directory view-files
+
+VIEW_RUN = $(ORFS) FLOW_VARIANT=$(HANDOFF) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views.tcl \
+	PRC_VIEW_DB=$(HANDOFF_RESULTS)/6_final.odb PRC_VIEW_SPEF=$(HANDOFF_RESULTS)/6_final.spef \
+	PRC_VIEW_DIR=$(VIEWS_DIR)
+VIEW_FILES := prc.gds prc.lef prc_ss.lib prc_ff.lib prc.v prc.spef prc_func.sdc prc_shift.sdc
+view-files: $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES))
+
+$(VIEWS_DIR)/prc_ss.lib $(VIEWS_DIR)/prc.lef &: $(HANDOFF_RESULTS)/6_final.odb flow/scripts/views.tcl
+	$(VIEW_RUN) CORNERS=slow PRC_VIEW_CORNER=ss PRC_VIEW_MODE=func PRC_VIEW_KIND="lib lef" RUN_LOG_NAME_STEM=7_views_ss
+
+$(VIEWS_DIR)/prc_ff.lib: $(HANDOFF_RESULTS)/6_final.odb flow/scripts/views.tcl
+	$(VIEW_RUN) CORNERS=fast PRC_VIEW_CORNER=ff PRC_VIEW_MODE=func PRC_VIEW_KIND=lib RUN_LOG_NAME_STEM=7_views_ff
+
+$(VIEWS_DIR)/prc_%.sdc: $(HANDOFF_RESULTS)/6_final.odb flow/scripts/views.tcl flow/constraints/prc_%.sdc
+	$(VIEW_RUN) CORNERS=slow PRC_VIEW_CORNER=ss PRC_VIEW_MODE=$* PRC_VIEW_KIND=sdc RUN_LOG_NAME_STEM=7_views_$*
+
+$(VIEWS_DIR)/prc.gds: $(HANDOFF_RESULTS)/6_final.gds
+	mkdir -p $(VIEWS_DIR)
+	cp -p $< $@
+
+$(VIEWS_DIR)/prc.v: $(HANDOFF_RESULTS)/6_final.v
+	mkdir -p $(VIEWS_DIR)
+	cp -p $< $@
+
+$(VIEWS_DIR)/prc.spef: $(HANDOFF_RESULTS)/6_final.spef
+	mkdir -p $(VIEWS_DIR)
+	cp -p $< $@
+
+# Sign-off
+# The netlist, the whole flow to GDS and the views are built first, with the
+# ECO round when HANDOFF is eco; [files] in signoff/prc.toml must name the
+# same variant. The project's own checks of the routed design join
+# SIGNOFF_CHECKS (flow/checks.mk) and run whatever the sign-off run's verdict.
+SIGNOFF_CHECKS ?=
+signoff: synth views
+	status=0; \
+	signoff run signoff/prc.toml --out build/signoff/full || status=1; \
+	for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status

@@ -65,8 +65,8 @@ export POST_CTS_TCL = $(PRC_FLOW_DIR)/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 export PRC_CTS_REPAIR ?= 1
 export PRC_SETUP_REPAIR_MINUTES ?= 20
-export PRC_SETUP_REPAIR_TNS ?= 2
-export PRC_SETUP_REPAIR_PASSES ?= 10
+export PRC_SETUP_REPAIR_TNS ?= 1
+export PRC_SETUP_REPAIR_PASSES ?= 5
 
 # Reports
 # The stock reports at the end of every stage add minutes at this size; the
@@ -86,8 +86,8 @@ export POST_GLOBAL_ROUTE_TCL = $(PRC_FLOW_DIR)/scripts/grt_repair.tcl
 export PRC_GRT_REPAIR ?= 1
 export PRC_GRT_REPAIR_MINUTES ?= 0
 export PRC_GRT_REPAIR_DESIGN ?= 0
-export PRC_GRT_REPAIR_TNS ?= 10
-export PRC_GRT_REPAIR_PASSES ?= 50
+export PRC_GRT_REPAIR_TNS ?= 1
+export PRC_GRT_REPAIR_PASSES ?= 5
 export PRE_DETAIL_ROUTE_TCL = $(PRC_FLOW_DIR)/scripts/route.tcl
 
 # Stage inputs that the stock rules do not track
@@ -106,6 +106,7 @@ $(PRC_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(PRC_SDC)
 # their own flavour beside them.
 export FILL_CELLS = $(addsuffix L,$(FILL_CELLS_T)) $(addsuffix SL,$(FILL_CELLS_T))
 export PRE_FINAL_REPORT_TCL = $(PRC_FLOW_DIR)/scripts/finish.tcl
+export PRC_ECO_REPAIR_MINUTES ?= 20
 $(PRC_RESULTS)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL)
 $(PRC_RESULTS)/5_2_route.odb: $(PRE_DETAIL_ROUTE_TCL)
 $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)/6_report.log: $(PRE_FINAL_REPORT_TCL)

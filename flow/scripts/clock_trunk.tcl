@@ -127,7 +127,7 @@ foreach point $points {
   $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $driver_net
-  set driver_net [odb::dbNet_create $block clock_trunk_$index]
+  set driver_net [odb::dbNet_create $block clock_trunk_net_$index]
   $driver_net setSigType CLOCK
   [$buffer findITerm Y] connect $driver_net
   incr index
@@ -144,7 +144,7 @@ create_ndr -name clock_trunk \
   -width {M2 0.036 M3 0.036 M4 0.048 M5 0.048 M6 0.064 M7 0.064} \
   -spacing {M2 0.036 M3 0.036 M4 0.048 M5 0.048 M6 0.064 M7 0.064}
 for {set trunk 0} {$trunk < $index - 1} {incr trunk} {
-  assign_ndr -ndr clock_trunk -net clock_trunk_$trunk
+  assign_ndr -ndr clock_trunk -net clock_trunk_net_$trunk
 }
 
 # Tree root at the tap

@@ -8,6 +8,10 @@ read_db $source/6_final.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 
+# Fill leaves before the parasitics are read: an edit after them stops the
+# repair commands (EST-0104).
+remove_fillers
+
 # Parasitics from the routed block, at each corner
 proc read_parasitics {} {
   foreach corner $::env(CORNERS) {
@@ -27,7 +31,6 @@ report_tns
 foreach report [glob -nocomplain $::env(REPORTS_DIR)/congestion*.rpt] {
   file delete $report
 }
-remove_fillers
 set cells_before [dict create]
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
@@ -50,12 +53,15 @@ foreach net [$block getNets] {
 }
 
 # Edits
+# The incremental global route opens ahead of the repairs and records the
+# nets that they change.
 global_route -start_incremental
 repair_design_helper
 set budget [expr {[clock seconds] + 60 * $::env(PRC_ECO_REPAIR_MINUTES)}]
 set worst [sta::worst_slack -max]
 while {[clock seconds] < $budget && $worst < 0} {
-  repair_timing -setup -setup_margin 0 -max_passes $::env(PRC_GRT_REPAIR_PASSES) -skip_last_gasp
+  repair_timing -setup -setup_margin 0 -repair_tns $::env(PRC_GRT_REPAIR_TNS) \
+    -max_passes $::env(PRC_GRT_REPAIR_PASSES) -skip_last_gasp
   set slack [sta::worst_slack -max]
   if {$slack <= $worst + 1.0} {
     break

@@ -101,7 +101,7 @@ foreach pin $::prc_sram_clock_pins {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect [lindex $path 0]
-  set net [odb::dbNet_create $block sram_clock_$index]
+  set net [odb::dbNet_create $block sram_clock_net_$index]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   $iterm connect $net
