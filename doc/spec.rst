@@ -814,9 +814,11 @@ Within a slice the registers of a column are spread over the 13 rows. A lane
 register gets a slot of two flop widths (2.70 um), so the flops fill half of
 their rows and the logic that they feed can sit between them. A register file
 entry gets three flop widths (4.05 um). Its write muxes and read trees are the
-densest logic of the block, and with slots of two widths the column overflowed
-the horizontal layers in global routing, even with the reduced reserves of
-``grt.tcl``. With three widths it routes with no overflow at those reserves.
+densest logic of the block. With slots of two widths the column overflowed
+the horizontal layers in global routing: at the platform's reserve of 0.25 it
+had not cleared after 10 iterations, and with no reserve on M2, M4 and M6 it took 27 congestion
+iterations (25 minutes). With three widths the placement routes globally with
+no overflow in 5.8 minutes, with 0.1 kept on M2 and M3.
 
 .. list-table::
    :header-rows: 1
@@ -905,7 +907,7 @@ Power grid
      - vertical, also over every SRAM
      - 0.12 um
      - 0.072 um
-     - 5.4 um
+     - 5.4 um (2.7 um over the SRAMs)
    * - M6
      - horizontal
      - 0.288 um
@@ -920,81 +922,87 @@ Power grid
      - horizontal
      - 1.6 um
      - 1.6 um
-     - 21.6 um
+     - 10.8 um
    * - M9
      - vertical, the block's supply pins
      - 1.6 um
      - 1.6 um
-     - 21.6 um
+     - 10.8 um
 
 Every pitch is a multiple of 5.4 um, ten row pairs, so the via stacks of all
 layers meet at the same crossings. M5 joins the rails through M2 to M5 stacks
-and the SRAMs' M4 supply stripes through the SRAM grid. Between M6 and M7 the
+and the SRAMs' M4 supply stripes through the SRAM grid, which has M5 straps of
+its own at half the core pitch and joins them to M6. Between M6 and M7 the
 cuts (32 nm) are set 78 nm apart, since the kit's rules want 45 nm between V6
 cuts and pdngen packs them at 34 nm. Between M8 and M9 they are set 114 nm
-apart, the pitch that the kit's layout checks accept.
+apart, the pitch that the kit's layout checks accept. No signal routes above
+M7, so M8 and M9 follow the M7 pitch at no cost to routing.
 
-The static drop was estimated on the placement with OpenROAD's analysis, fed
-from the M9 pins, M8 and M9 at 8.4 and 8.9 mohm/um, and a vectorless power at
-TT with an input activity of 0.2. That power is 315 mW (25 mW of it in the
-SRAMs), which gives a worst drop of 12.9% on VDD and 12.0% on VSS. The drop
-scales with the current, so the grid meets the 2% limit up to about 49 mW.
-The vectorless figure overstates the workload's power, which the bench's
-activity will give. The worst drop is local, where the rails end at the SRAM
-keep-outs, so denser M5 and M6 straps there come first if the workload's power
-is above that.
+Each SRAM draws several times the current density of the logic around it
+(an iter SRAM about 5.2 mW in 361 um2, 14 uW/um2 against about 1.6 for the
+logic), so the SRAMs set the worst drop. ``check_ir.tcl`` estimates the static
+drop at TT, fed from the M9 pins, with M8 and M9 at 10 mohm a square. With the
+activity of a gate-level run of the bench's workload on the trial-tree
+database (88 mW, plus the 25 mW that the limits add for the SRAMs) the old
+grid (M8 and M9 at 21.6 um, no SRAM straps) dropped 2.33% on VDD and 2.43% on
+VSS at u_iter_sram0. This grid drops 1.40% and 1.35% on the same database.
+A vectorless estimate with an input activity of 0.1 (282 mW) gives up to 11%
+in small clusters of XOR gates, whose toggle rates it overstates about a
+hundredfold; it is not used to size the grid.
 
 Clock
 ~~~~~
 
 clk_core enters on M5 at the south edge, 18 um from the southwest corner, and
-runs on a trunk of BUFx16f buffers, placed by ``clock_trunk.tcl`` every 55 um
-under a double-width, double-spacing rule. The trunk climbs the west pin
-channel from its south end to the middle of the stream gap, then runs east to a
-tap over the register file column at the middle of the bit slices: 210 um and
-five buffers. The tree builder works below the tap and below each of the 242
-clock gates, with buffers from BUFx4 to BUFx12f, and clock wires are estimated
-at M5's resistance (19 mohm/um, against the platform's 51 for clock nets).
-The tree builder clones a clock gate whose sinks lie far apart, and below our
-own roots it leaves the clone's clock pin open, so ``post_cts.tcl`` joins that
-pin to its original's clock net.
+runs on a trunk of four SLVT BUFx16f buffers, one every 70 um, placed by
+``clock_trunk.tcl`` under a double-width, double-spacing rule, to a tap over
+the register file column (125 ps). While the tree is built the clock is
+defined at the tap, so the tree builder works from the tap through the clock
+gates, with SLVT buffers from BUFx4 to BUFx12f, and balances gated against
+free-running registers with its delay buffers. Gates whose registers spread
+over a wide area (the lanes', the stream units' and the reciprocal's) are
+copied by location, so that each copy clocks at most 120 registers (54
+copies). Clock wires are estimated at M5's resistance (19 mohm/um, against
+the platform's 51 for clock nets).
 
-.. list-table:: Depth plan and trial trees at SS, 5% late derate
+The SRAM clock pins are taken off the clock before the tree is built, since
+the tree builder would put them on a macro tree of their own, ahead of the
+registers. ``post_cts.tcl`` hangs each SRAM on the register tree through a
+buffer of its own, one level above the nearest free-running leaf, joins the
+clock pins of gate copies to their original's clock net, removes delay buffers
+that lengthen the tree without being needed for balance (``cts_balance.tcl``),
+reads the SDC again with the tree in place, and repairs setup in rounds within
+a time budget and then hold at both corners.
+
+.. list-table:: Clock tree after repair, placement parasitics
    :header-rows: 1
 
    * - Figure
-     - Plan
-     - Trunk and tap
-     - Stock tree from the pin
-   * - clk_core pin to tap (5 buffers, 210 um)
-     - 100 ps
-     - 158 ps
-     -
-   * - tap to register and SRAM clock pins
-     - 200 ps
-     - 200 to 510 ps
-     -
+     - Limit
+     - SS
+     - FF
    * - insertion delay, longest
-     - 315 ps (limit 350)
-     - 668 ps
-     - 554 ps
-   * - skew
+     - 350 ps
+     - 403.6 ps
+     - 277.1 ps
+   * - skew (registers only)
      - 80 ps
-     - 310 ps
-     - 155 ps
+     - 56.9 ps (48.7 ps)
+     - 40.8 ps (32.5 ps)
    * - port registers, farthest from the mean
      - 44 ps
-     - 165 ps
-     - 81 ps
+     - 18.0 ps
+     - 14.6 ps
 
-Both trial trees were built on the same placement of the full RTL, without
-timing repair. Neither meets the plan. The trunk costs 32 ps a stage instead of
-20, and below the tap the tree builder balances each of the 242 gated nets on
-its own, so gated registers land up to 310 ps after free ones, as the Kimball-PRC
-design review found (R9). The stock tree, built from the pin through the gates,
-balances better but is as deep. The next round puts the free-running registers
-behind matched buffer stages, hangs the SRAM clock pins on the register tree
-after it is built, and reviews the number of clock gates with the RTL.
+The figures are those of run signoff-1 (``clock_report.tcl`` on its
+``4_cts.odb``, one corner loaded per session). Insertion misses its limit:
+the free-running registers that get no padding still arrive at about 380 ps,
+125 ps of trunk and about 255 ps below the tap, where the tree builder's
+binary tree has about seven levels for 21,000 registers spread over the core.
+The plan's 350 ps assumed 8,300 flops in a core of about 170 x 136 um; here
+the farthest register is about 400 um of wire from the corner pin. A
+hand-built upper tree, or a clock pin nearer the middle of the south edge,
+is the next step.
 
 Insertion delay is the latency from the clk_core pin, after the outside
 driving cell, to every register and SRAM clock pin, late and derated, as
