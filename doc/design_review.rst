@@ -87,16 +87,20 @@ Plan review
      - Gated registers arrive about 60 ps after free ones below a pre-placed
        trunk, so skew and the port-register spread fail.
      - high
-     - Every register group sits at the same depth below the tap; free
-       groups get a matched buffer stage.
-     - trial clock tree run (runs/ record); open until recorded
+     - Every register group sits at the same depth below the tap: the tree
+       is built from the tap through the clock gates, and the tree builder's
+       delay buffers match the free groups to the gated ones.
+     - run signoff-1: skew 56.9 ps at SS and 40.8 ps at FF, port registers
+       within 18.0 ps of the mean (clock_report.tcl)
    * - R10
      - Trunk, tree, derate and the outside driver add up to 361 to 380 ps
        against 350.
      - high
      - Insertion delay is measured from the clk_core pin, outside driver
        excluded, budgeted at 315 ps.
-     - trial clock tree run (runs/ record); open until recorded
+     - open: run signoff-1 measures 403.6 ps at SS (277.1 ps at FF); at
+       the synthesized size the farthest register is about 400 um of wire
+       from the pin
    * - R11
      - An iter SRAM turned R90 gets vertical M4 supply stripes that no M5
        strap can join.
@@ -216,8 +220,10 @@ These were found by running the model and the RTL, and are not fixed yet.
      - medium
      - open. The interface states what -32 means, and the clamp status does
        not flag it.
-   * - The subband takes 24,770 cycles at 3 lanes against 16,000. About
-       6,000 cycles are scalar commands that run one at a time.
+   * - The subband takes 24,764 cycles at 3 lanes against 16,000. About
+       6,000 cycles are scalar commands that run one at a time, and the
+       factorization and back substitution (about 10,900 cycles) are bound
+       by the lane latency.
      - high
      - open. A scalar unit that accepts a command every cycle with
        dependency tracking is the planned fix.
@@ -230,3 +236,67 @@ These were found by running the model and the RTL, and are not fixed yet.
      - low
      - open. Either the sequencer uses the scalar unit's compare or the
        operation is removed.
+   * - Placed setup at SS misses by 253 ps after the clock tree's repair
+       (74723be), mostly on sequencer paths that cross the die through
+       placement buffers, although the synthesized netlist is within 49 ps.
+     - high
+     - open. The sequencer, the scalar unit and the reciprocal need to sit
+       together, and the long control paths need a register at each end.
+   * - Scan chains are stitched by location before the clock tree, so a
+       hop between two flops on different clock leaves has no logic to
+       absorb their skew. In signoff-1, 5,881 of the 7,965 hold buffers drive
+       a scan-in pin directly and 1,299 more feed other hold buffers.
+     - medium
+     - open. Restitching the chains by clock leaf after the tree, or a
+       lockup element between leaves, would save most of them.
+
+Mutant survivors
+----------------
+
+The last mutant run (RTL of 6c77476 with the sequencer edits of 74723be)
+caught 24 of 30 mutants over all modules and 15 of 20 in control logic. Each
+survivor was emulated in a scratch copy of the RTL and run through all twelve
+bench runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Survivor
+     - Why no bench run shows it
+   * - prc_scalar CMPLE flag
+     - The flag is not connected in prc, so no port can show it.
+   * - Enable latch of a factor entry's clock gate
+     - The register then loads l_65 every cycle; it holds until the next
+       SOLVE's first pivot, after back substitution has read it. Only a high
+       scan_en in functional mode would show it.
+   * - lane_t_valid stuck at 1
+     - It adds only zero T entries (exponent -128), which never win the
+       maximum, and the lane's last held result, which before every T sweep
+       is a B write.
+   * - A pair_cf candidate test
+     - The minor part's test at candidate 0 needs c_k's major part negative
+       and within 128 ulp of a power of two; c_k keeps the phase of T_kk,
+       which stays real and positive up to rounding. No directed case was
+       found.
+   * - Lane SF saturation at exponent 511
+     - Lane results never exceed an exponent of about 287.
+   * - A round_re prefix node of lane 0
+     - Emulated nodes at or above bit 16 of a candidate survive every run,
+       because those bits are dropped from the 16-bit result.
+   * - shared_i (control)
+     - A stalled register file sweep with descriptor stage 2 active never
+       occurs; the sweep-start interlocks prevent it.
+   * - config_count reset (control)
+     - The register is reloaded from the buffer's copy before every use.
+   * - wb_scalar (control)
+     - Only lane 0 ever closes a scalar-port result.
+   * - product_live_direct of lane 2 (control)
+     - A zero operand counted as live adds nothing unless its scale beats
+       every live term, which no case reached.
+   * - out_even of lane 0 (control)
+     - Lane 0 always wins the output port.
+
+The cases weak_users, orthogonal and small_parts were added for the
+survivors that the ports can show (power_live, a reciprocal carry bit and
+the narrowing carry).

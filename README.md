@@ -8,32 +8,35 @@ zero-forcing, runs a configured number of WMMSE iterations (default 4, with
 precoder. It is built as one flat hard macro, `prc`, in ASAP7 at 1.125 GHz
 (889 ps), with eight SRAMs.
 
-![placed prc](runs/place-2/placed-small.png)
+![placed prc](runs/place-5/placed-small.png)
 
-Placement place-2 (LANES = 3): SRAMs in blue, the scripted bit-slice
+Placement place-5 (LANES = 3): SRAMs in blue, the scripted bit-slice
 columns of the lanes and the register file in red.
 
-The design is not signed off. It has been taken through placement and a
-trial clock tree; routing, GDS and the whole sign-off run come next.
+The design is not signed off. It has been taken through the clock tree and
+global routing (run signoff-1); detailed routing, GDS and the whole sign-off
+run are open.
 
 ## Targets
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Subband throughput at defaults | 16,000 cycles | 24,770 at LANES = 3 (22,050 at 4, 22,188 at 5) | bench workload, 993c7c9 |
+| Subband throughput at defaults | 16,000 cycles | 24,764 at LANES = 3 (22,050 at 4 and 22,188 at 5 before the timing rework) | bench workload, 74723be; 993c7c9 |
 | Fixed-point sum rate against double precision | within 3% | within 0.01% at 0, 10, 20 and 30 dB, 1,230 channels | model acceptance, 9cc547e |
 | Reciprocal | 24 bits after one Newton step | within 0.645 ulp over every mantissa | tests/test_recip.py, 9cc547e |
 | Pivot recurrence | 14 cycles | 13 cycles, held by an RTL assertion | bench, 993c7c9 |
-| Cells | about 50,000 planned | 97,335 at LANES = 3 (yosys, before scan and buffering); 144,340 at LANES = 4 in the flow's synthesis | timing-1, 993c7c9; place-1, 28050c7 |
-| Setup at SS, 5% OCV, 25 ps uncertainty | WNS no worse than -45 ps after placement | -522 ps in global placement at LANES = 3 after pipelining (-1,188 before) | place-3, 993c7c9; place-2, 28050c7 |
-| Clock insertion delay | 350 ps | 668 ps with the trunk, 554 ps with a stock tree (flow/scripts/clock_report.tcl) | trial trees on the LANES = 3 placement of 2b68355 |
-| Clock skew | 80 ps | 310 ps with the trunk, 155 ps stock | same trial trees |
-| Port registers around the mean arrival | 44 ps | 165 ps with the trunk, 81 ps stock | same trial trees |
-| Utilization and band density | 52% at floorplan, each band at most 60% of its free area | 57.5% after placement; bands 39.7%, 57.5%, 42.3% | place-2, 28050c7 |
-| SLVT share | 25% of cells | 0.8% (1,131 cells) after placement | placement of 2b68355 |
-| Static IR drop | 2% per rail | estimate only: 12.9% on VDD and 12.0% on VSS at a vectorless 315 mW (TT, activity 0.2), not the workload's power | LANES = 3 placement of 2b68355, see the specification, Power grid |
-| Bench, coverage | every run passes, 90% lines and branches | 12 of 12 runs; 98.0% lines, 96.0% branches | signoff --only bench,coverage, 993c7c9 |
-| Mutants | 26 of 30, 14 of 20 in control | 23 of 30 | signoff --only mutants, 993c7c9 |
+| Cells | about 50,000 planned (sign-off's ceiling 150,000 logic cells in the synthesized netlist) | 134,059 after synthesis; 163,708 standard cells after the clock tree | signoff-1, 6c77476 |
+| Setup at SS, 5% OCV, 25 ps uncertainty | WNS no worse than -45 ps | -253 ps after the clock tree's repair (-393 ps placed, before repair); -294 ps on 6c77476; -49 ps on the synthesized netlist without wires | place-6, 74723be; signoff-1, 6c77476 |
+| Clock insertion delay | 350 ps | 403.6 ps at SS, 277.1 ps at FF | signoff-1, 17c9c1d |
+| Clock skew | 80 ps | 56.9 ps at SS, 40.8 ps at FF | signoff-1, 17c9c1d |
+| Port registers around the mean arrival | 44 ps | 18.0 ps at SS, 14.6 ps at FF | signoff-1, 17c9c1d |
+| Utilization and band density | 52% at floorplan, each band at most 60% of its free area | 55.9% after placement; bands 41.3%, 54.4%, 51.4% | place-6, 74723be |
+| SLVT share | 25% of cells | 6.2% after the clock tree (check_vt.tcl) | signoff-1, 17c9c1d |
+| Static IR drop | 2% per rail | estimate 1.40% on VDD and 1.35% on VSS at the workload's 88 mW plus 25 mW for the SRAMs (check_ir.tcl); sign-off's own figure needs a routed database | trial-tree database of 12d11af, grid of 534f7e7 |
+| Bench, coverage | every run passes, 90% lines and branches | 12 of 12 runs; 98.1% lines, 96.2% branches | signoff --only bench,coverage, 6c77476 |
+| Mutants | 26 of 30, 14 of 20 in control | 24 of 30, 15 of 20 in control | signoff --only mutants, 6c77476 with the sequencer edits of 74723be |
+| Scan | 8 chains balanced within one flop | 2,673 or 2,674 flops a chain; every chain shifts (SCAN PASS) | place-6 (chains); tests/scan on place-3 |
+| Reset | no control output unknown after reset | XPROP PASS, 7,592 cycles | tests/xprop, 74723be |
 
 The run records are in runs/ (runs.csv and one .rst for each deciding run).
 
