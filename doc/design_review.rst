@@ -249,6 +249,18 @@ These were found by running the model and the RTL, and are not fixed yet.
      - medium
      - open. Restitching the chains by clock leaf after the tree, or a
        lockup element between leaves, would save most of them.
+   * - Sign-off's rtl check cannot pair the final netlist with the RTL:
+       Yosys widens arrays into memories and rebuilds their flops under new
+       word numbers, merges list_pc into the command-list table and
+       re-encodes three state machines (6,620 of 21,546 registers unmatched
+       on 6c77476). The equiv check against the synthesized netlist passes.
+     - medium
+     - open. Mapping arrays to flops before optimization and keeping the
+       state encodings leaves 2 registers (header_copy's type-byte bits,
+       which synthesis ties to 1) but costs 170 ps of slack without wires,
+       half of it in the step table. Registering the step table's output
+       explicitly and storing only the changing header bits in
+       prc_stream_out are the RTL changes that remain.
 
 Mutant survivors
 ----------------

@@ -58,36 +58,49 @@ The run records are in runs/ (runs.csv and one .rst for each deciding run).
 The project needs these installed tools: `signoff` (the sign-off command,
 required: only its SIGNOFF PASS signs the block off), OpenROAD with
 OpenROAD-flow-scripts and the ASAP7 platform in `$FLOW_HOME`, Yosys with
-read_slang, Verilator 5, Python 3.11 with NumPy, and pytest (installed by
-`.ci/run`).
+read_slang, Verilator 5, Icarus Verilog, Python 3.11 with NumPy, and pytest
+(installed by `.ci/run`).
 
 ## Test
 
     make ci
 
-runs the model and reciprocal tests, the unit bench of the scalar unit,
-`signoff run signoff/prc.toml --only lock,design,bench,mutants`, the flow
-through placement with its own checks, and `signoff run --early` on the
-placed database.
+runs the model and reciprocal tests, the unit bench of the reciprocal and
+the scalar unit, the four-state reset run (`make test-xprop`),
+`signoff run signoff/prc.toml --only lock,design,bench,coverage,mutants`,
+the flow through placement with its own checks, and `signoff run --early`
+on the placed database.
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make checks`,
-`make cts`, `make clock-report`, `make layout-image` (see `make help`).
-`build/` holds every result; link it to a cache folder if you like.
+The flow's stages are make targets: `synth`, `floorplan`, `place`, `cts`,
+`grt`, `route`, `finish` (GDS), `eco` and `views`; `make signoff` builds
+the block to GDS and its views and then runs the whole sign-off and the own
+checks of the routed database (`make own-checks DB=...`: scan flush through
+every chain, SLVT share, bands and bit-slice slots). `make clock-report`
+measures the tree at SS and FF. See `make help`. `build/` holds every
+result; link it to a cache folder if you like.
+
+Detailed routing of the full block needs about 39 GB of memory at 12
+threads (signoff-1), so it cannot share a 48 GB machine with a second
+routing run.
 
 ## Status
 
 Done: the specification, the model and its acceptance, the full RTL of
-every unit, the testbench (twelve runs, bit-exact against the model's cases,
-also at 4 and 5 lanes in a scratch build), constraints for both modes, and
-the flow through placement with its checks.
+every unit, the testbench (twelve runs, bit-exact against the model's
+cases), constraints for both modes, the flow through the clock tree and
+global routing, the stages after it (detailed routing, fill, GDS, ECO,
+views), and the own checks (scan flush, four-state reset, clock tree at
+both corners, SLVT share, bands, bit-slice slots, static drop).
 
-Open items are listed with their figures in `signoff/pending`. The main ones
-are the subband throughput (24,770 cycles against 16,000), placed timing
-(about 0.7 to 1.1 ns short), the clock tree, the mutant score, the cell
-count (about twice the plan's estimate, so the core grew to 244 x 195 um)
-and a loss of rate on singular channels (see doc/design_review.rst).
-Routing, GDS, the whole sign-off run, scan shift simulation and the
-four-state reset simulation have not been run yet.
+Open items are listed with their figures in `signoff/pending`, and the
+design's known weaknesses in doc/design_review.rst. The main ones are the
+subband throughput (24,764 cycles against 16,000), placed setup (-253 ps
+after the clock tree's repair against -45 ps), the clock insertion delay
+(403.6 ps against 350 ps), the mutant score (24 of 30), sign-off's rtl
+check, which cannot yet pair the netlist's registers with the RTL, and a
+loss of rate on singular channels. The whole sign-off run has not been made,
+and the RTL is not frozen: the runs still call for RTL changes (placed setup,
+the rtl check).
 
 There is one level and no hierarchy, so flat timing across levels does not
 apply.
