@@ -696,19 +696,20 @@ since the scan swap comes right after the floorplan is made. The eight SRAMs tak
 6 x 16.72 x 42.0 + 2 x 16.72 x 21.6 = 4,936 um2. The core must hold both at 52%
 utilization, 1.25 wide to 1 tall:
 
-- cells: 18,166 um2 (130,160 cells, 21,078 of them flops), SRAMs 4,936 um2
-- core area: (18,166 + 4,936) / 0.52 = 44,427 um2
-- height: sqrt(44,427 / 1.25) = 188.53 um, rounded up to whole row pairs
-  (0.54 um) to 189.00 um
-- width: 1.25 x 189.00 = 236.25 um, a whole number of sites (0.054 um)
+- cells: 18,667 um2 (134,306 cells, 21,386 of them flops), SRAMs 4,936 um2
+- core area: (18,667 + 4,936) / 0.52 = 45,390 um2
+- height: sqrt(45,390 / 1.25) = 190.56 um, rounded up to whole row pairs
+  (0.54 um) to 190.62 um
+- width: 1.25 x 190.62 = 238.28 um, rounded up to a whole number of sites
+  (0.054 um) to 238.30 um
 
 The die adds a margin of 2.16 um (8 rows, 40 sites) on every side, which is the
 2 um SRAM keep-out rounded up to the row and site grid. An SRAM flush with the
-core edge then keeps its keep-out inside the die. The die is 240.57 x 193.32 um.
+core edge then keeps its keep-out inside the die. The die is 242.62 x 194.94 um.
 
-Note that the synthesized size is far above the estimate of the unit table: 130,000 cells and
-18,200 um2 at 3 lanes against about 50,000 cells and 7,000 um2 at 4, mostly
-from 21,100 flops against 8,300 (the lanes' delay lines and the register file's vectors). The
+Note that the synthesized size is far above the estimate of the unit table: 134,000 cells and
+18,700 um2 at 3 lanes against about 50,000 cells and 7,000 um2 at 4, mostly
+from 21,400 flops against 8,300 (the lanes' delay lines and the register file's vectors). The
 outline follows the netlist, so the die grows with it.
 
 Bands
@@ -729,26 +730,26 @@ Coordinates below are in um from the core's lower-left corner.
      - chan SRAMs 0 and 1 flush with the west edge (MY), chan SRAMs 2 and 3
        at x 34.02 (R0), with a 17.3 um pin channel between the columns; the
        stream input logic in the gap between the north and south SRAMs
-     - 6,494 um2
-     - 48.8%
+     - 6,580 um2
+     - 41.3%
    * - Center
-     - 52.72 to 217.53
+     - 52.72 to 219.58
      - the bit-sliced lanes and register file, the reciprocal, scalar unit
        and sequencer; iter SRAM 0 at the north edge and 1 at the south edge
-     - 30,167 um2
-     - 53.6%
+     - 30,825 um2
+     - 54.4%
    * - East
-     - 217.53 to 236.25
+     - 219.58 to 238.30
      - out SRAMs 0 and 1 flush with the east edge (R0), the stream output
        logic between them
-     - 1,890 um2
-     - 49.9%
+     - 1,921 um2
+     - 51.4%
 
 The west band ends 2 um (one keep-out) east of the inner channel SRAMs
 (34.00 + 16.72 + 2), and the east band starts one keep-out west of the out
-SRAMs (236.25 - 16.72 - 2). A band's free area is its area less the SRAMs and
+SRAMs (238.30 - 16.72 - 2). A band's free area is its area less the SRAMs and
 their keep-outs. The floorplan check holds each band at or under 60% of its
-free area, because the block's average (56.5% after placement, with port, repair
+free area, because the block's average (55.9% after placement, with port, repair
 and scan buffers) hides the local density that routing sees.
 
 The pin channel is 17.28 um wide (17.30 after rounding to sites): two
@@ -770,23 +771,23 @@ SRAMs
      - Pins face
    * - u_chan_sram0, u_chan_sram1
      - MY
-     - (0, 146.98), (0, 0)
+     - (0, 148.61), (0, 0)
      - east, into the pin channel
    * - u_chan_sram2, u_chan_sram3
      - R0
-     - (34.02, 146.98), (34.02, 0)
+     - (34.02, 148.61), (34.02, 0)
      - west, into the pin channel
    * - u_iter_sram0
      - MY
-     - (90.77, 167.38), east edge 2 um west of the register file column
+     - (78.95, 169.01), east edge 2 um west of the register file column
      - east, to the register file
    * - u_iter_sram1
      - R0
-     - (162.76, 0), west edge 2 um east of the register file column
+     - (176.63, 0), west edge 2 um east of the register file column
      - west, to the register file
    * - u_out_sram0, u_out_sram1
      - R0
-     - (219.51, 146.98), (219.51, 0)
+     - (221.56, 148.61), (221.56, 0)
      - west, to the output logic
 
 Every SRAM is R0 or MY, never rotated, because its supply pins are horizontal
@@ -808,8 +809,8 @@ and west.
 
 The slices span the center band between the iter SRAMs and their keep-outs:
 they start 23.76 um above the core's south edge (21.6 + 2 um, rounded up to
-88 rows), and 40 slices must fit below 189.00 - 23.6 = 165.40 um. That gives
-(165.40 - 23.76) / 40 = 3.54 um, rounded down to 13 rows (3.51 um) a slice.
+88 rows), and 40 slices must fit below 190.62 - 23.6 = 167.02 um. That gives
+(167.02 - 23.76) / 40 = 3.58 um, rounded down to 13 rows (3.51 um) a slice.
 Within a slice the registers of a column are spread over the 13 rows. A lane
 register gets a slot of two flop widths (2.70 um), so the flops fill half of
 their rows and the logic that they feed can sit between them. A register file
@@ -837,7 +838,7 @@ no overflow in 5.8 minutes, with 0.1 kept on M2 and M3.
      - 236
      - 19
      - 77.0 um
-     - middle of the center band (135.13)
+     - middle of the center band (136.15)
    * - lane 2 to LANES - 1
      - 30 each
      - 3
@@ -847,7 +848,7 @@ no overflow in 5.8 minutes, with 0.1 kept on M2 and M3.
 
 A slot that falls on a tap cell moves to the nearest free sites of its row, and
 that legal place is the slot that the bit-slice check holds the register to
-(within two sites, bit order intact). The current placement has 12,222
+(within two sites, bit order intact). The current placement (place-6) has 12,462
 scripted flops, all on their slots.
 
 Pins
@@ -863,12 +864,12 @@ Pins
    * - Channel stream
      - chan_data[63:0], chan_valid, chan_ready, chan_last
      - west, M4
-     - y 46.16 to 147.16, between the channel SRAMs, 1.51 um apart, bus
+     - y 46.91 to 148.00 (pin centres), between the channel SRAMs, 1.53 um apart, bus
        order from the south with the handshake in the middle
    * - Precoder stream
      - prec_data[63:0], prec_valid, prec_ready, prec_last
      - east, M4
-     - y 46.16 to 147.16, between the out SRAMs, as on the west edge
+     - y 46.91 to 148.00, between the out SRAMs, as on the west edge
    * - Clock
      - clk_core
      - south, M5
@@ -880,12 +881,12 @@ Pins
    * - Scan enable and slot
      - scan_en, slot_strobe, slot_done, slot_error
      - south, M5
-     - x 135.29 to 139.29, below the register file column
+     - x 136.81 to 139.79, below the register file column
    * - Scan chains
      - scan_in[i], scan_out[i]
      - south, M5
      - one pair 1 um either side of the middle of strip i, the core cut into
-       eight strips of 29.53 um
+       eight strips of 29.79 um
 
 Power grid
 ~~~~~~~~~~
@@ -1018,5 +1019,5 @@ After global placement ``scan_stitch.tcl`` orders the scan flops by location
 into 8 chains: the flops are cut into eight strips of equal count from west to
 east, and each chain climbs the western half of its strip and returns down the
 eastern half in bands of four rows, so both of its ports sit on the south edge
-under the strip. The chains hold 2,634 or 2,635 flops each (21,078 in all),
+under the strip. The chains hold 2,673 or 2,674 flops each (21,386 in all),
 every scan port has its own buffer, and no chain ends on a synchronizer flop.
