@@ -13,9 +13,10 @@ precoder. It is built as one flat hard macro, `prc`, in ASAP7 at 1.125 GHz
 Placement place-5 (LANES = 3): SRAMs in blue, the scripted bit-slice
 columns of the lanes and the register file in red.
 
-The design is not signed off. It has been taken through the clock tree and
-global routing (run signoff-1); detailed routing, GDS and the whole sign-off
-run are open.
+The design is not signed off. It has been taken through the clock tree,
+global routing and the first iteration of detailed routing (run signoff-1,
+159,220 violations, stopped there); a routed database, GDS and the whole
+sign-off run are open.
 
 ## Targets
 
@@ -79,9 +80,9 @@ every chain, SLVT share, bands and bit-slice slots). `make clock-report`
 measures the tree at SS and FF. See `make help`. `build/` holds every
 result; link it to a cache folder if you like.
 
-Detailed routing of the full block needs about 39 GB of memory at 12
-threads (signoff-1), so it cannot share a 48 GB machine with a second
-routing run.
+Detailed routing of the full block grew to about 48 GB in its first
+iteration at 12 threads (signoff-1), more than a 47 GB machine holds without
+swap; it cannot share the machine with another large run.
 
 ## Status
 
