@@ -110,8 +110,8 @@ and M4. Three causes are known, and each is for the next run:
 - global routing keeps no reserve on M2, M4 and M6, so the detailed router
   starts from tracks that are already full where the column is dense.
 
-The picture of the tree's database (clock gates in green) shows a fourth:
-the register file's clock gates and their copies sit in three horizontal
+The picture of the tree's database (clock gates and tree buffers in green)
+shows a fourth: the register file's clock cells sit in three horizontal
 bands across the column, where they add to the horizontal demand of the
 slices that they cross. Where the hot gcells of iteration 0 lie against these
 bands was not measured.
