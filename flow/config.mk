@@ -90,6 +90,11 @@ export PRC_GRT_REPAIR_TNS ?= 1
 export PRC_GRT_REPAIR_PASSES ?= 5
 export PRE_DETAIL_ROUTE_TCL = $(PRC_FLOW_DIR)/scripts/route.tcl
 
+# Each antenna round after detailed routing reruns the router over the whole
+# block, about as long as its first iteration here, so one round is allowed
+# and the rest is left to the ECO stage.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
+
 # Stage inputs that the stock rules do not track
 FLOW_VARIANT ?= base
 PRC_RESULTS := $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
@@ -98,7 +103,7 @@ $(PRC_RESULTS)/2_1_floorplan.odb: $(PRE_FLOORPLAN_TCL) $(FOOTPRINT_TCL) $(POST_F
 $(PRC_RESULTS)/2_2_floorplan_macro.odb: $(PRC_FLOW_DIR)/scripts/plan.tcl
 $(PRC_RESULTS)/3_3_place_gp.odb: $(PRE_GLOBAL_PLACE_TCL) $(POST_GLOBAL_PLACE_TCL)
 $(PRC_RESULTS)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)
-$(PRC_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(PRC_SDC)
+$(PRC_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(PRC_SDC) $(PRC_FLOW_DIR)/scripts/scan_restitch.tcl $(PRC_FLOW_DIR)/scripts/cts_balance.tcl
 
 # Finishing
 # Decap and fill go in before detailed routing (route.tcl), so the stock fill

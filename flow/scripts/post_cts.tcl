@@ -144,6 +144,8 @@ foreach entry $sram_buffers {
     $name [$buffer getName] [$best getName] [expr {[net_arrival $best] + $stage}] $mean]
 }
 
+source $::env(PRC_FLOW_DIR)/scripts/scan_restitch.tcl
+
 # Supply pins of the tree's buffers. Parasitics are estimated after it, since
 # repair refuses to start on nets that changed since the last estimate.
 global_connect
