@@ -101,7 +101,7 @@ PRC_RESULTS := $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIAN
 $(PRC_RESULTS)/1_2_yosys.v: $(SYNTH_SCRIPT)
 $(PRC_RESULTS)/2_1_floorplan.odb: $(PRE_FLOORPLAN_TCL) $(FOOTPRINT_TCL) $(POST_FLOORPLAN_TCL) $(PRC_FLOW_DIR)/scripts/plan.tcl
 $(PRC_RESULTS)/2_2_floorplan_macro.odb: $(PRC_FLOW_DIR)/scripts/plan.tcl
-$(PRC_RESULTS)/3_3_place_gp.odb: $(PRE_GLOBAL_PLACE_TCL) $(POST_GLOBAL_PLACE_TCL)
+$(PRC_RESULTS)/3_3_place_gp.odb: $(PRE_GLOBAL_PLACE_TCL) $(POST_GLOBAL_PLACE_TCL) $(PRC_FLOW_DIR)/scripts/regions.tcl
 $(PRC_RESULTS)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)
 $(PRC_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(PRC_SDC) $(PRC_FLOW_DIR)/scripts/scan_restitch.tcl $(PRC_FLOW_DIR)/scripts/cts_balance.tcl
 

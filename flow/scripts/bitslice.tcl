@@ -97,3 +97,4 @@ dict for {column registers} $column_registers {
 }
 close $slots
 utl::info FLW 933 "Bit-slice placement: $placed registers fixed."
+source $::env(PRC_FLOW_DIR)/scripts/regions.tcl

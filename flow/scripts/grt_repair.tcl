@@ -30,7 +30,7 @@ while {[clock seconds] < $budget} {
   repair_timing -setup -setup_margin 0 -repair_tns $::env(PRC_GRT_REPAIR_TNS) \
     -max_passes $::env(PRC_GRT_REPAIR_PASSES) -skip_last_gasp
   set slack [sta::worst_slack -max]
-  utl::info FLW 960 [format "Setup round at global route: worst slack %.1f ps." $slack]
+  utl::info FLW 965 [format "Setup round at global route: worst slack %.1f ps." $slack]
   if {$slack <= $worst + 1.0} {
     break
   }

@@ -66,7 +66,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set in_buffer [$block findInst scan_in_buffer_$chain]
   set out_name scan_out_buffer_$chain
   if {$in_buffer eq "NULL" || [$block findInst $out_name] eq "NULL"} {
-    utl::error FLW 960 "Scan chain $chain has lost its port buffers."
+    utl::error FLW 963 "Scan chain $chain has lost its port buffers."
   }
 
   # Chain as stitched
@@ -75,7 +75,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   while 1 {
     set next [scan_next $net $out_name]
     if {[llength $next] != 1} {
-      utl::error FLW 961 "Scan chain $chain forks or breaks after [llength $flops] flops ([llength $next] scan loads)."
+      utl::error FLW 964 "Scan chain $chain forks or breaks after [llength $flops] flops ([llength $next] scan loads)."
     }
     set inst [lindex $next 0]
     if {[$inst getName] eq $out_name} {

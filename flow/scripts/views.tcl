@@ -40,7 +40,7 @@ if {$kind eq "sdc"} {
   close $file
   set count [regsub -all {(set_driving_cell[^\n]*)\[all_inputs\]} $text {\1[all_inputs -no_clocks]} text]
   if {$count == 0 || [regexp {set_driving_cell[^\n]*(\[all_inputs\]|clk_core)} $text]} {
-    utl::error FLW 970 "Can't leave the clock out of the driving cells in $sdc."
+    utl::error FLW 975 "Can't leave the clock out of the driving cells in $sdc."
   }
   set model_sdc $::env(OBJECTS_DIR)/views_$mode.sdc
   set file [open $model_sdc w]
