@@ -1,6 +1,9 @@
 include = "signoff/prc.limits.toml"
 design = "design.json"
 
+# At about 160,000 cells the decks, gate simulation and extraction run long
+patience = 4
+
 [files]
 synth = "build/prc/synth.v"
 odb = "build/prc/results/asap7/prc/base/6_final.odb"
