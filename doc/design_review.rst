@@ -265,10 +265,10 @@ These were found by running the model and the RTL, and are not fixed yet.
 Mutant survivors
 ----------------
 
-The last mutant run (RTL of 6c77476 with the sequencer edits of 74723be)
-caught 24 of 30 mutants over all modules and 15 of 20 in control logic. Each
-survivor was emulated in a scratch copy of the RTL and run through all twelve
-bench runs.
+The last mutant run (RTL of 4b3cf14) caught 25 of 30 mutants over all
+modules and 15 of 20 in control logic, against bars of 26 and 14. The
+all-module figure is still one short. Each survivor below was traced to the
+node that the draw changes and checked against the model.
 
 .. list-table::
    :header-rows: 1
@@ -276,26 +276,30 @@ bench runs.
 
    * - Survivor
      - Why no bench run shows it
-   * - prc_scalar CMPLE flag
-     - The flag is not connected in prc, so no port can show it.
+   * - less_equal of prc_scalar (positive operand branch inverted)
+     - It feeds only the CMPLE flag and the MAX result, and the sequencer
+       issues neither command; its own comparisons use sf_less_equal.
    * - Enable latch of a factor entry's clock gate
      - The register then loads l_65 every cycle; it holds until the next
        SOLVE's first pivot, after back substitution has read it. Only a high
        scan_en in functional mode would show it.
    * - lane_t_valid stuck at 1
-     - It adds only zero T entries (exponent -128), which never win the
-       maximum, and the lane's last held result, which before every T sweep
-       is a B write.
-   * - A pair_cf candidate test
-     - The minor part's test at candidate 0 needs c_k's major part negative
-       and within 128 ulp of a power of two; c_k keeps the phase of T_kk,
-       which stays real and positive up to rounding. No directed case was
-       found.
-   * - Lane SF saturation at exponent 511
-     - Lane results never exceed an exponent of about 287.
-   * - A round_re prefix node of lane 0
-     - Emulated nodes at or above bit 16 of a candidate survive every run,
-       because those bits are dropped from the 16-bit result.
+     - It adds the lanes' held results and zero T entries (exponent -128).
+       Before every T sweep the held results are B writes or scalar
+       results, and a zero entry never wins the maximum. A row whose
+       off-diagonal T entries are all zero becomes live at scale -286, but
+       its Q_k still sums to the SF zero.
+   * - Lane SF saturation at exponent 511 (lane 1)
+     - Every SF result of a lane is formed at a scale of at most 224 (two
+       CF exponents of 127 less 30), so its exponent is at most 262.
+   * - Carry into bit 23 of lane 0's candidate-2 rounding
+     - Bits above 15 of a CF candidate are read only by the sign and zero
+       test of a saturated result (exponent above 127). The node shows only
+       when the real part rounds from -1 to 0 while the imaginary part lies
+       within 2^-16 below a power of two, both in one saturated result of
+       lane 0. Saturated lane results occur in back substitution and T with
+       extreme P and sigma^2, but a model search over about 60,000 such
+       subbands met no result of that shape, and no directed case was found.
    * - shared_i (control)
      - A stalled register file sweep with descriptor stage 2 active never
        occurs; the sweep-start interlocks prevent it.
@@ -311,4 +315,8 @@ bench runs.
 
 The cases weak_users, orthogonal and small_parts were added for the
 survivors that the ports can show (power_live, a reciprocal carry bit and
-the narrowing carry).
+the narrowing carry). The case negative_c, in the singular run, catches the
+pair_cf candidate test: a user that is a scaled copy of another drives p0
+negative in the zero-forcing start, T_33 and c_3 land in the third quadrant,
+and sigma^2 is chosen so that the imaginary part of c_3 converts to -32768
+with an odd real part beside it.

@@ -8,7 +8,7 @@ import sys
 import numpy as np
 
 from model import channels
-from model.fixed import sf_from_float
+from model.fixed import SF, SF_ONE, sf_from_float
 from model.prc_model import Config, RESET_CONFIG, TraceLog
 from model.stream import (
     TYPE_CHANNEL, TYPE_CONFIG, TYPE_NOP, channel_packet, channel_words, config_packet, header_word,
@@ -265,6 +265,21 @@ def small_parts():
     return nop_packet() + config_packet(setting) + packet(0, (re, im, 16))
 
 
+def negative_c():
+    # User 3 is user 5 scaled by a complex factor, so G is singular but for
+    # rounding. The zero-forcing start finds p0 negative (beta = 1, clamp
+    # status), and T_33 comes out in the third quadrant, so c_3 does too, with
+    # the imaginary part the larger one. sigma^2 dominates S_3, and its mantissa
+    # is picked so that this imaginary part lands within 128 ulp of a power of
+    # two. The CF conversion then keeps the candidate that holds -32768, and
+    # the odd real part of c_3 tells it from the next candidate.
+    setting = Config(1, 1, 1, SF_ONE, SF(0, 8, 13969257))
+    rng = np.random.default_rng([1, 76])
+    h = channels.draw(rng, "iid")
+    h[3] = (0.21281146724901273 - 0.3855881835661176j) * h[5]
+    return nop_packet() + config_packet(setting) + packet(0, channels.quantize(h * np.sqrt(10.0 * 2.0 ** -7)))
+
+
 def reset_a():
     rng = np.random.default_rng(107)
     setting = config(1, 1, 2, power=0.5, sigma2=0.02)
@@ -294,6 +309,7 @@ CASES = {
     "weak_users": weak_users,
     "orthogonal": orthogonal,
     "small_parts": small_parts,
+    "negative_c": negative_c,
     "reset_a": reset_a,
     "reset_b": reset_b,
 }

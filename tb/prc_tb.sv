@@ -954,9 +954,9 @@ module prc_tb;
       end
 
       // Singular channels, a pivot clamped in a bisection step, weak users that
-      // are switched off, users on disjoint antennas, and Gram entries with a
-      // real part of -1. Every case closes its own slot, so the cases follow
-      // one another in one stream.
+      // are switched off, users on disjoint antennas, Gram entries with a real
+      // part of -1, and a c_k in the third quadrant at a power of two. Every
+      // case closes its own slot, so the cases follow one another in one stream.
       "singular": begin
         in_tail = DEPTH / 2;
         out_tail = DEPTH / 2;
@@ -965,11 +965,12 @@ module prc_tb;
         append_case("weak_users", in_tail, out_tail);
         append_case("orthogonal", in_tail, out_tail);
         append_case("small_parts", in_tail, out_tail);
+        append_case("negative_c", in_tail, out_tail);
         case_done = 0;
         case_error = 0;
         strobe_permille = 1;
         start_streams(DEPTH / 2, in_tail, DEPTH / 2, out_tail);
-        wait_finished("singular, pivot_clamp, weak_users, orthogonal and small_parts");
+        wait_finished("singular, pivot_clamp, weak_users, orthogonal, small_parts and negative_c");
       end
 
       // Every buffer held. The output stays stopped until six channel packets are

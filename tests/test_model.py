@@ -232,6 +232,17 @@ def test_cases_match_model(name):
     assert (CASES_DIR / f"{name}.txt").read_text() == f"done {result.done} error {result.error}\n"
 
 
+def test_negative_c_case():
+    from model.prc_model import TraceLog, channel_from_words, run_subband
+    subbands, _ = parse(CASES["negative_c"]())
+    subband = subbands[0]
+    log = TraceLog()
+    run_subband(channel_from_words(subband.words, subband.exponent), subband.config, subband.index, log)
+    c = log.values("c")[0][3]
+    # the larger part sits at -32768 and the other one is odd, so the next candidate would round it
+    assert c.im == -32768 and c.re < 0 and c.re % 2 == 1
+
+
 def test_framing_counts():
     assert (CASES_DIR / "framing.txt").read_text().split() == ["done", "1", "error", "6"]
 
