@@ -684,6 +684,8 @@ module prc_sequencer #(
   logic [3:0]   sweep_start_row;
   logic [5:0]   sweep_start_outer_first;
   logic [5:0]   sweep_start_outer_last;
+  logic [6:0]   sweep_start_group;
+  logic [4:0]   sweep_start_column [LANES];
   logic [9:0]   pending;
   logic         sweep_done;
 
@@ -1187,9 +1189,9 @@ module prc_sequencer #(
       endcase
       sweep_outer <= start_outer;
       sweep_groups <= groups_of(sweep_start_kind, start_outer, sweep_start_pivot);
-      sweep_group <= first_group_of(sweep_start_kind, start_outer, sweep_start_pivot);
+      sweep_group <= sweep_start_group;
       for (int l = 0; l < LANES; l++) begin
-        lane_column[l] <= 5'(32'(first_group_of(sweep_start_kind, start_outer, sweep_start_pivot)) * LANES + l);
+        lane_column[l] <= sweep_start_column[l];
       end
       sweep_term <= 7'd0;
       sweep_terms <= start_terms;
@@ -1402,7 +1404,7 @@ module prc_sequencer #(
       direct_read <= '0;
     end else if (sweep_start) begin
       direct_read <= direct_reads(sweep_start_kind, sweep_start_pivot, start_outer, sweep_start_row,
-                                  first_group_of(sweep_start_kind, start_outer, sweep_start_pivot), 7'd0, start_terms);
+                                  sweep_start_group, 7'd0, start_terms);
     end else if (sweep_advance) begin
       direct_read <= direct_reads(sweep_kind, pivot, advance_outer, sweep_row, advance_group, advance_term, sweep_terms);
     end
@@ -2213,6 +2215,13 @@ module prc_sequencer #(
     logic       wait_p1;
   } step_t;
 
+  typedef enum logic [1:0] {
+    PC_HOLD,
+    PC_START,
+    PC_TARGET,
+    PC_AFTER
+  } pc_select_t;
+
   localparam logic [3:0] OP_MOV = 4'd0;
   localparam logic [3:0] OP_MUL = 4'd1;
   localparam logic [3:0] OP_ADD = 4'd2;
@@ -2488,10 +2497,18 @@ module prc_sequencer #(
   endfunction
 
   logic        list_start;
+  logic [2:0]  list_user_start;
   logic [2:0]  list_user_next;
+  logic        list_active_next;
   logic [6:0]  list_start_address;
   logic [6:0]  list_pc;
+  logic [6:0]  list_pc_next;
+  pc_select_t  list_pc_select;
   step_t       step;
+  step_t       step_next_entry;
+  step_t       step_at_start;
+  step_t       step_at_target;
+  step_t       step_after;
   logic        step_go;
   logic        step_skip;
   logic        step_next;
@@ -2527,7 +2544,6 @@ module prc_sequencer #(
 
   // An operation goes as soon as the unit takes it; every other step waits
   // until the operations before it have written their results
-  assign step = list_step(list_pc);
   assign step_skip = step.on_only & ~user_on[list_user];
   assign step_ready = (~step.wait_q | q_ready[list_user]) & (~step.wait_p1 | power_p1_ready)
                     & ((step.kind != STEP_STORE) | ~d_port_busy) & (~component_step | component_held);
@@ -2548,37 +2564,93 @@ module prc_sequencer #(
     end
   end
 
+  // A command's operand addresses are the step's read addresses, which are
+  // registered below
   always_comb begin
     command_valid = step_go & (step.kind == STEP_OP);
     command_op = step.op;
     command_dst = user_register(step.dst, step.dst_user, list_user);
-    command_a = user_register(step.a, step.a_user, list_user);
-    command_b = user_register(step.b, step.b_user, list_user);
+    command_a = scalar_read_addr_a;
+    command_b = scalar_read_addr_b;
     command_imm = step.imm;
   end
 
   assign skip_zero = scalar_read_data_a[23:0] == 24'd0;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      list_active <= 1'b0;
-      list_pc <= '0;
-    end else if (list_start) begin
-      list_active <= 1'b1;
-      list_pc <= list_start_address;
+  // Step counter
+  always_comb begin
+    list_pc_select = PC_HOLD;
+    if (list_start) begin
+      list_pc_select = PC_START;
     end else if (step_go | (list_active & step_skip)) begin
       case (step.kind)
-        STEP_END: list_active <= 1'b0;
-        STEP_SKIP_ZERO: list_pc <= skip_zero ? step.target : (list_pc + 7'd1);
-        STEP_JUMP: list_pc <= step.target;
+        STEP_END: list_pc_select = PC_HOLD;
+        STEP_SKIP_ZERO: list_pc_select = skip_zero ? PC_TARGET : PC_AFTER;
+        STEP_JUMP: list_pc_select = PC_TARGET;
         default: begin
           if (step.loop & (list_user != 3'd7)) begin
-            list_pc <= step.target;
+            list_pc_select = PC_TARGET;
           end else if (step_next) begin
-            list_pc <= list_pc + 7'd1;
+            list_pc_select = PC_AFTER;
           end
         end
       endcase
+    end
+  end
+
+  // The table is read at all three candidate addresses, and the late step
+  // decision selects among the entries, not the address.
+  assign step_at_start = list_step(list_start_address);
+  assign step_at_target = list_step(step.target);
+  assign step_after = list_step(list_pc + 7'd1);
+
+  always_comb begin
+    case (list_pc_select)
+      PC_START: begin
+        list_pc_next = list_start_address;
+        step_next_entry = step_at_start;
+      end
+      PC_TARGET: begin
+        list_pc_next = step.target;
+        step_next_entry = step_at_target;
+      end
+      PC_AFTER: begin
+        list_pc_next = list_pc + 7'd1;
+        step_next_entry = step_after;
+      end
+      default: begin
+        list_pc_next = list_pc;
+        step_next_entry = step;
+      end
+    endcase
+  end
+
+  always_comb begin
+    list_active_next = list_active;
+    if (list_start) begin
+      list_active_next = 1'b1;
+    end else if ((step_go | (list_active & step_skip)) & (step.kind == STEP_END)) begin
+      list_active_next = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      list_active <= 1'b0;
+    end else begin
+      list_active <= list_active_next;
+    end
+  end
+
+  // The step register holds the table entry at list_pc, so that the step's
+  // controls leave a flop and not the table
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      list_pc <= '0;
+      step <= list_step(7'd0);
+    end else begin
+      list_pc <= list_pc_next;
+      step <= step_next_entry;
     end
   end
 
@@ -2586,13 +2658,20 @@ module prc_sequencer #(
   // run of steps that repeats once per user from its target
   assign step_next = ~step.each | (list_user == 3'd7);
 
+  always_comb begin
+    list_user_next = list_user;
+    if (list_start) begin
+      list_user_next = list_user_start;
+    end else if (list_active & (step.each | step.loop) & (step_go | step_skip)) begin
+      list_user_next = list_user + 3'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       list_user <= 3'd0;
-    end else if (list_start) begin
+    end else begin
       list_user <= list_user_next;
-    end else if (list_active & (step.each | step.loop) & (step_go | step_skip)) begin
-      list_user <= list_user + 3'd1;
     end
   end
 
@@ -2633,12 +2712,23 @@ module prc_sequencer #(
     end
   end
 
-  logic [4:0] fsm_read_a;
-  logic [4:0] fsm_read_b;
+  // Scalar read addresses
+  // Both ports are registered from the next cycle's step and state, so that
+  // the register read in prc_scalar starts from flops placed beside it. The
+  // sequencer sits across the die from that unit.
+  logic [4:0] fsm_read_a_next;
 
-  always_comb begin
-    scalar_read_addr_a = list_active ? user_register(step.a, step.a_user, list_user) : fsm_read_a;
-    scalar_read_addr_b = list_active ? user_register(step.b, step.b_user, list_user) : fsm_read_b;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      scalar_read_addr_a <= REG_T1;
+      scalar_read_addr_b <= REG_P;
+    end else if (list_active_next) begin
+      scalar_read_addr_a <= user_register(step_next_entry.a, step_next_entry.a_user, list_user_next);
+      scalar_read_addr_b <= user_register(step_next_entry.b, step_next_entry.b_user, list_user_next);
+    end else begin
+      scalar_read_addr_a <= fsm_read_a_next;
+      scalar_read_addr_b <= REG_P;
+    end
   end
 
   assign scalar_store_d = step_go & (step.kind == STEP_STORE) & ((step.store == STORE_D) | (step.store == STORE_D_ON));
@@ -3002,6 +3092,20 @@ module prc_sequencer #(
       default: begin
       end
     endcase
+  end
+
+  // First group and lane columns of the walk's sweep. Only the walk starts
+  // sweeps that begin past group 0, so these are worked out from its own
+  // state, ahead of the late choice of the starting sweep.
+  logic [6:0] walk_first_group;
+  logic [4:0] walk_first_column [LANES];
+
+  assign walk_first_group = first_group_of(walk_kind, walk_outer_first, walk_kind_pivot);
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      walk_first_column[l] = 5'(32'(walk_first_group) * LANES + l);
+    end
   end
 
   // A sweep follows the one still issuing; a change of the lane delay waits
@@ -3413,9 +3517,13 @@ module prc_sequencer #(
     sweep_start_row = walk_row;
     sweep_start_outer_first = 6'(walk_pivot) + 6'd1;
     sweep_start_outer_last = 6'(walk_pivot) + 6'd1;
+    sweep_start_group = 7'd0;
+    for (int l = 0; l < LANES; l++) begin
+      sweep_start_column[l] = 5'(l);
+    end
     list_start = 1'b0;
     list_start_address = LIST_CONFIG;
-    list_user_next = user[2:0];
+    list_user_start = user[2:0];
     if (~entered) begin
       case (state)
         LOAD_CONFIG: begin
@@ -3488,12 +3596,12 @@ module prc_sequencer #(
         IT_MID: begin
           list_start = 1'b1;
           list_start_address = LIST_MID;
-          list_user_next = 3'd0;
+          list_user_start = 3'd0;
         end
         IT_NEXT_STEP: begin
           list_start = step_count != config_steps;
           list_start_address = move_high ? LIST_HI_NEXT : LIST_LO_NEXT;
-          list_user_next = 3'd0;
+          list_user_start = 3'd0;
         end
         IT_LOAD_BEST: begin
           sweep_start = 1'b1;
@@ -3513,7 +3621,7 @@ module prc_sequencer #(
           // D of every user while A and Y load; a bisection midpoint came with its D
           list_start = solve_return != IT_POWER;
           list_start_address = LIST_D_ALL;
-          list_user_next = 3'd0;
+          list_user_start = 3'd0;
         end
         SOLVE_YDIAG: begin
           sweep_start = 1'b1;
@@ -3522,7 +3630,7 @@ module prc_sequencer #(
         SOLVE_FACTOR: begin
           list_start = spec_wanted;
           list_start_address = LIST_SPEC;
-          list_user_next = 3'd0;
+          list_user_start = 3'd0;
         end
         POWER_P1: begin
           sweep_start = 1'b1;
@@ -3533,7 +3641,7 @@ module prc_sequencer #(
           sweep_start_kind = SWEEP_POWQ;
           list_start = 1'b1;
           list_start_address = LIST_POWER_ALL;
-          list_user_next = 3'd0;
+          list_user_start = 3'd0;
         end
         default: begin
         end
@@ -3550,27 +3658,31 @@ module prc_sequencer #(
       sweep_start_pivot = walk_kind_pivot;
       sweep_start_outer_first = walk_outer_first;
       sweep_start_outer_last = walk_outer_last;
+      sweep_start_group = walk_first_group;
+      sweep_start_column = walk_first_column;
     end
   end
 
-  // Read address of the state machine, from a flop. It follows the state a
-  // cycle late, so a state that reads in its first cycle shares its address
-  // with the state before it, and the gain loops address the next user.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      fsm_read_a <= REG_T1;
-    end else begin
-      case (state)
-        ZF_STEP, ZF_DECIDE: fsm_read_a <= REG_T0;
-        ZF_MOVE, ZF_BETA_READ: fsm_read_a <= REG_LO;
-        IT_USER: fsm_read_a <= REG_G;
-        IT_MAX, IT_ON: fsm_read_a <= user_register(REG_G, 1'b1, user[2:0] + 3'd1);
-        default: fsm_read_a <= REG_T1;
-      endcase
+    if (~rst & sweep_start) begin
+      assert (sweep_start_group == first_group_of(sweep_start_kind, start_outer, sweep_start_pivot))
+        else $error("sweep %0d starts at group %0d", sweep_start_kind, sweep_start_group);
     end
   end
 
-  assign fsm_read_b = REG_P;
+  // Read address of the state machine for the next cycle. It follows the
+  // state a cycle late, so a state that reads in its first cycle shares its
+  // address with the state before it, and the gain loops address the next
+  // user.
+  always_comb begin
+    case (state)
+      ZF_STEP, ZF_DECIDE: fsm_read_a_next = REG_T0;
+      ZF_MOVE, ZF_BETA_READ: fsm_read_a_next = REG_LO;
+      IT_USER: fsm_read_a_next = REG_G;
+      IT_MAX, IT_ON: fsm_read_a_next = user_register(REG_G, 1'b1, user[2:0] + 3'd1);
+      default: fsm_read_a_next = REG_T1;
+    endcase
+  end
 
   // The state machine reads these only with entered set, and it starts its
   // own engines only in the first cycle of a state, so its starts are left

@@ -34,6 +34,7 @@ module prc_stream_out (
 );
 
   localparam int DEPTH = 4;
+  localparam logic [7:0] HEADER_TYPE = 8'h03;
 
   logic [1:0]  posted;
   logic        send_pointer;
@@ -61,14 +62,14 @@ module prc_stream_out (
   logic        transfer;
   logic        prec_header;
 
-  logic [63:0] header_copy [2];
+  logic [55:0] header_copy [2];
   logic [5:0]  count_copy [2];
   logic [63:0] header_current;
 
   logic        gated_clk;
 
   assign active = posted[send_pointer];
-  assign header_current = header_copy[send_pointer];
+  assign header_current = {HEADER_TYPE, header_copy[send_pointer]};
   assign out_free = ~posted;
 
   // Output register hand-off
@@ -188,10 +189,19 @@ module prc_stream_out (
     .gated_clk   (gated_clk)
   );
 
+  // The type byte of every output header is the same, so only the fields
+  // below it are stored
   always_ff @(posedge gated_clk) begin
     if (out_post) begin
-      header_copy[out_post_id] <= out_header;
+      header_copy[out_post_id] <= out_header[55:0];
       count_copy[out_post_id] <= out_count;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (~rst & out_post) begin
+      assert (out_header[63:56] == HEADER_TYPE)
+        else $error("output header type %0h", out_header[63:56]);
     end
   end
 

@@ -28,11 +28,21 @@ read_liberty -overwrite -setattr liberty_cell -lib {*}$map_libs
 read_rtlil $results/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $top
 
+# Register arrays
+# Arrays and case tables become flops and logic before any optimization. The
+# memory passes would widen the words and pull registers into read ports, and
+# the flops that come out of them would lose their RTL names.
+memory_collect
+memory_map
+opt_clean
+
 # Generic synthesis
 # Adders get a Kogge-Stone carry tree, since the one-cycle 40-bit accumulators
-# and the pivot recurrence are the longest loops of the block.
+# and the pivot recurrence are the longest loops of the block. State machines
+# keep their RTL encoding and no register is merged into a table, so that every
+# flop has its RTL partner.
 set kogge_stone $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
-synth -top $top -flatten -run :fine -extra-map $kogge_stone
+synth -top $top -flatten -nofsm -nordff -run :fine -extra-map $kogge_stone
 synth -top $top -run fine: -noabc -extra-map $kogge_stone
 chformal -remove
 delete t:\$print
