@@ -13,10 +13,11 @@ precoder. It is built as one flat hard macro, `prc`, in ASAP7 at 1.125 GHz
 Placement place-5 (LANES = 3): SRAMs in blue, the scripted bit-slice
 columns of the lanes and the register file in red.
 
-The design is not signed off. It has been taken through the clock tree,
-global routing and the first iteration of detailed routing (run signoff-1,
-159,220 violations, stopped there); a routed database, GDS and the whole
-sign-off run are open.
+The design is not signed off. Run signoff-2 took it through the clock tree
+(scan chains restitched by clock leaf, 706 hold buffers, -184 ps at SS),
+global routing and two iterations of detailed routing (77,184 violations)
+to a GDS that no sign-off group has judged yet; the whole sign-off run is
+open.
 
 ## Targets
 
