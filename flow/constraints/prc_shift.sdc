@@ -38,6 +38,11 @@ set_output_delay {*}$outside -max 4000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
 # Reset
+# rst_n comes from the same source in both modes, so it keeps its
+# functional budget; at the tester's 4,000 ps it would fail the bound below.
+set_input_delay {*}$outside -max 445 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+
 # rst_n is asynchronous and reaches only the set pins of the reset
 # synchronizer, whose second stage resolves the release. The recovery check
 # against clk_core is replaced by a bound of one functional period, which

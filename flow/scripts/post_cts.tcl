@@ -146,6 +146,14 @@ foreach entry $sram_buffers {
 
 source $::env(PRC_FLOW_DIR)/scripts/scan_restitch.tcl
 
+# Slew and capacitance
+# The tree clones clock gates across leaves, which stretches their scan_en
+# nets, and restitching gives the chains new hops between leaves. Neither
+# was seen by the repair at placement.
+estimate_parasitics -placement
+repair_design_helper
+detailed_placement
+
 # Supply pins of the tree's buffers. Parasitics are estimated after it, since
 # repair refuses to start on nets that changed since the last estimate.
 global_connect
