@@ -98,12 +98,72 @@ the run went on with up to 23 GB in swap; iteration 1 was about four times
 slower than iteration 0 while it swapped.
 
 Iteration 1 ended with 77,184 violations at 14:00, and the finish stage
-(final report with extraction, GDS merge) took 7 minutes after it. The
-routed database and GDS of this run exist in its build folder but have
-not been judged: no sign-off group, own check of the routed database or
-layout picture was run on them, for want of time.
+(final report with extraction, GDS merge) took 7 minutes after it.
 
-Not run: the ECO round, the views, the whole sign-off run, and the own
-checks of the routed database. The scalar register file block (ad19709)
-and the RTL of 9fa00c1 (rtl check, registered scalar read addresses) came
-after this run and are not in it.
+Whole sign-off run
+------------------
+
+The whole ``signoff run signoff/prc.toml -j 8 --record`` ran afterwards on
+this run's GDS and database, from its clone (flow 6991e6a, RTL 74723be, with
+the ``patience = 4`` of 8cfb747), in 50 minutes. The clone had no lock to
+compare, so lock reads N/A there. The verdict::
+
+    SIGNOFF FAIL prc (not signed off): 18 passed; failed: routing, drc, lvs,
+    slack, clocks, electrical; open: mutants, rtl, goals
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group or check
+     - Result
+   * - bench, design, coverage, gatesim
+     - pass; 98.0% lines, 96.5% branches; gate simulation 24 of 24
+   * - equiv, crossings, structure, size, placement, grid, macros
+     - pass
+   * - power, ir
+     - pass; 103.7 mW on the workload at TT; static drop 0.80% on VDD and
+       0.83% on VSS (at most 2%), estimates since the SRAMs have only their
+       stated power
+   * - slack, func
+     - setup -436.9 ps at SS (10,885 endpoints), -117.4 ps at TT; hold
+       -15.0 ps at SS, -25.5 ps at TT, -36.8 ps at FF (94 endpoints)
+   * - slack, shift
+     - recovery -3,531 ps at rst_n to u_reset_sync (see below); hold as in
+       func
+   * - electrical
+     - 2,838 pins over the 320 ps slew limit at SS, worst 1,579 ps; 2 pins
+       over the capacitance limit (51.8 fF against 46.1 fF)
+   * - clocks
+     - 25 clock pins over 60 ps slew at TT, worst 264.1 ps at
+       u_stream_out.header_copy[0][46]_reg; port spread 30.8 ps at SS
+       (limit 44.5 ps)
+   * - routing, drc, lvs
+     - the router's 77,184 markers; deck markers on M3 to V3 in the
+       center column; 1,709 shorts, VDD to VSS among them
+   * - rtl (open)
+     - 6,407 of 21,638 registers differ, as expected on the RTL of 74723be
+       and its synthesis
+   * - mutants (open), goals (open)
+     - 24 of 30; 24,764 cycles per subband
+
+Three findings went into the flow at once (0f598b3):
+
+- The worst slew pins hang on long nets that the tree made or changed after
+  the placement's repair. net54786, the scan_en branch of the lane clock
+  gates, has 197 fF of wire after the tree cloned the gates across the
+  west half; its far pins see 1.58 ns from a BUFx24. The tree stage now runs
+  repair_design after restitching.
+- In shift, rst_n took the tester's 4,000 ps input delay of every port and
+  failed its 889 ps bound by 3.5 ns. It now keeps its functional budget of
+  445 ps in both modes.
+- The clock slew misses sit on gated branches whose buffer was left far
+  from its sinks. clkbuf_3_1_0_u_stream_out.gated_clk stands at x 110.6 um
+  and drives 14 header_copy registers at x 212 to 218 um. Not yet fixed.
+
+The own checks of the routed database (``make own-checks``, run from HEAD
+6e857a7 against this database) passed: every chain shifts (SCAN PASS, 8
+chains of 2,673 or 2,674 flops), SLVT 17.2% of 158,044 cells, utilization
+58.7% with bands at 44.2%, 57.7% and 53.3%, and every scripted register on
+its slot.
+
+Not run on this database: the ECO round and the views.
