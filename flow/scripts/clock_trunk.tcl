@@ -50,20 +50,23 @@ foreach iterm [$clock_net getITerms] {
 # A lane's gate clocks 1,805 registers across the whole core, and its tree
 # was two levels deeper than any other, which every other branch then waited
 # for. Such a gate is copied, and its registers are cut at the median of the
-# longer side until each copy clocks at most gate_sinks of them.
+# longer side until each copy clocks at most gate_sinks of them within
+# gate_span. A copy of the output stream's gate with 112 registers across
+# 130 um left a leaf buffer 100 um from its sinks, at 264 ps of slew.
 set gate_sinks 120
-proc cut_by_location {sinks limit} {
-  if {[llength $sinks] <= $limit} {
-    return [list $sinks]
-  }
+set gate_span [expr {60 * $dbu}]
+proc cut_by_location {sinks limit span} {
   set xs [lmap sink $sinks {lindex $sink 1}]
   set ys [lmap sink $sinks {lindex $sink 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= $limit && $width <= $span && $height <= $span} {
+    return [list $sinks]
+  }
   set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [cut_by_location [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-    [cut_by_location [lrange $sorted $half end] $limit]]
+  return [concat [cut_by_location [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+    [cut_by_location [lrange $sorted $half end] $limit $span]]
 }
 set copies 0
 foreach gate [$block getInsts] {
@@ -79,7 +82,7 @@ foreach gate [$block getInsts] {
       lappend sinks [list $iterm $x $y]
     }
   }
-  set groups [cut_by_location $sinks $gate_sinks]
+  set groups [cut_by_location $sinks $gate_sinks $gate_span]
   if {[llength $groups] == 1} {
     continue
   }

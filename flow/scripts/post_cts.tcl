@@ -144,6 +144,38 @@ foreach entry $sram_buffers {
     $name [$buffer getName] [$best getName] [expr {[net_arrival $best] + $stage}] $mean]
 }
 
+# Delay for SRAMs that stay early
+# An SRAM far from any deep leaf can still arrive 100 ps before the mean
+# (u_out_sram1 in the southeast corner). Buffers go in front of its own
+# buffer, one at a time, until it is within 15 ps of the mean.
+set delay_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+foreach entry $sram_buffers {
+  lassign $entry buffer name terminal path
+  estimate_parasitics -placement
+  set arrival [get_property [get_pins $name/$terminal] arrival_max_rise]
+  set added 0
+  while {$arrival < $mean - 15.0 && $added < 8} {
+    set input [[$buffer findITerm A] getNet]
+    set delay [odb::dbInst_create $block $delay_buffer [$buffer getName]_delay_$added]
+    $delay setLocation {*}[$buffer getLocation]
+    $delay setPlacementStatus PLACED
+    [$buffer findITerm A] disconnect
+    [$delay findITerm A] connect $input
+    set net [odb::dbNet_create $block [$buffer getName]_delay_net_$added]
+    $net setSigType CLOCK
+    [$delay findITerm Y] connect $net
+    [$buffer findITerm A] connect $net
+    incr added
+    estimate_parasitics -placement
+    set arrival [get_property [get_pins $name/$terminal] arrival_max_rise]
+  }
+  if {$added > 0} {
+    utl::info FLW 954 [format "Clock pin of %s delayed by %d buffers to %.1f ps against a mean of %.1f ps." \
+      $name $added $arrival $mean]
+  }
+}
+detailed_placement
+
 source $::env(PRC_FLOW_DIR)/scripts/scan_restitch.tcl
 
 # Slew and capacitance
