@@ -69,6 +69,12 @@ check-floorplan: $(BUILD_DIR)/placed.odb
 check-bitslice: $(BUILD_DIR)/placed.odb
 	openroad -no_init -python -exit flow/scripts/check_bitslice.py $(BUILD_DIR)/placed.odb $(RESULTS)/bitslice_slots.tsv
 
+# Each placement check once on a broken copy of its input
+.PHONY: check-negative
+check-negative: $(BUILD_DIR)/placed.odb
+	FLOW_HOME=$(FLOW_HOME) python3 tests/negative/placed.py $(BUILD_DIR)/placed.odb $(RESULTS)/bitslice_slots.tsv \
+	  --work $(BUILD_DIR)/negative --threads 3 --slvt-limit $(SLVT_LIMIT)
+
 # Clock tree figures
 .PHONY: clock-report
 clock-report: cts
@@ -91,7 +97,7 @@ FORCE:
 
 # Tests
 .PHONY: ci test-model test-unit test-xprop signoff-function signoff-early
-ci: test-model test-unit test-xprop signoff-function checks signoff-early
+ci: test-model test-unit test-xprop signoff-function checks check-negative signoff-early
 
 test-model:
 	python3 -m pytest -q tests

@@ -19,11 +19,16 @@ source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set block [ord::get_db_block]
 
 # Constraints: every name must match something
+# A query with -quiet drops its constraint with only STA-0473.
 sta::redirect_string_begin
-read_sdc $::env(SDC)
+set error [catch {read_sdc $::env(SDC)} result]
 set messages [sta::redirect_string_end]
+if {$error} {
+  fail "constraint: read_sdc stopped: $result"
+}
 foreach line [split $messages "\n"] {
-  if {[string match "*not found*" $line] || [string match "*ERROR*" $line]} {
+  if {[string match "*not found*" $line] || [string match "*ERROR*" $line]
+      || [string match "*STA-0473*" $line]} {
     fail "constraint: [string trim $line]"
   }
 }
