@@ -7,14 +7,14 @@ SLOTS ?= $(firstword $(wildcard $(dir $(DB))bitslice_slots.tsv) $(RESULTS)/bitsl
 SLVT_LIMIT ?= 25
 CHECK_THREADS ?= 2
 SCAN_WORK ?= $(BUILD_DIR)/scan/$(notdir $(patsubst %/,%,$(dir $(abspath $(DB)))))-$(basename $(notdir $(DB)))
-SIGNOFF_CHECKS += own-checks
+SIGNOFF_CHECKS += own-checks check-negative-routed
 CHECK_OPENROAD := FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit
 NEED_DB = test -f "$(DB)" || { echo "FAIL: no database $(DB)"; exit 1; }
 
-.PHONY: own-checks check-scan check-vt check-floorplan-db check-bitslice-db
+.PHONY: own-checks check-scan check-vt check-floorplan-db check-bitslice-db check-ir check-negative-routed
 own-checks:
 	@failed=""; \
-	for check in check-scan check-vt check-floorplan-db check-bitslice-db; do \
+	for check in check-scan check-vt check-floorplan-db check-bitslice-db check-ir; do \
 	  $(MAKE) --no-print-directory $$check DB="$(DB)" || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own-checks on $(DB): FAIL in$$failed"; exit 1; fi; \
@@ -36,3 +36,19 @@ check-floorplan-db:
 check-bitslice-db:
 	@$(NEED_DB)
 	openroad -no_init -python -exit flow/scripts/check_bitslice.py "$(DB)" "$(SLOTS)"
+
+# Static drop per rail at TT, vectorless at 0.2 toggles a cycle; sign-off's
+# own figure takes the workload's activity
+IR_ACTIVITY ?= global=0.2
+IR_SPEF ?= $(wildcard $(basename $(DB)).spef)
+check-ir:
+	@$(NEED_DB)
+	DATABASE="$(DB)" SDC=flow/constraints/prc_func.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  ACTIVITY=$(IR_ACTIVITY) $(if $(IR_SPEF),SPEF=$(IR_SPEF)) OUTPUT=$(BUILD_DIR)/ir \
+	  $(CHECK_OPENROAD) flow/scripts/check_ir.tcl
+
+# Scan flush, four-state reset run, clock report and static drop, each once
+# on a broken input
+check-negative-routed:
+	@$(NEED_DB)
+	python3 tests/negative/routed.py "$(DB)" --work "$(BUILD_DIR)/negative/routed" --threads 3
