@@ -37,7 +37,7 @@ flow_quiet holds it there.
 Checks of the routed database
 -----------------------------
 
-Run from the working tree of 49ca0b3 on signoff-2's 6_final.odb, 3 threads
+Run with the checks of 49ca0b3 on signoff-2's 6_final.odb, 3 threads
 and 6 GB at most, 1,033 s::
 
     NEGATIVE xprop_unmodified: check passed as expected (XPROP PASS 7592 cycles checked, 261 words in, 257 words out)
