@@ -247,8 +247,8 @@ These were found by running the model and the RTL, and are not fixed yet.
        absorb their skew. In signoff-1, 5,881 of the 7,965 hold buffers drive
        a scan-in pin directly and 1,299 more feed other hold buffers.
      - medium
-     - open. Restitching the chains by clock leaf after the tree, or a
-       lockup element between leaves, would save most of them.
+     - fixed in the flow. The tree stage restitches the chains by clock
+       leaf (signoff-2: 706 hold buffers instead of 6,761).
    * - Sign-off's rtl check cannot pair the final netlist with the RTL:
        Yosys widens arrays into memories and rebuilds their flops under new
        word numbers, merges list_pc into the command-list table and
@@ -261,6 +261,24 @@ These were found by running the model and the RTL, and are not fixed yet.
        half of it in the step table. Registering the step table's output
        explicitly and storing only the changing header bits in
        prc_stream_out are the RTL changes that remain.
+   * - The scan flush takes each chain's length from its own trace, so its
+       shift simulation alone passes a chain that two swapped SI pins have
+       shortened. The trace then fails on unchained and unbalanced flops.
+     - low
+     - open. The simulation should compare against the chain lengths of
+       the placement.
+   * - The clock report times with placement parasitics, so it gives the
+       same figures on a routed database as on the tree's.
+     - low
+     - open. Sign-off's clocks check uses the extracted parasitics.
+   * - Detailed routing does not converge in the center band. After
+       iteration 0 the markers sit mostly on M2 to M4 between x 120 and
+       160 um, where global routing saw no overflow only because it keeps
+       no reserve on the horizontal layers. About 17% of the first 44,000
+       markers of signoff-2 involve VDD or VSS, mostly the via stacks from
+       the M2 rails to the M5 straps.
+     - high
+     - open. See the run records signoff-2 and signoff-3.
 
 Mutant survivors
 ----------------
