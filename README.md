@@ -8,16 +8,18 @@ zero-forcing, runs a configured number of WMMSE iterations (default 4, with
 precoder. It is built as one flat hard macro, `prc`, in ASAP7 at 1.125 GHz
 (889 ps), with eight SRAMs.
 
-![placed prc](runs/place-5/placed-small.png)
+![routed prc](runs/signoff-3/final.png)
 
-Placement place-5 (LANES = 3): SRAMs in blue, the scripted bit-slice
-columns of the lanes and the register file in red.
+signoff-3 after routing (LANES = 3): SRAMs in blue, the scripted bit-slice
+columns of the lanes and the register file in red, clock cells in green.
 
-The design is not signed off. Run signoff-2 took it through the clock tree
-(scan chains restitched by clock leaf, 706 hold buffers, -184 ps at SS),
-global routing and two iterations of detailed routing (77,184 violations)
-to a GDS that no sign-off group has judged yet; the whole sign-off run is
-open.
+The design is not signed off. The RTL is frozen (see below). Run
+signoff-3 took the frozen RTL through the clock tree (-97 ps at SS after
+repair), global routing without overflow and one iteration of detailed
+routing to a GDS; detailed routing does not converge yet in the center band.
+The whole sign-off run of signoff-2 (the RTL before it) failed in routing,
+drc, lvs, slack, clocks and electrical, and passed bench, coverage, gate
+simulation, equivalence, power and static drop.
 
 ## Targets
 
@@ -27,18 +29,20 @@ open.
 | Fixed-point sum rate against double precision | within 3% | within 0.01% at 0, 10, 20 and 30 dB, 1,230 channels | model acceptance, 9cc547e |
 | Reciprocal | 24 bits after one Newton step | within 0.645 ulp over every mantissa | tests/test_recip.py, 9cc547e |
 | Pivot recurrence | 14 cycles | 13 cycles, held by an RTL assertion | bench, 993c7c9 |
-| Cells | about 50,000 planned (sign-off's ceiling 150,000 logic cells in the synthesized netlist) | 134,059 after synthesis; 163,708 standard cells after the clock tree | signoff-1, 6c77476 |
-| Setup at SS, 5% OCV, 25 ps uncertainty | WNS no worse than -45 ps | -253 ps after the clock tree's repair (-393 ps placed, before repair); -294 ps on 6c77476; -49 ps on the synthesized netlist without wires | place-6, 74723be; signoff-1, 6c77476 |
-| Clock insertion delay | 350 ps | 403.6 ps at SS, 277.1 ps at FF | signoff-1, 17c9c1d |
-| Clock skew | 80 ps | 56.9 ps at SS, 40.8 ps at FF | signoff-1, 17c9c1d |
-| Port registers around the mean arrival | 44 ps | 18.0 ps at SS, 14.6 ps at FF | signoff-1, 17c9c1d |
-| Utilization and band density | 52% at floorplan, each band at most 60% of its free area | 55.9% after placement; bands 41.3%, 54.4%, 51.4% | place-6, 74723be |
-| SLVT share | 25% of cells | 6.2% after the clock tree (check_vt.tcl) | signoff-1, 17c9c1d |
-| Static IR drop | 2% per rail | estimate 1.40% on VDD and 1.35% on VSS at the workload's 88 mW plus 25 mW for the SRAMs (check_ir.tcl); sign-off's own figure needs a routed database | trial-tree database of 12d11af, grid of 534f7e7 |
-| Bench, coverage | every run passes, 90% lines and branches | 12 of 12 runs; 98.1% lines, 96.2% branches | signoff --only bench,coverage, 6c77476 |
-| Mutants | 26 of 30, 14 of 20 in control | 24 of 30, 15 of 20 in control | signoff --only mutants, 6c77476 with the sequencer edits of 74723be |
-| Scan | 8 chains balanced within one flop | 2,673 or 2,674 flops a chain; every chain shifts (SCAN PASS) | place-6 (chains); tests/scan on place-3 |
+| Cells | about 50,000 planned (sign-off's ceiling 150,000 logic cells in the synthesized netlist) | 131,919 after synthesis | signoff-3, 9fa00c1 |
+| Setup at SS, 5% OCV, 25 ps uncertainty | WNS no worse than -45 ps | -97.0 ps after the clock tree's repair (TNS -67 ns; -63.6 ps before hold repair); -731 ps on the parasitics of the unconverged route | signoff-3, 9e51926 |
+| Clock insertion delay | 350 ps | 412.2 ps at SS, 280.6 ps at FF | signoff-3, 9e51926 |
+| Clock skew | 80 ps | 59.1 ps at SS, 43.1 ps at FF | signoff-3, 9e51926 |
+| Port registers around the mean arrival | 44 ps | 16.7 ps at SS, 20.0 ps at FF | signoff-3, 9e51926 |
+| Utilization and band density | 52% at floorplan, each band at most 60% of its free area | 59.3% after routing; bands 40.6%, 60.4% (over), 36.5% | signoff-3, 9e51926 |
+| SLVT share | 25% of cells | 21.3% of 155,694 cells after routing (check_vt.tcl) | signoff-3, 9e51926 |
+| Static IR drop | 2% per rail | 0.80% on VDD, 0.83% on VSS at the workload's 103.7 mW (sign-off ir and power, estimates: SRAM power as stated) | signoff-2, 6991e6a |
+| Bench, coverage | every run passes, 90% lines and branches | 12 of 12 runs; 98.0% lines, 96.5% branches | signoff-2 whole run, 74723be; bench 12 of 12 on 9fa00c1 |
+| Mutants | 26 of 30, 14 of 20 in control | 25 of 30, 15 of 20 in control | signoff --only mutants, 9fa00c1 |
+| Scan | 8 chains balanced within one flop | 2,670 or 2,671 flops a chain; every chain shifts on the routed netlist (SCAN PASS) | signoff-3, 9e51926 |
 | Reset | no control output unknown after reset | XPROP PASS, 7,592 cycles | tests/xprop, 74723be |
+| Routing | no overflow, no violations | global route without overflow (1.86 m); 229,503 violations after iteration 0 of detailed routing | signoff-3, 9e51926 |
+| Sign-off | SIGNOFF PASS | FAIL in routing, drc, lvs, slack, clocks and electrical; open mutants, rtl and goals | signoff-2 whole run, 6991e6a |
 
 The run records are in runs/ (runs.csv and one .rst for each deciding run).
 
@@ -85,24 +89,33 @@ Detailed routing of the full block grew to about 48 GB in its first
 iteration at 12 threads (signoff-1), more than a 47 GB machine holds without
 swap; it cannot share the machine with another large run.
 
+## RTL freeze
+
+The RTL is frozen at commit 9fa00c1 (rtl/ and flow/cells/). In signoff-3,
+on that RTL, setup after the clock tree's repair is -97 ps and the rest of
+the routed figures come from a route that does not converge, so the open
+misses are floorplan, tree and routing work, not RTL changes. Any later
+change to the RTL names its reason in the commit: a report, a review finding
+or a failing test.
+
 ## Status
 
 Done: the specification, the model and its acceptance, the full RTL of
 every unit, the testbench (twelve runs, bit-exact against the model's
-cases), constraints for both modes, the flow through the clock tree and
-global routing, the stages after it (detailed routing, fill, GDS, ECO,
-views), and the own checks (scan flush, four-state reset, clock tree at
-both corners, SLVT share, bands, bit-slice slots, static drop).
+cases), constraints for both modes, and the flow from synthesis to GDS and
+views (LEF, Liberty at SS and FF, netlist, SPEF, SDC per mode). The own
+checks run on the routed database (scan flush, four-state reset, clock tree
+at both corners, SLVT share, bands, bit-slice slots, static drop), and each
+was seen to fail on a broken input (runs/checks-negative.rst).
 
 Open items are listed with their figures in `signoff/pending`, and the
-design's known weaknesses in doc/design_review.rst. The main ones are the
-subband throughput (24,764 cycles against 16,000), placed setup (-253 ps
-after the clock tree's repair against -45 ps), the clock insertion delay
-(403.6 ps against 350 ps), the mutant score (24 of 30), sign-off's rtl
-check, which cannot yet pair the netlist's registers with the RTL, and a
-loss of rate on singular channels. The whole sign-off run has not been made,
-and the RTL is not frozen: the runs still call for RTL changes (placed setup,
-the rtl check).
+design's known weaknesses in doc/design_review.rst. The main ones are
+detailed routing, which does not converge in the center band, the subband
+throughput (24,764 cycles against 16,000), setup at SS (-97 ps after the
+clock tree's repair against -45 ps), the clock insertion delay (412.2 ps
+against 350 ps), the mutant score (25 of 30 against 26) and a loss of rate
+on singular channels. The ECO stage (`make eco`) exists but has not been
+run, since it is meant for the last fixes on a converged route.
 
 There is one level and no hierarchy, so flat timing across levels does not
 apply.
