@@ -36,7 +36,8 @@ simulation, equivalence, power and static drop.
 | Port registers around the mean arrival | 44 ps | 16.7 ps at SS, 20.0 ps at FF | signoff-3, 9e51926 |
 | Utilization and band density | 52% at floorplan, each band at most 60% of its free area | 59.3% after routing; bands 40.6%, 60.4% (over), 36.5% | signoff-3, 9e51926 |
 | SLVT share | 25% of cells | 21.3% of 155,694 cells after routing (check_vt.tcl) | signoff-3, 9e51926 |
-| Static IR drop | 2% per rail | 0.80% on VDD, 0.83% on VSS at the workload's 103.7 mW (sign-off ir and power, estimates: SRAM power as stated) | signoff-2, 6991e6a |
+| Static IR drop | 2% per rail | 0.85% on VDD, 0.83% on VSS at the workload's 106.8 mW (sign-off ir and power, estimates: SRAM power as stated) | signoff-3, 9e51926 |
+| Final netlist against the RTL | sign-off rtl check | every output, clock, reset and macro input proved; 22,104 of 22,252 next states proved, the rest without a difference in 64 random runs | signoff-3, 9e51926 |
 | Bench, coverage | every run passes, 90% lines and branches | 12 of 12 runs; 98.0% lines, 96.5% branches | signoff-2 whole run, 74723be; bench 12 of 12 on 9fa00c1 |
 | Mutants | 26 of 30, 14 of 20 in control | 25 of 30, 15 of 20 in control | signoff --only mutants, 9fa00c1 |
 | Scan | 8 chains balanced within one flop | 2,670 or 2,671 flops a chain; every chain shifts on the routed netlist (SCAN PASS) | signoff-3, 9e51926 |
