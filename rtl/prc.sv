@@ -26,6 +26,7 @@ module prc #(
 );
 
   localparam int TAG_BITS = 12;
+  localparam int PICKS = 8 * ((8 + LANES - 1) / LANES);
 
   logic clk;
   logic rst;
@@ -287,10 +288,8 @@ module prc #(
   logic [39:0]         accumulator_re [LANES+1];
   logic [39:0]         accumulator_im [LANES+1];
 
-  logic [2:0]          own_a_row [LANES];
-  logic [1:0]          own_a_slot [LANES];
-  logic [2:0]          own_y_row [LANES];
-  logic [1:0]          own_y_slot [LANES];
+  logic [PICKS-1:0]    own_a_pick [LANES];
+  logic [PICKS-1:0]    own_y_pick [LANES];
   logic [2:0]          own_vector_select;
   logic [1:0]          own_vector_slot [LANES];
   logic [39:0]         own_a_data [LANES];
@@ -304,7 +303,7 @@ module prc #(
   logic [39:0]         bulk_a;
   logic [39:0]         bulk_b [LANES];
   logic [39:0]         own_y_data [LANES];
-  logic [2:0]          copy_c_index;
+  logic [7:0]          copy_c_onehot;
   logic [39:0]         copy_c_data;
   logic [39:0]         stream_a [LANES];
   logic [39:0]         stream_b [LANES];
@@ -314,7 +313,7 @@ module prc #(
   logic [39:0]         operand_a [LANES];
   logic [39:0]         operand_b [LANES];
   logic [39:0]         operand_initial [LANES];
-  logic [2:0]          vector_index;
+  logic [7:0]          vector_onehot;
   logic [2:0]          update_index;
   logic [34:0]         update_d_data;
   logic [39:0]         update_q_data;
@@ -322,17 +321,16 @@ module prc #(
   logic [39:0]         vector_q_data;
   logic [39:0]         vector_l_data;
   logic [39:0]         vector_c_data;
-  logic [2:0]          pivot_index;
+  logic [7:0]          pivot_onehot;
   logic [34:0]         pivot_d_data;
   logic [39:0]         q_entries [8];
 
-  logic                bus_valid [LANES];
-  logic [2:0]          bus_kind [LANES];
-  logic [2:0]          bus_row [LANES];
-  logic [1:0]          bus_slot [LANES];
-  logic [39:0]         bus_data [LANES];
-  logic                bus_row_j [LANES];
-  logic                bus_buffer [LANES];
+  logic                own_write [LANES];
+  logic                side_write [LANES];
+  logic [2:0]          side_kind [LANES];
+  logic [2:0]          side_row [LANES];
+  logic [1:0]          side_slot [LANES];
+  logic [39:0]         side_data [LANES];
   logic                parity;
   logic                capture_u [LANES];
   logic                write_q;
@@ -433,10 +431,8 @@ module prc #(
     .result_data           (result_data),
     .result_tag            (result_tag),
     .result_taken          (result_taken),
-    .own_a_row             (own_a_row),
-    .own_a_slot            (own_a_slot),
-    .own_y_row             (own_y_row),
-    .own_y_slot            (own_y_slot),
+    .own_a_pick            (own_a_pick),
+    .own_y_pick            (own_y_pick),
     .own_vector_select     (own_vector_select),
     .own_vector_slot       (own_vector_slot),
     .own_a_data            (own_a_data),
@@ -447,14 +443,14 @@ module prc #(
     .bulk_read_parity      (bulk_read_parity),
     .bulk_read_slot        (bulk_read_slot),
     .issue_bulk            (issue_bulk),
-    .copy_c_index          (copy_c_index),
+    .copy_c_onehot         (copy_c_onehot),
     .copy_c_data           (copy_c_data),
     .stream_a              (stream_a),
     .stream_b              (stream_b),
     .a_select              (a_select),
     .b_select              (b_select),
     .initial_select        (initial_select),
-    .vector_index          (vector_index),
+    .vector_onehot         (vector_onehot),
     .update_index          (update_index),
     .update_d_data         (update_d_data),
     .update_q_data         (update_q_data),
@@ -462,16 +458,15 @@ module prc #(
     .vector_q_data         (vector_q_data),
     .vector_l_data         (vector_l_data),
     .vector_c_data         (vector_c_data),
-    .pivot_index           (pivot_index),
+    .pivot_onehot          (pivot_onehot),
     .pivot_d_data          (pivot_d_data),
     .q_entries             (q_entries),
-    .bus_valid             (bus_valid),
-    .bus_kind              (bus_kind),
-    .bus_row               (bus_row),
-    .bus_slot              (bus_slot),
-    .bus_data              (bus_data),
-    .bus_row_j             (bus_row_j),
-    .bus_buffer         (bus_buffer),
+    .own_write             (own_write),
+    .side_write            (side_write),
+    .side_kind             (side_kind),
+    .side_row              (side_row),
+    .side_slot             (side_slot),
+    .side_data             (side_data),
     .parity                (parity),
     .capture_u             (capture_u),
     .write_q               (write_q),
@@ -513,14 +508,13 @@ module prc #(
   );
 
   prc_factor_rf #(
-    .LANES (LANES)
+    .LANES    (LANES),
+    .TAG_BITS (TAG_BITS)
   ) u_factor_rf (
     .clk                (clk),
     .scan_en            (scan_en),
-    .own_a_row          (own_a_row),
-    .own_a_slot         (own_a_slot),
-    .own_y_row          (own_y_row),
-    .own_y_slot         (own_y_slot),
+    .own_a_pick         (own_a_pick),
+    .own_y_pick         (own_y_pick),
     .own_vector_select  (own_vector_select),
     .own_vector_slot    (own_vector_slot),
     .own_a_data         (own_a_data),
@@ -533,7 +527,7 @@ module prc #(
     .bulk_a             (bulk_a),
     .bulk_b             (bulk_b),
     .own_y_data         (own_y_data),
-    .copy_c_index       (copy_c_index),
+    .copy_c_onehot      (copy_c_onehot),
     .copy_c_data        (copy_c_data),
     .stream_a           (stream_a),
     .stream_b           (stream_b),
@@ -543,7 +537,7 @@ module prc #(
     .operand_a          (operand_a),
     .operand_b          (operand_b),
     .operand_initial    (operand_initial),
-    .vector_index       (vector_index),
+    .vector_onehot      (vector_onehot),
     .update_index       (update_index),
     .update_d_data      (update_d_data),
     .update_q_data      (update_q_data),
@@ -551,16 +545,17 @@ module prc #(
     .vector_q_data      (vector_q_data),
     .vector_l_data      (vector_l_data),
     .vector_c_data      (vector_c_data),
-    .pivot_index        (pivot_index),
+    .pivot_onehot       (pivot_onehot),
     .pivot_d_data       (pivot_d_data),
     .q_entries          (q_entries),
-    .bus_valid          (bus_valid),
-    .bus_kind           (bus_kind),
-    .bus_row            (bus_row),
-    .bus_slot           (bus_slot),
-    .bus_data           (bus_data),
-    .bus_row_j          (bus_row_j),
-    .bus_buffer      (bus_buffer),
+    .own_write          (own_write),
+    .own_tag            (result_tag),
+    .own_data           (result_data),
+    .side_write         (side_write),
+    .side_kind          (side_kind),
+    .side_row           (side_row),
+    .side_slot          (side_slot),
+    .side_data          (side_data),
     .parity             (parity),
     .capture_u          (capture_u),
     .write_q            (write_q),

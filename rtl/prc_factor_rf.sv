@@ -5,16 +5,15 @@
 // the only writer of its columns, so every lane reads and writes each cycle
 // without a shared port. Every plane entry has its own clock gate.
 module prc_factor_rf #(
-  parameter int LANES = 4
+  parameter int LANES = 4,
+  parameter int TAG_BITS = 12
 ) (
   input  logic        clk,
   input  logic        scan_en,
 
-  // own-column reads of each lane
-  input  logic [2:0]  own_a_row [LANES],
-  input  logic [1:0]  own_a_slot [LANES],
-  input  logic [2:0]  own_y_row [LANES],
-  input  logic [1:0]  own_y_slot [LANES],
+  // own-column reads of each lane, one select per row and slot
+  input  logic [8*((8+LANES-1)/LANES)-1:0] own_a_pick [LANES],
+  input  logic [8*((8+LANES-1)/LANES)-1:0] own_y_pick [LANES],
   input  logic [2:0]  own_vector_select,
   input  logic [1:0]  own_vector_slot [LANES],
   output logic [39:0] own_a_data [LANES],
@@ -33,7 +32,7 @@ module prc_factor_rf #(
   output logic [39:0] own_y_data [LANES],
 
   // c entry of a copy to the diagonal of Y
-  input  logic [2:0]  copy_c_index,
+  input  logic [7:0]  copy_c_onehot,
   output logic [39:0] copy_c_data,
 
   // lane operand bus
@@ -47,7 +46,7 @@ module prc_factor_rf #(
   output logic [39:0] operand_initial [LANES],
 
   // vector reads
-  input  logic [2:0]  vector_index,
+  input  logic [7:0]  vector_onehot,
   input  logic [2:0]  update_index,
   output logic [34:0] update_d_data,
   output logic [39:0] update_q_data,
@@ -55,18 +54,20 @@ module prc_factor_rf #(
   output logic [39:0] vector_q_data,
   output logic [39:0] vector_l_data,
   output logic [39:0] vector_c_data,
-  input  logic [2:0]  pivot_index,
+  input  logic [7:0]  pivot_onehot,
   output logic [34:0] pivot_d_data,
   output logic [39:0] q_entries [8],
 
-  // column writes, one bus per lane
-  input  logic        bus_valid [LANES],
-  input  logic [2:0]  bus_kind [LANES],
-  input  logic [2:0]  bus_row [LANES],
-  input  logic [1:0]  bus_slot [LANES],
-  input  logic [39:0] bus_data [LANES],
-  input  logic        bus_row_j [LANES],
-  input  logic        bus_buffer [LANES],
+  // column writes of each lane: its own result, or a plane write that
+  // borrows the lane's columns
+  input  logic                own_write [LANES],
+  input  logic [TAG_BITS-1:0] own_tag [LANES],
+  input  logic [39:0]         own_data [LANES],
+  input  logic                side_write [LANES],
+  input  logic [2:0]          side_kind [LANES],
+  input  logic [2:0]          side_row [LANES],
+  input  logic [1:0]          side_slot [LANES],
+  input  logic [39:0]         side_data [LANES],
   input  logic        parity,
   input  logic        capture_u [LANES],
 
@@ -128,6 +129,52 @@ module prc_factor_rf #(
     return result;
   endfunction
 
+  function automatic logic [39:0] pick_onehot(input logic [39:0] entries [8], input logic [7:0] select);
+    logic [39:0] result;
+    result = '0;
+    for (int i = 0; i < 8; i++) begin
+      result = result | (entries[i] & {40{select[i]}});
+    end
+    return result;
+  endfunction
+
+  // Entry of one of two buffers; the parity joins the index decode, so it
+  // does not steer every bit of both buffers
+  function automatic logic [39:0] pick_buffer(input logic [39:0] entries [2][8], input logic buffer,
+                                              input logic [2:0] index);
+    logic [39:0] result;
+    result = '0;
+    for (int b = 0; b < 2; b++) begin
+      for (int i = 0; i < 8; i++) begin
+        result = result | (entries[b][i] & {40{(buffer == 1'(b)) & (index == 3'(i))}});
+      end
+    end
+    return result;
+  endfunction
+
+  // Decoded fields of the lanes' own results
+  logic       own_kind_a [LANES];
+  logic       own_kind_y [LANES];
+  logic       own_kind_l [LANES];
+  logic       own_kind_q [LANES];
+  logic [2:0] own_row [LANES];
+  logic [1:0] own_slot [LANES];
+  logic       own_row_j [LANES];
+  logic       own_buffer [LANES];
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      own_kind_a[l] = own_tag[l][TAG_BITS-1 -: 3] == KIND_A;
+      own_kind_y[l] = own_tag[l][TAG_BITS-1 -: 3] == KIND_Y;
+      own_kind_l[l] = own_tag[l][TAG_BITS-1 -: 3] == KIND_L;
+      own_kind_q[l] = own_tag[l][TAG_BITS-1 -: 3] == KIND_Q;
+      own_row[l] = own_tag[l][4:2];
+      own_slot[l] = own_tag[l][1:0];
+      own_row_j[l] = own_tag[l][5];
+      own_buffer[l] = own_tag[l][6];
+    end
+  end
+
   wire  [39:0] plane_a [64];
   wire  [39:0] plane_y [64];
   wire  [39:0] vector_l [2][8];
@@ -151,9 +198,15 @@ module prc_factor_rf #(
       logic        clk_y;
       logic [39:0] entry_a;
       logic [39:0] entry_y;
+      logic [39:0] entry_data;
+      logic        own_here;
+      logic        side_here;
 
-      assign write_entry_a = bus_valid[OWNER] & (bus_kind[OWNER] == KIND_A) & (bus_row[OWNER] == 3'(r)) & (bus_slot[OWNER] == 2'(SLOT));
-      assign write_entry_y = bus_valid[OWNER] & (bus_kind[OWNER] == KIND_Y) & (bus_row[OWNER] == 3'(r)) & (bus_slot[OWNER] == 2'(SLOT));
+      assign own_here = own_write[OWNER] & (own_row[OWNER] == 3'(r)) & (own_slot[OWNER] == 2'(SLOT));
+      assign side_here = side_write[OWNER] & (side_row[OWNER] == 3'(r)) & (side_slot[OWNER] == 2'(SLOT));
+      assign write_entry_a = (own_here & own_kind_a[OWNER]) | (side_here & (side_kind[OWNER] == KIND_A));
+      assign write_entry_y = (own_here & own_kind_y[OWNER]) | (side_here & (side_kind[OWNER] == KIND_Y));
+      assign entry_data = own_write[OWNER] ? own_data[OWNER] : side_data[OWNER];
 
       prc_clock_gate u_gate_a (
         .clk         (clk),
@@ -170,11 +223,11 @@ module prc_factor_rf #(
       );
 
       always_ff @(posedge clk_a) begin
-        entry_a <= bus_data[OWNER];
+        entry_a <= entry_data;
       end
 
       always_ff @(posedge clk_y) begin
-        entry_y <= bus_data[OWNER];
+        entry_y <= entry_data;
       end
 
       assign plane_a[8*r+c] = entry_a;
@@ -196,16 +249,16 @@ module prc_factor_rf #(
     logic [39:0] yj_data [2];
     logic [39:0] q_data;
 
-    assign bus_q = bus_valid[OWNER] & (bus_kind[OWNER] == KIND_Q) & (bus_slot[OWNER] == 2'(SLOT));
-    assign take_u = capture_u[OWNER] & (own_a_slot[OWNER] == 2'(SLOT));
-    assign q_data = bus_q ? bus_data[OWNER] : write_q_data;
+    assign bus_q = own_write[OWNER] & own_kind_q[OWNER] & (own_slot[OWNER] == 2'(SLOT));
+    assign take_u = capture_u[OWNER] & (own_a_pick[OWNER][8*SLOT +: 8] != 8'd0);
+    assign q_data = bus_q ? own_data[OWNER] : write_q_data;
 
     for (genvar b = 0; b < 2; b++) begin : buffer
-      assign bus_l[b] = bus_valid[OWNER] & (bus_kind[OWNER] == KIND_L) & (bus_slot[OWNER] == 2'(SLOT)) & (bus_buffer[OWNER] == 1'(b));
-      assign bus_yj[b] = bus_valid[OWNER] & (bus_kind[OWNER] == KIND_Y) & bus_row_j[OWNER] & (bus_slot[OWNER] == 2'(SLOT))
-                       & (bus_buffer[OWNER] == 1'(b));
+      assign bus_l[b] = own_write[OWNER] & own_kind_l[OWNER] & (own_slot[OWNER] == 2'(SLOT)) & (own_buffer[OWNER] == 1'(b));
+      assign bus_yj[b] = own_write[OWNER] & own_kind_y[OWNER] & own_row_j[OWNER] & (own_slot[OWNER] == 2'(SLOT))
+                       & (own_buffer[OWNER] == 1'(b));
       assign write_yj_here[b] = write_yj & (write_yj_index == {1'(b), 3'(i)});
-      assign yj_data[b] = bus_yj[b] ? bus_data[OWNER] : write_yj_data;
+      assign yj_data[b] = bus_yj[b] ? own_data[OWNER] : write_yj_data;
 
       logic l_clk;
 
@@ -219,7 +272,7 @@ module prc_factor_rf #(
       logic [39:0] l_entry;
 
       always_ff @(posedge l_clk) begin
-        l_entry <= bus_data[OWNER];
+        l_entry <= own_data[OWNER];
       end
 
       assign vector_l[b][i] = l_entry;
@@ -363,22 +416,25 @@ module prc_factor_rf #(
     logic [39:0] y_read;
 
     always_comb begin
+      logic here;
+      logic pick_c;
+      logic pick_yj;
       a_read = '0;
       y_read = '0;
       vector_pick = '0;
       for (int s = 0; s < SLOTS; s++) begin
         if (l + s * LANES < 8) begin
           for (int r = 0; r < 8; r++) begin
-            a_read = a_read | (plane_a[8*r+l+s*LANES] & {40{(own_a_row[l] == 3'(r)) & (own_a_slot[l] == 2'(s))}});
-            y_read = y_read | (plane_y[8*r+l+s*LANES] & {40{(own_y_row[l] == 3'(r)) & (own_y_slot[l] == 2'(s))}});
+            a_read = a_read | (plane_a[8*r+l+s*LANES] & {40{own_a_pick[l][8*s+r]}});
+            y_read = y_read | (plane_y[8*r+l+s*LANES] & {40{own_y_pick[l][8*s+r]}});
           end
-          if (own_vector_slot[l] == 2'(s)) begin
-            case (own_vector_select)
-              VECTOR_C: vector_pick = vector_c[l+s*LANES];
-              VECTOR_YJ: vector_pick = vector_yj[parity][l+s*LANES];
-              VECTOR_L: vector_pick = vector_l[parity][l+s*LANES];
-              default: vector_pick = vector_l[parity][l+s*LANES];
-            endcase
+          here = own_vector_slot[l] == 2'(s);
+          pick_c = own_vector_select == VECTOR_C;
+          pick_yj = own_vector_select == VECTOR_YJ;
+          vector_pick = vector_pick | (vector_c[l+s*LANES] & {40{here & pick_c}});
+          for (int b = 0; b < 2; b++) begin
+            vector_pick = vector_pick | (vector_yj[b][l+s*LANES] & {40{here & pick_yj & (parity == 1'(b))}})
+                        | (vector_l[b][l+s*LANES] & {40{here & ~pick_c & ~pick_yj & (parity == 1'(b))}});
           end
         end
       end
@@ -408,13 +464,18 @@ module prc_factor_rf #(
       endcase
     end
 
+    // SELF repeats operand a, so its select is resolved on the selects and
+    // the entries pass one multiplexer
+    logic [2:0] b_source;
+
+    assign b_source = (b_select == SELECT_SELF) ? a_select : b_select;
+
     always_comb begin
-      case (b_select)
+      case (b_source)
         SELECT_OWN_Y: operand_b[l] = y_read;
         SELECT_VECTOR: operand_b[l] = vector_entry;
         SELECT_BROADCAST: operand_b[l] = broadcast;
-        SELECT_STREAM: operand_b[l] = stream_b[l];
-        SELECT_SELF: operand_b[l] = operand_a[l];
+        SELECT_STREAM: operand_b[l] = (b_select == SELECT_SELF) ? stream_a[l] : stream_b[l];
         default: operand_b[l] = a_read;
       endcase
     end
@@ -431,7 +492,7 @@ module prc_factor_rf #(
   // Broadcast operand
 
   assign bulk_a = pick8(vector_l[bulk_parity], bulk_row);
-  assign copy_c_data = pick8(vector_c, copy_c_index);
+  assign copy_c_data = pick_onehot(vector_c, copy_c_onehot);
 
   always_comb begin
     factor_read = '0;
@@ -446,8 +507,8 @@ module prc_factor_rf #(
     case (broadcast_select)
       BROADCAST_R: broadcast = pick8(vector_r, broadcast_index[2:0]);
       BROADCAST_C: broadcast = pick8(vector_c, broadcast_index[2:0]);
-      BROADCAST_L: broadcast = pick8(vector_l[parity], broadcast_index[2:0]);
-      BROADCAST_U: broadcast = pick8(vector_u[parity], broadcast_index[2:0]);
+      BROADCAST_L: broadcast = pick_buffer(vector_l, parity, broadcast_index[2:0]);
+      BROADCAST_U: broadcast = pick_buffer(vector_u, parity, broadcast_index[2:0]);
       BROADCAST_FACTOR: broadcast = factor_read;
       BROADCAST_CONSTANT: broadcast = broadcast_constant;
       default: broadcast = broadcast_constant;
@@ -463,13 +524,13 @@ module prc_factor_rf #(
     end
   end
 
-  assign vector_d_data = 35'(pick8(vector_d_wide, vector_index));
+  assign vector_d_data = 35'(pick_onehot(vector_d_wide, vector_onehot));
   assign update_d_data = 35'(pick8(vector_d_wide, update_index));
   assign update_q_data = pick8(vector_q, update_index);
-  assign vector_q_data = pick8(vector_q, vector_index);
-  assign vector_l_data = pick8(vector_l[0], vector_index);
-  assign vector_c_data = pick8(vector_c, vector_index);
-  assign pivot_d_data = 35'(pick8(vector_d_wide, pivot_index));
+  assign vector_q_data = pick_onehot(vector_q, vector_onehot);
+  assign vector_l_data = pick_onehot(vector_l[0], vector_onehot);
+  assign vector_c_data = pick_onehot(vector_c, vector_onehot);
+  assign pivot_d_data = 35'(pick_onehot(vector_d_wide, pivot_onehot));
   assign q_entries = vector_q;
 
 endmodule

@@ -52,25 +52,45 @@ module prc_lane #(
   localparam int DELAY_STAGES = 6;
   localparam int QUEUE_DEPTH = 8;
 
+  // Radix-4 Booth digits of a 16-bit multiplier: whether each digit takes
+  // a once or twice, and its sign
+  typedef struct packed {
+    logic once;
+    logic twice;
+    logic sign;
+  } booth_digit_t;
+
+  function automatic booth_digit_t [7:0] booth_digits(input logic [15:0] b);
+    logic [2:0]           digit;
+    booth_digit_t [7:0]   digits;
+    for (int k = 0; k < 8; k++) begin
+      digit = (k == 0) ? {b[1], b[0], 1'b0} : b[2*k+1 -: 3];
+      digits[k].once = digit[1] ^ digit[0];
+      digits[k].twice = (digit == 3'b011) | (digit == 3'b100);
+      digits[k].sign = digit[2];
+    end
+    return digits;
+  endfunction
+
   // Radix-4 Booth rows of a signed 16 x 16 product: eight rows of 0, +-a
   // or +-2a and a ninth row that holds the +1 of every inverted row. A
   // negated product only flips the sign of every row. Rows are 34 bits wide,
   // so that a sum of two products (up to 2^31) stays exact.
-  function automatic logic [8:0][33:0] booth_rows(input logic signed [15:0] a, input logic signed [15:0] b,
+  function automatic logic [8:0][33:0] booth_rows(input logic signed [15:0] a, input booth_digit_t [7:0] digits,
                                                   input logic negate);
-    logic [2:0]         digit;
     logic               negative;
     logic signed [33:0] magnitude;
     logic [8:0][33:0]   rows;
     rows = '0;
     for (int k = 0; k < 8; k++) begin
-      digit = (k == 0) ? {b[1], b[0], 1'b0} : b[2*k+1 -: 3];
-      negative = digit[2] ^ negate;
-      case (digit)
-        3'b001, 3'b010, 3'b101, 3'b110: magnitude = 34'(a);
-        3'b011, 3'b100: magnitude = 34'(a) <<< 1;
-        default: magnitude = '0;
-      endcase
+      negative = digits[k].sign ^ negate;
+      magnitude = '0;
+      if (digits[k].once) begin
+        magnitude = 34'(a);
+      end
+      if (digits[k].twice) begin
+        magnitude = 34'(a) <<< 1;
+      end
       rows[k] = (magnitude ^ {34{negative}}) << (2 * k);
       rows[8][2*k] = negative;
     end
@@ -85,8 +105,8 @@ module prc_lane #(
     return result;
   endfunction
 
-  // Eighteen rows to two in six levels of full adders
-  function automatic logic [1:0][33:0] compress18(input logic [17:0][33:0] rows);
+  // Eighteen rows to three in five levels of full adders
+  function automatic logic [2:0][33:0] compress18(input logic [17:0][33:0] rows);
     logic [11:0][33:0] level1;
     logic [7:0][33:0]  level2;
     logic [5:0][33:0]  level3;
@@ -108,7 +128,7 @@ module prc_lane #(
     end
     level5[1:0] = full_add(level4[0], level4[1], level4[2]);
     level5[2] = level4[3];
-    return full_add(level5[0], level5[1], level5[2]);
+    return level5;
   endfunction
 
   // Stage 0: operands
@@ -132,13 +152,14 @@ module prc_lane #(
   logic [39:0]         a0;
   logic [39:0]         b0;
   logic [39:0]         initial_operand0;
-  logic                bulk0;
+  logic [9:0]          bulk0;
   logic [39:0]         bulk_a0;
   logic [39:0]         bulk_b0;
   logic [39:0]         bulk_initial0;
-  logic [39:0]         a_in;
-  logic [39:0]         b_in;
-  logic [39:0]         initial_in;
+  logic [31:0]         a_in;
+  booth_digit_t [7:0]  digits_low;
+  booth_digit_t [7:0]  digits_high;
+  logic [31:0]         initial_in;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -168,21 +189,51 @@ module prc_lane #(
     a0 <= operand_a;
     b0 <= operand_b;
     initial_operand0 <= operand_initial;
-    bulk0 <= issue_bulk;
     bulk_a0 <= bulk_a;
     bulk_b0 <= bulk_b;
     bulk_initial0 <= bulk_initial;
   end
 
   // The forward pass on Y comes on operand registers of its own, so the
-  // register file reads of a sweep never wait for the choice between them
-  assign a_in = bulk0 ? bulk_a0 : a0;
-  assign b_in = bulk0 ? bulk_b0 : b0;
-  assign initial_in = bulk0 ? bulk_initial0 : initial_operand0;
+  // register file reads of a sweep never wait for the choice between them.
+  // The choice fans out to every Booth row and scale, so it is held in ten
+  // copies: one per byte of the multiplicand, one per four Booth digits of
+  // each multiplier half, one for the initial term and one for the scales.
+  for (genvar copy = 0; copy < 10; copy++) begin : bulk_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      bulk0[copy] <= issue_bulk;
+    end
+  end
 
-  // Stage 1: both components of the product in carry-save form, and term scales
-  logic [1:0][33:0]   product_re1;
-  logic [1:0][33:0]   product_im1;
+  for (genvar i = 0; i < 4; i++) begin : operand_byte
+    assign a_in[8*i +: 8] = bulk0[i] ? bulk_a0[8*i +: 8] : a0[8*i +: 8];
+  end
+
+  // The multiplier is recoded on both sources, so the choice comes after the
+  // recoding
+  booth_digit_t [7:0] digits_low_direct;
+  booth_digit_t [7:0] digits_high_direct;
+  booth_digit_t [7:0] digits_low_bulk;
+  booth_digit_t [7:0] digits_high_bulk;
+
+  assign digits_low_direct = booth_digits(b0[15:0]);
+  assign digits_high_direct = booth_digits(b0[31:16]);
+  assign digits_low_bulk = booth_digits(bulk_b0[15:0]);
+  assign digits_high_bulk = booth_digits(bulk_b0[31:16]);
+
+  for (genvar i = 0; i < 2; i++) begin : digit_group
+    assign digits_low[4*i +: 4] = bulk0[4+i] ? digits_low_bulk[4*i +: 4] : digits_low_direct[4*i +: 4];
+    assign digits_high[4*i +: 4] = bulk0[6+i] ? digits_high_bulk[4*i +: 4] : digits_high_direct[4*i +: 4];
+  end
+
+  assign initial_in = bulk0[8] ? bulk_initial0[31:0] : initial_operand0[31:0];
+
+  // Stage 1: both components of the product as three rows, and term scales.
+  // The last full-adder level is done in stage 2, whose single add is
+  // shorter than the Booth rows and compression here.
+  logic [2:0][33:0]   product_re1;
+  logic [2:0][33:0]   product_im1;
   logic               v1;
   logic               first1;
   logic               last1;
@@ -208,23 +259,31 @@ module prc_lane #(
   logic [17:0][33:0] rows_re;
   logic [17:0][33:0] rows_im;
 
-  assign rows_re = {booth_rows(a_in[31:16], b_in[31:16], negate_ii0), booth_rows(a_in[15:0], b_in[15:0], negate_rr0)};
-  assign rows_im = {booth_rows(a_in[31:16], b_in[15:0], negate_ir0), booth_rows(a_in[15:0], b_in[31:16], negate_ri0)};
+  assign rows_re = {booth_rows(a_in[31:16], digits_high, negate_ii0), booth_rows(a_in[15:0], digits_low, negate_rr0)};
+  assign rows_im = {booth_rows(a_in[31:16], digits_low, negate_ir0), booth_rows(a_in[15:0], digits_high, negate_ri0)};
 
   // Scales of both operand sources are formed before the choice between them
   logic              product_live_direct;
   logic              product_live_bulk;
   logic signed [9:0] product_scale_direct;
   logic signed [9:0] product_scale_bulk;
+  logic              initial_live_direct;
+  logic              initial_live_bulk;
+  logic signed [9:0] initial_scale_direct;
+  logic signed [9:0] initial_scale_bulk;
 
   assign product_live_direct = (a0[39:32] != 8'h80) & (b0[39:32] != 8'h80);
   assign product_live_bulk = (bulk_a0[39:32] != 8'h80) & (bulk_b0[39:32] != 8'h80);
   assign product_scale_direct = 10'($signed(a0[39:32])) + 10'($signed(b0[39:32])) - 10'sd30;
   assign product_scale_bulk = 10'($signed(bulk_a0[39:32])) + 10'($signed(bulk_b0[39:32])) - 10'sd30;
-  assign product_live = product0 & (bulk0 ? product_live_bulk : product_live_direct);
-  assign initial_live = initial0 & (initial_in[39:32] != 8'h80);
-  assign product_scale = bulk0 ? product_scale_bulk : product_scale_direct;
-  assign initial_scale = 10'($signed(initial_in[39:32])) - 10'sd30;
+  assign initial_live_direct = initial_operand0[39:32] != 8'h80;
+  assign initial_live_bulk = bulk_initial0[39:32] != 8'h80;
+  assign initial_scale_direct = 10'($signed(initial_operand0[39:32])) - 10'sd30;
+  assign initial_scale_bulk = 10'($signed(bulk_initial0[39:32])) - 10'sd30;
+  assign product_live = product0 & (bulk0[9] ? product_live_bulk : product_live_direct);
+  assign initial_live = initial0 & (bulk0[9] ? initial_live_bulk : initial_live_direct);
+  assign product_scale = bulk0[9] ? product_scale_bulk : product_scale_direct;
+  assign initial_scale = bulk0[9] ? initial_scale_bulk : initial_scale_direct;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -259,16 +318,17 @@ module prc_lane #(
   logic               running_live;
   logic signed [9:0]  running_scale;
 
-  // The three compares run side by side, and the picks follow from them
+  // The three compares run side by side for both operand sources, and the
+  // operand choice and the picks follow from them
   logic initial_above_product;
   logic running_above_product;
   logic running_above_initial;
   logic take_initial;
   logic take_running;
 
-  assign initial_above_product = initial_scale > product_scale;
-  assign running_above_product = running_scale > product_scale;
-  assign running_above_initial = running_scale > initial_scale;
+  assign initial_above_product = bulk0[9] ? (initial_scale_bulk > product_scale_bulk) : (initial_scale_direct > product_scale_direct);
+  assign running_above_product = bulk0[9] ? (running_scale > product_scale_bulk) : (running_scale > product_scale_direct);
+  assign running_above_initial = bulk0[9] ? (running_scale > initial_scale_bulk) : (running_scale > initial_scale_direct);
 
   always_comb begin
     term_live = (product_live | initial_live) & v0;
@@ -367,9 +427,14 @@ module prc_lane #(
   logic [33:0]        sum_re1;
   logic [33:0]        sum_im1;
 
-  // Each component is one add of its carry-save pair
-  assign sum_re1 = product_re1[0] + product_re1[1];
-  assign sum_im1 = product_im1[0] + product_im1[1];
+  // Each component is one full-adder level and one add
+  logic [1:0][33:0]   pair_re1;
+  logic [1:0][33:0]   pair_im1;
+
+  assign pair_re1 = full_add(product_re1[0], product_re1[1], product_re1[2]);
+  assign pair_im1 = full_add(product_im1[0], product_im1[1], product_im1[2]);
+  assign sum_re1 = pair_re1[0] + pair_re1[1];
+  assign sum_im1 = pair_im1[0] + pair_im1[1];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -496,19 +561,50 @@ module prc_lane #(
     return 7'(distance - 10'd1);
   endfunction
 
-  function automatic logic signed [39:0] align(input logic signed [32:0] value, input logic [6:0] code);
+  // Against the head scale the code is split, so the shifter takes its
+  // amount straight from the adder: distance - 1 is head + ~scale, and the
+  // left move and the sign-only case come from tests beside the adder. An
+  // amount of 39 to 63 already leaves only the sign.
+  typedef struct packed {
+    logic       left;
+    logic       sign_only;
+    logic [5:0] amount;
+  } align_select_t;
+
+  function automatic align_select_t head_select(input logic signed [9:0] head, input logic signed [9:0] scale);
+    logic [9:0]    below;
+    align_select_t select;
+    below = 10'(head) + ~10'(scale);
+    select.left = head == scale;
+    select.sign_only = (below[9:6] != 4'd0) & (head != scale);
+    select.amount = below[5:0];
+    return select;
+  endfunction
+
+  function automatic align_select_t code_select(input logic [6:0] code);
+    align_select_t select;
+    select.left = code[6];
+    select.sign_only = 1'b0;
+    select.amount = code[5:0];
+    return select;
+  endfunction
+
+  function automatic logic signed [39:0] align(input logic signed [32:0] value, input align_select_t select);
     logic signed [39:0] wide;
     wide = 40'(value);
-    if (code[6]) begin
+    if (select.left) begin
       return wide <<< 1;
     end
-    return wide >>> code[5:0];
+    if (select.sign_only) begin
+      return {40{value[32]}};
+    end
+    return wide >>> select.amount;
   endfunction
 
   logic               v3;
-  logic               first3;
+  logic [3:0]         first3;
   logic               last3;
-  logic               pair3;
+  logic [3:0]         pair3;
   logic signed [39:0] aligned_re3;
   logic signed [39:0] aligned_im3;
   logic signed [39:0] aligned_initial_re3;
@@ -521,18 +617,18 @@ module prc_lane #(
 
   logic signed [9:0]  head_scale;
   logic [6:0]         code_given;
-  logic [6:0]         code_head;
-  logic [6:0]         code_delayed;
+  align_select_t      select_head;
+  align_select_t      select_delayed;
   logic [6:0]         initial_code_given;
-  logic [6:0]         initial_code_head;
-  logic [6:0]         product_code;
-  logic [6:0]         initial_code;
+  align_select_t      initial_select_head;
+  align_select_t      product_select;
+  align_select_t      initial_select;
 
   // Every candidate distance is formed beside the others, and the code is
   // picked after. A given scale only ever rides the undelayed path.
-  assign code_head = align_code(10'(head_scale - product_scale2));
-  assign code_delayed = align_code(10'(head_scale - delay_scale[DELAY_STAGES-1]));
-  assign initial_code_head = align_code(10'(head_scale - initial_scale2));
+  assign select_head = head_select(head_scale, product_scale2);
+  assign select_delayed = head_select(head_scale, delay_scale[DELAY_STAGES-1]);
+  assign initial_select_head = head_select(head_scale, initial_scale2);
 
   // A given scale is known a stage early, so its codes come from flops
   always_ff @(posedge clk) begin
@@ -563,8 +659,13 @@ module prc_lane #(
       head_scale <= head_entry;
     end
   end
-  assign product_code = uniform2 ? 7'h40 : (delay_on ? code_delayed : (scale_given2 ? code_given : code_head));
-  assign initial_code = scale_given2 ? initial_code_given : initial_code_head;
+
+  always_comb begin
+    product_select = delay_on ? select_delayed : (scale_given2 ? code_select(code_given) : select_head);
+    product_select.left = product_select.left | uniform2;
+    initial_select = scale_given2 ? code_select(initial_code_given) : initial_select_head;
+  end
+
   assign queue_pop = tap_valid & tap_last;
 
   always_ff @(posedge clk) begin
@@ -575,14 +676,21 @@ module prc_lane #(
     end
   end
 
+  // The accumulator's two muxes take one copy of their select per half word
+  for (genvar copy = 0; copy < 4; copy++) begin : accumulate_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      first3[copy] <= tap_first;
+      pair3[copy] <= tap_pair;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    first3 <= tap_first;
     last3 <= tap_last;
-    pair3 <= tap_pair;
-    aligned_re3 <= tap_live ? align(tap_re, product_code) : 40'sd0;
-    aligned_im3 <= tap_live ? align(tap_im, product_code) : 40'sd0;
-    aligned_initial_re3 <= tap_initial_live ? align(33'(initial_re2), initial_code) : 40'sd0;
-    aligned_initial_im3 <= tap_initial_live ? align(33'(initial_im2), initial_code) : 40'sd0;
+    aligned_re3 <= tap_live ? align(tap_re, product_select) : 40'sd0;
+    aligned_im3 <= tap_live ? align(tap_im, product_select) : 40'sd0;
+    aligned_initial_re3 <= tap_initial_live ? align(33'(initial_re2), initial_select) : 40'sd0;
+    aligned_initial_im3 <= tap_initial_live ? align(33'(initial_im2), initial_select) : 40'sd0;
     result_live3 <= queue_live[queue_read];
     result_scale3 <= head_scale;
     result_format3 <= queue_format[queue_read];
@@ -623,10 +731,14 @@ module prc_lane #(
   logic [1:0]         result_format4;
   logic [TAG_BITS-1:0] result_tag4;
 
-  assign addend_re = pair3 ? $signed(neighbour_re) : aligned_re3;
-  assign addend_im = pair3 ? $signed(neighbour_im) : aligned_im3;
-  assign base_re = first3 ? aligned_initial_re3 : $signed(accumulator_re);
-  assign base_im = first3 ? aligned_initial_im3 : $signed(accumulator_im);
+  assign addend_re[19:0] = pair3[0] ? neighbour_re[19:0] : aligned_re3[19:0];
+  assign addend_re[39:20] = pair3[1] ? neighbour_re[39:20] : aligned_re3[39:20];
+  assign addend_im[19:0] = pair3[2] ? neighbour_im[19:0] : aligned_im3[19:0];
+  assign addend_im[39:20] = pair3[3] ? neighbour_im[39:20] : aligned_im3[39:20];
+  assign base_re[19:0] = first3[0] ? aligned_initial_re3[19:0] : accumulator_re[19:0];
+  assign base_re[39:20] = first3[1] ? aligned_initial_re3[39:20] : accumulator_re[39:20];
+  assign base_im[19:0] = first3[2] ? aligned_initial_im3[19:0] : accumulator_im[19:0];
+  assign base_im[39:20] = first3[3] ? aligned_initial_im3[39:20] : accumulator_im[39:20];
 
   always_ff @(posedge clk) begin
     if (v3) begin
@@ -734,7 +846,8 @@ module prc_lane #(
   logic signed [39:0] sum_im5;
   logic               sign_re5;
   logic               sign_im5;
-  logic [6:0]         distance5;
+  logic [1:0][6:0]    distance5;
+  logic [6:0]         distance4;
   logic signed [11:0] cf_base5;
   logic signed [11:0] sf_base5;
   logic [1:0]         format5;
@@ -781,6 +894,22 @@ module prc_lane #(
     end
   end
 
+  always_comb begin
+    case (result_format4)
+      FORMAT_SF: distance4 = 7'(significant_main) + 7'd1;
+      FORMAT_SAMPLE: distance4 = sample_distance4;
+      default: distance4 = 7'(significant_main) + 7'd9;
+    endcase
+  end
+
+  // Each component's shifter has its own copy of the distance
+  for (genvar copy = 0; copy < 2; copy++) begin : distance_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      distance5[copy] <= distance4;
+    end
+  end
+
   // An SF result is rounded from the magnitude, which round half to even
   // treats as the sign does, so the stage after needs no negation. The
   // sticky bit is set when a set bit lies below the shift, and only an
@@ -792,11 +921,6 @@ module prc_lane #(
     sign_im5 <= accumulator_im[39];
     zero5 <= (result_format4 == FORMAT_SF) ? (accumulator_re == 40'd0) : ((accumulator_re == 40'd0) & (accumulator_im == 40'd0));
     live5 <= result_live4;
-    case (result_format4)
-      FORMAT_SF: distance5 <= 7'(significant_main) + 7'd1;
-      FORMAT_SAMPLE: distance5 <= sample_distance4;
-      default: distance5 <= 7'(significant_main) + 7'd9;
-    endcase
     cf_base5 <= base4 + 12'(significant_main);
     sf_base5 <= base4 + 12'(significant_main);
     format5 <= result_format4;
@@ -880,17 +1004,17 @@ module prc_lane #(
     return (in_range & ~(at_top & up)) | (below_bottom & up);
   endfunction
 
-  function automatic logic [15:0] saturate16(input logic signed [27:0] value, input logic outside, input logic sign);
+  // A rounded value keeps the sign of the window, so a value that leaves
+  // 16 bits saturates by that sign
+  function automatic logic [15:0] saturate16(input logic [15:0] value, input logic fits, input logic negative,
+                                             input logic outside, input logic sign);
     if (outside) begin
       return sign ? 16'h8000 : 16'h7fff;
     end
-    if (~value[27] & (value[26:15] != 12'h000)) begin
-      return 16'h7fff;
+    if (~fits) begin
+      return negative ? 16'h8000 : 16'h7fff;
     end
-    if (value[27] & (value[26:15] != 12'hfff)) begin
-      return 16'h8000;
-    end
-    return value[15:0];
+    return value;
   endfunction
 
   logic signed [27:0] shifted_re;
@@ -900,19 +1024,19 @@ module prc_lane #(
   logic [39:0]        narrowed;
 
   always_comb begin
-    shifted_re = window(sum_re5, distance5);
-    shifted_im = window(41'(sum_im5), distance5);
+    shifted_re = window(sum_re5, distance5[0]);
+    shifted_im = window(41'(sum_im5), distance5[1]);
     for (int c = 0; c < 3; c++) begin
       round_re[c] = round_candidate(shifted_re, sticky_re5, c);
       round_im[c] = round_candidate(shifted_im, sticky_im5, c);
     end
   end
 
-  // Narrowing to CF. The exponent and its range of each candidate are
-  // formed beside the rounding.
+  // Narrowing to CF. Each candidate's result, with its exponent and range,
+  // is formed in full beside the rounding, so the choice only drives the
+  // last mux.
   logic [1:0]         cf_choice;
-  logic signed [27:0] cf_re;
-  logic signed [27:0] cf_im;
+  logic [39:0]        cf_candidate [3];
   logic signed [11:0] cf_exponent [3];
   logic               cf_low [3];
   logic               cf_high [3];
@@ -924,6 +1048,17 @@ module prc_lane #(
       cf_low[c] = cf_exponent[c] <= -12'sd128;
       cf_high[c] = cf_exponent[c] > 12'sd127;
     end
+    for (int c = 0; c < 3; c++) begin
+      if (zero5 | ~live5 | cf_low[c]) begin
+        cf_candidate[c] = {8'h80, 32'd0};
+      end else if (cf_high[c]) begin
+        cf_candidate[c][39:32] = 8'd127;
+        cf_candidate[c][31:16] = (round_im[c] == 28'sd0) ? 16'd0 : (round_im[c] > 28'sd0 ? 16'h7fff : 16'h8000);
+        cf_candidate[c][15:0] = (round_re[c] == 28'sd0) ? 16'd0 : (round_re[c] > 28'sd0 ? 16'h7fff : 16'h8000);
+      end else begin
+        cf_candidate[c] = {cf_exponent[c][7:0], round_im[c][15:0], round_re[c][15:0]};
+      end
+    end
     cf_choice = 2'd2;
     if (round_fits16(shifted_re, sticky_re5, 1) & round_fits16(shifted_im, sticky_im5, 1)) begin
       cf_choice = 2'd1;
@@ -931,22 +1066,13 @@ module prc_lane #(
     if (round_fits16(shifted_re, sticky_re5, 0) & round_fits16(shifted_im, sticky_im5, 0)) begin
       cf_choice = 2'd0;
     end
-    cf_re = round_re[cf_choice];
-    cf_im = round_im[cf_choice];
-    if (zero5 | ~live5 | cf_low[cf_choice]) begin
-      cf_result = {8'h80, 32'd0};
-    end else if (cf_high[cf_choice]) begin
-      cf_result[39:32] = 8'd127;
-      cf_result[31:16] = (cf_im == 28'sd0) ? 16'd0 : (cf_im > 28'sd0 ? 16'h7fff : 16'h8000);
-      cf_result[15:0] = (cf_re == 28'sd0) ? 16'd0 : (cf_re > 28'sd0 ? 16'h7fff : 16'h8000);
-    end else begin
-      cf_result = {cf_exponent[cf_choice][7:0], cf_im[15:0], cf_re[15:0]};
-    end
+    cf_result = cf_candidate[cf_choice];
   end
 
-  // Narrowing to SF, from the rounded magnitude
+  // Narrowing to SF, from the rounded magnitude, with both candidates formed
+  // in full as for CF
   logic               sf_next;
-  logic [27:0]        sf_magnitude;
+  logic [34:0]        sf_candidate [2];
   logic signed [11:0] sf_exponent [2];
   logic               sf_low [2];
   logic               sf_high [2];
@@ -957,23 +1083,24 @@ module prc_lane #(
       sf_exponent[c] = sf_base5 + 12'(c);
       sf_low[c] = sf_exponent[c] < -12'sd512;
       sf_high[c] = sf_exponent[c] > 12'sd511;
+      if (zero5 | ~live5 | sf_low[c]) begin
+        sf_candidate[c] = {1'b0, 10'h200, 24'd0};
+      end else if (sf_high[c]) begin
+        sf_candidate[c] = {sign_re5, 10'd511, 24'hffffff};
+      end else begin
+        sf_candidate[c] = {sign_re5, sf_exponent[c][9:0], round_re[c][23:0]};
+      end
     end
     sf_next = round_re[0][24];
-    sf_magnitude = sf_next ? 28'(round_re[1]) : 28'(round_re[0]);
-    if (zero5 | ~live5 | sf_low[sf_next]) begin
-      sf_result = {1'b0, 10'h200, 24'd0};
-    end else if (sf_high[sf_next]) begin
-      sf_result = {sign_re5, 10'd511, 24'hffffff};
-    end else begin
-      sf_result = {sign_re5, sf_exponent[sf_next][9:0], sf_magnitude[23:0]};
-    end
+    sf_result = sf_candidate[sf_next];
   end
 
   // Output sample
   logic [31:0] sample_result;
 
   assign sample_result = (zero5 | ~live5) ? 32'd0
-                       : {saturate16(round_im[0], outside_im5, sign_im5), saturate16(round_re[0], outside_re5, sign_re5)};
+                       : {saturate16(round_im[0][15:0], round_fits16(shifted_im, sticky_im5, 0), shifted_im[27], outside_im5, sign_im5),
+                          saturate16(round_re[0][15:0], round_fits16(shifted_re, sticky_re5, 0), shifted_re[27], outside_re5, sign_re5)};
 
   always_comb begin
     case (format5)

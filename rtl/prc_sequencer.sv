@@ -69,10 +69,8 @@ module prc_sequencer #(
   output logic                result_taken [LANES],
 
   // register file reads
-  output logic [2:0]          own_a_row [LANES],
-  output logic [1:0]          own_a_slot [LANES],
-  output logic [2:0]          own_y_row [LANES],
-  output logic [1:0]          own_y_slot [LANES],
+  output logic [8*((8+LANES-1)/LANES)-1:0] own_a_pick [LANES],
+  output logic [8*((8+LANES-1)/LANES)-1:0] own_y_pick [LANES],
   output logic [2:0]          own_vector_select,
   output logic [1:0]          own_vector_slot [LANES],
   input  logic [39:0]         own_a_data [LANES],
@@ -83,14 +81,14 @@ module prc_sequencer #(
   output logic                bulk_read_parity,
   output logic [1:0]          bulk_read_slot,
   output logic                issue_bulk,
-  output logic [2:0]          copy_c_index,
+  output logic [7:0]          copy_c_onehot,
   input  logic [39:0]         copy_c_data,
   output logic [39:0]         stream_a [LANES],
   output logic [39:0]         stream_b [LANES],
   output logic [2:0]          a_select,
   output logic [2:0]          b_select,
   output logic [1:0]          initial_select,
-  output logic [2:0]          vector_index,
+  output logic [7:0]          vector_onehot,
   output logic [2:0]          update_index,
   input  logic [34:0]         update_d_data,
   input  logic [39:0]         update_q_data,
@@ -98,18 +96,17 @@ module prc_sequencer #(
   input  logic [39:0]         vector_q_data,
   input  logic [39:0]         vector_l_data,
   input  logic [39:0]         vector_c_data,
-  output logic [2:0]          pivot_index,
+  output logic [7:0]          pivot_onehot,
   input  logic [34:0]         pivot_d_data,
   input  logic [39:0]         q_entries [8],
 
   // register file writes
-  output logic                bus_valid [LANES],
-  output logic [2:0]          bus_kind [LANES],
-  output logic [2:0]          bus_row [LANES],
-  output logic [1:0]          bus_slot [LANES],
-  output logic [39:0]         bus_data [LANES],
-  output logic                bus_row_j [LANES],
-  output logic                bus_buffer [LANES],
+  output logic                own_write [LANES],
+  output logic                side_write [LANES],
+  output logic [2:0]          side_kind [LANES],
+  output logic [2:0]          side_row [LANES],
+  output logic [1:0]          side_slot [LANES],
+  output logic [39:0]         side_data [LANES],
   output logic                parity,
   output logic                capture_u [LANES],
   output logic                write_q,
@@ -205,6 +202,28 @@ module prc_sequencer #(
   localparam logic [4:0] REG_T1 = 5'd31;
 
   localparam int SLOTS = (8 + LANES - 1) / LANES;
+  localparam int PICKS = 8 * SLOTS;
+
+  // Own-column read selects, one bit per row and slot
+  function automatic logic [PICKS-1:0] pick_of(input logic [2:0] row, input logic [1:0] slot);
+    pick_of = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      for (int r = 0; r < 8; r++) begin
+        pick_of[8*s+r] = (row == 3'(r)) & (slot == 2'(s));
+      end
+    end
+  endfunction
+
+  function automatic logic [PICKS-1:0] entry_pick(input logic [5:0] index);
+    return pick_of(index[5:3], 2'(32'(index[2:0]) / LANES));
+  endfunction
+
+  function automatic logic [LANES-1:0] owner_of(input logic [2:0] column);
+    owner_of = '0;
+    for (int l = 0; l < LANES; l++) begin
+      owner_of[l] = 32'(column) % LANES == l;
+    end
+  endfunction
 
   // ---------------------------------------------------------------------
   // Arithmetic helpers
@@ -488,11 +507,13 @@ module prc_sequencer #(
       up = shifted[1] & (shifted[0] | sticky | quotient[0]);
       magnitude = quotient + 28'(up);
     end
-    exponent = base + 12'(next);
-    if (exponent < -12'sd512) begin
+    // Range checks of both exponents are formed beside the rounding, which
+    // only selects between them
+    exponent = next ? base + 12'sd1 : base;
+    if (next ? ((base < -12'sd513) | (base == 12'sd2047)) : (base < -12'sd512)) begin
       return SF_ZERO;
     end
-    if (exponent > 12'sd511) begin
+    if (next ? (base > 12'sd510) : (base > 12'sd511)) begin
       return {sign, 10'd511, 24'hffffff};
     end
     return {sign, exponent[9:0], magnitude[23:0]};
@@ -710,28 +731,70 @@ module prc_sequencer #(
 
   // Largest live term as a tree of pairs, three compares deep. The terms
   // are kept in flops, formed from the values that c and the B diagonal
-  // take at their writes.
+  // take at their writes, and so are the larger terms of the first pairs.
+  // The p1 sweep that reads the result starts many cycles after the last
+  // write, so the register stage only moves the first compare off its path.
   logic              power_leaf_live [8];
   logic signed [9:0] power_leaf_term [8];
-  logic              power_live [15];
-  logic signed [9:0] power_term [15];
+  logic              power_first_live [4];
+  logic signed [9:0] power_first_term [4];
+  logic              power_pair_live [4];
+  logic signed [9:0] power_pair_term [4];
+  logic              power_live [7];
+  logic signed [9:0] power_term [7];
 
   always_comb begin
-    for (int k = 0; k < 8; k++) begin
-      power_live[k] = power_leaf_live[k];
-      power_term[k] = power_leaf_term[k];
-    end
-    for (int n = 0; n < 7; n++) begin
-      power_live[8+n] = power_live[2*n] | power_live[2*n+1];
-      if (~power_live[2*n] | (power_live[2*n+1] & (power_term[2*n+1] > power_term[2*n]))) begin
-        power_term[8+n] = power_term[2*n+1];
+    for (int p = 0; p < 4; p++) begin
+      power_first_live[p] = power_leaf_live[2*p] | power_leaf_live[2*p+1];
+      if (~power_leaf_live[2*p] | (power_leaf_live[2*p+1] & (power_leaf_term[2*p+1] > power_leaf_term[2*p]))) begin
+        power_first_term[p] = power_leaf_term[2*p+1];
       end else begin
-        power_term[8+n] = power_term[2*n];
+        power_first_term[p] = power_leaf_term[2*p];
       end
     end
-    power_scale_live = power_live[14];
-    power_scale = power_term[14];
   end
+
+  always_ff @(posedge clk) begin
+    power_pair_live <= power_first_live;
+    power_pair_term <= power_first_term;
+  end
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      power_live[p] = power_pair_live[p];
+      power_term[p] = power_pair_term[p];
+    end
+    for (int n = 0; n < 3; n++) begin
+      power_live[4+n] = power_live[2*n] | power_live[2*n+1];
+      if (~power_live[2*n] | (power_live[2*n+1] & (power_term[2*n+1] > power_term[2*n]))) begin
+        power_term[4+n] = power_term[2*n+1];
+      end else begin
+        power_term[4+n] = power_term[2*n];
+      end
+    end
+    power_scale_live = power_live[6];
+    power_scale = power_term[6];
+  end
+
+  always_ff @(posedge clk) begin
+    if (~rst & sweep_issuing & (sweep_kind == SWEEP_P1)) begin
+      for (int p = 0; p < 4; p++) begin
+        assert ((power_pair_live[p] == power_first_live[p]) & (power_pair_term[p] == power_first_term[p]))
+          else $error("power term pair %0d changed while p1 was issued", p);
+      end
+    end
+  end
+
+  // Quotient by LANES as a table, so that no divider sits on the advance
+  // of a sweep
+  function automatic logic [6:0] lane_quotient(input logic [6:0] value);
+    lane_quotient = '0;
+    for (int v = 0; v < 128; v++) begin
+      if (value == 7'(v)) begin
+        lane_quotient = 7'(v / LANES);
+      end
+    end
+  endfunction
 
   // Groups of an outer step run from the first group with a live lane to the
   // end (exclusive)
@@ -740,7 +803,7 @@ module prc_sequencer #(
       SWEEP_ROWLOAD, SWEEP_GCOPY, SWEEP_BLOAD: return 7'd64;
       SWEEP_LOADA: return 7'(outer);
       SWEEP_YDIAG: return 7'd8;
-      SWEEP_YUPD: return 7'(32'(j) / LANES + 1);
+      SWEEP_YUPD: return lane_quotient(7'(j)) + 7'd1;
       SWEEP_BETA, SWEEP_T, SWEEP_Z, SWEEP_QCOL, SWEEP_L, SWEEP_TRAIL, SWEEP_BACK, SWEEP_NV: return 7'(SLOTS);
       SWEEP_OUT: return 7'(2 * SLOTS);
       default: return 7'd1;
@@ -749,8 +812,8 @@ module prc_sequencer #(
 
   function automatic logic [6:0] first_group_of(input sweep_t kind, input logic [5:0] outer, input logic [2:0] j);
     case (kind)
-      SWEEP_QCOL, SWEEP_L: return 7'((32'(j) + 1) / LANES);
-      SWEEP_TRAIL: return 7'((32'(outer) + 1) / LANES);
+      SWEEP_QCOL, SWEEP_L: return lane_quotient(7'(j) + 7'd1);
+      SWEEP_TRAIL: return lane_quotient(7'(outer) + 7'd1);
       default: return 7'd0;
     endcase
   endfunction
@@ -1243,6 +1306,44 @@ module prc_sequencer #(
     end
   end
 
+  // Decodes of the last descriptor stage, registered beside it from the
+  // stage before. They steer the own-column read selects and the write
+  // buses of every lane, which must not wait for a compare on the kind.
+  logic             copy_read_2;
+  logic             pipe_issue_2;
+  logic [LANES-1:0] copy_lane_2;
+  logic [PICKS-1:0] lane_a_pick_2 [LANES];
+  logic [PICKS-1:0] lane_y_pick_2 [LANES];
+
+  function automatic logic [LANES-1:0] copy_lanes(input shared_desc_t d);
+    copy_lanes = '0;
+    if (d.copy & ((d.kind == 5'(SWEEP_LOADA)) | (d.kind == 5'(SWEEP_YDIAG)) | (d.kind == 5'(SWEEP_BLOAD)))) begin
+      copy_lanes = owner_of((d.kind == 5'(SWEEP_LOADA)) ? d.item[5:3] : d.item[2:0]);
+    end
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      copy_read_2 <= 1'b0;
+      pipe_issue_2 <= 1'b0;
+      copy_lane_2 <= '0;
+      copy_c_onehot <= 8'd1;
+      for (int l = 0; l < LANES; l++) begin
+        lane_a_pick_2[l] <= pick_of(3'd0, 2'd0);
+        lane_y_pick_2[l] <= pick_of(3'd0, 2'd0);
+      end
+    end else begin
+      copy_read_2 <= shared_1.copy & (shared_1.kind == 5'(SWEEP_GCOPY));
+      pipe_issue_2 <= shared_1.active & ~shared_1.copy;
+      copy_lane_2 <= copy_lanes(shared_1);
+      copy_c_onehot <= 8'(1) << shared_1.item[2:0];
+      for (int l = 0; l < LANES; l++) begin
+        lane_a_pick_2[l] <= pick_of(lane_1[l].a_row, lane_1[l].a_slot);
+        lane_y_pick_2[l] <= pick_of(lane_1[l].y_row, lane_1[l].y_slot);
+      end
+    end
+  end
+
   // Lane issue, from the counters or from the end of the descriptor pipeline
   logic         issuing;
   shared_desc_t shared_i;
@@ -1251,9 +1352,14 @@ module prc_sequencer #(
   shared_desc_t shared_b;
   lane_desc_t   lane_b [LANES];
 
+  // No direct sweep gives a scale, so the scale fields of the counters'
+  // descriptor, which the power term tree feeds, stay off the issue path
   always_comb begin
     if (sweep_direct & sweep_advance) begin
       shared_i = shared_g;
+      shared_i.scale_given = 1'b0;
+      shared_i.scale_live = 1'b0;
+      shared_i.scale = '0;
       lane_i = lane_g;
     end else if (bulk_issue) begin
       shared_i = shared_b;
@@ -1285,6 +1391,13 @@ module prc_sequencer #(
 
   assign issuing = shared_i.active & ~shared_i.copy;
 
+  always_ff @(posedge clk) begin
+    if (~rst & sweep_direct) begin
+      assert (~shared_g.scale_given & ~shared_g.scale_live & (shared_g.scale == '0))
+        else $error("direct sweep of kind %0d gives a scale", sweep_kind);
+    end
+  end
+
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       issue_valid[l] = lane_i[l].valid & issuing;
@@ -1311,7 +1424,27 @@ module prc_sequencer #(
   assign issue_delay = sweep_delay;
   assign issue_bulk = bulk_issue;
   assign broadcast_constant = beta_cf;
-  assign parity = pivot[0];
+
+  // The register file's parity is a copy of pivot[0] of its own, held
+  // inverted so that synthesis does not merge it with the counter bit
+  logic parity_n;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      parity_n <= 1'b1;
+    end else if (sweep_start) begin
+      parity_n <= ~sweep_start_pivot[0];
+    end
+  end
+
+  assign parity = ~parity_n;
+
+  always_ff @(posedge clk) begin
+    if (~rst & (sweep_issuing | bulk_active)) begin
+      assert (parity == pivot[0])
+        else $error("register file parity differs from pivot %0d", pivot);
+    end
+  end
 
   // Register file reads are steered by flops alone: a register of the
   // direct sweep's selects, else the end of the descriptor pipeline. The
@@ -1410,6 +1543,14 @@ module prc_sequencer #(
     end
   end
 
+  // The direct sweep's read selects are decoded after the register, because
+  // its load waits for the readiness of the group
+  logic [PICKS-1:0] direct_a_pick;
+  logic [PICKS-1:0] direct_y_pick;
+
+  assign direct_a_pick = pick_of(direct_read.a_row, direct_read.a_slot);
+  assign direct_y_pick = pick_of(direct_read.y_row, direct_read.y_slot);
+
   always_ff @(posedge clk) begin
     if (~rst & sweep_direct) begin
       assert ((direct_read.a_select == shared_g.a_select) & (direct_read.b_select == shared_g.b_select)
@@ -1459,6 +1600,8 @@ module prc_sequencer #(
   logic [LANES-1:0] want_a;
   logic [LANES-1:0] taken;
   logic [3:0]       taken_count;
+  logic [3:0]       taken_other_count;
+  logic             scalar_any;
   logic             list_writes;
 
   logic        wb_scalar;
@@ -1476,6 +1619,15 @@ module prc_sequencer #(
   logic [39:0] wb_a_data;
   logic [31:0] out_even [LANES];
 
+  // A lane's bus carries its own result, or a write that borrows it (a
+  // plane A result of another lane, or a copy). The register file takes the
+  // two apart, so that its vector entries, which only a lane's own results
+  // write, do not wait for the choice of the borrowed write.
+  logic        bus_valid [LANES];
+  logic [2:0]  bus_kind [LANES];
+  logic [2:0]  bus_row [LANES];
+  logic [1:0]  bus_slot [LANES];
+
   // Copies drive the buses at the end of the descriptor pipeline
   logic        copy_bus;
   logic [2:0]  copy_bus_kind;
@@ -1485,9 +1637,10 @@ module prc_sequencer #(
   always_comb begin
     logic found_scalar;
     logic found_out;
-    logic found_q;
-    logic found_a;
-    logic [2:0] owner;
+    logic [LANES-1:0] first_q;
+    logic [LANES-1:0] first_a;
+    logic [LANES-1:0] owner_a [LANES];
+    logic same_a;
 
     for (int l = 0; l < LANES; l++) begin
       result_kind[l] = result_tag[l][TAG_BITS-1:TAG_BITS-3];
@@ -1496,13 +1649,7 @@ module prc_sequencer #(
       want_out[l] = result_valid[l] & (result_kind[l] == TAG_OUT);
       want_q[l] = result_valid[l] & (result_kind[l] == TAG_Q_ANY);
       want_a[l] = result_valid[l] & (result_kind[l] == TAG_A_ANY);
-      bus_valid[l] = result_own[l];
-      bus_kind[l] = result_kind[l];
-      bus_row[l] = result_tag[l][4:2];
-      bus_slot[l] = result_tag[l][1:0];
-      bus_row_j[l] = result_tag[l][5];
-      bus_buffer[l] = result_tag[l][6];
-      bus_data[l] = result_data[l];
+      own_write[l] = result_own[l] & ~copy_lane_2[l];
     end
 
     taken = '0;
@@ -1521,8 +1668,23 @@ module prc_sequencer #(
     wb_a_data = '0;
     found_scalar = 1'b0;
     found_out = 1'b0;
-    found_q = 1'b0;
-    found_a = 1'b0;
+
+    // The first Q and A requests, as one-hot picks of the lanes' tags
+    for (int m = 0; m < LANES; m++) begin
+      first_q[m] = want_q[m];
+      first_a[m] = want_a[m];
+      for (int n = 0; n < m; n++) begin
+        first_q[m] = first_q[m] & ~want_q[n];
+        first_a[m] = first_a[m] & ~want_a[n];
+      end
+      owner_a[m] = owner_of(result_tag[m][2:0]);
+      wb_q = wb_q | first_q[m];
+      wb_q_index = wb_q_index | (result_tag[m][2:0] & {3{first_q[m]}});
+      wb_q_data = wb_q_data | (result_data[m] & {40{first_q[m]}});
+      wb_a_index = wb_a_index | (result_tag[m][5:0] & {6{first_a[m]}});
+      wb_a_data = wb_a_data | (result_data[m] & {40{first_a[m]}});
+    end
+
     for (int l = 0; l < LANES; l++) begin
       taken[l] = result_own[l];
       if (want_scalar[l] & ~found_scalar) begin
@@ -1544,61 +1706,54 @@ module prc_sequencer #(
         wb_out_data = result_data[l][31:0];
         wb_out_lane = 3'(l);
       end
-      if (want_q[l] & ~found_q) begin
-        found_q = 1'b1;
+      if (first_q[l]) begin
         taken[l] = 1'b1;
-        wb_q = 1'b1;
-        wb_q_index = result_tag[l][2:0];
-        wb_q_data = result_data[l];
-      end
-      if (want_a[l] & ~found_a) begin
-        found_a = 1'b1;
-        wb_a_index = result_tag[l][5:0];
-        wb_a_data = result_data[l];
       end
     end
 
-    // A plane write for any column borrows the bus of the column's owner
-    owner = 3'(32'(wb_a_index[2:0]) % LANES);
-    if (found_a) begin
-      for (int l = 0; l < LANES; l++) begin
-        if ((3'(l) == owner) & ~result_own[l]) begin
+    // A plane write for any column borrows the bus of the column's owner.
+    // The owner and the matching tags are decoded for every lane's own tag
+    // at once, and the first request only picks among them.
+    for (int l = 0; l < LANES; l++) begin
+      side_write[l] = copy_lane_2[l];
+      side_kind[l] = copy_lane_2[l] ? copy_bus_kind : TAG_A_OWN;
+      side_row[l] = copy_lane_2[l] ? copy_bus_index[5:3] : wb_a_index[5:3];
+      side_slot[l] = 2'(32'(copy_lane_2[l] ? copy_bus_index[2:0] : wb_a_index[2:0]) / LANES);
+      side_data[l] = copy_lane_2[l] ? copy_bus_data : wb_a_data;
+    end
+    for (int l = 0; l < LANES; l++) begin
+      for (int m = 0; m < LANES; m++) begin
+        if (first_a[m] & owner_a[m][l] & ~result_own[l]) begin
           wb_a = 1'b1;
-          bus_valid[l] = 1'b1;
-          bus_kind[l] = TAG_A_OWN;
-          bus_row[l] = wb_a_index[5:3];
-          bus_slot[l] = 2'(32'(wb_a_index[2:0]) / LANES);
-          bus_row_j[l] = 1'b0;
-          bus_buffer[l] = 1'b0;
-          bus_data[l] = wb_a_data;
-        end
-      end
-      for (int l = 0; l < LANES; l++) begin
-        if (want_a[l] & wb_a & (result_tag[l][5:0] == wb_a_index)) begin
-          taken[l] = 1'b1;
+          side_write[l] = 1'b1;
         end
       end
     end
-
-    if (copy_bus) begin
-      owner = 3'(32'(copy_bus_index[2:0]) % LANES);
-      for (int l = 0; l < LANES; l++) begin
-        if (3'(l) == owner) begin
-          bus_valid[l] = 1'b1;
-          bus_kind[l] = copy_bus_kind;
-          bus_row[l] = copy_bus_index[5:3];
-          bus_slot[l] = 2'(32'(copy_bus_index[2:0]) / LANES);
-          bus_row_j[l] = 1'b0;
-          bus_buffer[l] = 1'b0;
-          bus_data[l] = copy_bus_data;
-        end
+    for (int l = 0; l < LANES; l++) begin
+      same_a = 1'b0;
+      for (int m = 0; m < LANES; m++) begin
+        same_a = same_a | (first_a[m] & (result_tag[l][5:0] == result_tag[m][5:0]));
       end
+      if (want_a[l] & wb_a & same_a) begin
+        taken[l] = 1'b1;
+      end
+    end
+
+    for (int l = 0; l < LANES; l++) begin
+      bus_valid[l] = side_write[l] | result_own[l];
+      bus_kind[l] = side_write[l] ? side_kind[l] : result_kind[l];
+      bus_row[l] = side_write[l] ? side_row[l] : result_tag[l][4:2];
+      bus_slot[l] = side_write[l] ? side_slot[l] : result_tag[l][1:0];
     end
 
     taken_count = '0;
+    taken_other_count = '0;
+    scalar_any = 1'b0;
     for (int l = 0; l < LANES; l++) begin
       result_taken[l] = taken[l];
       taken_count = taken_count + 4'(taken[l]);
+      taken_other_count = taken_other_count + 4'(taken[l] & (result_kind[l] != TAG_SCALAR));
+      scalar_any = scalar_any | (result_valid[l] & (result_kind[l] == TAG_SCALAR));
     end
   end
 
@@ -1827,13 +1982,21 @@ module prc_sequencer #(
           case (bus_kind[l])
             TAG_A_OWN: pending_a[{row, column[2:0]}] <= 1'b0;
             TAG_Y_OWN: pending_y[{row, column[2:0]}] <= 1'b0;
-            TAG_L_OWN: pending_l[bus_buffer[l]][column[2:0]] <= 1'b0;
+            default: begin
+            end
+          endcase
+        end
+        // only a lane's own results write vector entries
+        column = 5'(32'(result_tag[l][1:0]) * LANES + l);
+        if (own_write[l]) begin
+          case (result_kind[l])
+            TAG_L_OWN: pending_l[result_tag[l][6]][column[2:0]] <= 1'b0;
             TAG_Q_OWN: pending_q[column[2:0]] <= 1'b0;
             default: begin
             end
           endcase
-          if ((bus_kind[l] == TAG_Y_OWN) & bus_row_j[l]) begin
-            pending_yj[bus_buffer[l]][column[2:0]] <= 1'b0;
+          if ((result_kind[l] == TAG_Y_OWN) & result_tag[l][5]) begin
+            pending_yj[result_tag[l][6]][column[2:0]] <= 1'b0;
           end
         end
       end
@@ -1889,7 +2052,9 @@ module prc_sequencer #(
     end
   end
 
-  // Operands of the group at the counters
+  // Operands of the group at the counters. Only direct sweeps wait for a
+  // group, so the row of their operand comes from the register of their
+  // selects, which equals the descriptor's.
   always_comb begin
     logic [4:0] column;
     logic       lane_ready;
@@ -1906,8 +2071,8 @@ module prc_sequencer #(
       lane_ready = 1'b1;
       column = lane_column[l];
       case (sweep_kind)
-        SWEEP_QCOL, SWEEP_L: lane_ready = ~pending_a[{lane_g[l].a_row, column[2:0]}];
-        SWEEP_TRAIL: lane_ready = ~pending_a[{lane_g[l].a_row, column[2:0]}] & ~pending_l[pivot[0]][column[2:0]];
+        SWEEP_QCOL, SWEEP_L: lane_ready = ~pending_a[{direct_read.a_row, column[2:0]}];
+        SWEEP_TRAIL: lane_ready = ~pending_a[{direct_read.a_row, column[2:0]}] & ~pending_l[pivot[0]][column[2:0]];
         // row i+1 is timed by its age instead
         SWEEP_BACK: begin
           for (int r = 0; r < 8; r++) begin
@@ -1973,11 +2138,14 @@ module prc_sequencer #(
   end
 
   // The counts of issues and of results taken are known last, so their
-  // difference picks one of the sums formed from the flops before them
+  // difference picks one of the sums formed from the flops before them.
+  // A scalar result is taken unless a list writes in the same cycle, and
+  // that decision comes last of all, so it picks between two such sums.
   localparam int INDEX_BITS = $clog2(2 * LANES + 1);
 
   logic [9:0]            pending_sum [2*LANES+1];
   logic [INDEX_BITS-1:0] pending_index;
+  logic [INDEX_BITS-1:0] pending_index_scalar;
 
   always_comb begin
     for (int k = 0; k <= 2 * LANES; k++) begin
@@ -1985,13 +2153,21 @@ module prc_sequencer #(
     end
   end
 
-  assign pending_index = INDEX_BITS'(4'(LANES) + issued_count - taken_count);
+  assign pending_index = INDEX_BITS'(4'(LANES) + issued_count - taken_other_count);
+  assign pending_index_scalar = INDEX_BITS'(4'(LANES) + issued_count - taken_other_count - 4'd1);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       pending <= '0;
     end else begin
-      pending <= pending_sum[pending_index];
+      pending <= (scalar_any & ~list_writes) ? pending_sum[pending_index_scalar] : pending_sum[pending_index];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (~rst) begin
+      assert (taken_count == taken_other_count + {3'd0, scalar_any & ~list_writes})
+        else $error("results taken %0d differ from their split count", taken_count);
     end
   end
 
@@ -2014,7 +2190,6 @@ module prc_sequencer #(
   logic [39:0] gram_store_entry;
   logic [6:0]  copy_iter_addr [2];
   logic [63:0] copy_iter_data [2];
-  logic        copy_read;
   logic [5:0]  copy_read_index;
   logic [39:0] copy_read_data;
   logic        copy_diagonal;
@@ -2024,24 +2199,43 @@ module prc_sequencer #(
   // and slot of the entry, and the column's owner answers. A Gram copy reads
   // the upper triangle, so its index is swapped below the diagonal, a cycle
   // early from the descriptor stage before.
-  logic [5:0] item_index;
+  logic [5:0]       item_index;
+  logic [5:0]       item_next;
+  logic [PICKS-1:0] item_pick;
+  logic [LANES-1:0] item_owner;
+  logic [PICKS-1:0] list_pick;
+  logic [LANES-1:0] list_owner;
+  logic             list_read;
+  logic [PICKS-1:0] copy_pick;
+  logic [LANES-1:0] copy_owner;
+
+  always_comb begin
+    item_next = shared_1.item;
+    if ((shared_1.kind == 5'(SWEEP_GCOPY)) & (shared_1.item[5:3] > shared_1.item[2:0])) begin
+      item_next = {shared_1.item[2:0], shared_1.item[5:3]};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       item_index <= '0;
-    end else if ((shared_1.kind == 5'(SWEEP_GCOPY)) & (shared_1.item[5:3] > shared_1.item[2:0])) begin
-      item_index <= {shared_1.item[2:0], shared_1.item[5:3]};
+      item_pick <= entry_pick(6'd0);
+      item_owner <= owner_of(3'd0);
     end else begin
-      item_index <= shared_1.item;
+      item_index <= item_next;
+      item_pick <= entry_pick(item_next);
+      item_owner <= owner_of(item_next[2:0]);
     end
   end
 
+  // A list reads the diagonal entry of its user
   always_comb begin
-    copy_read = shared_2.copy & (shared_2.kind == 5'(SWEEP_GCOPY));
-    copy_read_index = item_index;
-    if (~copy_read & list_active) begin
-      copy_read_index = {list_user, list_user};
-    end
+    list_read = ~copy_read_2 & list_active;
+    list_pick = entry_pick({list_user, list_user});
+    list_owner = owner_of(list_user);
+    copy_read_index = list_read ? {list_user, list_user} : item_index;
+    copy_pick = list_read ? list_pick : item_pick;
+    copy_owner = list_read ? list_owner : item_owner;
   end
 
   always_ff @(posedge clk) begin
@@ -2059,8 +2253,7 @@ module prc_sequencer #(
   // substitution, the only direct sweep that reads Y, waits for its end.
   logic copy_port;
 
-  assign copy_port = ~sweep_direct & ~bulk_active & ~(shared_2.active & ~shared_2.copy);
-  assign copy_c_index = shared_2.item[2:0];
+  assign copy_port = ~sweep_direct & ~bulk_active & ~pipe_issue_2;
 
   always_ff @(posedge clk) begin
     if (~rst) begin
@@ -2071,23 +2264,62 @@ module prc_sequencer #(
     end
   end
 
+  // Every source of a read select is decoded from flops, so the late
+  // choice between them picks decoded selects and the register file only
+  // gates its entries
+  logic [PICKS-1:0] bulk_y_pick;
+
+  assign bulk_y_pick = pick_of(bulk_row[2:0], bulk_group[1:0]);
+
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      own_a_row[l] = sweep_direct ? direct_read.a_row : lane_2[l].a_row;
-      own_a_slot[l] = sweep_direct ? direct_read.a_slot : lane_2[l].a_slot;
-      own_y_row[l] = bulk_active ? lane_b[l].y_row : (sweep_direct ? direct_read.y_row : lane_2[l].y_row);
-      own_y_slot[l] = bulk_active ? lane_b[l].y_slot : (sweep_direct ? direct_read.y_slot : lane_2[l].y_slot);
+      own_a_pick[l] = sweep_direct ? direct_a_pick : lane_a_pick_2[l];
+      own_y_pick[l] = bulk_active ? bulk_y_pick : (sweep_direct ? direct_y_pick : lane_y_pick_2[l]);
       if (copy_port) begin
-        own_a_row[l] = copy_read_index[5:3];
-        own_a_slot[l] = 2'(32'(copy_read_index[2:0]) / LANES);
-        own_y_row[l] = copy_read_index[5:3];
-        own_y_slot[l] = 2'(32'(copy_read_index[2:0]) / LANES);
+        own_a_pick[l] = copy_pick;
+        own_y_pick[l] = copy_pick;
       end
     end
     copy_read_data = '0;
     for (int l = 0; l < LANES; l++) begin
-      if (3'(l) == 3'(32'(copy_read_index[2:0]) % LANES)) begin
-        copy_read_data = own_a_data[l];
+      copy_read_data = copy_read_data | (own_a_data[l] & {40{copy_owner[l]}});
+    end
+  end
+
+  // The decoded selects against the fields they stand for, whenever an
+  // engine reads
+  always_ff @(posedge clk) begin
+    logic [2:0] a_row;
+    logic [1:0] a_slot;
+    logic [2:0] y_row;
+    logic [1:0] y_slot;
+    logic [LANES-1:0] copy_bus_lanes;
+    copy_bus_lanes = copy_bus ? owner_of(copy_bus_index[2:0]) : '0;
+    if (~rst) begin
+      assert ((copy_read_2 == (shared_2.copy & (shared_2.kind == 5'(SWEEP_GCOPY))))
+              & (pipe_issue_2 == (shared_2.active & ~shared_2.copy)) & (copy_lane_2 == copy_bus_lanes))
+        else $error("registered copy decodes differ from the descriptor");
+    end
+    if (~rst & (shared_2.active | shared_2.copy)) begin
+      assert (copy_c_onehot == 8'(1) << shared_2.item[2:0])
+        else $error("registered c index differs from the descriptor");
+    end
+    if (~rst & (shared_2.active | shared_2.copy | sweep_direct | bulk_active | list_active)) begin
+      for (int l = 0; l < LANES; l++) begin
+        a_row = sweep_direct ? direct_read.a_row : lane_2[l].a_row;
+        a_slot = sweep_direct ? direct_read.a_slot : lane_2[l].a_slot;
+        y_row = bulk_active ? lane_b[l].y_row : (sweep_direct ? direct_read.y_row : lane_2[l].y_row);
+        y_slot = bulk_active ? lane_b[l].y_slot : (sweep_direct ? direct_read.y_slot : lane_2[l].y_slot);
+        if (copy_port) begin
+          a_row = copy_read_index[5:3];
+          a_slot = 2'(32'(copy_read_index[2:0]) / LANES);
+          y_row = copy_read_index[5:3];
+          y_slot = 2'(32'(copy_read_index[2:0]) / LANES);
+        end
+        assert ((own_a_pick[l] == pick_of(a_row, a_slot)) & (own_y_pick[l] == pick_of(y_row, y_slot)))
+          else $error("read selects of lane %0d differ from their row and slot", l);
+        assert (copy_owner[l] == (32'(copy_read_index[2:0]) % LANES == l))
+          else $error("owner decode of lane %0d differs from the copy index", l);
       end
     end
   end
@@ -2870,28 +3102,42 @@ module prc_sequencer #(
 
   // q and r16 are real, so the product is one real multiply. The common
   // scale and both alignments are settled beside the multiply, so
-  // that stage 3 only shifts and adds.
+  // that stage 3 only shifts and adds. The term at the top has distance 0
+  // and the other the difference of the scales, so both codes are formed
+  // from that one difference while the compare picks the top.
   logic               product_live_1;
   logic               d_live_1;
   logic signed [10:0] product_scale_1;
   logic signed [10:0] d_scale_1;
+  logic signed [11:0] scale_difference_1;
+  logic               product_top_1;
   logic signed [11:0] top_1;
 
   assign product_live_1 = (update_r_1[39:32] != 8'h80) & (update_q_1[39:32] != 8'h80);
   assign d_live_1 = update_d_1[23:0] != 24'd0;
   assign product_scale_1 = 11'($signed(update_r_1[39:32])) + 11'($signed(update_q_1[39:32])) - 11'sd30;
   assign d_scale_1 = 11'($signed(update_d_1[33:24])) - 11'sd23;
-  assign top_1 = (~d_live_1 | (product_live_1 & (product_scale_1 > d_scale_1))) ? 12'(product_scale_1) : 12'(d_scale_1);
+  assign scale_difference_1 = 12'($signed(update_r_1[39:32])) + 12'($signed(update_q_1[39:32]))
+                            - 12'($signed(update_d_1[33:24])) - 12'sd7;
+  assign product_top_1 = ~d_live_1 | (product_live_1 & ~scale_difference_1[11] & (scale_difference_1 != 12'sd0));
+  assign top_1 = product_top_1 ? 12'(product_scale_1) : 12'(d_scale_1);
 
   always_ff @(posedge clk) begin
     update_index_2 <= update_index_1;
     update_product_2 <= booth_negated_product(update_r_1[15:0], update_q_1[15:0]);
     update_product_live_2 <= product_live_1;
-    update_product_align_2 <= align_code(12'(top_1 - 12'(product_scale_1)));
+    update_product_align_2 <= product_top_1 ? align_code(12'd0) : align_code(12'sd0 - scale_difference_1);
     update_d_2 <= update_d_1[34] ? (25'sd0 - 25'(update_d_1[23:0])) : 25'(update_d_1[23:0]);
     update_d_live_2 <= d_live_1;
-    update_d_align_2 <= align_code(12'(top_1 - 12'(d_scale_1)));
+    update_d_align_2 <= product_top_1 ? align_code(scale_difference_1) : align_code(12'd0);
     update_top_2 <= top_1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (~rst & update_1) begin
+      assert (scale_difference_1 == 12'(product_scale_1) - 12'(d_scale_1))
+        else $error("scale difference of the diagonal update is wrong");
+    end
   end
 
 
@@ -3046,6 +3292,7 @@ module prc_sequencer #(
 
   pivot_state_t pivot_state;
   logic [2:0]   pivot_j;
+  logic [7:0]   pivot_pick;
   logic         update_active;
   logic [2:0]   update_j;
   logic [3:0]   update_i;
@@ -3207,7 +3454,7 @@ module prc_sequencer #(
   // Pivot process: clamp D_j and start its reciprocal in one cycle, then
   // write r16_j. A second process issues the diagonal updates pivot by pivot,
   // D_(j+1) first, so the next clamp waits only for that one.
-  assign pivot_index = pivot_j;
+  assign pivot_onehot = pivot_pick;
   assign clamped_pivot = sf_less_equal(pivot_floor, pivot_d_data) ? pivot_d_data : pivot_floor;
   assign diagonal_final = (pivot_j == 3'd0) | (update_j >= pivot_j)
                         | ((update_j == pivot_j - 3'd1) & (update_i > 4'(pivot_j))) | ~update_active;
@@ -3325,6 +3572,24 @@ module prc_sequencer #(
       if (update_active & (update_i == 4'(update_j) + 4'd1) & update_r16_ready & ~pivot_update) begin
         recurrence_waited <= 1'b1;
       end
+    end
+  end
+
+  // pivot_j one-hot, for the D read of the clamp
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pivot_pick <= 8'd1;
+    end else if (pivot_start) begin
+      pivot_pick <= 8'd1;
+    end else if ((pivot_state == PV_WAIT) & pivot_recip_done) begin
+      pivot_pick <= {pivot_pick[6:0], pivot_pick[7]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (~rst & ((pivot_state == PV_CLAMP) | (pivot_state == PV_WAIT))) begin
+      assert (pivot_pick == 8'(1) << pivot_j)
+        else $error("one-hot pivot %b differs from pivot %0d", pivot_pick, pivot_j);
     end
   end
 
@@ -3717,11 +3982,11 @@ module prc_sequencer #(
 
   // Vector reads
   always_comb begin
-    vector_index = shared_2.item[2:0];
+    vector_onehot = copy_c_onehot;
     if (pivot_state == PV_CLAMP) begin
-      vector_index = pivot_j;
+      vector_onehot = pivot_pick;
     end else if (list_active) begin
-      vector_index = list_user;
+      vector_onehot = 8'(1) << list_user;
     end
   end
 
