@@ -302,10 +302,16 @@ open.
 Mutant survivors
 ----------------
 
-The last mutant run (RTL of 9fa00c1, with the saturated_t case in the
-singular bench run) caught 26 of 30 mutants over all modules and 15 of 20 in
-control logic, against bars of 26 and 14. Each survivor below was traced to
-the node that the draw changes and checked against the model.
+The last mutant run (RTL of 7e5c4b1, after the timing rework of the
+lanes, the register file and the sequencer) caught 26 of 30 mutants over all
+modules and 14 of 20 in control logic, against bars of 26 and 14. Each
+survivor below was traced to the node that the draw changes, and for the
+register file and sequencer survivors a copy of the bench that compares
+the mutated node with the unmutated one was run over the bench's runs and
+about 90 further generated cases (zero users in every slot, random
+configurations, extreme power and noise, variants of saturated_t). That
+copy looks inside the design, so it is an analysis aid and not part of
+the bench.
 
 .. list-table::
    :header-rows: 1
@@ -315,20 +321,25 @@ the node that the draw changes and checked against the model.
      - Why no bench run shows it
    * - less_equal of prc_scalar (positive operand branch inverted)
      - It feeds only the CMPLE flag and the MAX result, and the sequencer
-       issues neither command; its own comparisons use sf_less_equal.
+       issues neither command; its own comparisons use sf_less_equal. The
+       MAX path therefore stays in the netlist without a use, which is a
+       small loss of area that has not been removed.
    * - Enable latch of a factor entry's clock gate
      - The register then loads l_65 every cycle; it holds until the next
-       SOLVE's first pivot, after back substitution has read it. Only a high
-       scan_en in functional mode would show it.
+       SOLVE's first pivot, after back substitution has read it (no
+       difference in 2,247 reads). Only a high scan_en in functional mode
+       would show it.
    * - lane_t_valid stuck at 1
      - It adds the lanes' held results and zero T entries (exponent -128).
        Before every T sweep the held results are B writes or scalar
        results, and a zero entry never wins the maximum. A row whose
        off-diagonal T entries are all zero becomes live at scale -286, but
        its Q_k still sums to the SF zero.
-   * - Lane SF saturation at exponent 511 (lane 1)
-     - Every SF result of a lane is formed at a scale of at most 224 (two
-       CF exponents of 127 less 30), so its exponent is at most 262.
+   * - bus_valid of lane 1 stuck at 1
+     - Since 7e5c4b1 this bus only clears pending_a and pending_y. Lane 1's
+       stale tag does clear bits early, but no readiness decision of the
+       factor sweeps or the forward pass changed in any run, and the
+       subband timing was identical.
    * - shared_i (control)
      - A stalled register file sweep with descriptor stage 2 active never
        occurs; the sweep-start interlocks prevent it.
@@ -338,7 +349,14 @@ the node that the draw changes and checked against the model.
      - Only lane 0 ever closes a scalar-port result.
    * - product_live_direct of lane 2 (control)
      - A zero operand counted as live adds nothing unless its scale beats
-       every live term, which no case reached.
+       every live term by about 16 binades, which no case reached (the
+       nearest, a saturated_t variant, has the zero term 26 binades ahead,
+       but in the row of a user who is off). Open: a case with this shape
+       in the row of a live user is still to be built.
+   * - side_write of lane 0 in bus_valid stuck at 0 (control)
+     - Side writes happen only in sweeps that mark nothing pending and that
+       start after every result is back, and the pending state never
+       differed in any run.
    * - out_even of lane 0 (control)
      - Lane 0 always wins the output port.
 
