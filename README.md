@@ -40,7 +40,8 @@ and no detailed routing has been run on it yet.
 | Pivot recurrence | 14 cycles | 13 cycles, held by an RTL assertion | bench, 993c7c9 |
 | Cells | about 50,000 planned (sign-off's ceiling 150,000 logic cells in the synthesized netlist) | 131,919 after synthesis | signoff-3, 9fa00c1 |
 | Setup at SS, 5% OCV, 25 ps uncertainty | WNS no worse than -45 ps | -97.0 ps after the clock tree's repair (TNS -67 ns; -63.6 ps before hold repair); -731 ps on the parasitics of the unconverged route | signoff-3, 9e51926 |
-| Setup at SS after the tree, folded register file | WNS no worse than -45 ps | -109.5 ps (-117.9 ps unfolded in tree-7) | tree-8b, a5b41f3 |
+| Setup at SS after the tree, folded register file | WNS no worse than -45 ps | -109.5 ps (-117.9 ps unfolded in tree-7); -112.1 ps on the RTL of 4e7fce3 (tree-10) | tree-8b, a5b41f3; tree-10, dff5e3a |
+| Setup at SS at placement, ideal clocks | WNS no worse than -45 ps | -144.9 ps, TNS -66.1 ns, after the timing rework of the RTL (-216.4 ps, -294 ns before it in place-10) | place-11, 7e5c4b1 |
 | Clock insertion delay | 350 ps | 412.2 ps at SS, 280.6 ps at FF; 425.4 and 290.8 ps in tree-8b (a5b41f3) | signoff-3, 9e51926 |
 | Clock skew | 80 ps | 59.1 ps at SS, 43.1 ps at FF | signoff-3, 9e51926 |
 | Port registers around the mean arrival | 44 ps | 16.7 ps at SS, 20.0 ps at FF | signoff-3, 9e51926 |
@@ -49,11 +50,11 @@ and no detailed routing has been run on it yet.
 | Static IR drop | 2% per rail | 0.85% on VDD, 0.83% on VSS at the workload's 106.8 mW (sign-off ir and power, estimates: SRAM power as stated) | signoff-3, 9e51926 |
 | Final netlist against the RTL | sign-off rtl check | every output, clock, reset and macro input proved; 22,104 of 22,252 next states proved, the rest without a difference in 64 random runs | signoff-3, 9e51926 |
 | Bench, coverage | every run passes, 90% lines and branches | 12 of 12 runs; 98.0% lines, 96.5% branches | signoff-2 whole run, 74723be; bench 12 of 12 on 9fa00c1 |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 15 of 20 in control (the saturated_t case catches lane 0's rounding carry) | signoff --only mutants on the RTL and tests of 4e7fce3 (before saturated_t_seed2 joined the bench) |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 14 of 20 in control; every survivor traced in doc/design_review.rst, one left open | signoff --only mutants on 7e5c4b1 |
 | Scan | 8 chains balanced within one flop | 2,670 or 2,671 flops a chain; every chain shifts on the routed netlist (SCAN PASS) | signoff-3, 9e51926 |
 | Reset | no control output unknown after reset | XPROP PASS, 7,592 cycles | tests/xprop, 74723be |
 | Routing | no overflow, no violations | global route without overflow (1.86 m) only with no reserve on the horizontal layers; 229,503 violations after iteration 0 of detailed routing | signoff-3, 9e51926 |
-| Routing, folded register file | no overflow, no violations | 69 overflow after 30 extra iterations of global routing (stopped); detailed routing not run | tree-8b, 191c3ca |
+| Routing, folded register file | no overflow, no violations | 69 overflow after 30 extra iterations of global routing (stopped); 369 after 25 on the RTL of 4e7fce3 (tree-10, stopped); 21 after 10 at placement alone on 7e5c4b1; detailed routing not run | tree-8b, 191c3ca; tree-10, dff5e3a |
 | Sign-off | SIGNOFF PASS | FAIL in routing, drc, lvs, slack, clocks and electrical; open mutants, rtl and goals | signoff-2 whole run, 6991e6a |
 
 The run records are in runs/ (runs.csv and one .rst for each deciding run).
@@ -109,7 +110,11 @@ or a failing test. One change has been made since. In 4e7fce3 the
 sequencer's exponent tracker for the rows of B counts only
 back-substitution results, for the failing test saturated_t_seed2 (a
 saturated T case that differed from the model). The routed runs signoff-2,
-signoff-3 and the trees of tree-8 ran the RTL before it.
+signoff-3 and the trees of tree-8 ran the RTL before it. In 7e5c4b1 the
+lanes, the register file and the sequencer were restructured for setup,
+for the placement report of place-10 (-216.4 ps against -45 ps), with the
+cycle behaviour unchanged (bench 12 of 12, subband_cycles 24,764); see
+runs/place-11.rst.
 
 ## Status
 
