@@ -63,7 +63,15 @@ module prc_stream_in (
   logic [3:0]  occupied_next;
   logic [3:0]  fill_mask;
 
-  logic        header_legal;
+  parser_state_t state_reference;
+  logic        drop_reference;
+  logic        in_header;
+  logic        in_config;
+  logic        in_channel;
+  logic        next_header;
+  logic        next_channel;
+  logic        next_config;
+  logic        last_word;
   logic        header_noop;
   logic        header_config;
   logic        header_channel;
@@ -86,10 +94,10 @@ module prc_stream_in (
   assign accept = chan_valid & chan_ready;
 
   // Header decode
-  assign header_noop = chan_data[63:56] == TYPE_NOOP && chan_data[47:32] == 16'd0;
-  assign header_config = chan_data[63:56] == TYPE_CONFIG && chan_data[47:32] == 16'd1;
-  assign header_channel = chan_data[63:56] == TYPE_CHANNEL && chan_data[47:32] == 16'd256;
-  assign header_legal = chan_data[55:48] == SYNC && (header_noop | header_config | header_channel);
+  // Each legal header is one 32-bit pattern, matched flat.
+  assign header_noop = chan_data[63:32] == {TYPE_NOOP, SYNC, 16'd0};
+  assign header_config = chan_data[63:32] == {TYPE_CONFIG, SYNC, 16'd1};
+  assign header_channel = chan_data[63:32] == {TYPE_CHANNEL, SYNC, 16'd256};
 
   // The configuration header is still in the write data register when its
   // data word arrives, so its loop counts are checked and loaded from there.
@@ -100,64 +108,94 @@ module prc_stream_in (
                       && chan_data[55]
                       && chan_data[23];
 
-  // Parser
-  always_comb begin
-    state_next = state;
-    drop = 1'b0;
-    config_load = 1'b0;
-    channel_start = 1'b0;
-    channel_word = 1'b0;
-    channel_done = 1'b0;
+  assign last_word = word_count == 8'd255;
 
+  // Parser
+  // The next state is written out per case, so that ready and the state
+  // register never wait for the header decode. Any word taken with chan_last
+  // returns the parser to HEADER, whatever it holds.
+  assign in_header = state == HEADER;
+  assign in_config = state == CONFIG_DATA;
+  assign in_channel = state == CHANNEL_DATA;
+
+  assign drop = accept & (in_header & (chan_last ? !header_noop : !(header_config | header_channel))
+                        | in_config & (!chan_last | !config_legal)
+                        | in_channel & (chan_last != last_word));
+  assign config_load = accept & in_config & chan_last & config_legal;
+  assign channel_start = accept & in_header & !chan_last & header_channel;
+  assign channel_word = accept & in_channel;
+  assign channel_done = accept & in_channel & chan_last & last_word;
+
+  assign next_header = accept ? chan_last : in_header;
+  assign next_channel = in_channel & (!accept | !chan_last & !last_word) | channel_start;
+  assign next_config = in_config & !accept | accept & in_header & !chan_last & header_config;
+
+  always_comb begin
+    if (next_header) begin
+      state_next = HEADER;
+    end else if (next_channel) begin
+      state_next = CHANNEL_DATA;
+    end else if (next_config) begin
+      state_next = CONFIG_DATA;
+    end else begin
+      state_next = DISCARD;
+    end
+  end
+
+  assign drop_event = drop;
+
+  // Parser as a case table, held against the equations above
+  always_comb begin
+    state_reference = state;
+    drop_reference = 1'b0;
     if (accept) begin
       case (state)
         DISCARD: begin
           if (chan_last) begin
-            state_next = HEADER;
+            state_reference = HEADER;
           end
         end
 
         HEADER: begin
-          if (!header_legal || chan_last != header_noop) begin
-            drop = 1'b1;
+          if (chan_data[55:48] != SYNC || chan_last != header_noop
+              || !(header_noop | header_config | header_channel)) begin
+            drop_reference = 1'b1;
           end else if (header_config) begin
-            state_next = CONFIG_DATA;
+            state_reference = CONFIG_DATA;
           end else if (header_channel) begin
-            state_next = CHANNEL_DATA;
-            channel_start = 1'b1;
+            state_reference = CHANNEL_DATA;
           end
         end
 
         CONFIG_DATA: begin
           if (!chan_last || !config_legal) begin
-            drop = 1'b1;
+            drop_reference = 1'b1;
           end else begin
-            config_load = 1'b1;
-            state_next = HEADER;
+            state_reference = HEADER;
           end
         end
 
         default: begin
-          channel_word = 1'b1;
-          if (chan_last != (word_count == 8'd255)) begin
-            drop = 1'b1;
+          if (chan_last != last_word) begin
+            drop_reference = 1'b1;
           end else if (chan_last) begin
-            channel_done = 1'b1;
-            state_next = HEADER;
+            state_reference = HEADER;
           end
         end
       endcase
 
-      // Discard after a drop only when the failing word did not end the packet
-      if (drop && chan_last) begin
-        state_next = HEADER;
-      end else if (drop) begin
-        state_next = DISCARD;
+      if (drop_reference) begin
+        state_reference = chan_last ? HEADER : DISCARD;
       end
     end
   end
 
-  assign drop_event = drop;
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (state_next == state_reference && drop == drop_reference)
+        else $error("parser equations differ from the case table in state %0d", state);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -204,7 +242,7 @@ module prc_stream_in (
   assign release_mask = buffer_release ? 4'b0001 << buffer_release_id : 4'b0000;
   assign full_next = (buffer_full & ~release_mask) | (complete ? chan_write : 4'b0000);
   assign occupied_next = full_next | (complete_next ? write_next : 4'b0000);
-  assign fill_mask = state_next == CHANNEL_DATA ? 4'b0001 << fill_pointer : 4'b0000;
+  assign fill_mask = next_channel ? 4'b0001 << fill_pointer : 4'b0000;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -225,7 +263,7 @@ module prc_stream_in (
     if (rst) begin
       chan_ready <= 1'b0;
     end else begin
-      chan_ready <= !(state_next == HEADER && occupied_next[fill_pointer_next]);
+      chan_ready <= !(next_header && occupied_next[fill_pointer_next]);
     end
   end
 
