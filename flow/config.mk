@@ -55,6 +55,9 @@ export PRE_GLOBAL_PLACE_TCL = $(PRC_FLOW_DIR)/scripts/bitslice.tcl
 export POST_GLOBAL_PLACE_TCL = $(PRC_FLOW_DIR)/scripts/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PRC_FLOW_DIR)/scripts/post_place.tcl
 export PLACE_DENSITY = 0.60
+# Setup repair with ideal clocks after detailed placement (post_place.tcl)
+export PRC_PLACE_REPAIR ?= 1
+export PRC_PLACE_REPAIR_MINUTES ?= 20
 
 # Clock tree
 # Port budgets follow the built tree, so the SDC is read again after it and
@@ -102,8 +105,8 @@ $(PRC_RESULTS)/1_2_yosys.v: $(SYNTH_SCRIPT)
 $(PRC_RESULTS)/2_1_floorplan.odb: $(PRE_FLOORPLAN_TCL) $(FOOTPRINT_TCL) $(POST_FLOORPLAN_TCL) $(PRC_FLOW_DIR)/scripts/plan.tcl
 $(PRC_RESULTS)/2_2_floorplan_macro.odb: $(PRC_FLOW_DIR)/scripts/plan.tcl
 $(PRC_RESULTS)/3_3_place_gp.odb: $(PRE_GLOBAL_PLACE_TCL) $(POST_GLOBAL_PLACE_TCL) $(PRC_FLOW_DIR)/scripts/regions.tcl
-$(PRC_RESULTS)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)
-$(PRC_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(PRC_SDC) $(PRC_FLOW_DIR)/scripts/scan_restitch.tcl $(PRC_FLOW_DIR)/scripts/cts_balance.tcl
+$(PRC_RESULTS)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL) $(PRC_FLOW_DIR)/scripts/setup_repair.tcl
+$(PRC_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(PRC_SDC) $(PRC_FLOW_DIR)/scripts/scan_restitch.tcl $(PRC_FLOW_DIR)/scripts/cts_balance.tcl $(PRC_FLOW_DIR)/scripts/setup_repair.tcl
 
 # Finishing
 # Decap and fill go in before detailed routing (route.tcl), so the stock fill

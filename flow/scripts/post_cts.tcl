@@ -204,35 +204,11 @@ if {[info exists ::env(PRC_CTS_REPAIR)] && !$::env(PRC_CTS_REPAIR)} {
   return
 }
 
-# Setup repair within a time budget
-# Setup still misses by far more than repair can mend here, so repair runs in
-# rounds on the worst few percent of endpoints, and no round starts that the
-# budget would not hold, going by the last one.
-# scan_en is held low meanwhile, as in the functional mode, since its free
-# input delay fails every clock gate's SE check by some 700 ps and would take
-# all the effort. Hold repair below runs with it free again.
-set_case_analysis 0 [get_ports scan_en]
-set budget [expr {[clock seconds] + 60 * $::env(PRC_SETUP_REPAIR_MINUTES)}]
-set worst [sta::worst_slack -max]
-set total [sta::total_negative_slack -max]
-set round 0
-while {[clock seconds] + $round < $budget} {
-  set start [clock seconds]
-  repair_timing -setup -setup_margin 0 -repair_tns $::env(PRC_SETUP_REPAIR_TNS) \
-    -max_passes $::env(PRC_SETUP_REPAIR_PASSES) -skip_last_gasp -verbose
-  set round [expr {[clock seconds] - $start}]
-  set slack [sta::worst_slack -max]
-  set negative [sta::total_negative_slack -max]
-  utl::info FLW 952 [format "Setup round of %d s: worst slack %.1f ps, total %.0f ns." \
-    $round $slack [expr {$negative / 1000.0}]]
-  if {$slack < $worst + 1.0 && $negative < $total + 0.01 * abs($total)} {
-    break
-  }
-  set worst $slack
-  set total $negative
-}
-
-unset_case_analysis [get_ports scan_en]
+# Setup repair within a time budget (setup_repair.tcl); hold repair below
+# runs with scan_en free again.
+source $::env(PRC_FLOW_DIR)/scripts/setup_repair.tcl
+prc_setup_repair $::env(PRC_SETUP_REPAIR_MINUTES) $::env(PRC_SETUP_REPAIR_TNS) \
+  $::env(PRC_SETUP_REPAIR_PASSES)
 
 # Hold repair at both corners, in full
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose

@@ -1,2 +1,18 @@
 # Supply pins of the cells that placement added (port, repair and scan buffers)
 global_connect
+
+# Setup repair with ideal clocks (PRC_PLACE_REPAIR=0 leaves the placement as
+# placed). Gate sizing, flavour swaps and buffering on the worst paths at
+# placement leave the tree stage's repair the clock's own share. The scan and
+# clock gate cells stay out through the flow's cell exclusions, so the
+# scripted register slots keep their cells.
+if {[info exists ::env(PRC_PLACE_REPAIR)] && $::env(PRC_PLACE_REPAIR)} {
+  set_dont_use $::env(DONT_USE_CELLS)
+  source $::env(PRC_FLOW_DIR)/scripts/setup_repair.tcl
+  prc_setup_repair $::env(PRC_PLACE_REPAIR_MINUTES) $::env(PRC_SETUP_REPAIR_TNS) \
+    $::env(PRC_SETUP_REPAIR_PASSES)
+  detailed_placement
+  utl::info FLW 956 "Placement violations after repair [check_placement -verbose]."
+  global_connect
+  estimate_parasitics -placement
+}
