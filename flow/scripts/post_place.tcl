@@ -8,6 +8,8 @@ global_connect
 # scripted register slots keep their cells.
 if {[info exists ::env(PRC_PLACE_REPAIR)] && $::env(PRC_PLACE_REPAIR)} {
   set_dont_use $::env(DONT_USE_CELLS)
+  # Repair refuses to start on nets changed since the last estimate
+  estimate_parasitics -placement
   source $::env(PRC_FLOW_DIR)/scripts/setup_repair.tcl
   prc_setup_repair $::env(PRC_PLACE_REPAIR_MINUTES) $::env(PRC_SETUP_REPAIR_TNS) \
     $::env(PRC_SETUP_REPAIR_PASSES)
