@@ -3,8 +3,9 @@
 #
 # Setup misses by more than one repair call mends, so repair runs in rounds on
 # the worst endpoints (TNS share in percent), and no round starts that the
-# budget would not hold, going by the last one. Rounds stop when one gains
-# less than 1 ps of worst slack and 1% of total negative slack.
+# budget would not hold, going by the last one. Rounds stop once setup is
+# met, or when one gains less than 1 ps of worst slack and 1% of total
+# negative slack.
 # scan_en is held low meanwhile, as in the functional mode, since its free
 # input delay fails every clock gate's SE check by some 700 ps and would take
 # all the effort.
@@ -16,7 +17,7 @@ proc prc_setup_repair {minutes tns passes} {
   utl::info FLW 955 [format "Setup before repair: worst slack %.1f ps, total %.0f ns." \
     $worst [expr {$total / 1000.0}]]
   set round 0
-  while {[clock seconds] + $round < $budget} {
+  while {$worst < 0.0 && [clock seconds] + $round < $budget} {
     set start [clock seconds]
     repair_timing -setup -setup_margin 0 -repair_tns $tns \
       -max_passes $passes -skip_last_gasp -verbose
