@@ -11,10 +11,15 @@ if {[info exists ::env(PRC_PLACE_REPAIR)] && $::env(PRC_PLACE_REPAIR)} {
   # Repair refuses to start on nets changed since the last estimate
   estimate_parasitics -placement
   source $::env(PRC_FLOW_DIR)/scripts/setup_repair.tcl
-  prc_setup_repair $::env(PRC_PLACE_REPAIR_MINUTES) $::env(PRC_SETUP_REPAIR_TNS) \
-    $::env(PRC_SETUP_REPAIR_PASSES)
-  detailed_placement
-  utl::info FLW 956 "Placement violations after repair [check_placement -verbose]."
-  global_connect
-  estimate_parasitics -placement
+  # Legalizing the repaired cells moves their neighbours (place-13: +0.1 ps
+  # after repair, -18.4 ps once legal), so a second repair runs on the legal
+  # placement.
+  for {set pass 0} {$pass < 2} {incr pass} {
+    prc_setup_repair $::env(PRC_PLACE_REPAIR_MINUTES) $::env(PRC_SETUP_REPAIR_TNS) \
+      $::env(PRC_SETUP_REPAIR_PASSES)
+    detailed_placement
+    utl::info FLW 956 "Placement violations after repair [check_placement -verbose]."
+    global_connect
+    estimate_parasitics -placement
+  }
 }
