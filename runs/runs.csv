@@ -25,3 +25,4 @@ place-10,dff5e3a,3,global and detailed placement,-216.4 (placement; ideal clock)
 tree-10,dff5e3a,3,clock tree with repair; global route stopped,-112.1,-172.5,-6.0,369 after 25 extra iterations (stopped in the 27th),not run,21709,132193,place-10 at 8 threads; 773 gate copies; 2940 hold cells; insertion 432.7 ps skew 58.7 ps port 29.2 ps SS
 place-11,7e5c4b1,3,global and detailed placement; global route of the placement,-144.9 (placement; ideal clock),-66.1,not run,21 after 10 extra iterations at the flow's reserves,not run,,134505,RTL timing rework of 7e5c4b1; worst groups chan_data inputs and the narrowing stage
 place-12,0406d77,3,global and detailed placement,-189.5 (placement; ideal clock),-129.8,not run,not run,not run,,134150,branch wip-stream-in-parser: chan_data group closed (-11.9 ps) while unchanged sequencer and lane groups moved 35 to 70 ps worse; synthesis cell count
+place-13,0f8e679,3,global and detailed placement with setup repair,-18.4 (placement; ideal clock),-0.088,not run,not run,not run,19623,142410,RTL of 6b99bb2 (channel parser); repair after detailed placement from -189.5 to +0.1 ps then -18.4 ps once legal; 26 failing endpoints; SLVT 8.17% of cells

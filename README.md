@@ -106,7 +106,7 @@ swap; it cannot share the machine with another large run.
 
 The RTL was frozen at commit 9fa00c1 (rtl/ and flow/cells/). Any later
 change to the RTL names its reason in the commit: a report, a review finding
-or a failing test. One change has been made since. In 4e7fce3 the
+or a failing test. Three changes have been made since. In 4e7fce3 the
 sequencer's exponent tracker for the rows of B counts only
 back-substitution results, for the failing test saturated_t_seed2 (a
 saturated T case that differed from the model). The routed runs signoff-2,
@@ -114,7 +114,9 @@ signoff-3 and the trees of tree-8 ran the RTL before it. In 7e5c4b1 the
 lanes, the register file and the sequencer were restructured for setup,
 for the placement report of place-10 (-216.4 ps against -45 ps), with the
 cycle behaviour unchanged (bench 12 of 12, subband_cycles 24,764); see
-runs/place-11.rst.
+runs/place-11.rst. In 6b99bb2 the channel parser's next state and drop flag
+are written out per case, for the worst group of place-11 (chan_data into
+u_stream_in, -144.9 ps); see runs/place-12.rst.
 
 ## Status
 
