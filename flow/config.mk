@@ -58,6 +58,7 @@ export PLACE_DENSITY = 0.60
 # Setup repair with ideal clocks after detailed placement (post_place.tcl)
 export PRC_PLACE_REPAIR ?= 1
 export PRC_PLACE_REPAIR_MINUTES ?= 20
+export PRC_PLACE_REPAIR_MARGIN ?= 40
 
 # Clock tree
 # Port budgets follow the built tree, so the SDC is read again after it and

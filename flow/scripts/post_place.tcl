@@ -2,10 +2,12 @@
 global_connect
 
 # Setup repair with ideal clocks (PRC_PLACE_REPAIR=0 leaves the placement as
-# placed). Gate sizing, flavour swaps and buffering on the worst paths at
-# placement leave the tree stage's repair the clock's own share. The scan and
-# clock gate cells stay out through the flow's cell exclusions, so the
-# scripted register slots keep their cells.
+# placed): gate sizing, flavour swaps and buffering on the worst paths. It
+# repairs to a margin that the clock tree takes back (PRC_PLACE_REPAIR_MARGIN;
+# the tree of place-13 cost up to 38 ps on paths that repair had met,
+# sweep_direct into the lanes' a0 from -2.4 to -40.2 ps). The scan and clock
+# gate cells stay out through the flow's cell exclusions, so the scripted
+# register slots keep their cells.
 if {[info exists ::env(PRC_PLACE_REPAIR)] && $::env(PRC_PLACE_REPAIR)} {
   set_dont_use $::env(DONT_USE_CELLS)
   # Repair refuses to start on nets changed since the last estimate
@@ -16,7 +18,7 @@ if {[info exists ::env(PRC_PLACE_REPAIR)] && $::env(PRC_PLACE_REPAIR)} {
   # placement.
   for {set pass 0} {$pass < 2} {incr pass} {
     prc_setup_repair $::env(PRC_PLACE_REPAIR_MINUTES) $::env(PRC_SETUP_REPAIR_TNS) \
-      $::env(PRC_SETUP_REPAIR_PASSES)
+      $::env(PRC_SETUP_REPAIR_PASSES) $::env(PRC_PLACE_REPAIR_MARGIN)
     detailed_placement
     utl::info FLW 956 "Placement violations after repair [check_placement -verbose]."
     global_connect
