@@ -59,6 +59,7 @@ export PLACE_DENSITY = 0.60
 export PRC_PLACE_REPAIR ?= 1
 export PRC_PLACE_REPAIR_MINUTES ?= 20
 export PRC_PLACE_REPAIR_MARGIN ?= 40
+export PRC_PLACE_GATE_LEAD ?= 100
 
 # Clock tree
 # Port budgets follow the built tree, so the SDC is read again after it and

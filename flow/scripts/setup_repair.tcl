@@ -5,7 +5,8 @@
 # the worst endpoints (TNS share in percent), and no round starts that the
 # budget would not hold, going by the last one. Rounds stop once the worst
 # slack reaches the margin (ps), or when one gains less than 1 ps of worst
-# slack and 1% of total negative slack.
+# slack and 1% of total negative slack (or none, with TNS at zero above a
+# margin).
 # scan_en is held low meanwhile, as in the functional mode, since its free
 # input delay fails every clock gate's SE check by some 700 ps and would take
 # all the effort.
@@ -26,7 +27,7 @@ proc prc_setup_repair {minutes tns passes {margin 0}} {
     set negative [sta::total_negative_slack -max]
     utl::info FLW 952 [format "Setup round of %d s: worst slack %.1f ps, total %.0f ns." \
       $round $slack [expr {$negative / 1000.0}]]
-    if {$slack < $worst + 1.0 && $negative < $total + 0.01 * abs($total)} {
+    if {$slack < $worst + 1.0 && $negative <= $total + 0.01 * abs($total)} {
       break
     }
     set worst $slack
