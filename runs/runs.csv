@@ -26,3 +26,6 @@ tree-10,dff5e3a,3,clock tree with repair; global route stopped,-112.1,-172.5,-6.
 place-11,7e5c4b1,3,global and detailed placement; global route of the placement,-144.9 (placement; ideal clock),-66.1,not run,21 after 10 extra iterations at the flow's reserves,not run,,134505,RTL timing rework of 7e5c4b1; worst groups chan_data inputs and the narrowing stage
 place-12,0406d77,3,global and detailed placement,-189.5 (placement; ideal clock),-129.8,not run,not run,not run,,134150,branch wip-stream-in-parser: chan_data group closed (-11.9 ps) while unchanged sequencer and lane groups moved 35 to 70 ps worse; synthesis cell count
 place-13,0f8e679,3,global and detailed placement with setup repair,-18.4 (placement; ideal clock),-0.088,not run,not run,not run,19623,142410,RTL of 6b99bb2 (channel parser); repair after detailed placement from -189.5 to +0.1 ps then -18.4 ps once legal; 26 failing endpoints; SLVT 8.17% of cells
+place-14,31a4133,3,detailed placement with two repair passes (global placement of place-13),0.0 (placement; ideal clock),0,not run,not run,not run,,142411,second repair on the legalized placement; SLVT 8.40% of cells
+tree-13,0f8e679,3,clock tree with repair; global route,-54.9,-3.6,9.8,120 after 30 extra iterations (stalled from 20),not run,,,place-13 at 8 threads; 1777 hold buffers; insertion 422.8 ps skew 56.2 ps port 32.9 ps SS; worst at the register file's clock gate enables
+tree-14,31a4133,3,clock tree with repair,-57.3,-6.8,9.8,not run,not run,,152891,place-14 at 4 threads; same tree as tree-13; SLVT 14.88% of cells

@@ -30,6 +30,15 @@ spacing rules. Global routing of the folded block converges but slowly
 and a third less overflow early on with the spread gate copies of tree-8d),
 and no detailed routing has been run on it yet.
 
+The flow now repairs setup after detailed placement (post_place.tcl): the
+synthesized netlist meets the period without wires (+2.2 ps), and the
+repair takes the placement from -189.5 ps to 0.0 ps with ideal clocks
+(place-14). After the clock tree the block is at -54.9 ps (tree-13), worst
+at the register file's clock gate enables, with 1,777 hold buffers against
+2,940 in tree-10. Global routing of tree-13 fell to 120 overflow after 20
+extra iterations (tree-10: 688) and then stalled, all of it horizontal at
+the register file's east edge.
+
 ## Targets
 
 | Target | Specification | Measured | Run, commit |
@@ -40,11 +49,11 @@ and no detailed routing has been run on it yet.
 | Pivot recurrence | 14 cycles | 13 cycles, held by an RTL assertion | bench, 993c7c9 |
 | Cells | about 50,000 planned (sign-off's ceiling 150,000 logic cells in the synthesized netlist) | 131,919 after synthesis | signoff-3, 9fa00c1 |
 | Setup at SS, 5% OCV, 25 ps uncertainty | WNS no worse than -45 ps | -97.0 ps after the clock tree's repair (TNS -67 ns; -63.6 ps before hold repair); -731 ps on the parasitics of the unconverged route | signoff-3, 9e51926 |
-| Setup at SS after the tree, folded register file | WNS no worse than -45 ps | -109.5 ps (-117.9 ps unfolded in tree-7); -112.1 ps on the RTL of 4e7fce3 (tree-10) | tree-8b, a5b41f3; tree-10, dff5e3a |
-| Setup at SS at placement, ideal clocks | WNS no worse than -45 ps | -144.9 ps, TNS -66.1 ns, after the timing rework of the RTL (-216.4 ps, -294 ns before it in place-10) | place-11, 7e5c4b1 |
-| Clock insertion delay | 350 ps | 412.2 ps at SS, 280.6 ps at FF; 425.4 and 290.8 ps in tree-8b (a5b41f3) | signoff-3, 9e51926 |
-| Clock skew | 80 ps | 59.1 ps at SS, 43.1 ps at FF | signoff-3, 9e51926 |
-| Port registers around the mean arrival | 44 ps | 16.7 ps at SS, 20.0 ps at FF | signoff-3, 9e51926 |
+| Setup at SS after the tree, folded register file | WNS no worse than -45 ps | -54.9 ps, TNS -3.6 ns, worst at the register file's clock gate enables (-57.3 ps in tree-14, 31a4133); -112.1 ps on the RTL of 4e7fce3 (tree-10, dff5e3a) | tree-13, 0f8e679 |
+| Setup at SS at placement, ideal clocks | WNS no worse than -45 ps | 0.0 ps, TNS 0, with setup repair after detailed placement (-189.5 ps before it); -18.4 ps with one repair pass (place-13, 0f8e679); -144.9 ps without repair on 7e5c4b1 (place-11) | place-14, 31a4133 |
+| Clock insertion delay | 350 ps | 422.8 ps at SS, 288.7 ps at FF (u_chan_sram0); 412.2 and 280.6 ps in signoff-3 (9e51926) | tree-14, 31a4133 |
+| Clock skew | 80 ps | 56.2 ps at SS, 41.8 ps at FF | tree-14, 31a4133 |
+| Port registers around the mean arrival | 44 ps | 32.9 ps at SS, 21.0 ps at FF | tree-14, 31a4133 |
 | Utilization and band density | 52% at floorplan, each band at most 60% of its free area | 59.3% after routing; bands 40.6%, 60.4% (over), 36.5% | signoff-3, 9e51926 |
 | SLVT share | 25% of cells | 21.3% of 155,694 cells after routing (check_vt.tcl) | signoff-3, 9e51926 |
 | Static IR drop | 2% per rail | 0.85% on VDD, 0.83% on VSS at the workload's 106.8 mW (sign-off ir and power, estimates: SRAM power as stated) | signoff-3, 9e51926 |
@@ -131,9 +140,9 @@ was seen to fail on a broken input (runs/checks-negative.rst).
 Open items are listed with their figures in `signoff/pending`, and the
 design's known weaknesses in doc/design_review.rst. The main ones are
 detailed routing, which does not converge in the center band, the subband
-throughput (24,764 cycles against 16,000), setup at SS (-97 ps after the
-clock tree's repair against -45 ps), the clock insertion delay (412.2 ps
-against 350 ps), a loss of rate on singular channels, and a difference
+throughput (24,764 cycles against 16,000), setup at SS after the clock
+tree (-54.9 ps in tree-13 against -45 ps), the clock insertion delay
+(422.8 ps against 350 ps), a loss of rate on singular channels, and a difference
 between the model and the RTL after a saturated T (doc/design_review.rst). The ECO stage (`make eco`) exists but has not been
 run, since it is meant for the last fixes on a converged route.
 
