@@ -27,5 +27,7 @@ place-11,7e5c4b1,3,global and detailed placement; global route of the placement,
 place-12,0406d77,3,global and detailed placement,-189.5 (placement; ideal clock),-129.8,not run,not run,not run,,134150,branch wip-stream-in-parser: chan_data group closed (-11.9 ps) while unchanged sequencer and lane groups moved 35 to 70 ps worse; synthesis cell count
 place-13,0f8e679,3,global and detailed placement with setup repair,-18.4 (placement; ideal clock),-0.088,not run,not run,not run,19623,142410,RTL of 6b99bb2 (channel parser); repair after detailed placement from -189.5 to +0.1 ps then -18.4 ps once legal; 26 failing endpoints; SLVT 8.17% of cells
 place-14,31a4133,3,detailed placement with two repair passes (global placement of place-13),0.0 (placement; ideal clock),0,not run,not run,not run,,142411,second repair on the legalized placement; SLVT 8.40% of cells
-tree-13,0f8e679,3,clock tree with repair; global route,-54.9,-3.6,9.8,120 after 30 extra iterations (stalled from 20),not run,,,place-13 at 8 threads; 1777 hold buffers; insertion 422.8 ps skew 56.2 ps port 32.9 ps SS; worst at the register file's clock gate enables
+tree-13,0f8e679,3,clock tree with repair; global route stopped,-54.9,-3.6,9.8,94 after 40 extra iterations (81 to 120 from the 20th; stopped),not run,,,place-13 at 8 threads; 1777 hold buffers; insertion 422.8 ps skew 56.2 ps port 32.9 ps SS; worst at the register file's clock gate enables
 tree-14,31a4133,3,clock tree with repair,-57.3,-6.8,9.8,not run,not run,,152891,place-14 at 4 threads; same tree as tree-13; SLVT 14.88% of cells
+place-15,19e82a0,3,detailed placement with repair to a 40 ps margin and a 100 ps clock gate lead (global placement of place-13),-19.1 (placement; ideal clock),-1.15,not run,not run,not run,,142602,repair stopped short of its margin on the U entries' gate enables; SLVT 14.87% of cells
+tree-15,19e82a0,3,clock tree with repair,-68.0,-2.6,9.8,not run,not run,,153061,place-15 at 4 threads; 108 failing endpoints (527 in tree-14); worst the U entries' gate enables; SLVT 21.71% of cells

@@ -84,10 +84,11 @@ repair left these paths alone. The paths into the lanes' operand
 registers, met at placement (-2.4 ps for sweep_direct to a0 in place-13),
 lost up to 38 ps to the tree's skew.
 
-Both are answered in the flow of 19e82a0: the placement's repair works to
-a 40 ps margin and times the clock gate enables with a 100 ps lead of
-the gates' clock (a negative latency on their clock pins, in the timer
-only).
+The flow of 19e82a0 takes both into the placement's repair: it works to a
+40 ps margin and times the clock gate enables with a 100 ps lead of the
+gates' clock (a negative latency on their clock pins, in the timer only).
+The margin closed the operand paths after the tree; the gate enables need
+an RTL change (place-15 and tree-15 below).
 
 Global routing of tree-13
 -------------------------
@@ -104,11 +105,67 @@ reported gcell), with tree-10 beside it::
          20                120        688
          25                115        369
          30                120    (stopped)
+         35                 81
+         40                 94
 
 All of it is horizontal, and after 30 iterations it lies at the register
 file's east edge (20 um squares, x from 160 um, y 60 to 140 um: 15, 40,
 35 and 23 of the 120). Inside the file's halves, which held most of
 tree-10's overflow, 6 are left; the nets involved were not traced.
-GRT_END
+The stage was stopped in its 41st extra iteration, since the overflow had
+stayed between 81 and 120 for 20 iterations. Its repair after routing and
+detailed routing were not run.
+
+place-15 and tree-15: the margin and the gate lead
+--------------------------------------------------
+
+The detailed placement step was run again on the same global placement with
+the flow of 19e82a0 (4 threads): repair to a 40 ps margin, with the clock
+gates' clock pins 100 ps early, then ``make cts`` with 4 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - place-14 / tree-14 (31a4133)
+     - place-15 / tree-15 (19e82a0)
+   * - Setup at placement, ideal clocks, no lead
+     - 0.0 ps, TNS 0
+     - -19.1 ps, TNS -1.15 ns
+   * - Detailed placement step
+     - 8 minutes
+     - 21 minutes
+   * - Setup before the tree's repair
+     - -248.1 ps, TNS -38 ns
+     - -201.0 ps, TNS -36 ns
+   * - Setup after the tree stage
+     - -57.3 ps, TNS -6.8 ns, 527 endpoints
+     - -68.0 ps, TNS -2.6 ns, 108 endpoints
+   * - Hold at SS after repair
+     - +9.8 ps in the stage
+     - +9.8 ps in the stage, +20.6 ps with scan_en low
+   * - SLVT share after the tree
+     - 14.88% of 152,891 cells
+     - 21.71% of 153,061 cells (limit 25%)
+
+The repair at placement did not reach its margin: with the gates' lead,
+the U entries' gate enables stayed at about -45 ps in its own view, rounds
+stopped gaining, and the loop ended with other paths short of the margin
+(-19.1 ps without the lead). After the tree, the operand paths of the lanes
+(sweep_direct to a0 and b0) are met, and 108 endpoints fail, against 527::
+
+    16 -68.0 u_sequencer.lane_column[*][*]_reg -> u_factor_rf.vector[*].buffer[*].u_u_gate.u_icg_part2
+    16 -66.0 u_sequencer.lane_column[*][*]_reg -> u_factor_rf.vector[*].buffer[*].u_u_gate.u_icg
+    14 -47.4 u_sequencer.lane_column[*][*]_reg -> u_factor_rf.vector[*].buffer[*].u_u_gate.u_icg_part1
+    27 -47.2 lane_gen[*].u_lane.sum_im5[*]_reg -> lane_gen[*].u_lane.result_data[*]_reg
+     1 -24.1 u_slot_ctrl.slot_error_reg -> u_slot_ctrl.slot_error_reg
+     7 -22.3 u_sequencer.lane_column[*][*]_reg -> u_factor_rf.vector[*].buffer[*].u_u_gate.u_icg_part3
+
+The U entries' gate enables are beyond sizing: their enable runs through
+the sequencer's issue selection (sweep_advance, the lane descriptor and the
+read pick) into a gate that sees the clock early. A registered enable, or
+the U entries written through a data enable under a coarser gate, is the
+RTL change that these paths call for; neither has been made. The SLVT share
+after the tree is close to its limit.
 
 .. image:: tree-14/tree.png

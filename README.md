@@ -36,8 +36,12 @@ repair takes the placement from -189.5 ps to 0.0 ps with ideal clocks
 (place-14). After the clock tree the block is at -54.9 ps (tree-13), worst
 at the register file's clock gate enables, with 1,777 hold buffers against
 2,940 in tree-10. Global routing of tree-13 fell to 120 overflow after 20
-extra iterations (tree-10: 688) and then stalled, all of it horizontal at
-the register file's east edge.
+extra iterations (tree-10: 688) and then stayed between 81 and 120 until it
+was stopped after 40, all of it horizontal and most at the register file's
+east edge. The current flow (19e82a0) repairs to a 40 ps margin with the
+clock gates' early clock in view: tree-15 ends at -68.0 ps with 108 failing
+endpoints (527 in tree-14), all but a few at the register file's U entry
+gate enables and the lanes' narrowing stage (runs/tree-14.rst).
 
 ## Targets
 
@@ -50,7 +54,7 @@ the register file's east edge.
 | Cells | about 50,000 planned (sign-off's ceiling 150,000 logic cells in the synthesized netlist) | 131,919 after synthesis | signoff-3, 9fa00c1 |
 | Setup at SS, 5% OCV, 25 ps uncertainty | WNS no worse than -45 ps | -97.0 ps after the clock tree's repair (TNS -67 ns; -63.6 ps before hold repair); -731 ps on the parasitics of the unconverged route | signoff-3, 9e51926 |
 | Setup at SS after the tree, folded register file | WNS no worse than -45 ps | -54.9 ps, TNS -3.6 ns, worst at the register file's clock gate enables (-57.3 ps in tree-14, 31a4133); -112.1 ps on the RTL of 4e7fce3 (tree-10, dff5e3a) | tree-13, 0f8e679 |
-| Setup at SS at placement, ideal clocks | WNS no worse than -45 ps | 0.0 ps, TNS 0, with setup repair after detailed placement (-189.5 ps before it); -18.4 ps with one repair pass (place-13, 0f8e679); -144.9 ps without repair on 7e5c4b1 (place-11) | place-14, 31a4133 |
+| Setup at SS at placement, ideal clocks | WNS no worse than -45 ps | 0.0 ps, TNS 0, with setup repair after detailed placement (-189.5 ps before it); -18.4 ps with one repair pass (place-13, 0f8e679); -144.9 ps without repair on 7e5c4b1 (place-11); -19.1 ps with the current flow's margin and gate lead (place-15, 19e82a0) | place-14, 31a4133 |
 | Clock insertion delay | 350 ps | 422.8 ps at SS, 288.7 ps at FF (u_chan_sram0); 412.2 and 280.6 ps in signoff-3 (9e51926) | tree-14, 31a4133 |
 | Clock skew | 80 ps | 56.2 ps at SS, 41.8 ps at FF | tree-14, 31a4133 |
 | Port registers around the mean arrival | 44 ps | 32.9 ps at SS, 21.0 ps at FF | tree-14, 31a4133 |
