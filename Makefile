@@ -20,7 +20,7 @@ help:
 	@echo "Flow (results under $(BUILD_DIR)):"
 	@echo "  make synth            Yosys netlist, $(BUILD_DIR)/synth.v"
 	@echo "  make floorplan        outline, pins, SRAMs, scan swap and power grid"
-	@echo "  make place            bit-slice registers, global and detailed placement, $(BUILD_DIR)/placed.odb"
+	@echo "  make place            bit-slice registers, global and detailed placement, setup repair, $(BUILD_DIR)/placed.odb"
 	@echo "  make checks           flow, floorplan and bit-slice checks on the placement"
 	@echo "  make cts              clock trunk and tree, then repair (PRC_CTS_REPAIR=0: tree only)"
 	@echo "  make clock-report     insertion delay, skew and port-register spread at SS and FF"
