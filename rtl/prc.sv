@@ -333,6 +333,7 @@ module prc #(
   logic [39:0]         side_data [LANES];
   logic                parity;
   logic                capture_u [LANES];
+  logic                u_window;
   logic                write_q;
   logic [2:0]          write_q_index;
   logic [39:0]         write_q_data;
@@ -469,6 +470,7 @@ module prc #(
     .side_data             (side_data),
     .parity                (parity),
     .capture_u             (capture_u),
+    .u_window              (u_window),
     .write_q               (write_q),
     .write_q_index         (write_q_index),
     .write_q_data          (write_q_data),
@@ -558,6 +560,7 @@ module prc #(
     .side_data          (side_data),
     .parity             (parity),
     .capture_u          (capture_u),
+    .u_window           (u_window),
     .write_q            (write_q),
     .write_q_index      (write_q_index),
     .write_q_data       (write_q_data),

@@ -70,6 +70,7 @@ module prc_factor_rf #(
   input  logic [39:0]         side_data [LANES],
   input  logic        parity,
   input  logic        capture_u [LANES],
+  input  logic        u_window,
 
   // vector writes of the sequencer
   input  logic        write_q,
@@ -279,9 +280,11 @@ module prc_factor_rf #(
 
       logic u_clk;
 
+      // The gate opens over the sequencer's capture window, which holds
+      // every capture; the capture itself enables the data
       prc_clock_gate u_u_gate (
         .clk         (clk),
-        .enable      (take_u & (parity == 1'(b))),
+        .enable      (u_window & (parity == 1'(b))),
         .test_enable (scan_en),
         .gated_clk   (u_clk)
       );
@@ -289,7 +292,9 @@ module prc_factor_rf #(
       logic [39:0] u_entry;
 
       always_ff @(posedge u_clk) begin
-        u_entry <= own_a_data[OWNER];
+        if (take_u & (parity == 1'(b))) begin
+          u_entry <= own_a_data[OWNER];
+        end
       end
 
       assign vector_u[b][i] = u_entry;

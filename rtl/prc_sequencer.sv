@@ -109,6 +109,7 @@ module prc_sequencer #(
   output logic [39:0]         side_data [LANES],
   output logic                parity,
   output logic                capture_u [LANES],
+  output logic                u_window,
   output logic                write_q,
   output logic [2:0]          write_q_index,
   output logic [39:0]         write_q_data,
@@ -1409,6 +1410,20 @@ module prc_sequencer #(
       issue_sample_exponent[l] = lane_i[l].sample_exponent;
       own_vector_slot[l] = sweep_direct ? direct_read.v_slot : lane_2[l].v_slot;
       capture_u[l] = lane_i[l].capture & issue_valid[l];
+    end
+  end
+
+  // The U entries' clock gates open for the whole issue of a direct Q-column
+  // sweep, the only sweep that captures; each entry's capture is a data
+  // enable under its gate, so the late lane decode reaches a flop, not a gate
+  assign u_window = sweep_issuing & sweep_direct & (sweep_kind == SWEEP_QCOL);
+
+  always_ff @(posedge clk) begin
+    if (~rst) begin
+      for (int l = 0; l < LANES; l++) begin
+        assert (~capture_u[l] | u_window)
+          else $error("lane %0d captures U outside the Q-column window", l);
+      end
     end
   end
 
