@@ -52,11 +52,65 @@ proc free_site {taken rows y wanted width} {
   return {}
 }
 
+# Supply straps on M5, as x ranges in DBU with the rows they span. The grid
+# joins them to the M2 rails by via stacks in every row, whose M3 and M4 pads
+# take horizontal tracks beside the strap. Where a column of the register
+# file's flops sat under a strap pair, global routing of tree-15 left its
+# largest overflow (411 of 1,219 after five extra iterations at x = 164.2 um,
+# and 121, 101 and 161 at the other three such crossings), so the file's
+# slots step clear of the straps.
+set straps {}
+foreach supply {VDD VSS} {
+  set net [$block findNet $supply]
+  if {$net eq "NULL"} {
+    utl::error FLW 937 "Supply net $supply is missing before placement."
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} {
+        continue
+      }
+      if {[$box getDY] > [$box getDX]} {
+        lappend straps [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+      }
+    }
+  }
+}
+if {![llength $straps]} {
+  utl::error FLW 938 "No M5 supply straps found; the grid must be built before placement."
+}
+set strap_margin [expr {2 * $site}]
+
+# A slot from x to x + width (DBU) in the row at y, moved by the least
+# distance that leaves every strap and its margin outside it
+proc clear_of_straps {x width y height straps margin} {
+  for {set round 0} {$round < 4} {incr round} {
+    set moved 0
+    foreach strap $straps {
+      lassign $strap x0 x1 y0 y1
+      if {$y + $height <= $y0 || $y >= $y1} {
+        continue
+      }
+      if {$x < $x1 + $margin && $x + $width > $x0 - $margin} {
+        set east [expr {$x1 + $margin}]
+        set west [expr {$x0 - $margin - $width}]
+        set x [expr {($east - $x) < ($x - $west) ? $east : $west}]
+        set moved 1
+      }
+    }
+    if {!$moved} {
+      return $x
+    }
+  }
+  return $x
+}
+
 # Slots, legalized onto the nearest free sites and fixed before global
 # placement; the file of slots is what the placement check reads
 set slots [open $::env(RESULTS_DIR)/bitslice_slots.tsv w]
 puts $slots "instance\tcolumn\tregister\tbit\tx_um\ty_um"
 set placed 0
+set over_strap 0
 dict for {column registers} $column_registers {
   set count [dict size $registers]
   if {$count == 0} {
@@ -79,7 +133,12 @@ dict for {column registers} $column_registers {
       # Bit b of a folded column lies in part b mod fold of slice group b / fold
       set x [expr {$left + ($bit % $fold) * $part_width + $x_in_part}]
       set y [expr {round(($slice_y0 + ($bit / $fold) * $fold * $slice_pitch + $row_in_slice * $row_height) * $dbu)}]
-      set wanted [expr {round(($x * $dbu - $core_left) / $site)}]
+      set x_dbu [expr {round($x * $dbu)}]
+      if {$column eq "rf"} {
+        set x_dbu [clear_of_straps $x_dbu [expr {$width * $site}] $y [expr {round($row_height * $dbu)}] \
+          $straps $strap_margin]
+      }
+      set wanted [expr {round(($x_dbu - $core_left) / double($site))}]
       set free [free_site $taken $rows $y $wanted $width]
       if {![llength $free]} {
         utl::error FLW 931 "No free sites for $name near its slot."
@@ -89,6 +148,10 @@ dict for {column registers} $column_registers {
         dict set taken $y $used 1
       }
       set location [expr {$core_left + $start * $site}]
+      if {$column eq "rf" && [clear_of_straps $location [expr {$width * $site}] $y \
+            [expr {round($row_height * $dbu)}] $straps 0] != $location} {
+        incr over_strap
+      }
       $inst setOrient $orient
       $inst setLocation $location $y
       $inst setPlacementStatus LOCKED
@@ -102,4 +165,9 @@ dict for {column registers} $column_registers {
 }
 close $slots
 utl::info FLW 933 "Bit-slice placement: $placed registers fixed."
+if {$over_strap} {
+  utl::warn FLW 939 "$over_strap register file flops lie under an M5 supply strap."
+} else {
+  utl::info FLW 939 "No register file flop lies under an M5 supply strap."
+}
 source $::env(PRC_FLOW_DIR)/scripts/regions.tcl
