@@ -828,6 +828,16 @@ one group of 26 rows, bit 2k of every entry lies in the west half and bit
 then covers 40.5 um by 7.02 um. The operand buses still run east and west,
 within 3.51 um of their lanes' bits.
 
+The register file's slots step clear of the M5 supply straps. The grid joins
+each strap pair to the M2 rails by a via stack in every row, and the stack's
+M3 and M4 pads take horizontal tracks beside the strap. With 4.05 um slots
+under a 5.4 um strap pitch, about every fourth column of the file's flops sat
+under a strap pair, and those crossings held most of the horizontal overflow
+of global routing. ``bitslice.tcl`` reads the straps from the grid and moves a
+file slot by the least distance that leaves the strap pair, with two sites
+each side, outside the flop: at most about 0.9 um, less than half the space
+between two columns, so the order of the registers holds.
+
 .. list-table::
    :header-rows: 1
 
