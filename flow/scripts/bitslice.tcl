@@ -58,7 +58,9 @@ proc free_site {taken rows y wanted width} {
 # file's flops sat under a strap pair, global routing of tree-15 left its
 # largest overflow (411 of 1,219 after five extra iterations at x = 164.2 um,
 # and 121, 101 and 161 at the other three such crossings), so the file's
-# slots step clear of the straps.
+# slots step clear of the straps. That alone moved the overflow to the gcell
+# of the moved flops (tree-16: 1,215 after five iterations); the stagger of
+# the file's rows below took it away.
 set straps {}
 foreach supply {VDD VSS} {
   set net [$block findNet $supply]
@@ -125,6 +127,16 @@ dict for {column registers} $column_registers {
   foreach register [lsort -dictionary [dict keys $registers]] {
     set row_in_slice [expr {$index / $per_row}]
     set x_in_part [expr {($index % $per_row + 0.5) * $pitch - $flop_width / 2}]
+    # The register file's rows alternate a quarter slot west and east, so
+    # its flops stand in two thinner columns a slot instead of one wall.
+    # A wall of flops, one in every row, takes horizontal tracks from its
+    # gcell column in every row: in global routing of tree-16 the overflow
+    # sat on those columns (249 of 412 on one after ten extra iterations).
+    # Moved so after the fact on place-16, the same placement routed with
+    # 21 overflow after five iterations and 3 after ten, against 222 and 29.
+    if {$column eq "rf"} {
+      set x_in_part [expr {$x_in_part + (($index / $per_row) % 2 ? 0.25 : -0.25) * $pitch}]
+    }
     foreach item [dict get $registers $register] {
       lassign $item bit name
       set inst [$block findInst $name]
