@@ -838,6 +838,14 @@ file slot by the least distance that leaves the strap pair, with two sites
 each side, outside the flop: at most about 0.9 um, less than half the space
 between two columns, so the order of the registers holds.
 
+A column of flops with one flop in every row also takes horizontal tracks
+from its gcell column in every row, and the gcell columns of the file's flop
+columns held nearly all of the horizontal overflow of global routing, with
+or without a strap on them. The file's rows therefore alternate a quarter
+slot (1.01 um) west and east: each register column becomes two thinner
+columns in alternate rows, 2.03 um apart, and every bit of one register
+keeps the same x.
+
 .. list-table::
    :header-rows: 1
 

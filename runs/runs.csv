@@ -31,3 +31,9 @@ tree-13,0f8e679,3,clock tree with repair; global route stopped,-54.9,-3.6,9.8,94
 tree-14,31a4133,3,clock tree with repair,-57.3,-6.8,9.8,not run,not run,,152891,place-14 at 4 threads; same tree as tree-13; SLVT 14.88% of cells
 place-15,19e82a0,3,detailed placement with repair to a 40 ps margin and a 100 ps clock gate lead (global placement of place-13),-19.1 (placement; ideal clock),-1.15,not run,not run,not run,,142602,repair stopped short of its margin on the U entries' gate enables; SLVT 14.87% of cells
 tree-15,19e82a0,3,clock tree with repair,-68.0,-2.6,9.8,not run,not run,,153061,place-15 at 4 threads; 108 failing endpoints (527 in tree-14); worst the U entries' gate enables; SLVT 21.71% of cells
+tree-15 grt,19e82a0,3,global route of tree-15 (stopped),,,,144 after 20 extra iterations (1219/438/203 at 5/10/15),not run,,,8 threads; all 144 on gcells holding an M5 strap and a register file flop column (141 at x = 164.2 um)
+place-16,e3e6feb,3,detailed placement with repair (netlist and floorplan of place-13),-9.8 (placement; ideal clock),-0.425,not run,not run,not run,,141468,register file slots clear of the M5 straps; 106 failing endpoints; SLVT 15.06% of cells
+tree-16,e3e6feb,3,clock tree with repair; global route stopped,-51.0,-1.30,13.5,127 after 20 extra iterations (1215/412/208 at 5/10/15),not run,,151983,place-16 at 4 threads; 55 failing endpoints, worst the U entries' gate enables (old RTL); 2720 hold buffers; insertion 423.0 ps skew 52.8 ps port 17.8 ps SS; overflow moved to the flops' gcell x = 163.0 um (121 of 127); SLVT 21.6%
+probe-stagger,d96370a,3,global route at placement (place-16 moved after the fact),,,,3 after 10 extra iterations (21 at 5) against 29 (222 at 5) on place-16 unchanged,not run,,,register file rows moved a quarter slot west/east and legalized; 3 threads; no tree
+place-17,e3e6feb,3,synthesis and placement with repair,-36.6 (placement; ideal clock),-7.95,not run,not run,not run,,142911,RTL ee3780b (U entry gates on the capture window); 134918 cells after synthesis; 544 failing endpoints; SLVT 14.9%
+tree-17,e3e6feb,3,clock tree with repair,-30.1,-0.116,18.6,not run (stopped in pin access),not run,,153472,place-17 at 4 threads; 39 failing endpoints; worst chan_data to slot_error (input); U entry gate enables gone; 1400 hold buffers; insertion 420.6 ps skew 49.2 ps port 25.9 ps SS; SLVT 21.6%

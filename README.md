@@ -43,6 +43,18 @@ clock gates' early clock in view: tree-15 ends at -68.0 ps with 108 failing
 endpoints (527 in tree-14), all but a few at the register file's U entry
 gate enables and the lanes' narrowing stage (runs/tree-14.rst).
 
+Two reports of tree-15 were acted on (runs/tree-17.rst). The U entries' clock
+gates now open over the sequencer's capture window and the capture enables
+their data (RTL ee3780b): tree-17 ends at -30.1 ps, TNS -0.12 ns, with 39
+failing endpoints, and its worst path is an input, chan_data to the slot
+controller's error flag. Global routing's overflow after the tree sits on the
+gcell columns of the register file's flop columns (tree-16: 127 after 20
+extra iterations, 121 of it on one column); moving the flops off the supply
+straps only moved it by one gcell. The file's rows now alternate a quarter
+slot west and east (d96370a). On place-16 moved so after the fact, global
+routing at placement fell from 29 to 3 overflow after 10 extra iterations;
+no tree or global routing has been run on a placement made that way yet.
+
 ## Targets
 
 | Target | Specification | Measured | Run, commit |
@@ -53,21 +65,21 @@ gate enables and the lanes' narrowing stage (runs/tree-14.rst).
 | Pivot recurrence | 14 cycles | 13 cycles, held by an RTL assertion | bench, 993c7c9 |
 | Cells | about 50,000 planned (sign-off's ceiling 150,000 logic cells in the synthesized netlist) | 131,919 after synthesis | signoff-3, 9fa00c1 |
 | Setup at SS, 5% OCV, 25 ps uncertainty | WNS no worse than -45 ps | -97.0 ps after the clock tree's repair (TNS -67 ns; -63.6 ps before hold repair); -731 ps on the parasitics of the unconverged route | signoff-3, 9e51926 |
-| Setup at SS after the tree, folded register file | WNS no worse than -45 ps | -54.9 ps, TNS -3.6 ns, worst at the register file's clock gate enables (-57.3 ps in tree-14, 31a4133); -112.1 ps on the RTL of 4e7fce3 (tree-10, dff5e3a) | tree-13, 0f8e679 |
+| Setup at SS after the tree, folded register file | WNS no worse than -45 ps | -30.1 ps, TNS -0.12 ns, 39 endpoints, worst chan_data to slot_error; -68.0 ps on the RTL of 6b99bb2 (tree-15, 19e82a0); -112.1 ps on the RTL of 4e7fce3 (tree-10, dff5e3a) | tree-17, e3e6feb |
 | Setup at SS at placement, ideal clocks | WNS no worse than -45 ps | 0.0 ps, TNS 0, with setup repair after detailed placement (-189.5 ps before it); -18.4 ps with one repair pass (place-13, 0f8e679); -144.9 ps without repair on 7e5c4b1 (place-11); -19.1 ps with the current flow's margin and gate lead (place-15, 19e82a0) | place-14, 31a4133 |
-| Clock insertion delay | 350 ps | 422.8 ps at SS, 288.7 ps at FF (u_chan_sram0); 412.2 and 280.6 ps in signoff-3 (9e51926) | tree-14, 31a4133 |
-| Clock skew | 80 ps | 56.2 ps at SS, 41.8 ps at FF | tree-14, 31a4133 |
-| Port registers around the mean arrival | 44 ps | 32.9 ps at SS, 21.0 ps at FF | tree-14, 31a4133 |
+| Clock insertion delay | 350 ps | 420.6 ps at SS, 290.1 ps at FF (u_chan_sram1); 422.8 and 288.7 ps in tree-14 (31a4133) | tree-17, e3e6feb |
+| Clock skew | 80 ps | 61.5 ps at SS, 49.1 ps at FF (49.2 and 41.5 ps among registers) | tree-17, e3e6feb |
+| Port registers around the mean arrival | 44 ps | 25.9 ps at SS, 19.9 ps at FF | tree-17, e3e6feb |
 | Utilization and band density | 52% at floorplan, each band at most 60% of its free area | 59.3% after routing; bands 40.6%, 60.4% (over), 36.5% | signoff-3, 9e51926 |
 | SLVT share | 25% of cells | 21.3% of 155,694 cells after routing (check_vt.tcl) | signoff-3, 9e51926 |
 | Static IR drop | 2% per rail | 0.85% on VDD, 0.83% on VSS at the workload's 106.8 mW (sign-off ir and power, estimates: SRAM power as stated) | signoff-3, 9e51926 |
 | Final netlist against the RTL | sign-off rtl check | every output, clock, reset and macro input proved; 22,104 of 22,252 next states proved, the rest without a difference in 64 random runs | signoff-3, 9e51926 |
 | Bench, coverage | every run passes, 90% lines and branches | 12 of 12 runs; 98.0% lines, 96.5% branches | signoff-2 whole run, 74723be; bench 12 of 12 on 9fa00c1 |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 14 of 20 in control; every survivor traced in doc/design_review.rst, one left open | signoff --only mutants on 7e5c4b1 |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 14 of 20 in control; the same ten survivors as on 7e5c4b1, each traced in doc/design_review.rst, one left open | signoff --only mutants on ee3780b |
 | Scan | 8 chains balanced within one flop | 2,670 or 2,671 flops a chain; every chain shifts on the routed netlist (SCAN PASS) | signoff-3, 9e51926 |
 | Reset | no control output unknown after reset | XPROP PASS, 7,592 cycles | tests/xprop, 74723be |
 | Routing | no overflow, no violations | global route without overflow (1.86 m) only with no reserve on the horizontal layers; 229,503 violations after iteration 0 of detailed routing | signoff-3, 9e51926 |
-| Routing, folded register file | no overflow, no violations | 69 overflow after 30 extra iterations of global routing (stopped); 369 after 25 on the RTL of 4e7fce3 (tree-10, stopped); 21 after 10 at placement alone on 7e5c4b1; detailed routing not run | tree-8b, 191c3ca; tree-10, dff5e3a |
+| Routing, folded register file | no overflow, no violations | 127 overflow after 20 extra iterations of global routing after the tree (stopped), on the flop columns' gcells; at placement 3 after 10 with the file's rows staggered after the fact, against 29 (probe-stagger, d96370a); 69 after 30 in tree-8b (191c3ca); detailed routing not run | tree-16, e3e6feb |
 | Sign-off | SIGNOFF PASS | FAIL in routing, drc, lvs, slack, clocks and electrical; open mutants, rtl and goals | signoff-2 whole run, 6991e6a |
 
 The run records are in runs/ (runs.csv and one .rst for each deciding run).
@@ -119,7 +131,7 @@ swap; it cannot share the machine with another large run.
 
 The RTL was frozen at commit 9fa00c1 (rtl/ and flow/cells/). Any later
 change to the RTL names its reason in the commit: a report, a review finding
-or a failing test. Three changes have been made since. In 4e7fce3 the
+or a failing test. Four changes have been made since. In 4e7fce3 the
 sequencer's exponent tracker for the rows of B counts only
 back-substitution results, for the failing test saturated_t_seed2 (a
 saturated T case that differed from the model). The routed runs signoff-2,
@@ -129,7 +141,10 @@ for the placement report of place-10 (-216.4 ps against -45 ps), with the
 cycle behaviour unchanged (bench 12 of 12, subband_cycles 24,764); see
 runs/place-11.rst. In 6b99bb2 the channel parser's next state and drop flag
 are written out per case, for the worst group of place-11 (chan_data into
-u_stream_in, -144.9 ps); see runs/place-12.rst.
+u_stream_in, -144.9 ps); see runs/place-12.rst. In ee3780b the register
+file's U entries take their clock gate enable from the sequencer's capture
+window and the capture as a data enable, for the worst group of tree-15 (the
+gate enables, -68.0 ps); see runs/tree-17.rst.
 
 ## Status
 
@@ -145,8 +160,8 @@ Open items are listed with their figures in `signoff/pending`, and the
 design's known weaknesses in doc/design_review.rst. The main ones are
 detailed routing, which does not converge in the center band, the subband
 throughput (24,764 cycles against 16,000), setup at SS after the clock
-tree (-54.9 ps in tree-13 against -45 ps), the clock insertion delay
-(422.8 ps against 350 ps), a loss of rate on singular channels, and a difference
+tree (-30.1 ps in tree-17, within the -45 ps of the trial but not met), the clock insertion delay
+(420.6 ps against 350 ps), a loss of rate on singular channels, and a difference
 between the model and the RTL after a saturated T (doc/design_review.rst). The ECO stage (`make eco`) exists but has not been
 run, since it is meant for the last fixes on a converged route.
 
