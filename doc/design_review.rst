@@ -313,6 +313,11 @@ configurations, extreme power and noise, variants of saturated_t). That
 copy looks inside the design, so it is an analysis aid and not part of
 the bench.
 
+On the RTL of ee3780b (the U entries' clock gates on the capture window)
+the mutant run drew the same 53 mutants as the run before it (line numbers
+aside) and gave each the same verdict: 26 of 30 and 14 of 20 caught, with
+the same ten survivors.
+
 .. list-table::
    :header-rows: 1
    :widths: 35 65
