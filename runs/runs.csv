@@ -37,3 +37,4 @@ tree-16,e3e6feb,3,clock tree with repair; global route stopped,-51.0,-1.30,13.5,
 probe-stagger,d96370a,3,global route at placement (place-16 moved after the fact),,,,3 after 10 extra iterations (21 at 5) against 29 (222 at 5) on place-16 unchanged,not run,,,register file rows moved a quarter slot west/east and legalized; 3 threads; no tree
 place-17,e3e6feb,3,synthesis and placement with repair,-36.6 (placement; ideal clock),-7.95,not run,not run,not run,,142911,RTL ee3780b (U entry gates on the capture window); 134918 cells after synthesis; 544 failing endpoints; SLVT 14.9%
 tree-17,e3e6feb,3,clock tree with repair,-30.1,-0.116,18.6,not run (stopped in pin access),not run,,153472,place-17 at 4 threads; 39 failing endpoints; worst chan_data to slot_error (input); U entry gate enables gone; 1400 hold buffers; insertion 420.6 ps skew 49.2 ps port 25.9 ps SS; SLVT 21.6%
+place-18,d96370a,3,placement with repair; global route probe at placement,-60.7 (placement; ideal clock),-10.7,not run,0 after 6 extra iterations (19 at 5; 1.538 m; probe without tree),not run,,,register file rows staggered (netlist and floorplan of place-17); 435 failing endpoints (lanes and sequencer decode; cause not traced); no tree

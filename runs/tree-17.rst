@@ -146,12 +146,33 @@ placement made for the new slots::
          10               29          3
 
 place-18, a placement made with the staggered slots, is recorded below. A
-tree stage and its global routing have not been run on it.
+tree stage and its global routing after the tree have not been run on it.
 
 place-18
 --------
 
-PLACE18_SECTION
+``make place`` with d96370a on place-17's netlist and floorplan (4 threads),
+then the placement checks and the same global routing probe as above
+(flow reserves, at most 10 extra iterations, 3 threads, no tree):
+
+- check_bitslice: clean (12,461 registers in 332 columns, worst offset
+  0.0 sites); check_floorplan: clean (utilization 54.5%, center band 52.8%
+  of its free area).
+- Global routing at placement: 19 overflow after five extra iterations,
+  none after six (1.538 m); the 19 were west of the file (x 72 to 76 um).
+  place-16 without the stagger had 29 left after ten.
+- Setup at SS with ideal clocks: -60.7 ps, TNS -10.7 ns, 435 endpoints,
+  against -36.6 ps for place-17 on the same netlist. The worst groups are
+  the lanes' product and narrowing stages and the sequencer's command
+  decode, none in the register file; the cause of the loss has not been
+  traced, and the tree's repair has not been run on this placement::
+
+      5 -60.7 lane_gen[*].u_lane.product_im1[*]_reg -> lane_gen[*].u_lane.product_im2[*]_reg
+      5 -57.2 u_sequencer.command_a[*]_reg -> u_sequencer.list_pc[*]_reg
+     93 -55.0 lane_gen[*].u_lane.distance5[*]_reg -> lane_gen[*].u_lane.result_data[*]_reg
+     35 -52.0 u_sequencer.command_a[*]_reg -> u_sequencer.gain_max[*]_reg
+
+The picture of place-18 is ``tree-17/place-18.png``.
 
 Pictures: ``tree-17/placed.png`` is place-17 and ``tree-17/tree.png`` is
 tree-17 (register file and lane columns in red, clock cells in green; the

@@ -52,8 +52,11 @@ gcell columns of the register file's flop columns (tree-16: 127 after 20
 extra iterations, 121 of it on one column); moving the flops off the supply
 straps only moved it by one gcell. The file's rows now alternate a quarter
 slot west and east (d96370a). On place-16 moved so after the fact, global
-routing at placement fell from 29 to 3 overflow after 10 extra iterations;
-no tree or global routing has been run on a placement made that way yet.
+routing at placement fell from 29 to 3 overflow after 10 extra iterations,
+and place-18, placed with the staggered rows, routed globally at placement
+with no overflow after 6 (1.538 m). Its setup with ideal clocks is -60.7 ps
+against -36.6 ps for place-17 on the same netlist, in the lanes and the
+sequencer's decode (cause not traced), and no tree has been run on it.
 
 ## Targets
 
