@@ -121,6 +121,8 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_ste
   -critical_nets_percentage 10
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(PRC_FLOW_DIR)/scripts/grt_repair.tcl
+# One reserve on every routing layer in place of grt.tcl's (empty: grt.tcl's own)
+export PRC_GRT_RESERVE ?=
 export PRC_GRT_REPAIR ?= 1
 export PRC_GRT_REPAIR_MINUTES ?= 0
 export PRC_GRT_REPAIR_DESIGN ?= 0
