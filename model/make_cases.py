@@ -344,6 +344,26 @@ def saturated_final_t():
     return head + saturated_t(seed=7, user=4)[len(head):]
 
 
+def off_user_4():
+    # User 4 is off at the end of both subbands, all zero in the first and
+    # 60 dB below the rest in the second, which WMMSE switches off in its
+    # second iteration. c_4 is then zero and column 4 goes out at x = -32
+    # without clamp status. The power list addresses user 4 after the last
+    # write of c, so this is the case where the exponent of c_4 that the
+    # final exponents read must not follow the c conversion's other results.
+    rng = np.random.default_rng(112)
+    setting = config(2, 2, 2)
+    words = nop_packet() + config_packet(setting)
+    scale = np.sqrt(100.0 * 2.0 ** -7)
+    h = channels.draw(rng, "iid")
+    h[4] = 0
+    words += packet(0, channels.quantize(h * scale))
+    h = channels.draw(rng, "iid")
+    h[4] *= 10.0 ** (-60.0 / 20.0)
+    words += packet(1, channels.quantize(h * scale))
+    return words
+
+
 def full_config():
     # The workload's six subbands fill the four channel and two output buffers
     # while the output is stopped, so this configuration waits in front of
@@ -391,6 +411,7 @@ CASES = {
     "saturated_t": saturated_t,
     "saturated_t_seed2": saturated_t_seed2,
     "saturated_final_t": saturated_final_t,
+    "off_user_4": off_user_4,
     "full_config": full_config,
     "reset_a": reset_a,
     "reset_b": reset_b,

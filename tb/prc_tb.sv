@@ -1157,8 +1157,9 @@ module prc_tb;
       // part of -1, a c_k in the third quadrant at a power of two, and two
       // saturated T entries, one whose real part rounds from -1 to 0, a
       // column lost on a rank-4 channel, and a saturated B sent after a
-      // rejected step whose final T rounds from -1 to 0. Every case closes its
-      // own slot, so the cases follow one another in one stream.
+      // rejected step whose final T rounds from -1 to 0, and user 4 off at the
+      // end of a subband. Every case closes its own slot, so the cases follow
+      // one another in one stream.
       "singular": begin
         in_tail = DEPTH / 2;
         out_tail = DEPTH / 2;
@@ -1172,12 +1173,13 @@ module prc_tb;
         append_case("saturated_t_seed2", in_tail, out_tail);
         append_case("lost_column", in_tail, out_tail);
         append_case("saturated_final_t", in_tail, out_tail);
+        append_case("off_user_4", in_tail, out_tail);
         case_done = 0;
         case_error = 0;
         strobe_permille = 1;
         strobe_aim = 1'b1;
         start_streams(DEPTH / 2, in_tail, DEPTH / 2, out_tail);
-        wait_finished("singular, pivot_clamp, weak_users, orthogonal, small_parts, negative_c, both saturated_t cases, lost_column and saturated_final_t");
+        wait_finished("singular, pivot_clamp, weak_users, orthogonal, small_parts, negative_c, both saturated_t cases, lost_column, saturated_final_t and off_user_4");
       end
 
       // Every buffer held. The output stays stopped until six channel packets are
