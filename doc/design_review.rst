@@ -618,6 +618,7 @@ new sigma^2 mantissa (11,986,633), and saturated_final_t is now built from
 seed 7 with two bisection steps, P = 2^82 and sigma^2 = 1.5 x 2^40, since the
 seed 6 construction sent x_j = -32 in every column and hid lane 0's round_re
 again. On the mutant bench the rebuilt case fails at x_0 with that mutant.
+
 The mutant run on f84f650 caught 26 of 30 over all modules and 14 of 20 in
 control logic. The draw changed with the RTL: lane 0's out_even (109 above)
 is no longer drawn, so the control bar is met by the draw and not by a new
@@ -626,6 +627,58 @@ condition, wb_scalar's priority, lane 2's product_live_direct, lane 0's
 side_write and the power_from_t compare, and over all modules less_equal,
 the factor file's clock gate latch, lane_t_valid and bus_valid[1]. Lane 2's
 product_live_direct is new in the control list and has not been traced.
+
+The mutant run on add448e (the pipelined scalar path) draws lane 0's out_even
+again. A run on de27024, whose RTL, bench and cases are those of add448e
+(``signoff run signoff/prc.toml --only mutants -j 2``), drew the same 52
+mutants and gave each the same verdict, 26 of 30 over all modules and 13 of 20
+in control logic. Its control survivors are the seven of the table (95 in the
+table is 94 there). Over all modules it left the factor file's clock gate
+latch (7), lane_t_valid (15), bus_valid[1] (22) and a new survivor, write_c
+stuck at 1 in c_exponent_next (25).
+
+The sequencer keeps the exponent of each c_k in c_exponent. It sets the scale
+of the p1 sweep, and in the final exponents it tells a user that is off (c_k
+zero, exponent -128) from one that is on but reads a column power of zero or
+below, which sets the clamp status. The draw holds the write enable high for
+entry 4 alone. The write index and data come from the c conversion, which
+runs in every cycle. The CF converter takes the scalar reads of every list
+step, and the index is list_user three cycles late, so the mutant's entry 4
+follows whatever pair is converted after any step that addresses user 4, long
+after the last store of c. The power list of POWER runs from user 7 down to
+0, last in the final bisection step, so at the final exponents the entry holds
+the exponent of a pair that this list read for user 4, and not -128.
+
+Two reads could show this. We ran an analysis copy of the bench that keeps
+entry 4 beside the register as the mutant would hold it (it looks inside the
+design, so it is not part of the bench) on the 18 cases of de27024. The scale
+of p1 would differ in 62 of 657 p1 sweeps, higher by 1 to 82 binades or lower
+by one, yet all 18 cases pass with mutant 25 on the add448e mutant bench
+(``+test=case``). We did not trace further why those sweeps change no output.
+The clamp test is the route a case can take. When user 4 is off at the end of
+a subband, its column and c_4 are zero, so the design leaves the clamp status
+clear while the mutant sets it. That changes bit 49 of the precoder header and
+adds a slot_error pulse. Before this, column 4 went out at x = -32 only in
+saturated_t, whose clamp status is already set by its clamped pivots. In the
+other cases the columns sent at x = -32 are 6 (singular), 5, 2 and 3
+(weak_users), 7 (lost_column) and 0, 1 and 6 (saturated_t_seed2).
+
+The case off_user_4, appended to the singular run, has user 4 off in both of
+its subbands. It is all zero in the first, and 60 dB below the others in the
+second, where WMMSE switches it off in the second iteration. At the final
+exponents the mutant's entry 4 reads -13 and -19. On the add448e mutant bench
+(``+test=case +case=off_user_4 +signoff_mutant=25``) the case fails at both
+headers (0x0302 for 0x0300 and 0x0306 for 0x0304 in the top 16 bits) and at
+the slot's error count, each subband alone fails too, and with no mutant it
+passes. With the draw applied by hand to a copy of the RTL, the singular run
+fails the same way.
+
+The mutant run on 569a813, which adds off_user_4 to the singular run
+(``signoff run signoff/prc.toml --only mutants -j 3``), drew the same 52
+mutants and caught 25 in the singular run, at both headers and at the slot's
+error count. That gives 27 of 30 over all modules. The control bar stays one
+short at 13 of 20, because 25 is drawn over all modules and not in control
+logic, and the seven control survivors are unchanged.
 
 Cycle schedule review
 ---------------------
