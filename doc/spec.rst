@@ -1889,12 +1889,15 @@ placement fills the rest up to its target density like any other region. In
 route-18 the file's 10 um bins held 69 to 88% cells after the tree, and
 nearly all markers of detailed routing lay there, while bins without a
 marker held 34%. A partial placement blockage over the file's slots
-(``PRC_RF_PLACE_DENSITY``, 75% of the sites) therefore lowers the target there
+(``PRC_RF_PLACE_DENSITY``, 65% of the sites) therefore lowers the target there
 during global placement, and the read and write logic spreads into the band
 around it. Detailed placement takes any blockage that is not soft as a hard
 one, so the blockage is removed right after global placement. On the netlist
 of 9258ae1 the file's bins came out of placement at 54.2% on average and 64.0%
-at most, against 65.7% and 74.2% without it (place-21).
+at most, against 65.7% and 74.2% without it (place-21). At 75%, global
+routing of the tree at the platform's reserve of 0.25 a layer still left 858
+gcells over in the file (grt-probe, runs/route-23.rst), and 489 at 65% with
+the file's gate copies cut by span (v28), so the share is 65%.
 
 .. list-table::
    :header-rows: 1
@@ -2063,6 +2066,14 @@ are sinks of their region's tree, and each copy drives its registers itself
 without buffers. In run tree-19 the 242 gates of the netlist were copied
 2,150 times, against 1,930 times with lane copies of 32 on the same
 placement (tree-19a).
+
+The register file's gates are copied differently. An entry's 40 bits lie in
+20 slice groups over about 140 um of each half of the file, so cutting by
+region gave each entry about eight copies, and 2 um bins with a copy held
+1.2 to 2.3 times the detailed router's markers of bins without one. Their
+copies are cut only at the gap between the halves and where a half spreads
+wider than 75 um (``PRC_CLOCK_FILE_GATE_SPAN``). In tree-22 the netlist's
+gates were copied 1,292 times, against 2,195 times by region in tree-21.
 
 After the tree is built, ``post_cts.tcl`` takes out the region drivers that
 held the tree builder's roots during the build, so the quadrant drivers drive

@@ -56,9 +56,11 @@ export PRE_GLOBAL_PLACE_TCL = $(PRC_FLOW_DIR)/scripts/bitslice.tcl
 export POST_GLOBAL_PLACE_TCL = $(PRC_FLOW_DIR)/scripts/post_gp.tcl
 # Most cells that global placement may put over the register file, in percent
 # of its sites (bitslice.tcl); 0 for none
-export PRC_RF_PLACE_DENSITY ?= 75
-# Scalar register file flops fixed in a block beside the list control (1) or left to global placement (0)
-export PRC_SCALAR_BLOCK ?= 1
+export PRC_RF_PLACE_DENSITY ?= 65
+# Scalar register file flops fixed in a block beside the list control (1) or
+# left to global placement (0). The block's 2,520 flops and read multiplexers
+# overflowed global routing between it and iter SRAM 0 (runs/route-23.rst).
+export PRC_SCALAR_BLOCK ?= 0
 export POST_DETAIL_PLACE_TCL = $(PRC_FLOW_DIR)/scripts/post_place.tcl
 export PLACE_DENSITY = 0.60
 # Setup repair with ideal clocks after detailed placement (post_place.tcl)
@@ -81,7 +83,7 @@ export PRC_CLOCK_GATE_CELL ?= ICGx5_ASAP7_75t_SL
 export PRC_CLOCK_GATE_SINKS ?= 32
 export PRC_CLOCK_LANE_GATE_SINKS ?= 16
 # Register file gate copies cut without regions to this span in um (0: as other gates)
-export PRC_CLOCK_FILE_GATE_SPAN ?= 0
+export PRC_CLOCK_FILE_GATE_SPAN ?= 75
 export PRC_CLOCK_PAD_BUFFER ?= BUFx4_ASAP7_75t_SL
 # Gate clock pins go eight to a leaf buffer, against the tree builder's four,
 # since a region of the register file holds over 300 gate copies
@@ -121,8 +123,10 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_ste
   -critical_nets_percentage 10
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(PRC_FLOW_DIR)/scripts/grt_repair.tcl
-# One reserve on every routing layer in place of grt.tcl's (empty: grt.tcl's own)
-export PRC_GRT_RESERVE ?=
+# One reserve on every routing layer in place of grt.tcl's (empty: grt.tcl's own).
+# The platform's 0.25 shows the register file's demand that the lower
+# reserves hid from the detailed router (runs/route-24.rst).
+export PRC_GRT_RESERVE ?= 0.25
 export PRC_GRT_REPAIR ?= 1
 export PRC_GRT_REPAIR_MINUTES ?= 0
 export PRC_GRT_REPAIR_DESIGN ?= 0
