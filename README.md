@@ -26,16 +26,16 @@ run.
 
 Main's RTL (a7f8803, the pipelined scalar unit) was placed for the first
 time in route-23 (place-24 and tree-21 on adbcae2): -98.2 ps at placement
-and -59.5 ps after the tree, insertion 320.4 ps at SS. Its 2,520 scalar file
-flops, fixed in a block in the north-west, overflow global routing between
-that block and iter SRAM 0 (617 gcells at placement); left to global
-placement (PRC_SCALAR_BLOCK=0) they route without overflow, 13% shorter,
-but 29 ps worse in setup at placement. At the platform's reserve of 0.25 a
-layer, global routing also finds the file over its capacity (858 gcells),
-which the project's lower reserves hide and the detailed router then
-cannot meet; a lower file blockage (65%) with gate copies cut by the file's
-own geometry (PRC_CLOCK_FILE_GATE_SPAN=75) took that to 489 with the same
-insertion and skew. These settings are not yet the defaults.
+and -59.5 ps after the tree. Its global route overflowed beside the scalar
+file's block and, at the platform's reserve of 0.25 a layer, over the
+factor register file. route-24 (place-25 and tree-22) left the scalar
+file's flops to global placement, lowered the file's blockage to 65% and
+cut the file's gate copies by its geometry. Its tree is the first whose
+global route converges at 0.25 on every layer (no overflow after 19 extra
+iterations, 1.941 m), with insertion 321.9 ps and skew 38.8 ps at SS on
+placement parasitics. Setup is worse: -137.7 ps at placement and -101.7 ps
+after the tree, led by the scalar unit's reads across the die and the
+lanes' narrowing. These settings are the flow's defaults since 1696f62.
 
 ![route-21a markers](runs/route-22/route-21-markers-iter1.png)
 
