@@ -3043,6 +3043,9 @@ module prc_sequencer #(
   logic        scalar_store_c;
   logic [39:0] scalar_store_c_data;
   logic        read_zero;
+  logic [34:0] held_a;
+  logic [34:0] held_b;
+  logic [6:0]  held_address_a;
 
   // The power sum runs beside the lane sweeps of POWER: q_k is taken once
   // written, and p1 once its sweep is done
@@ -3127,8 +3130,6 @@ module prc_sequencer #(
     command_b = scalar_read_addr_b;
     command_imm = step.imm;
   end
-
-  assign read_zero = scalar_read_data_a[23:0] == 24'd0;
 
   // A step for users whose abs(u)^2 is zero is passed in one cycle when
   // every user is live
@@ -3243,12 +3244,41 @@ module prc_sequencer #(
     end
   end
 
-  // Live users: a user whose abs(u)^2 is zero is off
+  // Live users: a user whose abs(u)^2 is zero is off. The test takes the
+  // held read a cycle after its step, so that the register file read does
+  // not meet the zero test and the step decision in one cycle.
+  logic       live_test;
+  logic [2:0] live_test_user;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      live_test <= 1'b0;
+    end else begin
+      live_test <= step_go & (step.kind == STEP_TEST_ZERO);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    live_test_user <= list_user;
+  end
+
+  assign read_zero = held_a[23:0] == 24'd0;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       user_live <= 8'h00;
-    end else if (step_go & (step.kind == STEP_TEST_ZERO)) begin
-      user_live[list_user] <= ~read_zero;
+    end else if (live_test) begin
+      user_live[live_test_user] <= ~read_zero;
+    end
+  end
+
+  // The test of a user lands a cycle late, so nothing may read that user's
+  // flag in the cycle after its TEST_ZERO step
+  always_ff @(posedge clk) begin
+    if (~rst & live_test) begin
+      assert (list_active & ~step_skip_run
+              & ~((step.live_only | step.dead_only) & (list_user == live_test_user)))
+        else $error("user %0d live flag read while its test is in flight", live_test_user);
     end
   end
 
@@ -4415,15 +4445,9 @@ module prc_sequencer #(
   // instead of the live reads, so the register file read and the compare
   // fall in different cycles. Each such state reads the same registers as
   // the cycle before it, which the assertion below holds.
-  logic [34:0] held_a;
-  logic [34:0] held_b;
-  logic [34:0] held_b_times16;
-  logic [6:0]  held_address_a;
-
   always_ff @(posedge clk) begin
     held_a <= scalar_read_data_a;
     held_b <= scalar_read_data_b;
-    held_b_times16 <= sf_scale(scalar_read_data_b, 12'sd4);
     held_address_a <= scalar_read_addr_a;
   end
 
@@ -4441,9 +4465,13 @@ module prc_sequencer #(
       assert (gain_floor == sf_scale(gain_max, -12'sd16))
         else $error("user-off threshold is not 2^-16 of the largest gain");
     end
-    if (~rst & (state == IT_ON) & (user != 4'd0)) begin
+    if (~rst & ((state == IT_ON) | ((state == IT_MAX) & (user != 4'd0)))) begin
       assert (held_address_a == user_register(REG_G, 1'b1, user[2:0] - 3'd1))
         else $error("user %0d is decided on a read of register %0d", user - 4'd1, held_address_a);
+    end
+    if (~rst & (state == IT_ON)) begin
+      assert (user != 4'd0)
+        else $error("IT_ON starts at user 0, whose gain IT_MAX read last");
     end
   end
 
@@ -4452,7 +4480,7 @@ module prc_sequencer #(
   logic power_from_t;
   logic power_feasible;
 
-  assign power_from_t = clamp_status_pivot | ~sf_less_equal(held_a, held_b_times16);
+  assign power_from_t = clamp_status_pivot | ~sf_less_equal(held_a, sf_scale(held_b, 12'sd4));
 
   // A step is feasible for 0 < p <= P, with p in T1 and P in REG_P
   assign power_feasible = (held_a[23:0] != 24'd0) & ~held_a[34] & sf_less_equal(held_a, held_b);
@@ -4677,24 +4705,34 @@ module prc_sequencer #(
   logic signed [11:0] start_low;
   logic signed [11:0] start_high;
 
-  assign start_low = (12'($signed(config_power[33:24])) + 12'sd1) - 12'($signed(scalar_read_data_a[33:24]));
-  assign start_high = (12'($signed(config_power[33:24])) + 12'sd2) - 12'($signed(scalar_read_data_a[33:24]));
-  // The start exponent is taken from a flop, so ZF_CHECK acts in its second cycle
+  assign start_low = (12'($signed(config_power[33:24])) + 12'sd1) - 12'($signed(held_a[33:24]));
+  assign start_high = (12'($signed(config_power[33:24])) + 12'sd2) - 12'($signed(held_a[33:24]));
+  // The start exponent is formed from the held read of p0 and taken from a
+  // flop, so ZF_CHECK acts in its third cycle
   logic signed [11:0] start_exponent_held;
   logic               p0_unusable;
+  logic               check_ready;
 
-  assign start_exponent = ((scalar_read_data_a[23:0] < config_power[23:0]) ? start_high : start_low) >>> 1;
+  assign start_exponent = ((held_a[23:0] < config_power[23:0]) ? start_high : start_low) >>> 1;
 
   always_ff @(posedge clk) begin
     start_exponent_held <= start_exponent;
-    p0_unusable <= (scalar_read_data_a[23:0] == 24'd0) | scalar_read_data_a[34];
+    p0_unusable <= (held_a[23:0] == 24'd0) | held_a[34];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      check_ready <= 1'b0;
+    end else begin
+      check_ready <= (state == ZF_CHECK) & entered & ~check_ready;
+    end
   end
 
   // Loads of the broadcast constant. They never meet, so the bound's late
   // operand is given the last mux before the register.
   logic constant_one;
 
-  assign constant_one = (state == ZF_CHECK) & entered & p0_unusable;
+  assign constant_one = (state == ZF_CHECK) & check_ready & p0_unusable;
 
   always_ff @(posedge clk) begin
     if (~rst & bound_load) begin
@@ -4825,7 +4863,7 @@ module prc_sequencer #(
 
         // p0 in REG_T1
         ZF_CHECK: begin
-          if (entered) begin
+          if (check_ready) begin
             entered <= 1'b0;
             if (p0_unusable) begin
               clamp_status <= 1'b1;
@@ -4926,14 +4964,17 @@ module prc_sequencer #(
         end
 
         // Every g_k is zero or positive, so the first user loads the
-        // maximum outright instead of comparing against a cleared register
+        // maximum outright instead of comparing against a cleared register.
+        // Each gain is compared a cycle after its read, from the held read.
+        // The last compare reads g_0 again, which is the first cycle of
+        // IT_ON, so IT_ON starts at user 1.
         IT_MAX: begin
-          if ((user == 4'd0) | ~sf_less_equal(scalar_read_data_a, gain_max)) begin
-            gain_max <= scalar_read_data_a;
-            gain_floor <= sf_scale(scalar_read_data_a, -12'sd16);
+          if ((user == 4'd1) | ((user != 4'd0) & ~sf_less_equal(held_a, gain_max))) begin
+            gain_max <= held_a;
+            gain_floor <= sf_scale(held_a, -12'sd16);
           end
-          if (user == 4'd7) begin
-            user <= 4'd0;
+          if (user == 4'd8) begin
+            user <= 4'd1;
             state <= IT_ON;
           end else begin
             user <= user + 4'd1;
@@ -4943,9 +4984,7 @@ module prc_sequencer #(
         // Each user is decided a cycle after its gain is read, from the
         // held read, so the loop runs to user 8
         IT_ON: begin
-          if (user != 4'd0) begin
-            user_on[user[2:0] - 3'd1] <= user_live[user[2:0] - 3'd1] & sf_less_equal(gain_floor, held_a);
-          end
+          user_on[user[2:0] - 3'd1] <= user_live[user[2:0] - 3'd1] & sf_less_equal(gain_floor, held_a);
           if (user == 4'd8) begin
             user <= 4'd0;
             state <= IT_OFF;
