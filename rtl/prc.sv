@@ -361,9 +361,12 @@ module prc #(
   logic                scalar_write;
   logic [6:0]          scalar_write_addr;
   logic [34:0]         scalar_write_data;
+  logic [16:0]         command_select_dst;
   logic [6:0]          scalar_read_addr_a;
+  logic [16:0]         scalar_read_select_a;
   logic [34:0]         scalar_read_data_a;
   logic [6:0]          scalar_read_addr_b;
+  logic [16:0]         scalar_read_select_b;
   logic [34:0]         scalar_read_data_b;
   logic                scalar_busy;
   logic                scalar_pending_a;
@@ -500,9 +503,12 @@ module prc #(
     .scalar_write          (scalar_write),
     .scalar_write_addr     (scalar_write_addr),
     .scalar_write_data     (scalar_write_data),
+    .command_select_dst    (command_select_dst),
     .scalar_read_addr_a    (scalar_read_addr_a),
+    .scalar_read_select_a  (scalar_read_select_a),
     .scalar_read_data_a    (scalar_read_data_a),
     .scalar_read_addr_b    (scalar_read_addr_b),
+    .scalar_read_select_b  (scalar_read_select_b),
     .scalar_read_data_b    (scalar_read_data_b),
     .scalar_pending_a      (scalar_pending_a),
     .scalar_pending_b      (scalar_pending_b),
@@ -653,12 +659,17 @@ module prc #(
     .command_a      (command_a),
     .command_b      (command_b),
     .command_imm    (command_imm),
+    .command_select_dst (command_select_dst),
+    .command_select_a (scalar_read_select_a),
+    .command_select_b (scalar_read_select_b),
     .write_enable   (scalar_write),
     .write_addr     (scalar_write_addr),
     .write_data     (scalar_write_data),
     .read_addr_a    (scalar_read_addr_a),
+    .read_select_a  (scalar_read_select_a),
     .read_data_a    (scalar_read_data_a),
     .read_addr_b    (scalar_read_addr_b),
+    .read_select_b  (scalar_read_select_b),
     .read_data_b    (scalar_read_data_b),
     .pending_a      (scalar_pending_a),
     .pending_b      (scalar_pending_b),

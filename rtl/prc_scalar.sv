@@ -12,12 +12,17 @@ module prc_scalar (
   input  logic [6:0]  command_a,
   input  logic [6:0]  command_b,
   input  logic [9:0]  command_imm,
+  input  logic [16:0] command_select_dst,
+  input  logic [16:0] command_select_a,
+  input  logic [16:0] command_select_b,
   input  logic        write_enable,
   input  logic [6:0]  write_addr,
   input  logic [34:0] write_data,
   input  logic [6:0]  read_addr_a,
+  input  logic [16:0] read_select_a,
   output logic [34:0] read_data_a,
   input  logic [6:0]  read_addr_b,
+  input  logic [16:0] read_select_b,
   output logic [34:0] read_data_b,
   output logic        pending_a,
   output logic        pending_b,
@@ -48,19 +53,40 @@ module prc_scalar (
   logic [6:0]  write_address;
   logic [34:0] write_value;
 
-  // Register file reads, one-hot AND-OR, with the write stage forwarded
-  function automatic logic [34:0] read_register(input logic [6:0] address);
+  // Register file reads from predecoded selects, each a one-hot block of
+  // eight registers (address bits 6:3) over a one-hot entry in it (bits
+  // 2:0), so the multiplexers start from flops and need no decoder. The
+  // write stage is forwarded.
+  function automatic logic [34:0] read_register(input logic [16:0] select, input logic [6:0] address);
+    logic [34:0] in_block;
     read_register = '0;
-    for (int i = 0; i < 72; i++) begin
-      read_register = read_register | (registers[i] & {35{address == 7'(i)}});
+    for (int b = 0; b < 9; b++) begin
+      in_block = '0;
+      for (int e = 0; e < 8; e++) begin
+        in_block = in_block | (registers[8 * b + e] & {35{select[e]}});
+      end
+      read_register = read_register | (in_block & {35{select[8 + b]}});
     end
     if (write_valid & (write_address == address)) begin
       read_register = write_value;
     end
   endfunction
 
-  assign read_data_a = read_register(read_addr_a);
-  assign read_data_b = read_register(read_addr_b);
+  function automatic logic pending_at(input logic [71:0] flags, input logic [16:0] select);
+    logic in_block;
+    pending_at = 1'b0;
+    for (int b = 0; b < 9; b++) begin
+      in_block = (flags[8 * b +: 8] & select[7:0]) != 8'd0;
+      pending_at = pending_at | (in_block & select[8 + b]);
+    end
+  endfunction
+
+  function automatic logic [16:0] select_of(input logic [6:0] address);
+    return {9'(1) << address[6:3], 8'(1) << address[2:0]};
+  endfunction
+
+  assign read_data_a = read_register(read_select_a, read_addr_a);
+  assign read_data_b = read_register(read_select_b, read_addr_b);
 
   // Write reservations: slot i holds the command whose result enters the
   // write stage i cycles from now. An ordinary command takes slot 4 and
@@ -106,17 +132,17 @@ module prc_scalar (
   end
 
   // Pending registers, looked up here for the sequencer's next step, whose
-  // addresses come from flops
-  assign pending_a = pending[read_addr_a];
-  assign pending_b = pending[read_addr_b];
-  assign pending_dst = pending[command_dst];
+  // selects come from flops
+  assign pending_a = pending_at(pending, read_select_a);
+  assign pending_b = pending_at(pending, read_select_b);
+  assign pending_dst = pending_at(pending, command_select_dst);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       pending <= '0;
     end else begin
       for (int i = 0; i < 72; i++) begin
-        if (accept & (command_dst == 7'(i))) begin
+        if (accept & command_select_dst[8 + i / 8] & command_select_dst[i % 8]) begin
           pending[i] <= 1'b1;
         end else if (slot_valid[1] & (slot_address[1] == 7'(i))) begin
           pending[i] <= 1'b0;
@@ -137,10 +163,10 @@ module prc_scalar (
   always_ff @(posedge clk) begin
     if (accept) begin
       imm_1 <= command_imm;
-      operand_a <= read_register(command_a);
-      operand_b <= read_register(command_b);
-      multiplicand <= read_register(command_a);
-      multiplier <= read_register(command_b);
+      operand_a <= read_register(command_select_a, command_a);
+      operand_b <= read_register(command_select_b, command_b);
+      multiplicand <= read_register(command_select_a, command_a);
+      multiplier <= read_register(command_select_b, command_b);
     end
   end
 
@@ -496,9 +522,17 @@ module prc_scalar (
     end
   end
 
-  // Hazards the sequencer must avoid
+  // Hazards the sequencer must avoid, and selects that must match their
+  // addresses
   always_ff @(posedge clk) begin
+    if (~rst) begin
+      assert ((read_select_a == select_of(read_addr_a)) & (read_select_b == select_of(read_addr_b)))
+        else $error("read selects differ from addresses %0d, %0d", read_addr_a, read_addr_b);
+    end
     if (~rst & accept) begin
+      assert ((command_select_a == select_of(command_a)) & (command_select_b == select_of(command_b))
+              & (command_select_dst == select_of(command_dst)))
+        else $error("command selects differ from registers %0d, %0d, %0d", command_dst, command_a, command_b);
       assert (~pending[command_a] & ~pending[command_b] & ~pending[command_dst])
         else $error("command reads or writes a pending register (%0d, %0d, %0d)", command_a, command_b, command_dst);
       assert (accept_recip | write_free)

@@ -138,9 +138,12 @@ module prc_sequencer #(
   output logic                scalar_write,
   output logic [6:0]          scalar_write_addr,
   output logic [34:0]         scalar_write_data,
+  output logic [16:0]         command_select_dst,
   output logic [6:0]          scalar_read_addr_a,
+  output logic [16:0]         scalar_read_select_a,
   input  logic [34:0]         scalar_read_data_a,
   output logic [6:0]          scalar_read_addr_b,
+  output logic [16:0]         scalar_read_select_b,
   input  logic [34:0]         scalar_read_data_b,
   input  logic                scalar_pending_a,
   input  logic                scalar_pending_b,
@@ -3328,6 +3331,96 @@ module prc_sequencer #(
     end else begin
       scalar_read_addr_a <= fsm_read_a_next;
       scalar_read_addr_b <= fsm_read_b_next;
+    end
+  end
+
+  // Predecoded selects of the same reads and of the step's destination: a
+  // one-hot block of eight registers (address bits 6:3) and a one-hot entry
+  // in it (bits 2:0), so that the file's multiplexers and pending lookups
+  // need no decoder. Every candidate entry and user is decoded before the
+  // step decision picks one, which keeps the decode off that path.
+  typedef struct packed {
+    logic [8:0] block;
+    logic [7:0] entry;
+  } file_select_t;
+
+  typedef struct packed {
+    file_select_t a;
+    file_select_t b;
+    file_select_t dst;
+  } step_select_t;
+
+  function automatic file_select_t file_select(input logic [6:0] base, input logic user, input logic [7:0] user_entry);
+    file_select_t selected;
+    selected.block = 9'(1) << base[6:3];
+    selected.entry = user ? user_entry : 8'(1) << base[2:0];
+    return selected;
+  endfunction
+
+  function automatic logic [7:0] rotate_up(input logic [7:0] entry);
+    return {entry[6:0], entry[7]};
+  endfunction
+
+  function automatic step_select_t step_select(input step_t s, input logic [7:0] user_entry);
+    step_select_t selected;
+    selected.a = file_select(s.a, s.a_user, user_entry);
+    selected.b = file_select(s.b, s.b_user, s.next_user ? rotate_up(user_entry) : user_entry);
+    selected.dst = file_select(s.dst, s.dst_user, user_entry);
+    return selected;
+  endfunction
+
+  logic [7:0]   user_entry;
+  logic [7:0]   user_entry_next;
+  step_select_t select_next;
+  file_select_t dst_select;
+
+  assign user_entry = 8'(1) << list_user;
+
+  always_comb begin
+    user_entry_next = user_entry;
+    if (list_start) begin
+      user_entry_next = 8'(1) << list_user_start;
+    end else if (list_active & (step.each | step.loop) & (step_go | step_skip) & ~step_skip_run) begin
+      user_entry_next = step.down ? {user_entry[0], user_entry[7:1]} : rotate_up(user_entry);
+    end
+  end
+
+  always_comb begin
+    case (list_pc_select)
+      PC_START: select_next = step_select(step_at_start, user_entry_next);
+      PC_TARGET: select_next = step_select(step_at_target, user_entry_next);
+      PC_AFTER: select_next = step_select(step_after, user_entry_next);
+      default: select_next = step_select(step, user_entry_next);
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      scalar_read_select_a <= file_select(REG_T1, 1'b0, 8'd0);
+      scalar_read_select_b <= file_select(REG_P, 1'b0, 8'd0);
+      dst_select <= '0;
+    end else if (list_active_next) begin
+      scalar_read_select_a <= select_next.a;
+      scalar_read_select_b <= select_next.b;
+      dst_select <= select_next.dst;
+    end else begin
+      scalar_read_select_a <= file_select(fsm_read_a_next, 1'b0, 8'd0);
+      scalar_read_select_b <= file_select(fsm_read_b_next, 1'b0, 8'd0);
+      dst_select <= '0;
+    end
+  end
+
+  assign command_select_dst = dst_select;
+
+  // The destination select only serves the list's steps
+  always_ff @(posedge clk) begin
+    if (~rst) begin
+      assert (user_entry_next == 8'(1) << list_user_next)
+        else $error("next user select differs from user %0d", list_user_next);
+    end
+    if (~rst & list_active) begin
+      assert (dst_select == file_select(step_dst, 1'b0, 8'd0))
+        else $error("destination select differs from register %0d", step_dst);
     end
   end
 

@@ -23,10 +23,22 @@ module scalar_pair (
   output logic        busy
 );
 
+  logic [16:0] command_select_dst;
+  logic [16:0] command_select_a;
+  logic [16:0] command_select_b;
+  logic [16:0] read_select_a;
+  logic [16:0] read_select_b;
   logic        recip_request;
   logic [34:0] recip_operand;
   logic        recip_done;
   logic [34:0] recip_result;
+
+  // The unit takes its addresses predecoded as well
+  assign command_select_dst = {9'(1) << command_dst[6:3], 8'(1) << command_dst[2:0]};
+  assign command_select_a = {9'(1) << command_a[6:3], 8'(1) << command_a[2:0]};
+  assign command_select_b = {9'(1) << command_b[6:3], 8'(1) << command_b[2:0]};
+  assign read_select_a = {9'(1) << read_addr_a[6:3], 8'(1) << read_addr_a[2:0]};
+  assign read_select_b = {9'(1) << read_addr_b[6:3], 8'(1) << read_addr_b[2:0]};
 
   prc_scalar scalar (.*);
 
