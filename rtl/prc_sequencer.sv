@@ -353,33 +353,52 @@ module prc_sequencer #(
     logic               minor_sticky;
   } cf_aligned_t;
 
+  // The minor component of either order is aligned beside the exponent
+  // compare, so that the compare only drives the last mux. Two's complement
+  // keeps the trailing zeros of the magnitude, so the sticky test does not
+  // wait for the negation.
+  function automatic logic [26:0] minor_align(input logic signed [25:0] value, input logic [25:0] magnitude,
+                                              input logic [10:0] distance);
+    if (distance > 11'd18) begin
+      return {value[25] ? -26'sd1 : 26'sd0, value != 26'sd0};
+    end
+    return {value >>> (distance + 11'd7), 11'(trailing_zeros26(magnitude)) < (distance + 11'd7)};
+  endfunction
+
   function automatic cf_aligned_t cf_align(input logic [34:0] real_part, input logic [34:0] imag_part);
     cf_aligned_t        aligned;
     logic               real_zero;
     logic               imag_zero;
-    logic [34:0]        major;
-    logic [34:0]        minor;
-    logic signed [25:0] major_value;
-    logic signed [25:0] minor_value;
-    logic [10:0]        distance;
+    logic               one_zero;
+    logic signed [25:0] real_value;
+    logic signed [25:0] imag_value;
+    logic [25:0]        real_magnitude;
+    logic [25:0]        imag_magnitude;
+    logic [26:0]        real_minor;
+    logic [26:0]        imag_minor;
     real_zero = real_part[23:0] == 24'd0;
     imag_zero = imag_part[23:0] == 24'd0;
+    one_zero = real_zero | imag_zero;
     aligned.zero = real_zero & imag_zero;
     aligned.real_major = imag_zero | (~real_zero & ($signed(real_part[33:24]) >= $signed(imag_part[33:24])));
-    major = aligned.real_major ? real_part : imag_part;
-    minor = aligned.real_major ? imag_part : real_part;
-    aligned.exponent = major[33:24];
-    major_value = major[34] ? (26'sd0 - 26'(major[23:0])) : 26'(major[23:0]);
-    minor_value = (real_zero | imag_zero) ? 26'sd0 : (minor[34] ? (26'sd0 - 26'(minor[23:0])) : 26'(minor[23:0]));
-    distance = 11'($signed(major[33:24]) - $signed(minor[33:24]));
-    aligned.major_shifted = major_value >>> 7;
-    aligned.major_sticky = major_value[6:0] != 7'd0;
-    if (distance > 11'd18) begin
-      aligned.minor_shifted = minor_value[25] ? -26'sd1 : 26'sd0;
-      aligned.minor_sticky = minor_value != 26'sd0;
+    real_value = real_part[34] ? (26'sd0 - 26'(real_part[23:0])) : 26'(real_part[23:0]);
+    imag_value = imag_part[34] ? (26'sd0 - 26'(imag_part[23:0])) : 26'(imag_part[23:0]);
+    real_magnitude = one_zero ? 26'd0 : 26'(real_part[23:0]);
+    imag_magnitude = one_zero ? 26'd0 : 26'(imag_part[23:0]);
+    real_minor = minor_align(one_zero ? 26'sd0 : real_value, real_magnitude,
+                             11'($signed(imag_part[33:24]) - $signed(real_part[33:24])));
+    imag_minor = minor_align(one_zero ? 26'sd0 : imag_value, imag_magnitude,
+                             11'($signed(real_part[33:24]) - $signed(imag_part[33:24])));
+    if (aligned.real_major) begin
+      aligned.exponent = real_part[33:24];
+      aligned.major_shifted = real_value >>> 7;
+      aligned.major_sticky = real_part[6:0] != 7'd0;
+      {aligned.minor_shifted, aligned.minor_sticky} = imag_minor;
     end else begin
-      aligned.minor_shifted = minor_value >>> (distance + 11'd7);
-      aligned.minor_sticky = 11'(trailing_zeros26(minor_value)) < (distance + 11'd7);
+      aligned.exponent = imag_part[33:24];
+      aligned.major_shifted = imag_value >>> 7;
+      aligned.major_sticky = imag_part[6:0] != 7'd0;
+      {aligned.minor_shifted, aligned.minor_sticky} = real_minor;
     end
     return aligned;
   endfunction
