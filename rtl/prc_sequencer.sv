@@ -2367,34 +2367,45 @@ module prc_sequencer #(
 
   // The counts of issues and of results taken are known last, so their
   // difference picks one of the sums formed from the flops before them.
-  // A scalar result is taken unless a list writes in the same cycle, and
-  // that decision comes last of all, so it picks between two such sums.
+  // Each issue source and each outcome of the scalar result (taken unless a
+  // list writes in the same cycle) has its sum picked ahead, so the choice
+  // of source and that decision, which come last, only drive the last mux.
   localparam int INDEX_BITS = $clog2(2 * LANES + 1);
 
-  logic [9:0]            pending_sum [2*LANES+1];
-  logic [INDEX_BITS-1:0] pending_index;
-  logic [INDEX_BITS-1:0] pending_index_scalar;
+  logic [9:0] pending_sum [2*LANES+1];
+  logic [9:0] pending_direct [2];
+  logic [9:0] pending_bulk [2];
+  logic [9:0] pending_pipe [2];
+  logic       scalar_taken;
 
   always_comb begin
     for (int k = 0; k <= 2 * LANES; k++) begin
       pending_sum[k] = pending + 10'(k) - 10'(LANES);
     end
+    for (int t = 0; t < 2; t++) begin
+      pending_direct[t] = pending_sum[INDEX_BITS'(4'(LANES) + issued_direct - taken_other_count - 4'(t))];
+      pending_bulk[t] = pending_sum[INDEX_BITS'(4'(LANES) + issued_bulk - taken_other_count - 4'(t))];
+      pending_pipe[t] = pending_sum[INDEX_BITS'(4'(LANES) + issued_pipe - taken_other_count - 4'(t))];
+    end
   end
 
-  assign pending_index = INDEX_BITS'(4'(LANES) + issued_count - taken_other_count);
-  assign pending_index_scalar = INDEX_BITS'(4'(LANES) + issued_count - taken_other_count - 4'd1);
+  assign scalar_taken = scalar_any & ~scalar_port_busy;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       pending <= '0;
+    end else if (sweep_direct & sweep_advance) begin
+      pending <= pending_direct[scalar_taken];
+    end else if (bulk_issue) begin
+      pending <= pending_bulk[scalar_taken];
     end else begin
-      pending <= (scalar_any & ~scalar_port_busy) ? pending_sum[pending_index_scalar] : pending_sum[pending_index];
+      pending <= pending_pipe[scalar_taken];
     end
   end
 
   always_ff @(posedge clk) begin
     if (~rst) begin
-      assert (taken_count == taken_other_count + {3'd0, scalar_any & ~scalar_port_busy})
+      assert (taken_count == taken_other_count + {3'd0, scalar_taken})
         else $error("results taken %0d differ from their split count", taken_count);
     end
   end
