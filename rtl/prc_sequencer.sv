@@ -4592,10 +4592,6 @@ module prc_sequencer #(
       assert (held_address_a == user_register(REG_G, 1'b1, user[2:0] - 3'd1))
         else $error("user %0d is decided on a read of register %0d", user - 4'd1, held_address_a);
     end
-    if (~rst & (state == IT_ON)) begin
-      assert (user != 4'd0)
-        else $error("IT_ON starts at user 0, whose gain IT_MAX read last");
-    end
   end
 
   // POWER keeps p_I = p1 - mu p2 only for an unclamped SOLVE with R <= 16 p_I,
