@@ -3056,6 +3056,7 @@ module prc_sequencer #(
   logic        list_start;
   logic [2:0]  list_user_start;
   logic [2:0]  list_user_next;
+  logic [7:0]  user_entry;
   logic        list_active_next;
   logic [6:0]  list_start_address;
   logic [6:0]  list_pc;
@@ -3078,6 +3079,7 @@ module prc_sequencer #(
   logic        read_zero;
   logic [34:0] held_a;
   logic [34:0] held_b;
+  logic [34:0] held_b_times16;
   logic [6:0]  held_address_a;
 
   // The power sum runs beside the lane sweeps of POWER: q_k is taken once
@@ -3126,10 +3128,22 @@ module prc_sequencer #(
 
   // A step on the next user's register skips the first pass of its loop,
   // which has no next user
-  assign step_skip = (step.on_only & ~user_on[list_user]) | (step.live_only & ~user_live[list_user])
-                   | (step.dead_only & user_live[list_user])
-                   | (step.next_user & (~user_on[list_user + 3'd1] | (step.loop & (list_user == 3'd7))));
-  assign step_ready = (~step.wait_q | q_ready[list_user]) & (~step.wait_p1 | power_p1_ready)
+  // The user's flags are picked by the one-hot user, a flop, instead of
+  // decoding list_user
+  logic user_on_here;
+  logic user_on_after;
+  logic user_live_here;
+  logic q_ready_here;
+
+  assign user_on_here = (user_on & user_entry) != 8'd0;
+  assign user_on_after = (user_on & {user_entry[6:0], user_entry[7]}) != 8'd0;
+  assign user_live_here = (user_live & user_entry) != 8'd0;
+  assign q_ready_here = (q_ready & user_entry) != 8'd0;
+
+  assign step_skip = (step.on_only & ~user_on_here) | (step.live_only & ~user_live_here)
+                   | (step.dead_only & user_live_here)
+                   | (step.next_user & (~user_on_after | (step.loop & user_entry[7])));
+  assign step_ready = (~step.wait_q | q_ready_here) & (~step.wait_p1 | power_p1_ready)
                     & (~step.wait_bound | power_bound_ready)
                     & ((step.kind != STEP_STORE) | ~d_port_busy) & (~component_step | component_held);
   assign step_go = list_active & ~step_skip & step_ready & step_registers_ready;
@@ -3399,12 +3413,9 @@ module prc_sequencer #(
     return selected;
   endfunction
 
-  logic [7:0]   user_entry;
   logic [7:0]   user_entry_next;
   step_select_t select_next;
   file_select_t dst_select;
-
-  assign user_entry = 8'(1) << list_user;
 
   always_comb begin
     user_entry_next = user_entry;
@@ -3422,6 +3433,14 @@ module prc_sequencer #(
       PC_AFTER: select_next = step_select(step_after, user_entry_next);
       default: select_next = step_select(step, user_entry_next);
     endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      user_entry <= 8'd1;
+    end else begin
+      user_entry <= user_entry_next;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -3445,8 +3464,8 @@ module prc_sequencer #(
   // The destination select only serves the list's steps
   always_ff @(posedge clk) begin
     if (~rst) begin
-      assert (user_entry_next == 8'(1) << list_user_next)
-        else $error("next user select differs from user %0d", list_user_next);
+      assert (user_entry == 8'(1) << list_user)
+        else $error("one-hot user differs from user %0d", list_user);
     end
     if (~rst & list_active) begin
       assert (dst_select == file_select(step_dst, 1'b0, 8'd0))
@@ -4571,6 +4590,7 @@ module prc_sequencer #(
   always_ff @(posedge clk) begin
     held_a <= scalar_read_data_a;
     held_b <= scalar_read_data_b;
+    held_b_times16 <= sf_scale(scalar_read_data_b, 12'sd4);
     held_address_a <= scalar_read_addr_a;
   end
 
@@ -4599,7 +4619,7 @@ module prc_sequencer #(
   logic power_from_t;
   logic power_feasible;
 
-  assign power_from_t = clamp_status_pivot | ~sf_less_equal(held_a, sf_scale(held_b, 12'sd4));
+  assign power_from_t = clamp_status_pivot | ~sf_less_equal(held_a, held_b_times16);
 
   // A step is feasible for 0 < p <= P, with p in T1 and P in REG_P
   assign power_feasible = (held_a[23:0] != 24'd0) & ~held_a[34] & sf_less_equal(held_a, held_b);
