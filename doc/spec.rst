@@ -630,7 +630,12 @@ prc_scalar is a pipeline that accepts a command every cycle. It keeps the
 arithmetic of the single-command unit before it (SMUL, SADD, SUB, SHALF as
 SCALE, MOV, RECIP through prc_recip) and its stages:
 
-- Acceptance reads both operands, with the write stage forwarded.
+- Acceptance reads both operands, with the write stage forwarded. The
+  read ports take predecoded selects from the sequencer, registered beside
+  the 7-bit addresses: a one-hot block of eight registers (address bits 6:3)
+  and a one-hot entry in it (bits 2:0). The pending lookups and the
+  destination use the same form, so no address decoder follows a flop on
+  these paths.
 - Stages 1 to 3 form the carry-save rows, the exact product and its
   normalization for MUL, and the alignment, the exact sum and its
   normalization for ADD and SUB. MOV and SCALE take their result in stage 1
@@ -700,7 +705,7 @@ go:
      - assertion in prc_scalar
    * - RECIP
      - the pivot process can send to prc_recip in the next cycle (the pivot
-       start, PV_CLAMP, or a reciprocal returning in PV_WAIT)
+       start, PV_CLAMP, or PV_WAIT, whose reciprocal may return)
      - assertion in prc_sequencer at every send
    * - WRITE
      - its destination is pending, or a result takes the write stage in the

@@ -4026,7 +4026,9 @@ module prc_sequencer #(
                         | ((update_j == pivot_j - 3'd1) & (update_i > 4'(pivot_j))) | ~update_active;
   assign pivot_fire = (pivot_state == PV_CLAMP) & ~pending_d[pivot_j] & diagonal_final;
   assign pivot_recip_valid = pivot_fire;
-  assign pivot_send_next = pivot_start | (pivot_state == PV_CLAMP) | ((pivot_state == PV_WAIT) & pivot_recip_done);
+  // The whole of PV_WAIT counts, not only the cycle that its reciprocal
+  // returns, so that the owner queue of prc_recip stays off the step decision
+  assign pivot_send_next = pivot_start | (pivot_state == PV_CLAMP) | (pivot_state == PV_WAIT);
 
   // Every send was foreseen a cycle ahead, and no scalar RECIP was accepted then
   logic pivot_send_foreseen;
