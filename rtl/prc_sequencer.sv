@@ -359,10 +359,14 @@ module prc_sequencer #(
   // wait for the negation.
   function automatic logic [26:0] minor_align(input logic signed [25:0] value, input logic [25:0] magnitude,
                                               input logic [10:0] distance);
+    logic signed [25:0] value_shifted;
+    logic [5:0]         zeros;
     if (distance > 11'd18) begin
       return {value[25] ? -26'sd1 : 26'sd0, value != 26'sd0};
     end
-    return {value >>> (distance + 11'd7), 11'(trailing_zeros26(magnitude)) < (distance + 11'd7)};
+    value_shifted = value >>> 7;
+    zeros = trailing_zeros26(magnitude);
+    return {value_shifted >>> distance[4:0], (zeros < 6'd7) | (5'(zeros - 6'd7) < distance[4:0])};
   endfunction
 
   function automatic cf_aligned_t cf_align(input logic [34:0] real_part, input logic [34:0] imag_part);
