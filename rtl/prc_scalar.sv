@@ -393,7 +393,32 @@ module prc_scalar (
   assign shifted_2 = leading[1] ? {shifted_4[25:0], 2'd0} : shifted_4;
   assign leading[0] = ~shifted_2[27];
   assign normalized = leading[0] ? {shifted_2[26:0], 1'b0} : shifted_2;
-  assign sum_exponent_3 = sum_exponent_2 + 10'd1 - {5'd0, leading};
+
+  // The same count from a tree on both candidate sums, for the exponent and
+  // the range flags, so that these wait neither for the shift nor for the
+  // choice of sum. A zero sum counts 31, as in the shift.
+  function automatic logic [4:0] leading_zeros(input logic [27:0] value);
+    logic [31:0] zero;
+    logic [4:0]  count [32];
+    logic [31:0] value_wide;
+    value_wide = {value, 4'd0};
+    for (int i = 0; i < 32; i++) begin
+      zero[i] = ~value_wide[i];
+      count[i] = '0;
+    end
+    for (int level = 1; level <= 5; level++) begin
+      for (int j = 0; j < (32 >> level); j++) begin
+        count[j] = zero[2 * j + 1] ? (count[2 * j] | 5'(1 << (level - 1))) : count[2 * j + 1];
+        zero[j] = zero[2 * j + 1] & zero[2 * j];
+      end
+    end
+    return (value == '0) ? 5'd31 : count[0];
+  endfunction
+
+  logic [4:0] leading_count;
+
+  assign leading_count = use_reverse_2 ? leading_zeros(reverse_2) : leading_zeros(forward_2);
+  assign sum_exponent_3 = sum_exponent_2 + 10'd1 - {5'd0, leading_count};
 
   // Range flags of the sum before rounding, from the large exponent and the
   // shift alone so that they do not wait for the exponent subtraction
@@ -402,10 +427,11 @@ module prc_scalar (
   logic sum_under;
   logic sum_under_carry;
 
-  assign sum_over = (sum_exponent_2 == 10'd511) & (leading == 5'd0);
-  assign sum_over_carry = ((sum_exponent_2 == 10'd511) & (leading < 5'd2)) | ((sum_exponent_2 == 10'd510) & (leading == 5'd0));
-  assign sum_under = {6'd0, leading} > room_2 + 11'd1;
-  assign sum_under_carry = {6'd0, leading} > room_2 + 11'd2;
+  assign sum_over = (sum_exponent_2 == 10'd511) & (leading_count == 5'd0);
+  assign sum_over_carry = ((sum_exponent_2 == 10'd511) & (leading_count < 5'd2))
+                        | ((sum_exponent_2 == 10'd510) & (leading_count == 5'd0));
+  assign sum_under = {6'd0, leading_count} > room_2 + 11'd1;
+  assign sum_under_carry = {6'd0, leading_count} > room_2 + 11'd2;
 
   // MUL stage 3: one-bit normalize and range flags
   logic [11:0] product_exponent;
