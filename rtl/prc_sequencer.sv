@@ -3218,8 +3218,16 @@ module prc_sequencer #(
   end
 
   // The table is read at all three candidate addresses, and the late step
-  // decision selects among the entries, not the address.
-  assign step_at_start = list_step(list_start_address);
+  // decision selects among the entries, not the address. The start entry is
+  // looked up beside its address in the state machine, from the constant
+  // list addresses, so that the table is not read from a decoded address.
+  always_ff @(posedge clk) begin
+    if (~rst & list_start) begin
+      assert (step_at_start == list_step(list_start_address))
+        else $error("start entry differs from list address %0d", list_start_address);
+    end
+  end
+
   assign step_at_target = list_step(step.target);
   assign step_after = list_step(list_pc + 7'd1);
 
@@ -4397,12 +4405,14 @@ module prc_sequencer #(
     end
     list_start = 1'b0;
     list_start_address = LIST_CONFIG;
+    step_at_start = list_step(LIST_CONFIG);
     list_user_start = user[2:0];
     if (~entered) begin
       case (state)
         LOAD_CONFIG: begin
           list_start = 1'b1;
           list_start_address = LIST_CONFIG;
+          step_at_start = list_step(LIST_CONFIG);
         end
         GRAM_LOAD: begin
           sweep_start = 1'b1;
@@ -4419,22 +4429,27 @@ module prc_sequencer #(
         ZF_SETUP: begin
           list_start = 1'b1;
           list_start_address = (user == 4'd8) ? LIST_MU_VALUE : LIST_DELTA_ONE;
+          step_at_start = (user == 4'd8) ? list_step(LIST_MU_VALUE) : list_step(LIST_DELTA_ONE);
         end
         ZF_MOVE: begin
           list_start = 1'b1;
           if (step_count == config_steps) begin
             list_start_address = move_high ? LIST_HI_MID : LIST_LO_MID;
+            step_at_start = move_high ? list_step(LIST_HI_MID) : list_step(LIST_LO_MID);
           end else begin
             list_start_address = move_high ? LIST_ZF_NEXT_HI : LIST_ZF_NEXT_LO;
+            step_at_start = move_high ? list_step(LIST_ZF_NEXT_HI) : list_step(LIST_ZF_NEXT_LO);
           end
         end
         ZF_VALUES: begin
           list_start = 1'b1;
           list_start_address = LIST_ZF_SETUP;
+          step_at_start = list_step(LIST_ZF_SETUP);
         end
         ZF_STEP: begin
           list_start = 1'b1;
           list_start_address = LIST_ZF_FIRST;
+          step_at_start = list_step(LIST_ZF_FIRST);
         end
         ZF_BETA: begin
           sweep_start = 1'b1;
@@ -4446,6 +4461,7 @@ module prc_sequencer #(
           // 1/P, again each iteration since POWER takes its register
           list_start = state == IT_T;
           list_start_address = LIST_RECIP_P;
+          step_at_start = list_step(LIST_RECIP_P);
         end
         IT_Q: begin
           sweep_start = 1'b1;
@@ -4458,29 +4474,35 @@ module prc_sequencer #(
         IT_USER: begin
           list_start = 1'b1;
           list_start_address = LIST_USER;
+          step_at_start = list_step(LIST_USER);
           list_user_start = 3'd0;
         end
         IT_OFF: begin
           list_start = (user < 4'd8) & user_live[user[2:0]] & ~user_on[user[2:0]];
           list_start_address = LIST_OFF;
+          step_at_start = list_step(LIST_OFF);
         end
         IT_W: begin
           list_start = 1'b1;
           list_start_address = LIST_W_INIT;
+          step_at_start = list_step(LIST_W_INIT);
           list_user_start = 3'd0;
         end
         IT_MU_HI: begin
           list_start = 1'b1;
           list_start_address = LIST_MU_HI;
+          step_at_start = list_step(LIST_MU_HI);
         end
         IT_MID: begin
           list_start = 1'b1;
           list_start_address = LIST_MID;
+          step_at_start = list_step(LIST_MID);
           list_user_start = 3'd0;
         end
         IT_NEXT_STEP: begin
           list_start = step_count != config_steps;
           list_start_address = move_high ? LIST_HI_NEXT : LIST_LO_NEXT;
+          step_at_start = move_high ? list_step(LIST_HI_NEXT) : list_step(LIST_LO_NEXT);
           list_user_start = 3'd0;
         end
         IT_LOAD_BEST: begin
@@ -4501,6 +4523,7 @@ module prc_sequencer #(
           // D of every user while A and Y load; a bisection midpoint came with its D
           list_start = solve_return != IT_POWER;
           list_start_address = LIST_D_ALL;
+          step_at_start = list_step(LIST_D_ALL);
           list_user_start = 3'd0;
         end
         SOLVE_YDIAG: begin
@@ -4510,6 +4533,7 @@ module prc_sequencer #(
         SOLVE_FACTOR: begin
           list_start = spec_wanted;
           list_start_address = LIST_SPEC;
+          step_at_start = list_step(LIST_SPEC);
           list_user_start = 3'd0;
         end
         POWER_P1: begin
@@ -4521,6 +4545,7 @@ module prc_sequencer #(
           sweep_start_kind = SWEEP_POWQ;
           list_start = 1'b1;
           list_start_address = LIST_POWER_ALL;
+          step_at_start = list_step(LIST_POWER_ALL);
           list_user_start = 3'd7;
         end
         POWER_BOUND: begin
@@ -4530,6 +4555,7 @@ module prc_sequencer #(
         POWER_SUM: begin
           list_start = 1'b1;
           list_start_address = LIST_POWER_T;
+          step_at_start = list_step(LIST_POWER_T);
           list_user_start = 3'd0;
         end
         default: begin
