@@ -2370,26 +2370,47 @@ module prc_sequencer #(
   end
 
   // The counts of issues and of results taken are known last, so their
-  // difference picks one of the sums formed from the flops before them.
+  // difference picks one of the sums formed from the flops before them. The
+  // counts are one-hot, and each sum is picked where the issues less the
+  // results taken meet its offset, so no subtraction follows the counts.
   // Each issue source and each outcome of the scalar result (taken unless a
   // list writes in the same cycle) has its sum picked ahead, so the choice
   // of source and that decision, which come last, only drive the last mux.
-  localparam int INDEX_BITS = $clog2(2 * LANES + 1);
+  function automatic logic [LANES:0] count_onehot(input logic [3:0] count);
+    return (LANES + 1)'(1) << count;
+  endfunction
 
-  logic [9:0] pending_sum [2*LANES+1];
-  logic [9:0] pending_direct [2];
-  logic [9:0] pending_bulk [2];
-  logic [9:0] pending_pipe [2];
-  logic       scalar_taken;
+  function automatic logic [9:0] pending_pick(input logic [9:0] sums [2*LANES+1], input logic [LANES:0] issued,
+                                              input logic [LANES:0] taken, input int offset);
+    logic [9:0] picked;
+    picked = '0;
+    for (int i = 0; i <= LANES; i++) begin
+      for (int j = 0; j <= LANES; j++) begin
+        if ((LANES + i - j - offset >= 0) & (LANES + i - j - offset <= 2 * LANES)) begin
+          picked = picked | (sums[LANES + i - j - offset] & {10{issued[i] & taken[j]}});
+        end
+      end
+    end
+    return picked;
+  endfunction
+
+  logic [9:0]     pending_sum [2*LANES+1];
+  logic [9:0]     pending_direct [2];
+  logic [9:0]     pending_bulk [2];
+  logic [9:0]     pending_pipe [2];
+  logic [LANES:0] taken_other_onehot;
+  logic           scalar_taken;
+
+  assign taken_other_onehot = count_onehot(taken_other_count);
 
   always_comb begin
     for (int k = 0; k <= 2 * LANES; k++) begin
       pending_sum[k] = pending + 10'(k) - 10'(LANES);
     end
     for (int t = 0; t < 2; t++) begin
-      pending_direct[t] = pending_sum[INDEX_BITS'(4'(LANES) + issued_direct - taken_other_count - 4'(t))];
-      pending_bulk[t] = pending_sum[INDEX_BITS'(4'(LANES) + issued_bulk - taken_other_count - 4'(t))];
-      pending_pipe[t] = pending_sum[INDEX_BITS'(4'(LANES) + issued_pipe - taken_other_count - 4'(t))];
+      pending_direct[t] = pending_pick(pending_sum, count_onehot(issued_direct), taken_other_onehot, t);
+      pending_bulk[t] = pending_pick(pending_sum, count_onehot(issued_bulk), taken_other_onehot, t);
+      pending_pipe[t] = pending_pick(pending_sum, count_onehot(issued_pipe), taken_other_onehot, t);
     end
   end
 
