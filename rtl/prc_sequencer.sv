@@ -3086,7 +3086,6 @@ module prc_sequencer #(
   logic [6:0]  list_start_address;
   logic [6:0]  list_pc;
   logic [6:0]  list_pc_next;
-  pc_select_t  list_pc_select;
   step_t       step;
   step_t       step_next_entry;
   step_t       step_at_start;
@@ -3216,22 +3215,33 @@ module prc_sequencer #(
     end
   end
 
-  // Step counter
+  // Step counter. Each next value of the list is formed twice, for a step
+  // that moves on and for one that holds, with the earlier choices made in
+  // both, so that the step decision, which comes last, only picks one.
+  logic       step_moves;
+  pc_select_t pc_select_moved;
+  pc_select_t pc_select_held;
+
+  assign step_moves = step_go | (list_active & step_skip);
+
   always_comb begin
-    list_pc_select = PC_HOLD;
+    pc_select_moved = PC_HOLD;
+    pc_select_held = PC_HOLD;
     if (list_start) begin
-      list_pc_select = PC_START;
+      pc_select_moved = PC_START;
+      pc_select_held = PC_START;
     end else if (step_skip_run) begin
-      list_pc_select = PC_AFTER;
-    end else if (step_go | (list_active & step_skip)) begin
+      pc_select_moved = PC_AFTER;
+      pc_select_held = PC_AFTER;
+    end else begin
       case (step.kind)
-        STEP_END: list_pc_select = PC_HOLD;
-        STEP_JUMP: list_pc_select = PC_TARGET;
+        STEP_END: pc_select_moved = PC_HOLD;
+        STEP_JUMP: pc_select_moved = PC_TARGET;
         default: begin
           if (step.loop & (list_user != (step.down ? 3'd0 : 3'd7))) begin
-            list_pc_select = PC_TARGET;
+            pc_select_moved = PC_TARGET;
           end else if (step_next) begin
-            list_pc_select = PC_AFTER;
+            pc_select_moved = PC_AFTER;
           end
         end
       endcase
@@ -3252,35 +3262,40 @@ module prc_sequencer #(
   assign step_at_target = list_step(step.target);
   assign step_after = list_step(list_pc + 7'd1);
 
-  always_comb begin
-    case (list_pc_select)
-      PC_START: begin
-        list_pc_next = list_start_address;
-        step_next_entry = step_at_start;
-      end
-      PC_TARGET: begin
-        list_pc_next = step.target;
-        step_next_entry = step_at_target;
-      end
-      PC_AFTER: begin
-        list_pc_next = list_pc + 7'd1;
-        step_next_entry = step_after;
-      end
-      default: begin
-        list_pc_next = list_pc;
-        step_next_entry = step;
-      end
+  function automatic step_t entry_at(input pc_select_t select, input step_t at_start, input step_t at_target,
+                                     input step_t after, input step_t held);
+    case (select)
+      PC_START: return at_start;
+      PC_TARGET: return at_target;
+      PC_AFTER: return after;
+      default: return held;
     endcase
-  end
+  endfunction
 
-  always_comb begin
-    list_active_next = list_active;
-    if (list_start) begin
-      list_active_next = 1'b1;
-    end else if ((step_go | (list_active & step_skip)) & (step.kind == STEP_END)) begin
-      list_active_next = 1'b0;
-    end
-  end
+  function automatic logic [6:0] address_at(input pc_select_t select, input logic [6:0] start,
+                                            input logic [6:0] target, input logic [6:0] pc);
+    case (select)
+      PC_START: return start;
+      PC_TARGET: return target;
+      PC_AFTER: return pc + 7'd1;
+      default: return pc;
+    endcase
+  endfunction
+
+  step_t entry_moved;
+  step_t entry_held;
+  logic  active_moved;
+  logic  active_held;
+
+  assign entry_moved = entry_at(pc_select_moved, step_at_start, step_at_target, step_after, step);
+  assign entry_held = entry_at(pc_select_held, step_at_start, step_at_target, step_after, step);
+  assign step_next_entry = step_moves ? entry_moved : entry_held;
+  assign list_pc_next = step_moves ? address_at(pc_select_moved, list_start_address, step.target, list_pc)
+                                   : address_at(pc_select_held, list_start_address, step.target, list_pc);
+
+  assign active_moved = list_start | (list_active & (step.kind != STEP_END));
+  assign active_held = list_start | list_active;
+  assign list_active_next = step_moves ? active_moved : active_held;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -3307,14 +3322,23 @@ module prc_sequencer #(
   // when it is also marked down
   assign step_next = ~step.each | (list_user == 3'd7);
 
+  logic [2:0] user_moved;
+  logic [2:0] user_held;
+  logic [7:0] user_entry_moved;
+  logic [7:0] user_entry_held;
+
   always_comb begin
-    list_user_next = list_user;
-    if (list_start) begin
-      list_user_next = list_user_start;
-    end else if (list_active & (step.each | step.loop) & (step_go | step_skip) & ~step_skip_run) begin
-      list_user_next = step.down ? list_user - 3'd1 : list_user + 3'd1;
+    user_held = list_start ? list_user_start : list_user;
+    user_entry_held = list_start ? 8'(1) << list_user_start : user_entry;
+    user_moved = user_held;
+    user_entry_moved = user_entry_held;
+    if (~list_start & list_active & (step.each | step.loop) & ~step_skip_run) begin
+      user_moved = step.down ? list_user - 3'd1 : list_user + 3'd1;
+      user_entry_moved = step.down ? {user_entry[0], user_entry[7:1]} : {user_entry[6:0], user_entry[7]};
     end
   end
+
+  assign list_user_next = step_moves ? user_moved : user_held;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -3397,17 +3421,25 @@ module prc_sequencer #(
   logic [6:0] fsm_read_a_next;
   logic [6:0] fsm_read_b_next;
 
+  logic [6:0] read_a_moved;
+  logic [6:0] read_a_held;
+  logic [6:0] read_b_moved;
+  logic [6:0] read_b_held;
+
+  assign read_a_moved = active_moved ? user_register(entry_moved.a, entry_moved.a_user, user_moved) : fsm_read_a_next;
+  assign read_a_held = active_held ? user_register(entry_held.a, entry_held.a_user, user_held) : fsm_read_a_next;
+  assign read_b_moved = active_moved ? user_register(entry_moved.b, entry_moved.b_user,
+                                                     user_moved + 3'(entry_moved.next_user)) : fsm_read_b_next;
+  assign read_b_held = active_held ? user_register(entry_held.b, entry_held.b_user,
+                                                   user_held + 3'(entry_held.next_user)) : fsm_read_b_next;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       scalar_read_addr_a <= REG_T1;
       scalar_read_addr_b <= REG_P;
-    end else if (list_active_next) begin
-      scalar_read_addr_a <= user_register(step_next_entry.a, step_next_entry.a_user, list_user_next);
-      scalar_read_addr_b <= user_register(step_next_entry.b, step_next_entry.b_user,
-                                          list_user_next + 3'(step_next_entry.next_user));
     end else begin
-      scalar_read_addr_a <= fsm_read_a_next;
-      scalar_read_addr_b <= fsm_read_b_next;
+      scalar_read_addr_a <= step_moves ? read_a_moved : read_a_held;
+      scalar_read_addr_b <= step_moves ? read_b_moved : read_b_held;
     end
   end
 
@@ -3446,33 +3478,21 @@ module prc_sequencer #(
     return selected;
   endfunction
 
-  logic [7:0]   user_entry_next;
-  step_select_t select_next;
+  step_select_t select_fsm;
+  step_select_t select_moved;
+  step_select_t select_held;
   file_select_t dst_select;
 
-  always_comb begin
-    user_entry_next = user_entry;
-    if (list_start) begin
-      user_entry_next = 8'(1) << list_user_start;
-    end else if (list_active & (step.each | step.loop) & (step_go | step_skip) & ~step_skip_run) begin
-      user_entry_next = step.down ? {user_entry[0], user_entry[7:1]} : rotate_up(user_entry);
-    end
-  end
-
-  always_comb begin
-    case (list_pc_select)
-      PC_START: select_next = step_select(step_at_start, user_entry_next);
-      PC_TARGET: select_next = step_select(step_at_target, user_entry_next);
-      PC_AFTER: select_next = step_select(step_after, user_entry_next);
-      default: select_next = step_select(step, user_entry_next);
-    endcase
-  end
+  assign select_fsm = {file_select(fsm_read_a_next, 1'b0, 8'd0), file_select(fsm_read_b_next, 1'b0, 8'd0),
+                       file_select_t'('0)};
+  assign select_moved = active_moved ? step_select(entry_moved, user_entry_moved) : select_fsm;
+  assign select_held = active_held ? step_select(entry_held, user_entry_held) : select_fsm;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       user_entry <= 8'd1;
     end else begin
-      user_entry <= user_entry_next;
+      user_entry <= step_moves ? user_entry_moved : user_entry_held;
     end
   end
 
@@ -3481,14 +3501,14 @@ module prc_sequencer #(
       scalar_read_select_a <= file_select(REG_T1, 1'b0, 8'd0);
       scalar_read_select_b <= file_select(REG_P, 1'b0, 8'd0);
       dst_select <= '0;
-    end else if (list_active_next) begin
-      scalar_read_select_a <= select_next.a;
-      scalar_read_select_b <= select_next.b;
-      dst_select <= select_next.dst;
+    end else if (step_moves) begin
+      scalar_read_select_a <= select_moved.a;
+      scalar_read_select_b <= select_moved.b;
+      dst_select <= select_moved.dst;
     end else begin
-      scalar_read_select_a <= file_select(fsm_read_a_next, 1'b0, 8'd0);
-      scalar_read_select_b <= file_select(fsm_read_b_next, 1'b0, 8'd0);
-      dst_select <= '0;
+      scalar_read_select_a <= select_held.a;
+      scalar_read_select_b <= select_held.b;
+      dst_select <= select_held.dst;
     end
   end
 
