@@ -3215,9 +3215,10 @@ module prc_sequencer #(
     end
   end
 
-  // Step counter. Each next value of the list is formed twice, for a step
-  // that moves on and for one that holds, with the earlier choices made in
-  // both, so that the step decision, which comes last, only picks one.
+  // Step counter. Each next value of the list is formed three times, for a
+  // list start, a step that moves on and one that holds, with the earlier
+  // choices made in each, so that the start and the step decision, which
+  // come last, only pick one.
   logic       step_moves;
   pc_select_t pc_select_moved;
   pc_select_t pc_select_held;
@@ -3227,10 +3228,7 @@ module prc_sequencer #(
   always_comb begin
     pc_select_moved = PC_HOLD;
     pc_select_held = PC_HOLD;
-    if (list_start) begin
-      pc_select_moved = PC_START;
-      pc_select_held = PC_START;
-    end else if (step_skip_run) begin
+    if (step_skip_run) begin
       pc_select_moved = PC_AFTER;
       pc_select_held = PC_AFTER;
     end else begin
@@ -3289,13 +3287,14 @@ module prc_sequencer #(
 
   assign entry_moved = entry_at(pc_select_moved, step_at_start, step_at_target, step_after, step);
   assign entry_held = entry_at(pc_select_held, step_at_start, step_at_target, step_after, step);
-  assign step_next_entry = step_moves ? entry_moved : entry_held;
-  assign list_pc_next = step_moves ? address_at(pc_select_moved, list_start_address, step.target, list_pc)
-                                   : address_at(pc_select_held, list_start_address, step.target, list_pc);
+  assign step_next_entry = list_start ? step_at_start : step_moves ? entry_moved : entry_held;
+  assign list_pc_next = list_start ? list_start_address
+                      : step_moves ? address_at(pc_select_moved, list_start_address, step.target, list_pc)
+                      : address_at(pc_select_held, list_start_address, step.target, list_pc);
 
-  assign active_moved = list_start | (list_active & (step.kind != STEP_END));
-  assign active_held = list_start | list_active;
-  assign list_active_next = step_moves ? active_moved : active_held;
+  assign active_moved = list_active & (step.kind != STEP_END);
+  assign active_held = list_active;
+  assign list_active_next = list_start | (step_moves ? active_moved : active_held);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -3327,18 +3326,21 @@ module prc_sequencer #(
   logic [7:0] user_entry_moved;
   logic [7:0] user_entry_held;
 
+  logic [7:0] user_entry_start;
+
   always_comb begin
-    user_held = list_start ? list_user_start : list_user;
-    user_entry_held = list_start ? 8'(1) << list_user_start : user_entry;
-    user_moved = user_held;
-    user_entry_moved = user_entry_held;
-    if (~list_start & list_active & (step.each | step.loop) & ~step_skip_run) begin
+    user_held = list_user;
+    user_entry_held = user_entry;
+    user_moved = list_user;
+    user_entry_moved = user_entry;
+    if (list_active & (step.each | step.loop) & ~step_skip_run) begin
       user_moved = step.down ? list_user - 3'd1 : list_user + 3'd1;
       user_entry_moved = step.down ? {user_entry[0], user_entry[7:1]} : {user_entry[6:0], user_entry[7]};
     end
   end
 
-  assign list_user_next = step_moves ? user_moved : user_held;
+  assign user_entry_start = 8'(1) << list_user_start;
+  assign list_user_next = list_start ? list_user_start : step_moves ? user_moved : user_held;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -3421,10 +3423,16 @@ module prc_sequencer #(
   logic [6:0] fsm_read_a_next;
   logic [6:0] fsm_read_b_next;
 
+  logic [6:0] read_a_start;
   logic [6:0] read_a_moved;
   logic [6:0] read_a_held;
+  logic [6:0] read_b_start;
   logic [6:0] read_b_moved;
   logic [6:0] read_b_held;
+
+  assign read_a_start = user_register(step_at_start.a, step_at_start.a_user, list_user_start);
+  assign read_b_start = user_register(step_at_start.b, step_at_start.b_user,
+                                      list_user_start + 3'(step_at_start.next_user));
 
   assign read_a_moved = active_moved ? user_register(entry_moved.a, entry_moved.a_user, user_moved) : fsm_read_a_next;
   assign read_a_held = active_held ? user_register(entry_held.a, entry_held.a_user, user_held) : fsm_read_a_next;
@@ -3438,8 +3446,8 @@ module prc_sequencer #(
       scalar_read_addr_a <= REG_T1;
       scalar_read_addr_b <= REG_P;
     end else begin
-      scalar_read_addr_a <= step_moves ? read_a_moved : read_a_held;
-      scalar_read_addr_b <= step_moves ? read_b_moved : read_b_held;
+      scalar_read_addr_a <= list_start ? read_a_start : step_moves ? read_a_moved : read_a_held;
+      scalar_read_addr_b <= list_start ? read_b_start : step_moves ? read_b_moved : read_b_held;
     end
   end
 
@@ -3479,12 +3487,14 @@ module prc_sequencer #(
   endfunction
 
   step_select_t select_fsm;
+  step_select_t select_start;
   step_select_t select_moved;
   step_select_t select_held;
   file_select_t dst_select;
 
   assign select_fsm = {file_select(fsm_read_a_next, 1'b0, 8'd0), file_select(fsm_read_b_next, 1'b0, 8'd0),
                        file_select_t'('0)};
+  assign select_start = step_select(step_at_start, user_entry_start);
   assign select_moved = active_moved ? step_select(entry_moved, user_entry_moved) : select_fsm;
   assign select_held = active_held ? step_select(entry_held, user_entry_held) : select_fsm;
 
@@ -3492,7 +3502,7 @@ module prc_sequencer #(
     if (rst) begin
       user_entry <= 8'd1;
     end else begin
-      user_entry <= step_moves ? user_entry_moved : user_entry_held;
+      user_entry <= list_start ? user_entry_start : step_moves ? user_entry_moved : user_entry_held;
     end
   end
 
@@ -3501,6 +3511,10 @@ module prc_sequencer #(
       scalar_read_select_a <= file_select(REG_T1, 1'b0, 8'd0);
       scalar_read_select_b <= file_select(REG_P, 1'b0, 8'd0);
       dst_select <= '0;
+    end else if (list_start) begin
+      scalar_read_select_a <= select_start.a;
+      scalar_read_select_b <= select_start.b;
+      dst_select <= select_start.dst;
     end else if (step_moves) begin
       scalar_read_select_a <= select_moved.a;
       scalar_read_select_b <= select_moved.b;
