@@ -1370,6 +1370,83 @@ for the fourth of the workload's six subbands. The subband sum is a cycle
 shorter than the bench figure, which is taken from one precoder packet to the
 next.
 
+In place-24 (runs/route-23.rst) the longest paths of the sequencer were the
+reads of the scalar file, which the list and the state machine take back and
+compare in the cycle of the read, and the step decision of the list. We
+shortened them without changing a result:
+
+- The file's multiplexers and the pending lookups take predecoded selects
+  (Scalar path), and the list's start entry is looked up beside its address
+  instead of from the decoded address.
+- IT_MAX, the zero test of a user, the zero-forcing start exponent and the
+  CF conversion take the held read of the cycle before. IT_MAX compares each
+  gain a cycle after its read, and its last compare reads g_0 again, which is
+  the first cycle of IT_ON, so the two states still take 17 cycles. A user's
+  live flag is written a cycle after its TEST_ZERO step, and an assertion
+  checks that no step reads the flag in that cycle.
+- Every next value of the list is formed for a list start, a moving step and
+  a holding step, so that the step decision only drives the last mux. The
+  same holds for the result count of the sweeps, which picks its sum from
+  one-hot counts.
+- A scalar RECIP now waits through the whole of PV_WAIT (Scalar path).
+- cf_align aligns the minor component of both orders beside the exponent
+  compare, and the ADD normalization counts its leading zeros with a tree
+  beside the shift. A Yosys SAT proof shows each equal to the form before it.
+
+ZF_CHECK now takes its start exponent a cycle later, so the workload run
+measures 22,221 cycles per subband on fe569bf. The table gives the setup
+slack of the worst path of each group on the synthesized netlist (``make
+synth``, OpenSTA at SS with flow/constraints/prc_func.sdc, ideal clocks and
+no wire load), on de27024 and fe569bf. The slacks of one group move by up to
+100 ps from one synthesis to the next, since ABC maps the whole block at
+once.
+
+.. list-table:: Setup slack (ps) of the scalar read and list paths in synthesis
+   :header-rows: 1
+
+   * - Path group
+     - de27024
+     - fe569bf
+   * - command_a to gain_floor (held_a from fe569bf)
+     - 23.6
+     - 187.4
+   * - command_a to start_exponent_held (held_a from fe569bf)
+     - 26.2
+     - 245.9
+   * - command_a to user_live (held_a from fe569bf)
+     - 126.0
+     - 376.9
+   * - command_b to held_b_times16
+     - 144.2
+     - 251.9
+   * - step to command_b
+     - 42.4
+     - 115.6
+   * - step to step
+     - 63.6
+     - 151.1
+   * - step to u_scalar.write_value
+     - 80.2
+     - 254.9
+   * - lane_column to pending
+     - 22.4
+     - 75.9
+   * - held_a to pair_aligned
+     - 32.9
+     - 73.4
+   * - u_scalar.use_reverse_2 to round_exponent
+     - 26.9
+     - 200.9
+   * - state to command_a and command_b
+     - 103.4
+     - 73.6
+
+The sequencer keeps 3,322 flops against 3,268 and prc_scalar its 3,275, and
+the block maps to 146,445 cells against 145,857. Placement has not been run
+on this RTL. The step decision still joins the three pending lookups in
+prc_scalar, across the die, and drives the list's registers in the same cycle
+(60.1 ps from the destination select to the read selects).
+
 Reset and modes
 ---------------
 

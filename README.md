@@ -70,7 +70,7 @@ budget), with the bench checking every packet.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Subband throughput at defaults | 16,000 cycles | 22,220 at LANES = 3 with the pipelined scalar path (25,654 before it, with the sequencer's held decisions; 25,650 before them, with the changes of arithmetic; 25,283 before those; 24,764 before POWER's bound; 22,050 at 4 and 22,188 at 5 before the timing rework) | bench workload, add448e; bf1a698; f84f650; 89281a5; 74723be; 993c7c9 |
+| Subband throughput at defaults | 16,000 cycles | 22,221 at LANES = 3 with the scalar read paths shortened (22,220 before, with the pipelined scalar path; 25,654 before it, with the sequencer's held decisions; 25,650 before them, with the changes of arithmetic; 25,283 before those; 24,764 before POWER's bound; 22,050 at 4 and 22,188 at 5 before the timing rework) | bench workload, fe569bf; add448e; bf1a698; f84f650; 89281a5; 74723be; 993c7c9 |
 | Fixed-point sum rate against double precision | within 3% | within 0.01% at 0, 10, 20 and 30 dB, 1,230 channels | model acceptance, 9cc547e; same table on df8eb47 |
 | Reciprocal | 24 bits after one Newton step | within 0.645 ulp over every mantissa | tests/test_recip.py, 9cc547e |
 | Pivot recurrence | 14 cycles | 13 cycles from D_j to D_(j+1) on the recurrence's path; the RTL assertion's condition holds only for pivot 0, so pivots 1 to 7 are unchecked (Cycle schedule review, S1); the interval between sends is 18 to 28 cycles at 4 lanes | bench, 993c7c9; review on 3a3503d |
@@ -205,7 +205,7 @@ was seen to fail on a broken input (runs/checks-negative.rst).
 Open items are listed with their figures in `signoff/pending`, and the
 design's known weaknesses in doc/design_review.rst. The main ones are
 detailed routing, whose markers sit over the register file (route-21a),
-the subband throughput (22,220 cycles against 16,000, with a derived
+the subband throughput (22,221 cycles against 16,000, with a derived
 schedule of about 15,390 only partly in RTL), setup at SS on routed
 parasitics, and the clock insertion delay on extracted parasitics (319.3 ps
 against 350 ps on placement parasitics only). The ECO stage
