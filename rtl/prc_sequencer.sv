@@ -369,30 +369,10 @@ module prc_sequencer #(
     return {value_shifted >>> distance[4:0], (zeros < 6'd7) | (5'(zeros - 6'd7) < distance[4:0])};
   endfunction
 
-  // Zero flags, exponent distances and order of a pair, which the pair's
-  // converter forms in the cycle of the register file read
-  typedef struct packed {
-    logic        real_zero;
-    logic        imag_zero;
-    logic        real_major;
-    logic [10:0] real_distance;
-    logic [10:0] imag_distance;
-  } cf_order_t;
-
-  function automatic cf_order_t cf_order(input logic [34:0] real_part, input logic [34:0] imag_part);
-    cf_order_t order;
-    order.real_zero = real_part[23:0] == 24'd0;
-    order.imag_zero = imag_part[23:0] == 24'd0;
-    order.real_major = order.imag_zero
-                     | (~order.real_zero & ($signed(real_part[33:24]) >= $signed(imag_part[33:24])));
-    order.real_distance = 11'($signed(real_part[33:24]) - $signed(imag_part[33:24]));
-    order.imag_distance = 11'($signed(imag_part[33:24]) - $signed(real_part[33:24]));
-    return order;
-  endfunction
-
-  function automatic cf_aligned_t cf_align_ordered(input logic [34:0] real_part, input logic [34:0] imag_part,
-                                                   input cf_order_t order);
+  function automatic cf_aligned_t cf_align(input logic [34:0] real_part, input logic [34:0] imag_part);
     cf_aligned_t        aligned;
+    logic               real_zero;
+    logic               imag_zero;
     logic               one_zero;
     logic signed [25:0] real_value;
     logic signed [25:0] imag_value;
@@ -400,16 +380,20 @@ module prc_sequencer #(
     logic [25:0]        imag_magnitude;
     logic [26:0]        real_minor;
     logic [26:0]        imag_minor;
-    one_zero = order.real_zero | order.imag_zero;
-    aligned.zero = order.real_zero & order.imag_zero;
-    aligned.real_major = order.real_major;
+    real_zero = real_part[23:0] == 24'd0;
+    imag_zero = imag_part[23:0] == 24'd0;
+    one_zero = real_zero | imag_zero;
+    aligned.zero = real_zero & imag_zero;
+    aligned.real_major = imag_zero | (~real_zero & ($signed(real_part[33:24]) >= $signed(imag_part[33:24])));
     real_value = real_part[34] ? (26'sd0 - 26'(real_part[23:0])) : 26'(real_part[23:0]);
     imag_value = imag_part[34] ? (26'sd0 - 26'(imag_part[23:0])) : 26'(imag_part[23:0]);
     real_magnitude = one_zero ? 26'd0 : 26'(real_part[23:0]);
     imag_magnitude = one_zero ? 26'd0 : 26'(imag_part[23:0]);
-    real_minor = minor_align(one_zero ? 26'sd0 : real_value, real_magnitude, order.imag_distance);
-    imag_minor = minor_align(one_zero ? 26'sd0 : imag_value, imag_magnitude, order.real_distance);
-    if (order.real_major) begin
+    real_minor = minor_align(one_zero ? 26'sd0 : real_value, real_magnitude,
+                             11'($signed(imag_part[33:24]) - $signed(real_part[33:24])));
+    imag_minor = minor_align(one_zero ? 26'sd0 : imag_value, imag_magnitude,
+                             11'($signed(real_part[33:24]) - $signed(imag_part[33:24])));
+    if (aligned.real_major) begin
       aligned.exponent = real_part[33:24];
       aligned.major_shifted = real_value >>> 7;
       aligned.major_sticky = real_part[6:0] != 7'd0;
@@ -421,10 +405,6 @@ module prc_sequencer #(
       {aligned.minor_shifted, aligned.minor_sticky} = real_minor;
     end
     return aligned;
-  endfunction
-
-  function automatic cf_aligned_t cf_align(input logic [34:0] real_part, input logic [34:0] imag_part);
-    return cf_align_ordered(real_part, imag_part, cf_order(real_part, imag_part));
   endfunction
 
   // Saturated component of candidate c, 0 or the limit of its sign. Zero
@@ -686,7 +666,6 @@ module prc_sequencer #(
   logic [2:0]  list_user;
   logic [34:0] pair_real;
   logic [34:0] pair_imag;
-  cf_order_t   pair_order;
   cf_aligned_t pair_aligned;
   logic [39:0] pair_cf;
   logic [39:0] pivot_cf;
@@ -4845,29 +4824,16 @@ module prc_sequencer #(
 
   // One CF converter serves CF(beta) once per subband and c_k in the user
   // lists, since their uses never meet in a cycle. It takes the scalar
-  // register reads one cycle late, with the pair's order found in the read
-  // cycle, then aligns and rounds in a cycle each, so its result comes three
-  // cycles after the read. r16 has a real-only
+  // register reads one cycle late, then aligns and rounds in a cycle each,
+  // so its result comes three cycles after the read. r16 has a real-only
   // converter of its own, so the pivot recurrence does not wait.
-  logic [34:0] pair_imag_read;
-
-  assign pair_imag_read = (state == ZF_BETA_READ) ? SF_ZERO : scalar_read_data_b;
-
   always_ff @(posedge clk) begin
     pair_real <= scalar_read_data_a;
-    pair_imag <= pair_imag_read;
-    pair_order <= cf_order(scalar_read_data_a, pair_imag_read);
+    pair_imag <= (state == ZF_BETA_READ) ? SF_ZERO : scalar_read_data_b;
   end
 
   always_ff @(posedge clk) begin
-    pair_aligned <= cf_align_ordered(pair_real, pair_imag, pair_order);
-  end
-
-  always_ff @(posedge clk) begin
-    if (~rst) begin
-      assert (pair_order == cf_order(pair_real, pair_imag))
-        else $error("CF pair order differs from its registered pair");
-    end
+    pair_aligned <= cf_align(pair_real, pair_imag);
   end
 
   always_ff @(posedge clk) begin
