@@ -1378,20 +1378,21 @@ shortened them without changing a result:
 - The file's multiplexers and the pending lookups take predecoded selects
   (Scalar path), and the list's start entry is looked up beside its address
   instead of from the decoded address.
-- IT_MAX, the zero test of a user, the zero-forcing start exponent and the
-  CF conversion take the held read of the cycle before. IT_MAX compares each
-  gain a cycle after its read, and its last compare reads g_0 again, which is
-  the first cycle of IT_ON, so the two states still take 17 cycles. A user's
-  live flag is written a cycle after its TEST_ZERO step, and an assertion
-  checks that no step reads the flag in that cycle.
+- IT_MAX, the zero test of a user and the zero-forcing start exponent take
+  the held read of the cycle before. IT_MAX compares each gain a cycle after
+  its read, and its last compare reads g_0 again, which is the first cycle
+  of IT_ON, so the two states still take 17 cycles. A user's live flag is
+  written a cycle after its TEST_ZERO step, and an assertion checks that no
+  step reads the flag in that cycle.
 - Every next value of the list is formed for a list start, a moving step and
   a holding step, so that the step decision only drives the last mux. The
   same holds for the result count of the sweeps, which picks its sum from
   one-hot counts.
 - A scalar RECIP now waits through the whole of PV_WAIT (Scalar path).
 - cf_align aligns the minor component of both orders beside the exponent
-  compare, and the ADD normalization counts its leading zeros with a tree
-  beside the shift. A Yosys SAT proof shows each equal to the form before it.
+  compare and shifts it by the exponent distance with no adder before the
+  shifter. The ADD normalization counts its leading zeros with a tree beside
+  the shift. A Yosys SAT proof shows each equal to the form before it.
 
 ZF_CHECK now takes its start exponent a cycle later, so the workload run
 measures 22,221 cycles per subband on fe569bf. The table gives the setup
