@@ -138,9 +138,12 @@ module prc_sequencer #(
   output logic                scalar_write,
   output logic [6:0]          scalar_write_addr,
   output logic [34:0]         scalar_write_data,
+  output logic [16:0]         command_select_dst,
   output logic [6:0]          scalar_read_addr_a,
+  output logic [16:0]         scalar_read_select_a,
   input  logic [34:0]         scalar_read_data_a,
   output logic [6:0]          scalar_read_addr_b,
+  output logic [16:0]         scalar_read_select_b,
   input  logic [34:0]         scalar_read_data_b,
   input  logic                scalar_pending_a,
   input  logic                scalar_pending_b,
@@ -350,33 +353,56 @@ module prc_sequencer #(
     logic               minor_sticky;
   } cf_aligned_t;
 
+  // The minor component of either order is aligned beside the exponent
+  // compare, so that the compare only drives the last mux. Two's complement
+  // keeps the trailing zeros of the magnitude, so the sticky test does not
+  // wait for the negation.
+  function automatic logic [26:0] minor_align(input logic signed [25:0] value, input logic [25:0] magnitude,
+                                              input logic [10:0] distance);
+    logic signed [25:0] value_shifted;
+    logic [5:0]         zeros;
+    if (distance > 11'd18) begin
+      return {value[25] ? -26'sd1 : 26'sd0, value != 26'sd0};
+    end
+    value_shifted = value >>> 7;
+    zeros = trailing_zeros26(magnitude);
+    return {value_shifted >>> distance[4:0], (zeros < 6'd7) | (5'(zeros - 6'd7) < distance[4:0])};
+  endfunction
+
   function automatic cf_aligned_t cf_align(input logic [34:0] real_part, input logic [34:0] imag_part);
     cf_aligned_t        aligned;
     logic               real_zero;
     logic               imag_zero;
-    logic [34:0]        major;
-    logic [34:0]        minor;
-    logic signed [25:0] major_value;
-    logic signed [25:0] minor_value;
-    logic [10:0]        distance;
+    logic               one_zero;
+    logic signed [25:0] real_value;
+    logic signed [25:0] imag_value;
+    logic [25:0]        real_magnitude;
+    logic [25:0]        imag_magnitude;
+    logic [26:0]        real_minor;
+    logic [26:0]        imag_minor;
     real_zero = real_part[23:0] == 24'd0;
     imag_zero = imag_part[23:0] == 24'd0;
+    one_zero = real_zero | imag_zero;
     aligned.zero = real_zero & imag_zero;
     aligned.real_major = imag_zero | (~real_zero & ($signed(real_part[33:24]) >= $signed(imag_part[33:24])));
-    major = aligned.real_major ? real_part : imag_part;
-    minor = aligned.real_major ? imag_part : real_part;
-    aligned.exponent = major[33:24];
-    major_value = major[34] ? (26'sd0 - 26'(major[23:0])) : 26'(major[23:0]);
-    minor_value = (real_zero | imag_zero) ? 26'sd0 : (minor[34] ? (26'sd0 - 26'(minor[23:0])) : 26'(minor[23:0]));
-    distance = 11'($signed(major[33:24]) - $signed(minor[33:24]));
-    aligned.major_shifted = major_value >>> 7;
-    aligned.major_sticky = major_value[6:0] != 7'd0;
-    if (distance > 11'd18) begin
-      aligned.minor_shifted = minor_value[25] ? -26'sd1 : 26'sd0;
-      aligned.minor_sticky = minor_value != 26'sd0;
+    real_value = real_part[34] ? (26'sd0 - 26'(real_part[23:0])) : 26'(real_part[23:0]);
+    imag_value = imag_part[34] ? (26'sd0 - 26'(imag_part[23:0])) : 26'(imag_part[23:0]);
+    real_magnitude = one_zero ? 26'd0 : 26'(real_part[23:0]);
+    imag_magnitude = one_zero ? 26'd0 : 26'(imag_part[23:0]);
+    real_minor = minor_align(one_zero ? 26'sd0 : real_value, real_magnitude,
+                             11'($signed(imag_part[33:24]) - $signed(real_part[33:24])));
+    imag_minor = minor_align(one_zero ? 26'sd0 : imag_value, imag_magnitude,
+                             11'($signed(real_part[33:24]) - $signed(imag_part[33:24])));
+    if (aligned.real_major) begin
+      aligned.exponent = real_part[33:24];
+      aligned.major_shifted = real_value >>> 7;
+      aligned.major_sticky = real_part[6:0] != 7'd0;
+      {aligned.minor_shifted, aligned.minor_sticky} = imag_minor;
     end else begin
-      aligned.minor_shifted = minor_value >>> (distance + 11'd7);
-      aligned.minor_sticky = 11'(trailing_zeros26(minor_value)) < (distance + 11'd7);
+      aligned.exponent = imag_part[33:24];
+      aligned.major_shifted = imag_value >>> 7;
+      aligned.major_sticky = imag_part[6:0] != 7'd0;
+      {aligned.minor_shifted, aligned.minor_sticky} = real_minor;
     end
     return aligned;
   endfunction
@@ -2344,35 +2370,67 @@ module prc_sequencer #(
   end
 
   // The counts of issues and of results taken are known last, so their
-  // difference picks one of the sums formed from the flops before them.
-  // A scalar result is taken unless a list writes in the same cycle, and
-  // that decision comes last of all, so it picks between two such sums.
-  localparam int INDEX_BITS = $clog2(2 * LANES + 1);
+  // difference picks one of the sums formed from the flops before them. The
+  // counts are one-hot, and each sum is picked where the issues less the
+  // results taken meet its offset, so no subtraction follows the counts.
+  // Each issue source and each outcome of the scalar result (taken unless a
+  // list writes in the same cycle) has its sum picked ahead, so the choice
+  // of source and that decision, which come last, only drive the last mux.
+  function automatic logic [LANES:0] count_onehot(input logic [3:0] count);
+    return (LANES + 1)'(1) << count;
+  endfunction
 
-  logic [9:0]            pending_sum [2*LANES+1];
-  logic [INDEX_BITS-1:0] pending_index;
-  logic [INDEX_BITS-1:0] pending_index_scalar;
+  function automatic logic [9:0] pending_pick(input logic [9:0] sums [2*LANES+1], input logic [LANES:0] issued,
+                                              input logic [LANES:0] taken, input int offset);
+    logic [9:0] picked;
+    picked = '0;
+    for (int i = 0; i <= LANES; i++) begin
+      for (int j = 0; j <= LANES; j++) begin
+        if ((LANES + i - j - offset >= 0) & (LANES + i - j - offset <= 2 * LANES)) begin
+          picked = picked | (sums[LANES + i - j - offset] & {10{issued[i] & taken[j]}});
+        end
+      end
+    end
+    return picked;
+  endfunction
+
+  logic [9:0]     pending_sum [2*LANES+1];
+  logic [9:0]     pending_direct [2];
+  logic [9:0]     pending_bulk [2];
+  logic [9:0]     pending_pipe [2];
+  logic [LANES:0] taken_other_onehot;
+  logic           scalar_taken;
+
+  assign taken_other_onehot = count_onehot(taken_other_count);
 
   always_comb begin
     for (int k = 0; k <= 2 * LANES; k++) begin
       pending_sum[k] = pending + 10'(k) - 10'(LANES);
     end
+    for (int t = 0; t < 2; t++) begin
+      pending_direct[t] = pending_pick(pending_sum, count_onehot(issued_direct), taken_other_onehot, t);
+      pending_bulk[t] = pending_pick(pending_sum, count_onehot(issued_bulk), taken_other_onehot, t);
+      pending_pipe[t] = pending_pick(pending_sum, count_onehot(issued_pipe), taken_other_onehot, t);
+    end
   end
 
-  assign pending_index = INDEX_BITS'(4'(LANES) + issued_count - taken_other_count);
-  assign pending_index_scalar = INDEX_BITS'(4'(LANES) + issued_count - taken_other_count - 4'd1);
+  assign scalar_taken = scalar_any & ~scalar_port_busy;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       pending <= '0;
+    end else if (sweep_direct & sweep_advance) begin
+      pending <= pending_direct[scalar_taken];
+    end else if (bulk_issue) begin
+      pending <= pending_bulk[scalar_taken];
     end else begin
-      pending <= (scalar_any & ~scalar_port_busy) ? pending_sum[pending_index_scalar] : pending_sum[pending_index];
+      pending <= pending_pipe[scalar_taken];
     end
   end
 
   always_ff @(posedge clk) begin
     if (~rst) begin
-      assert (taken_count == taken_other_count + {3'd0, scalar_any & ~scalar_port_busy})
+      assert (taken_count == taken_other_count + {3'd0, scalar_taken})
         else $error("results taken %0d differ from their split count", taken_count);
     end
   end
@@ -3023,11 +3081,11 @@ module prc_sequencer #(
   logic        list_start;
   logic [2:0]  list_user_start;
   logic [2:0]  list_user_next;
+  logic [7:0]  user_entry;
   logic        list_active_next;
   logic [6:0]  list_start_address;
   logic [6:0]  list_pc;
   logic [6:0]  list_pc_next;
-  pc_select_t  list_pc_select;
   step_t       step;
   step_t       step_next_entry;
   step_t       step_at_start;
@@ -3043,6 +3101,10 @@ module prc_sequencer #(
   logic        scalar_store_c;
   logic [39:0] scalar_store_c_data;
   logic        read_zero;
+  logic [34:0] held_a;
+  logic [34:0] held_b;
+  logic [34:0] held_b_times16;
+  logic [6:0]  held_address_a;
 
   // The power sum runs beside the lane sweeps of POWER: q_k is taken once
   // written, and p1 once its sweep is done
@@ -3090,10 +3152,22 @@ module prc_sequencer #(
 
   // A step on the next user's register skips the first pass of its loop,
   // which has no next user
-  assign step_skip = (step.on_only & ~user_on[list_user]) | (step.live_only & ~user_live[list_user])
-                   | (step.dead_only & user_live[list_user])
-                   | (step.next_user & (~user_on[list_user + 3'd1] | (step.loop & (list_user == 3'd7))));
-  assign step_ready = (~step.wait_q | q_ready[list_user]) & (~step.wait_p1 | power_p1_ready)
+  // The user's flags are picked by the one-hot user, a flop, instead of
+  // decoding list_user
+  logic user_on_here;
+  logic user_on_after;
+  logic user_live_here;
+  logic q_ready_here;
+
+  assign user_on_here = (user_on & user_entry) != 8'd0;
+  assign user_on_after = (user_on & {user_entry[6:0], user_entry[7]}) != 8'd0;
+  assign user_live_here = (user_live & user_entry) != 8'd0;
+  assign q_ready_here = (q_ready & user_entry) != 8'd0;
+
+  assign step_skip = (step.on_only & ~user_on_here) | (step.live_only & ~user_live_here)
+                   | (step.dead_only & user_live_here)
+                   | (step.next_user & (~user_on_after | (step.loop & user_entry[7])));
+  assign step_ready = (~step.wait_q | q_ready_here) & (~step.wait_p1 | power_p1_ready)
                     & (~step.wait_bound | power_bound_ready)
                     & ((step.kind != STEP_STORE) | ~d_port_busy) & (~component_step | component_held);
   assign step_go = list_active & ~step_skip & step_ready & step_registers_ready;
@@ -3128,8 +3202,6 @@ module prc_sequencer #(
     command_imm = step.imm;
   end
 
-  assign read_zero = scalar_read_data_a[23:0] == 24'd0;
-
   // A step for users whose abs(u)^2 is zero is passed in one cycle when
   // every user is live
   logic step_skip_run;
@@ -3143,22 +3215,31 @@ module prc_sequencer #(
     end
   end
 
-  // Step counter
+  // Step counter. Each next value of the list is formed three times, for a
+  // list start, a step that moves on and one that holds, with the earlier
+  // choices made in each, so that the start and the step decision, which
+  // come last, only pick one.
+  logic       step_moves;
+  pc_select_t pc_select_moved;
+  pc_select_t pc_select_held;
+
+  assign step_moves = step_go | (list_active & step_skip);
+
   always_comb begin
-    list_pc_select = PC_HOLD;
-    if (list_start) begin
-      list_pc_select = PC_START;
-    end else if (step_skip_run) begin
-      list_pc_select = PC_AFTER;
-    end else if (step_go | (list_active & step_skip)) begin
+    pc_select_moved = PC_HOLD;
+    pc_select_held = PC_HOLD;
+    if (step_skip_run) begin
+      pc_select_moved = PC_AFTER;
+      pc_select_held = PC_AFTER;
+    end else begin
       case (step.kind)
-        STEP_END: list_pc_select = PC_HOLD;
-        STEP_JUMP: list_pc_select = PC_TARGET;
+        STEP_END: pc_select_moved = PC_HOLD;
+        STEP_JUMP: pc_select_moved = PC_TARGET;
         default: begin
           if (step.loop & (list_user != (step.down ? 3'd0 : 3'd7))) begin
-            list_pc_select = PC_TARGET;
+            pc_select_moved = PC_TARGET;
           end else if (step_next) begin
-            list_pc_select = PC_AFTER;
+            pc_select_moved = PC_AFTER;
           end
         end
       endcase
@@ -3166,40 +3247,54 @@ module prc_sequencer #(
   end
 
   // The table is read at all three candidate addresses, and the late step
-  // decision selects among the entries, not the address.
-  assign step_at_start = list_step(list_start_address);
+  // decision selects among the entries, not the address. The start entry is
+  // looked up beside its address in the state machine, from the constant
+  // list addresses, so that the table is not read from a decoded address.
+  always_ff @(posedge clk) begin
+    if (~rst & list_start) begin
+      assert (step_at_start == list_step(list_start_address))
+        else $error("start entry differs from list address %0d", list_start_address);
+    end
+  end
+
   assign step_at_target = list_step(step.target);
   assign step_after = list_step(list_pc + 7'd1);
 
-  always_comb begin
-    case (list_pc_select)
-      PC_START: begin
-        list_pc_next = list_start_address;
-        step_next_entry = step_at_start;
-      end
-      PC_TARGET: begin
-        list_pc_next = step.target;
-        step_next_entry = step_at_target;
-      end
-      PC_AFTER: begin
-        list_pc_next = list_pc + 7'd1;
-        step_next_entry = step_after;
-      end
-      default: begin
-        list_pc_next = list_pc;
-        step_next_entry = step;
-      end
+  function automatic step_t entry_at(input pc_select_t select, input step_t at_start, input step_t at_target,
+                                     input step_t after, input step_t held);
+    case (select)
+      PC_START: return at_start;
+      PC_TARGET: return at_target;
+      PC_AFTER: return after;
+      default: return held;
     endcase
-  end
+  endfunction
 
-  always_comb begin
-    list_active_next = list_active;
-    if (list_start) begin
-      list_active_next = 1'b1;
-    end else if ((step_go | (list_active & step_skip)) & (step.kind == STEP_END)) begin
-      list_active_next = 1'b0;
-    end
-  end
+  function automatic logic [6:0] address_at(input pc_select_t select, input logic [6:0] start,
+                                            input logic [6:0] target, input logic [6:0] pc);
+    case (select)
+      PC_START: return start;
+      PC_TARGET: return target;
+      PC_AFTER: return pc + 7'd1;
+      default: return pc;
+    endcase
+  endfunction
+
+  step_t entry_moved;
+  step_t entry_held;
+  logic  active_moved;
+  logic  active_held;
+
+  assign entry_moved = entry_at(pc_select_moved, step_at_start, step_at_target, step_after, step);
+  assign entry_held = entry_at(pc_select_held, step_at_start, step_at_target, step_after, step);
+  assign step_next_entry = list_start ? step_at_start : step_moves ? entry_moved : entry_held;
+  assign list_pc_next = list_start ? list_start_address
+                      : step_moves ? address_at(pc_select_moved, list_start_address, step.target, list_pc)
+                      : address_at(pc_select_held, list_start_address, step.target, list_pc);
+
+  assign active_moved = list_active & (step.kind != STEP_END);
+  assign active_held = list_active;
+  assign list_active_next = list_start | (step_moves ? active_moved : active_held);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -3226,14 +3321,26 @@ module prc_sequencer #(
   // when it is also marked down
   assign step_next = ~step.each | (list_user == 3'd7);
 
+  logic [2:0] user_moved;
+  logic [2:0] user_held;
+  logic [7:0] user_entry_moved;
+  logic [7:0] user_entry_held;
+
+  logic [7:0] user_entry_start;
+
   always_comb begin
-    list_user_next = list_user;
-    if (list_start) begin
-      list_user_next = list_user_start;
-    end else if (list_active & (step.each | step.loop) & (step_go | step_skip) & ~step_skip_run) begin
-      list_user_next = step.down ? list_user - 3'd1 : list_user + 3'd1;
+    user_held = list_user;
+    user_entry_held = user_entry;
+    user_moved = list_user;
+    user_entry_moved = user_entry;
+    if (list_active & (step.each | step.loop) & ~step_skip_run) begin
+      user_moved = step.down ? list_user - 3'd1 : list_user + 3'd1;
+      user_entry_moved = step.down ? {user_entry[0], user_entry[7:1]} : {user_entry[6:0], user_entry[7]};
     end
   end
+
+  assign user_entry_start = 8'(1) << list_user_start;
+  assign list_user_next = list_start ? list_user_start : step_moves ? user_moved : user_held;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -3243,12 +3350,41 @@ module prc_sequencer #(
     end
   end
 
-  // Live users: a user whose abs(u)^2 is zero is off
+  // Live users: a user whose abs(u)^2 is zero is off. The test takes the
+  // held read a cycle after its step, so that the register file read does
+  // not meet the zero test and the step decision in one cycle.
+  logic       live_test;
+  logic [2:0] live_test_user;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      live_test <= 1'b0;
+    end else begin
+      live_test <= step_go & (step.kind == STEP_TEST_ZERO);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    live_test_user <= list_user;
+  end
+
+  assign read_zero = held_a[23:0] == 24'd0;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       user_live <= 8'h00;
-    end else if (step_go & (step.kind == STEP_TEST_ZERO)) begin
-      user_live[list_user] <= ~read_zero;
+    end else if (live_test) begin
+      user_live[live_test_user] <= ~read_zero;
+    end
+  end
+
+  // The test of a user lands a cycle late, so nothing may read that user's
+  // flag in the cycle after its TEST_ZERO step
+  always_ff @(posedge clk) begin
+    if (~rst & live_test) begin
+      assert (list_active & ~step_skip_run
+              & ~((step.live_only | step.dead_only) & (list_user == live_test_user)))
+        else $error("user %0d live flag read while its test is in flight", live_test_user);
     end
   end
 
@@ -3287,17 +3423,120 @@ module prc_sequencer #(
   logic [6:0] fsm_read_a_next;
   logic [6:0] fsm_read_b_next;
 
+  logic [6:0] read_a_start;
+  logic [6:0] read_a_moved;
+  logic [6:0] read_a_held;
+  logic [6:0] read_b_start;
+  logic [6:0] read_b_moved;
+  logic [6:0] read_b_held;
+
+  assign read_a_start = user_register(step_at_start.a, step_at_start.a_user, list_user_start);
+  assign read_b_start = user_register(step_at_start.b, step_at_start.b_user,
+                                      list_user_start + 3'(step_at_start.next_user));
+
+  assign read_a_moved = active_moved ? user_register(entry_moved.a, entry_moved.a_user, user_moved) : fsm_read_a_next;
+  assign read_a_held = active_held ? user_register(entry_held.a, entry_held.a_user, user_held) : fsm_read_a_next;
+  assign read_b_moved = active_moved ? user_register(entry_moved.b, entry_moved.b_user,
+                                                     user_moved + 3'(entry_moved.next_user)) : fsm_read_b_next;
+  assign read_b_held = active_held ? user_register(entry_held.b, entry_held.b_user,
+                                                   user_held + 3'(entry_held.next_user)) : fsm_read_b_next;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       scalar_read_addr_a <= REG_T1;
       scalar_read_addr_b <= REG_P;
-    end else if (list_active_next) begin
-      scalar_read_addr_a <= user_register(step_next_entry.a, step_next_entry.a_user, list_user_next);
-      scalar_read_addr_b <= user_register(step_next_entry.b, step_next_entry.b_user,
-                                          list_user_next + 3'(step_next_entry.next_user));
     end else begin
-      scalar_read_addr_a <= fsm_read_a_next;
-      scalar_read_addr_b <= fsm_read_b_next;
+      scalar_read_addr_a <= list_start ? read_a_start : step_moves ? read_a_moved : read_a_held;
+      scalar_read_addr_b <= list_start ? read_b_start : step_moves ? read_b_moved : read_b_held;
+    end
+  end
+
+  // Predecoded selects of the same reads and of the step's destination: a
+  // one-hot block of eight registers (address bits 6:3) and a one-hot entry
+  // in it (bits 2:0), so that the file's multiplexers and pending lookups
+  // need no decoder. Every candidate entry and user is decoded before the
+  // step decision picks one, which keeps the decode off that path.
+  typedef struct packed {
+    logic [8:0] block;
+    logic [7:0] entry;
+  } file_select_t;
+
+  typedef struct packed {
+    file_select_t a;
+    file_select_t b;
+    file_select_t dst;
+  } step_select_t;
+
+  function automatic file_select_t file_select(input logic [6:0] base, input logic user, input logic [7:0] user_entry);
+    file_select_t selected;
+    selected.block = 9'(1) << base[6:3];
+    selected.entry = user ? user_entry : 8'(1) << base[2:0];
+    return selected;
+  endfunction
+
+  function automatic logic [7:0] rotate_up(input logic [7:0] entry);
+    return {entry[6:0], entry[7]};
+  endfunction
+
+  function automatic step_select_t step_select(input step_t s, input logic [7:0] user_entry);
+    step_select_t selected;
+    selected.a = file_select(s.a, s.a_user, user_entry);
+    selected.b = file_select(s.b, s.b_user, s.next_user ? rotate_up(user_entry) : user_entry);
+    selected.dst = file_select(s.dst, s.dst_user, user_entry);
+    return selected;
+  endfunction
+
+  step_select_t select_fsm;
+  step_select_t select_start;
+  step_select_t select_moved;
+  step_select_t select_held;
+  file_select_t dst_select;
+
+  assign select_fsm = {file_select(fsm_read_a_next, 1'b0, 8'd0), file_select(fsm_read_b_next, 1'b0, 8'd0),
+                       file_select_t'('0)};
+  assign select_start = step_select(step_at_start, user_entry_start);
+  assign select_moved = active_moved ? step_select(entry_moved, user_entry_moved) : select_fsm;
+  assign select_held = active_held ? step_select(entry_held, user_entry_held) : select_fsm;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      user_entry <= 8'd1;
+    end else begin
+      user_entry <= list_start ? user_entry_start : step_moves ? user_entry_moved : user_entry_held;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      scalar_read_select_a <= file_select(REG_T1, 1'b0, 8'd0);
+      scalar_read_select_b <= file_select(REG_P, 1'b0, 8'd0);
+      dst_select <= '0;
+    end else if (list_start) begin
+      scalar_read_select_a <= select_start.a;
+      scalar_read_select_b <= select_start.b;
+      dst_select <= select_start.dst;
+    end else if (step_moves) begin
+      scalar_read_select_a <= select_moved.a;
+      scalar_read_select_b <= select_moved.b;
+      dst_select <= select_moved.dst;
+    end else begin
+      scalar_read_select_a <= select_held.a;
+      scalar_read_select_b <= select_held.b;
+      dst_select <= select_held.dst;
+    end
+  end
+
+  assign command_select_dst = dst_select;
+
+  // The destination select only serves the list's steps
+  always_ff @(posedge clk) begin
+    if (~rst) begin
+      assert (user_entry == 8'(1) << list_user)
+        else $error("one-hot user differs from user %0d", list_user);
+    end
+    if (~rst & list_active) begin
+      assert (dst_select == file_select(step_dst, 1'b0, 8'd0))
+        else $error("destination select differs from register %0d", step_dst);
     end
   end
 
@@ -3854,7 +4093,9 @@ module prc_sequencer #(
                         | ((update_j == pivot_j - 3'd1) & (update_i > 4'(pivot_j))) | ~update_active;
   assign pivot_fire = (pivot_state == PV_CLAMP) & ~pending_d[pivot_j] & diagonal_final;
   assign pivot_recip_valid = pivot_fire;
-  assign pivot_send_next = pivot_start | (pivot_state == PV_CLAMP) | ((pivot_state == PV_WAIT) & pivot_recip_done);
+  // The whole of PV_WAIT counts, not only the cycle that its reciprocal
+  // returns, so that the owner queue of prc_recip stays off the step decision
+  assign pivot_send_next = pivot_start | (pivot_state == PV_CLAMP) | (pivot_state == PV_WAIT);
 
   // Every send was foreseen a cycle ahead, and no scalar RECIP was accepted then
   logic pivot_send_foreseen;
@@ -4219,12 +4460,14 @@ module prc_sequencer #(
     end
     list_start = 1'b0;
     list_start_address = LIST_CONFIG;
+    step_at_start = list_step(LIST_CONFIG);
     list_user_start = user[2:0];
     if (~entered) begin
       case (state)
         LOAD_CONFIG: begin
           list_start = 1'b1;
           list_start_address = LIST_CONFIG;
+          step_at_start = list_step(LIST_CONFIG);
         end
         GRAM_LOAD: begin
           sweep_start = 1'b1;
@@ -4241,22 +4484,27 @@ module prc_sequencer #(
         ZF_SETUP: begin
           list_start = 1'b1;
           list_start_address = (user == 4'd8) ? LIST_MU_VALUE : LIST_DELTA_ONE;
+          step_at_start = (user == 4'd8) ? list_step(LIST_MU_VALUE) : list_step(LIST_DELTA_ONE);
         end
         ZF_MOVE: begin
           list_start = 1'b1;
           if (step_count == config_steps) begin
             list_start_address = move_high ? LIST_HI_MID : LIST_LO_MID;
+            step_at_start = move_high ? list_step(LIST_HI_MID) : list_step(LIST_LO_MID);
           end else begin
             list_start_address = move_high ? LIST_ZF_NEXT_HI : LIST_ZF_NEXT_LO;
+            step_at_start = move_high ? list_step(LIST_ZF_NEXT_HI) : list_step(LIST_ZF_NEXT_LO);
           end
         end
         ZF_VALUES: begin
           list_start = 1'b1;
           list_start_address = LIST_ZF_SETUP;
+          step_at_start = list_step(LIST_ZF_SETUP);
         end
         ZF_STEP: begin
           list_start = 1'b1;
           list_start_address = LIST_ZF_FIRST;
+          step_at_start = list_step(LIST_ZF_FIRST);
         end
         ZF_BETA: begin
           sweep_start = 1'b1;
@@ -4268,6 +4516,7 @@ module prc_sequencer #(
           // 1/P, again each iteration since POWER takes its register
           list_start = state == IT_T;
           list_start_address = LIST_RECIP_P;
+          step_at_start = list_step(LIST_RECIP_P);
         end
         IT_Q: begin
           sweep_start = 1'b1;
@@ -4280,29 +4529,35 @@ module prc_sequencer #(
         IT_USER: begin
           list_start = 1'b1;
           list_start_address = LIST_USER;
+          step_at_start = list_step(LIST_USER);
           list_user_start = 3'd0;
         end
         IT_OFF: begin
           list_start = (user < 4'd8) & user_live[user[2:0]] & ~user_on[user[2:0]];
           list_start_address = LIST_OFF;
+          step_at_start = list_step(LIST_OFF);
         end
         IT_W: begin
           list_start = 1'b1;
           list_start_address = LIST_W_INIT;
+          step_at_start = list_step(LIST_W_INIT);
           list_user_start = 3'd0;
         end
         IT_MU_HI: begin
           list_start = 1'b1;
           list_start_address = LIST_MU_HI;
+          step_at_start = list_step(LIST_MU_HI);
         end
         IT_MID: begin
           list_start = 1'b1;
           list_start_address = LIST_MID;
+          step_at_start = list_step(LIST_MID);
           list_user_start = 3'd0;
         end
         IT_NEXT_STEP: begin
           list_start = step_count != config_steps;
           list_start_address = move_high ? LIST_HI_NEXT : LIST_LO_NEXT;
+          step_at_start = move_high ? list_step(LIST_HI_NEXT) : list_step(LIST_LO_NEXT);
           list_user_start = 3'd0;
         end
         IT_LOAD_BEST: begin
@@ -4323,6 +4578,7 @@ module prc_sequencer #(
           // D of every user while A and Y load; a bisection midpoint came with its D
           list_start = solve_return != IT_POWER;
           list_start_address = LIST_D_ALL;
+          step_at_start = list_step(LIST_D_ALL);
           list_user_start = 3'd0;
         end
         SOLVE_YDIAG: begin
@@ -4332,6 +4588,7 @@ module prc_sequencer #(
         SOLVE_FACTOR: begin
           list_start = spec_wanted;
           list_start_address = LIST_SPEC;
+          step_at_start = list_step(LIST_SPEC);
           list_user_start = 3'd0;
         end
         POWER_P1: begin
@@ -4343,6 +4600,7 @@ module prc_sequencer #(
           sweep_start_kind = SWEEP_POWQ;
           list_start = 1'b1;
           list_start_address = LIST_POWER_ALL;
+          step_at_start = list_step(LIST_POWER_ALL);
           list_user_start = 3'd7;
         end
         POWER_BOUND: begin
@@ -4352,6 +4610,7 @@ module prc_sequencer #(
         POWER_SUM: begin
           list_start = 1'b1;
           list_start_address = LIST_POWER_T;
+          step_at_start = list_step(LIST_POWER_T);
           list_user_start = 3'd0;
         end
         default: begin
@@ -4415,11 +4674,6 @@ module prc_sequencer #(
   // instead of the live reads, so the register file read and the compare
   // fall in different cycles. Each such state reads the same registers as
   // the cycle before it, which the assertion below holds.
-  logic [34:0] held_a;
-  logic [34:0] held_b;
-  logic [34:0] held_b_times16;
-  logic [6:0]  held_address_a;
-
   always_ff @(posedge clk) begin
     held_a <= scalar_read_data_a;
     held_b <= scalar_read_data_b;
@@ -4441,7 +4695,7 @@ module prc_sequencer #(
       assert (gain_floor == sf_scale(gain_max, -12'sd16))
         else $error("user-off threshold is not 2^-16 of the largest gain");
     end
-    if (~rst & (state == IT_ON) & (user != 4'd0)) begin
+    if (~rst & ((state == IT_ON) | ((state == IT_MAX) & (user != 4'd0)))) begin
       assert (held_address_a == user_register(REG_G, 1'b1, user[2:0] - 3'd1))
         else $error("user %0d is decided on a read of register %0d", user - 4'd1, held_address_a);
     end
@@ -4677,24 +4931,34 @@ module prc_sequencer #(
   logic signed [11:0] start_low;
   logic signed [11:0] start_high;
 
-  assign start_low = (12'($signed(config_power[33:24])) + 12'sd1) - 12'($signed(scalar_read_data_a[33:24]));
-  assign start_high = (12'($signed(config_power[33:24])) + 12'sd2) - 12'($signed(scalar_read_data_a[33:24]));
-  // The start exponent is taken from a flop, so ZF_CHECK acts in its second cycle
+  assign start_low = (12'($signed(config_power[33:24])) + 12'sd1) - 12'($signed(held_a[33:24]));
+  assign start_high = (12'($signed(config_power[33:24])) + 12'sd2) - 12'($signed(held_a[33:24]));
+  // The start exponent is formed from the held read of p0 and taken from a
+  // flop, so ZF_CHECK acts in its third cycle
   logic signed [11:0] start_exponent_held;
   logic               p0_unusable;
+  logic               check_ready;
 
-  assign start_exponent = ((scalar_read_data_a[23:0] < config_power[23:0]) ? start_high : start_low) >>> 1;
+  assign start_exponent = ((held_a[23:0] < config_power[23:0]) ? start_high : start_low) >>> 1;
 
   always_ff @(posedge clk) begin
     start_exponent_held <= start_exponent;
-    p0_unusable <= (scalar_read_data_a[23:0] == 24'd0) | scalar_read_data_a[34];
+    p0_unusable <= (held_a[23:0] == 24'd0) | held_a[34];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      check_ready <= 1'b0;
+    end else begin
+      check_ready <= (state == ZF_CHECK) & entered & ~check_ready;
+    end
   end
 
   // Loads of the broadcast constant. They never meet, so the bound's late
   // operand is given the last mux before the register.
   logic constant_one;
 
-  assign constant_one = (state == ZF_CHECK) & entered & p0_unusable;
+  assign constant_one = (state == ZF_CHECK) & check_ready & p0_unusable;
 
   always_ff @(posedge clk) begin
     if (~rst & bound_load) begin
@@ -4825,7 +5089,7 @@ module prc_sequencer #(
 
         // p0 in REG_T1
         ZF_CHECK: begin
-          if (entered) begin
+          if (check_ready) begin
             entered <= 1'b0;
             if (p0_unusable) begin
               clamp_status <= 1'b1;
@@ -4926,14 +5190,17 @@ module prc_sequencer #(
         end
 
         // Every g_k is zero or positive, so the first user loads the
-        // maximum outright instead of comparing against a cleared register
+        // maximum outright instead of comparing against a cleared register.
+        // Each gain is compared a cycle after its read, from the held read.
+        // The last compare reads g_0 again, which is the first cycle of
+        // IT_ON, so IT_ON starts at user 1.
         IT_MAX: begin
-          if ((user == 4'd0) | ~sf_less_equal(scalar_read_data_a, gain_max)) begin
-            gain_max <= scalar_read_data_a;
-            gain_floor <= sf_scale(scalar_read_data_a, -12'sd16);
+          if ((user == 4'd1) | ((user != 4'd0) & ~sf_less_equal(held_a, gain_max))) begin
+            gain_max <= held_a;
+            gain_floor <= sf_scale(held_a, -12'sd16);
           end
-          if (user == 4'd7) begin
-            user <= 4'd0;
+          if (user == 4'd8) begin
+            user <= 4'd1;
             state <= IT_ON;
           end else begin
             user <= user + 4'd1;
@@ -4943,9 +5210,7 @@ module prc_sequencer #(
         // Each user is decided a cycle after its gain is read, from the
         // held read, so the loop runs to user 8
         IT_ON: begin
-          if (user != 4'd0) begin
-            user_on[user[2:0] - 3'd1] <= user_live[user[2:0] - 3'd1] & sf_less_equal(gain_floor, held_a);
-          end
+          user_on[user[2:0] - 3'd1] <= user_live[user[2:0] - 3'd1] & sf_less_equal(gain_floor, held_a);
           if (user == 4'd8) begin
             user <= 4'd0;
             state <= IT_OFF;
