@@ -190,7 +190,12 @@ add448e and the commits before it on the same branch, prc_scalar accepts a
 command every cycle with pending bits and a write reservation, and the
 sequencer runs each step of the users' chains for all users in turn, for
 the throughput goal (25,654 cycles against 16,000); the bench reads 22,220
-cycles after it, and synthesis 145,865 cells. No layout has run it yet.
+cycles after it, and synthesis 145,865 cells; route-23 and route-24 placed
+it. In fe569bf the scalar file's reads take predecoded selects, the
+sequencer's decisions after a read take the held read, and the list's next
+values are formed ahead of the step decision, for the scalar read groups of
+route-23 and route-24 (command_a to gain_floor -80.3 ps at placement); the
+bench reads 22,221 cycles. No layout has run it yet.
 
 ## Status
 
