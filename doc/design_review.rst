@@ -383,7 +383,13 @@ open.
        against +69.5 ps at zero wire load). Its 2,520 file flops, fixed in
        a block in the north-west, leave global routing over its capacity
        between that block and iter SRAM 0 (617 gcells at placement, 1,810
-       after the tree).
+       after the tree). Left to global placement (the default since
+       1696f62), the flops route (route-24), but the reads then cross the
+       die and setup reads -137.7 ps at placement and -101.7 ps after the
+       tree. fe569bf predecodes the read selects and moves the decisions
+       after a read to the held reads, which gives the read groups 50 to
+       250 ps more at zero wire load (146,445 cells); it has not been
+       placed.
    * - A restructured narrowing stage of the lane (branch lanetime,
        bd4a43a, proved equal to the old lane by a SAT miter) shortened the
        lane's stage 6 alone from 636.5 to 611.3 ps at zero wire load, but

@@ -127,3 +127,34 @@ CI's later steps on place-25
 With the new defaults: check-flow clean in both modes, check-floorplan and
 check-bitslice clean, the 14 negative cases of tests/negative/placed.py
 passed, and sign-off's early run passed its 5 checks.
+
+Detailed routing
+----------------
+
+tree-22's global route went to the detailed router as it was (no repair
+at global routing), at 12 threads with nothing large beside it::
+
+    make -f $FLOW_HOME/Makefile ... NUM_CORES=12 do-5_2_route   (in the clone)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Violations after iteration 0
+     - route-24 (tree-22, 0.25 a layer)
+     - route-22 (tree-20, project reserves)
+     - route-21 (project reserves)
+   * - count
+     - 79,674
+     - 97,332
+     - 93,213
+   * - time and peak memory
+     - 48.7 min at 12 threads, 47.7 GB
+     - 44.8 min at 14 threads, 47.8 GB
+     - about 60 min at 8 threads, 47.5 GB
+
+The router writes its marker report from iteration 1 on, so iteration 0's
+markers were not mapped by layer or place. The global route at the
+platform's reserves took 18% off iteration 0 against route-22. The run was
+stopped in iteration 1 to free the machine, when the router's progress
+line read 61,115 violations at 30% of the iteration. The router reported a
+47.7 GB peak, and up to 14 GB of swap was in use beside it.

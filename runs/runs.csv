@@ -66,3 +66,4 @@ v28,07ae824,3,placement and tree without setup repair; global route at 0.25 a la
 v29,2e823e8,3,placement with repair; global route of the placement,-130.5 (flow's figure; OpenSTA -109.1),-172,not run,0 after 10 extra iterations (place-24: 617),not run,,,scalar file flops left to global placement (PRC_SCALAR_BLOCK=0); global route 1.654 m against 1.896 m; worst the sequencer's step into the scalar unit's write address and the lanes' narrowing
 place-25,de27024 (v30; settings of 1696f62),3,placement with repair; global route of the placement at 0.25 a layer,-151.6 (flow's figure; OpenSTA -137.7),-235 (OpenSTA -75.1),not run,0 after 10 extra iterations at 0.25 on every layer (69 after 5; 1.769 m),not run,,145865,synth-27's netlist; scalar file flops left to placement; file blockage 65%; CI's later checks and sign-off's early run pass on it; worst the scalar reads across the die and the lanes' narrowing
 tree-22,de27024 (v30; settings of 1696f62),3,clock tree with repair; global route at 0.25 on every layer without repair,-101.7 (last repair round; -87.6 two rounds before),-70,1173 hold buffers,0 after 19 extra iterations at 0.25 on every layer (13 after 10; 1.941 m),not run,,,1292 gate copies (file copies cut at 75 um); insertion 321.9/221.3 ps skew 38.8/24.7 ps port 11.4/7.9 ps SS/FF (placement parasitics); first tree to route globally at the platform's reserves
+route-24,de27024 (v30; settings of 1696f62),3,detailed routing of tree-22's global route (stopped in iteration 1),,,,,"79,674 after iteration 0 (48.7 min at 12 threads; 47.7 GB peak, up to 14 GB of swap); 61,115 at 30% of iteration 1 when stopped",,,first detailed route from a global route at the platform's reserves; iteration 0's markers not reported by the router; route-22 97332 and route-21 93213 after iteration 0 at the project's reserves

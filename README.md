@@ -18,8 +18,10 @@ after iteration 0 and 40,229 after iteration 1 (route-21a), about as many as
 route-18 without the blockage (96,876 and 40,458). The upper-layer markers
 that resistance-aware layer assignment brings in iteration 0 mostly clear in
 iteration 1 (M6 and M7 from 6,925 and 4,167 to 2,018 and 581), and what
-stays lies on M2 to M4 over the register file. Each iteration takes 60 to 95
-minutes and 47.5 GB, so the flow writes a snapshot after every iteration.
+stays lies on M2 to M4 over the register file. On route-24's global route,
+the first at the platform's reserves without overflow, iteration 0 left
+79,674. Each iteration takes 45 to 95 minutes and 47.5 GB, so the flow
+writes a snapshot after every iteration.
 `make route-resume`, meant to carry on from the last one, fails on the full
 block (runs/route-23.rst), so a detailed route has to finish within one
 run.
@@ -78,9 +80,9 @@ budget), with the bench checking every packet.
 | Setup at SS, 5% OCV, 25 ps uncertainty | WNS no worse than -45 ps | -97.0 ps after the clock tree's repair (TNS -67 ns; -63.6 ps before hold repair); -731 ps on the parasitics of the unconverged route | signoff-3, 9e51926 |
 | Setup at SS after the tree, folded register file | WNS no worse than -45 ps | -24.7 ps, TNS -0.65 ns after the tree and -40.2 ps, TNS -10.4 ns on the global route's parasitics, worst the sequencer's column writes into the file's buffer entries (route-22, RTL of bf1a698); -137.7 ps after the tree and -127.2 ps at global routing on route-21 (RTL of 9258ae1) | route-22, 1ff20da; route-21, ea6c60e |
 | Setup at SS at placement, ideal clocks | WNS no worse than -45 ps | 0.0 ps, TNS 0, with setup repair after detailed placement (-189.5 ps before it); -18.4 ps with one repair pass (place-13, 0f8e679); -144.9 ps without repair on 7e5c4b1 (place-11); -19.1 ps with the current flow's margin and gate lead (place-15, 19e82a0) | place-14, 31a4133 |
-| Clock insertion delay | 350 ps | 319.3 ps at SS, 221.3 ps at FF with the clock nets above the leaves on M6 and M7 (placement parasitics; its global route converged, nothing extracted); 358.7 ps at SS on place-21 with the flow of ea6c60e (clock nets at M5) | route-22 (tree-20), 1ff20da; route-21 |
-| Clock skew | 80 ps | 38.4 ps at SS, 24.9 ps at FF (placement parasitics) | route-22 (tree-20), 1ff20da |
-| Port registers around the mean arrival | 44 ps | 13.7 ps at SS, 10.3 ps at FF (placement parasitics) | route-22 (tree-20), 1ff20da |
+| Clock insertion delay | 350 ps | 321.9 ps at SS, 221.3 ps at FF with the flow of 1696f62 (placement parasitics; its global route converged at 0.25 a layer, nothing extracted); 319.3 ps at SS in tree-20 (1ff20da); 358.7 ps at SS on place-21 with the flow of ea6c60e (clock nets at M5) | route-24 (tree-22), 1696f62 settings; route-22 (tree-20); route-21 |
+| Clock skew | 80 ps | 38.8 ps at SS, 24.7 ps at FF (placement parasitics) | route-24 (tree-22), 1696f62 settings |
+| Port registers around the mean arrival | 44 ps | 11.4 ps at SS, 7.9 ps at FF (placement parasitics) | route-24 (tree-22), 1696f62 settings |
 | Die area | at most 47,300 um2 (outline of the RTL freeze) | 47,297 um2, 242.622 x 194.940 um, fixed in the flow; 52.1% starting utilization for the netlist of ee3780b | place-19, e8a797e |
 | Utilization and band density | 52% at floorplan, each band at most 60% of its free area | 59.3% after routing; bands 40.6%, 60.4% (over), 36.5% | signoff-3, 9e51926 |
 | SLVT share | 25% of cells | 15.9% of 147,729 cells after global routing (route-22); 21.3% of 155,694 cells after routing in signoff-3 (check_vt.tcl) | route-22, 1ff20da; signoff-3, 9e51926 |
@@ -91,7 +93,7 @@ budget), with the bench checking every packet.
 | Scan | 8 chains balanced within one flop | 2,670 or 2,671 flops a chain; every chain shifts on the routed netlist (SCAN PASS) | signoff-3, 9e51926 |
 | Reset | no control output unknown after reset | XPROP PASS, 6,808 cycles | make test-xprop, add448e |
 | Routing | no overflow, no violations | global route without overflow (1.86 m) only with no reserve on the horizontal layers; 229,503 violations after iteration 0 of detailed routing | signoff-3, 9e51926 |
-| Routing, folded register file | no overflow, no violations | with the file blockage: global routing after the tree without overflow after 10 extra iterations (route-22, 1.695 m) and 12 (route-21); detailed routing of route-21's global route 93,182 violations after iteration 0 and 40,229 after iteration 1 (route-21a, stopped in iteration 2); without the blockage 96,876 and 40,458 (route-18, d96370a) | route-22, 1ff20da; route-21a, ea6c60e |
+| Routing, folded register file | no overflow, no violations | at the platform's reserve of 0.25 a layer, tree-22's global route has no overflow after 19 extra iterations (1.941 m), and its detailed routing left 79,674 violations after iteration 0 (stopped in iteration 1); at the project's lower reserves, route-22 left 97,332 after iteration 0, and route-21a 93,182 after iteration 0 and 40,229 after iteration 1 | route-24, 1696f62 settings; route-22, 1ff20da; route-21a, ea6c60e |
 | Sign-off | SIGNOFF PASS | FAIL in routing, drc, lvs, slack, clocks and electrical; open mutants, rtl and goals | signoff-2 whole run, 6991e6a |
 
 The run records are in runs/ (runs.csv and one .rst for each deciding run).
