@@ -86,3 +86,12 @@ max = 16000
 [[goal]]
 figure = "die_area_um2"
 max = 47300
+
+# clock tree at sign-off: insertion from the clk_core pin and skew at the registers
+[[goal]]
+figure = "clock_latency_ns"
+max = 0.350
+
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.080
