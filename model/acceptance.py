@@ -28,6 +28,7 @@ TOLERANCE = 0.03
 HIGH_SNR_DB = 40
 IDENTITY_BOUND = 2.0 ** -13.5
 SHIFT_BOUND = 8
+POWER_LIMIT = 1.0 + 2.0 ** -8 + 2.0 ** -54
 
 
 def matrix(entries):
@@ -149,7 +150,9 @@ def main():
           f"(bound 2^{np.log2(IDENTITY_BOUND):.1f})")
     print(f"POWER from T: {from_t} of {evaluations} evaluations, at most {max(r[8] for r in results)} in one subband")
     print(f"Output: smallest shift x_j - 14 - E = {min(shifts)} (bound {SHIFT_BOUND})")
-    failed |= gamma > IDENTITY_BOUND or min(shifts) < SHIFT_BOUND
+    largest = max(r[5] for r in results)
+    print(f"Packet power: largest {largest:.5f} P (bound P (1 + 2^-8) + 2^-54)")
+    failed |= gamma > IDENTITY_BOUND or min(shifts) < SHIFT_BOUND or largest > POWER_LIMIT
     print(f"{len(results)} channels in {time.time() - start:.0f} s")
     return 1 if failed else 0
 

@@ -282,13 +282,14 @@ def small_parts():
 
 def negative_c():
     # User 3 is user 5 scaled by a complex factor, so G is singular but for
-    # rounding. The zero-forcing start finds p0 negative (beta = 1, clamp
-    # status), and T_33 comes out in the third quadrant, so c_3 does too, with
+    # rounding. The zero-forcing start finds p0 negative (clamp status), so
+    # beta comes from the margin alone, and T_33 comes out in the third
+    # quadrant, so c_3 does too, with
     # the imaginary part the larger one. sigma^2 dominates S_3, and its mantissa
     # is picked so that this imaginary part lands within 128 ulp of a power of
     # two. The CF conversion then keeps the candidate that holds -32768, and
     # the odd real part of c_3 tells it from the next candidate.
-    setting = Config(1, 1, 1, SF_ONE, SF(0, 8, 11986633))
+    setting = Config(1, 1, 1, SF_ONE, SF(0, 8, 11619213))
     rng = np.random.default_rng([1, 76])
     h = channels.draw(rng, "iid")
     h[3] = (0.21281146724901273 - 0.3855881835661176j) * h[5]

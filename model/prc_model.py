@@ -19,6 +19,7 @@ OFF_THRESHOLD = -16
 EPS_OFFSET = -14
 PIVOT_OFFSET = -24
 ROW_BOUND_BITS = 4
+GRAM_BOUND_OFFSET = -10
 
 
 @functools.lru_cache(maxsize=1 << 16)
@@ -151,7 +152,7 @@ def solve(mu, g, gmax, delta, c, on, trace=_noop):
     clamped = False
     r16 = [None] * USERS
     for j in range(USERS):
-        low = scmp(d[j], d_min) < 0
+        low = on[j] and scmp(d[j], d_min) < 0
         if low:
             d[j] = d_min
             clamped = True
@@ -200,7 +201,7 @@ def power_from_t(b, g):
 
 
 def power(b, mu, g, delta, c, on, clamped, trace=_noop):
-    """POWER(B, mu): p1 - mu p2, or trace(B^H G B) when the identity cannot be trusted."""
+    """POWER(B, mu): (p, R) with p = p1 - mu p2, or trace(B^H G B) when the identity cannot be trusted."""
     p1 = dot_sf([product(b[k][k], c[k], conj_a=True) for k in range(USERS)])
     p2 = SF_ZERO
     rows = [SF_ZERO] * USERS
@@ -221,11 +222,18 @@ def power(b, mu, g, delta, c, on, clamped, trace=_noop):
     trace("power_from_t", from_t)
     if from_t:
         p = power_from_t(b, g)
-    return p
+    return p, bound
 
 
-def feasible(p, budget):
-    return not is_sf_zero(p) and not p.s and scmp(p, budget) <= 0
+def gram_margin(bound):
+    """2^-10 R, which covers the rounding of G and of the reading."""
+    return scale(bound, GRAM_BOUND_OFFSET)
+
+
+def feasible(p, bound, budget):
+    """0 < p <= P - 2^-10 R."""
+    limit = sadd(budget, sneg(gram_margin(bound)))
+    return not is_sf_zero(p) and not p.s and scmp(p, limit) <= 0
 
 
 def start_exponent(p0, budget):
@@ -284,11 +292,18 @@ def run_subband(h, config, index=0, trace=None):
     trace("mu", eps)
     b0, clamped = solve(eps, g, gmax, delta, c, on, trace)
     clamp |= clamped
-    p0 = power(b0, eps, g, delta, c, on, clamped, trace)
+    p0, bound0 = power(b0, eps, g, delta, c, on, clamped, trace)
     trace("p0", p0)
+    margin0 = gram_margin(bound0)
+    if is_sf_zero(p0) or p0.s:
+        clamp = True
+        p0 = margin0
+    else:
+        p0 = sadd(p0, margin0)
+    trace("p0_bound", p0)
+    margin = budget
     if is_sf_zero(p0) or p0.s:
         beta = SF_ONE
-        clamp = True
     else:
         exponent = start_exponent(p0, budget)
         lo = scale(SF_ONE, exponent - 1)
@@ -353,10 +368,9 @@ def run_subband(h, config, index=0, trace=None):
                 weight_sum = sadd(weight_sum, w[k])
         mu_hi = smul(weight_sum, budget_inverse)
 
-        # Bisection
-        trace("mu", mu_hi)
-        best, clamped = solve(mu_hi, g, gmax, delta, c, on, trace)
-        clamp |= clamped
+        # Bisection, from the B of the iteration before
+        best = b
+        kept = False
         lo = SF_ZERO
         hi = mu_hi
         for _ in range(config.steps):
@@ -364,15 +378,29 @@ def run_subband(h, config, index=0, trace=None):
             trace("mu", mid)
             candidate, clamped = solve(mid, g, gmax, delta, c, on, trace)
             clamp |= clamped
-            p = power(candidate, mid, g, delta, c, on, clamped, trace)
+            p, bound = power(candidate, mid, g, delta, c, on, clamped, trace)
             trace("power", p)
-            if feasible(p, budget):
+            if feasible(p, bound, budget):
                 hi = mid
                 best = candidate
+                margin = gram_margin(bound)
+                kept = True
             else:
                 lo = mid
+
+        # SOLVE(mu_hi) only when no step was kept, and only if its power reads feasible
+        if not kept:
+            trace("mu", mu_hi)
+            candidate, clamped = solve(mu_hi, g, gmax, delta, c, on, trace)
+            clamp |= clamped
+            p, bound = power(candidate, mu_hi, g, delta, c, on, clamped, trace)
+            trace("power", p)
+            if feasible(p, bound, budget):
+                best = candidate
+                margin = gram_margin(bound)
         b = best
         trace("B", b)
+        trace("margin", margin)
 
     # Final T and output exponents
     t = matmul(g, b)
@@ -381,7 +409,10 @@ def run_subband(h, config, index=0, trace=None):
     for j in range(USERS):
         nv = column_norm(b, t, j)
         trace("nv", nv)
-        exponents.append(output_exponent(nv))
+        if is_sf_zero(nv) or nv.s:
+            exponents.append(-32)
+        else:
+            exponents.append(output_exponent(sadd(nv, margin)))
 
         # A user that is on but reads no power is sent at x = -32 and saturates
         if (is_sf_zero(nv) or nv.s) and not is_cf_zero(c[j]):

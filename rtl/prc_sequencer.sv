@@ -658,6 +658,7 @@ module prc_sequencer #(
   logic [7:0]  user_live;
   logic        clamp_status;
   logic        clamp_status_pivot;
+  logic        pivot_low;
   logic [5:0]  column_exponent [8];
   logic [39:0] constant_cf;
   logic        best_area;
@@ -886,9 +887,9 @@ module prc_sequencer #(
     case (kind)
       SWEEP_ROWLOAD, SWEEP_GCOPY, SWEEP_BLOAD: return 7'd64;
       SWEEP_LOADA: return 7'(outer);
-      SWEEP_YDIAG: return 7'd8;
+      SWEEP_YDIAG, SWEEP_BETA: return 7'd8;
       SWEEP_YUPD: return lane_quotient(7'(j)) + 7'd1;
-      SWEEP_BETA, SWEEP_T, SWEEP_Z, SWEEP_QCOL, SWEEP_L, SWEEP_PROD, SWEEP_TRAIL, SWEEP_BACK, SWEEP_NV: return 7'(SLOTS);
+      SWEEP_T, SWEEP_Z, SWEEP_QCOL, SWEEP_L, SWEEP_PROD, SWEEP_TRAIL, SWEEP_BACK, SWEEP_NV: return 7'(SLOTS);
       SWEEP_OUT: return 7'(2 * SLOTS);
       default: return 7'd1;
     endcase
@@ -915,6 +916,7 @@ module prc_sequencer #(
     logic [3:0] back_term;
     logic [6:0] pair_step;
     logic [2:0] row_q;
+    logic [6:0] beta_slot;
 
     column = '0;
     i = '0;
@@ -922,6 +924,7 @@ module prc_sequencer #(
     back_term = '0;
     pair_step = '0;
     row_q = '0;
+    beta_slot = lane_quotient(sweep_group);
     outer = sweep_outer;
     group = sweep_group;
     term = sweep_term;
@@ -1005,18 +1008,19 @@ module prc_sequencer #(
         shared_g.iter_addr1 = {best_area, group[5:0]};
       end
 
-      // Elementwise on plane Y: B = B0 CF(beta), row by row
+      // Elementwise on plane Y: B = B0 CF(beta), row by row and one column
+      // a group, so that the save port to iter SRAM 1 keeps up. The tags are
+      // those of back substitution, which the save path takes.
       SWEEP_BETA: begin
         shared_g.a_select = SELECT_OWN_Y;
         shared_g.b_select = SELECT_BROADCAST;
         shared_g.format = FORMAT_CF;
         for (int l = 0; l < LANES; l++) begin
-          column = lane_column[l];
-          lane_g[l].valid = column < 5'd8;
+          lane_g[l].valid = group == 7'(32'(beta_slot) * LANES + l);
           lane_g[l].product = 1'b1;
           lane_g[l].y_row = outer[2:0];
-          lane_g[l].y_slot = group[1:0];
-          lane_g[l].tag = tag(TAG_Y_OWN, {4'd0, outer[2:0], group[1:0]});
+          lane_g[l].y_slot = beta_slot[1:0];
+          lane_g[l].tag = tag(TAG_Y_OWN, {2'b01, 2'd0, outer[2:0], beta_slot[1:0]});
         end
       end
 
@@ -2761,6 +2765,15 @@ module prc_sequencer #(
   localparam logic [6:0] LIST_LO_NEXT = 7'd95;
   localparam logic [6:0] LIST_SPEC = 7'd101;
   localparam logic [6:0] LIST_POWER_T = 7'd112;
+  localparam logic [6:0] LIST_ZF_ZERO = 7'd3;
+  localparam logic [6:0] LIST_ZF_BOUND = 7'd4;
+  localparam logic [6:0] LIST_HI_STEP = 7'd6;
+  localparam logic [6:0] LIST_FINAL = 7'd57;
+
+  // 2^-10 R of the last POWER and P less it, in registers that no list of
+  // the bisection or of the zero-forcing search touches
+  localparam logic [6:0] REG_MARGIN = REG_USER_HI;
+  localparam logic [6:0] REG_LIMIT = REG_USER_T0;
 
   function automatic step_t op_step(input logic [3:0] op, input logic [6:0] dst, input logic dst_user,
                                     input logic [6:0] a, input logic a_user, input logic [6:0] b, input logic b_user);
@@ -2851,6 +2864,11 @@ module prc_sequencer #(
       7'd0: s = write_step(REG_P, 1'b0, SOURCE_POWER);
       7'd1: s = write_step(REG_SIGMA, 1'b0, SOURCE_SIGMA2);
       7'd2: s = end_step();
+      // zero-forcing power with the margin of G's rounding, from zero when p0
+      // is not positive
+      7'd3: s = write_step(REG_T1, 1'b0, SOURCE_ZERO);
+      7'd4: s = op_step(OP_ADD, REG_T1, 1'b0, REG_T1, 1'b0, REG_MARGIN, 1'b0);
+      7'd5: s = end_step();
       // receive filters, weights and precoder inputs, each step for users
       // 0 to 7 in turn, so that the users' chains overlap in the pipeline
       7'd8: s = each_step(write_step(REG_USER_MU, 1'b1, SOURCE_Q));
@@ -2894,10 +2912,18 @@ module prc_sequencer #(
         s.on_only = 1'b1;
       end
       7'd49: s = end_step();
+      // SOLVE(mu_hi) after a bisection that kept no step
+      7'd6: s = op_step(OP_MOV, REG_MU, 1'b0, REG_HI, 1'b0, REG_HI, 1'b0);
+      7'd7: s = end_step();
+      // column norms with the margin of the kept B, for the output exponents
+      7'd57: s = write_step(REG_T0, 1'b0, SOURCE_VALUE);
+      7'd58: s = each_step(write_step(REG_USER_MU, 1'b1, SOURCE_Q));
+      7'd59: s = each_step(op_step(OP_ADD, REG_USER_MU, 1'b1, REG_USER_MU, 1'b1, REG_T0, 1'b0));
+      7'd60: s = end_step();
       7'd51: s = op_step(OP_MUL, REG_MU, 1'b0, REG_MU, 1'b0, REG_PINV, 1'b0);
       7'd52: s = op_step(OP_MOV, REG_HI, 1'b0, REG_MU, 1'b0, REG_MU, 1'b0);
       7'd53: s = write_step(REG_LO, 1'b0, SOURCE_ZERO);
-      7'd54: s = end_step();
+      7'd54: s = jump_step(7'd101);
       7'd55: s = op_step(OP_RECIP, REG_PINV, 1'b0, REG_P, 1'b0, REG_P, 1'b0);
       7'd56: s = end_step();
       // zero-forcing scale search: mid^2 p0 of the midpoint in MU, and both
@@ -3000,7 +3026,15 @@ module prc_sequencer #(
         s.wait_bound = 1'b1;
       end
       7'd90: s = write_step(REG_SIGMA, 1'b0, SOURCE_SIGMA2);
-      7'd91: s = end_step();
+      7'd91: s = jump_step(7'd125);
+      // the margin 2^-10 R of G's rounding, and the limit P - 2^-10 R that a
+      // feasible step's power must not exceed
+      7'd125: begin
+        s = op_step(OP_SCALE, REG_MARGIN, 1'b0, REG_T0, 1'b0, REG_T0, 1'b0);
+        s.imm = 10'h3f6;
+      end
+      7'd126: s = op_step(OP_SUB, REG_LIMIT, 1'b0, REG_P, 1'b0, REG_MARGIN, 1'b0);
+      7'd127: s = end_step();
       // Next bisection midpoint: D from W when hi moves (or for the first
       // midpoint) or from G when lo moves, the move, the midpoint, and then,
       // while its SOLVE runs, D of both possible next midpoints:
@@ -4088,7 +4122,10 @@ module prc_sequencer #(
   // write r16_j. A second process issues the diagonal updates pivot by pivot,
   // D_(j+1) first, so the next clamp waits only for that one.
   assign pivot_onehot = pivot_pick;
-  assign clamped_pivot = sf_less_equal(pivot_floor, pivot_d_data) ? pivot_d_data : pivot_floor;
+  // The placeholder 1.0 of a user that is off is never clamped, since its
+  // row of B is zero whatever its pivot
+  assign pivot_low = user_on[pivot_j] & ~sf_less_equal(pivot_floor, pivot_d_data);
+  assign clamped_pivot = pivot_low ? pivot_floor : pivot_d_data;
   assign diagonal_final = (pivot_j == 3'd0) | (update_j >= pivot_j)
                         | ((update_j == pivot_j - 3'd1) & (update_i > 4'(pivot_j))) | ~update_active;
   assign pivot_fire = (pivot_state == PV_CLAMP) & ~pending_d[pivot_j] & diagonal_final;
@@ -4140,7 +4177,7 @@ module prc_sequencer #(
       case (pivot_state)
         PV_CLAMP: begin
           if (pivot_fire) begin
-            if (~sf_less_equal(pivot_floor, pivot_d_data)) begin
+            if (pivot_low) begin
               clamp_status_pivot <= 1'b1;
             end
             pivot_state <= PV_WAIT;
@@ -4320,6 +4357,8 @@ module prc_sequencer #(
     ZF_SETUP,
     ZF_SOLVE,
     ZF_POWER,
+    ZF_SIGN,
+    ZF_BOUND,
     ZF_CHECK,
     ZF_VALUES,
     ZF_STEP,
@@ -4336,14 +4375,16 @@ module prc_sequencer #(
     IT_OFF,
     IT_W,
     IT_MU_HI,
-    IT_SAVE_HI,
     IT_MID,
     IT_POWER,
     IT_DECIDE,
     IT_NEXT_STEP,
+    IT_HI,
+    IT_POWER_HI,
     IT_LOAD_BEST,
     FINAL_T,
     FINAL_NV,
+    FINAL_MARGIN,
     FINAL_EXPONENTS,
     OUT_WAIT,
     OUT_SWEEP,
@@ -4376,17 +4417,18 @@ module prc_sequencer #(
   logic        move_high;
   logic        post_id;
   logic [1:0]  release_id;
-  logic        spec_wanted;
+  logic        step_kept;
+  logic        hi_step;
+  logic        p0_negative;
+  logic [34:0] margin_best;
   logic        beta_wait;
   logic        beta_capture;
-
-  // SOLVE(mu_hi) forms D of the first midpoint; a bisection SOLVE runs
-  // beside the list of its midpoint, which forms both candidate D sets next
-  assign spec_wanted = solve_return == IT_SAVE_HI;
 
   // B of a bisection SOLVE goes to the free half of iter SRAM 1 as back
   // substitution writes it, so a feasible step only flips the half that
   // holds the best B. An entry per column waits for the port, in column order.
+  // The zero-forcing B goes straight to the best half, one column a cycle,
+  // since it is the fallback of the first iteration.
   logic        save_enable;
   logic        save_valid [8];
   logic [2:0]  save_row [8];
@@ -4415,8 +4457,12 @@ module prc_sequencer #(
       end
     end else begin
       if (walk_start) begin
-        save_enable <= (solve_return == IT_SAVE_HI) | (solve_return == IT_POWER);
+        save_enable <= (solve_return == IT_POWER) | (solve_return == IT_POWER_HI);
         save_area <= ~best_area;
+        save_column <= 3'd0;
+      end else if ((state == ZF_BETA) & ~entered) begin
+        save_enable <= 1'b1;
+        save_area <= best_area;
         save_column <= 3'd0;
       end else if (save_write) begin
         save_column <= save_column + 3'd1;
@@ -4506,6 +4552,11 @@ module prc_sequencer #(
           list_start_address = LIST_ZF_FIRST;
           step_at_start = list_step(LIST_ZF_FIRST);
         end
+        ZF_BOUND: begin
+          list_start = 1'b1;
+          list_start_address = p0_negative ? LIST_ZF_ZERO : LIST_ZF_BOUND;
+          step_at_start = p0_negative ? list_step(LIST_ZF_ZERO) : list_step(LIST_ZF_BOUND);
+        end
         ZF_BETA: begin
           sweep_start = 1'b1;
           sweep_start_kind = SWEEP_BETA;
@@ -4547,6 +4598,18 @@ module prc_sequencer #(
           list_start = 1'b1;
           list_start_address = LIST_MU_HI;
           step_at_start = list_step(LIST_MU_HI);
+          list_user_start = 3'd0;
+        end
+        IT_HI: begin
+          list_start = 1'b1;
+          list_start_address = LIST_HI_STEP;
+          step_at_start = list_step(LIST_HI_STEP);
+        end
+        FINAL_MARGIN: begin
+          list_start = 1'b1;
+          list_start_address = LIST_FINAL;
+          step_at_start = list_step(LIST_FINAL);
+          list_user_start = 3'd0;
         end
         IT_MID: begin
           list_start = 1'b1;
@@ -4555,7 +4618,7 @@ module prc_sequencer #(
           list_user_start = 3'd0;
         end
         IT_NEXT_STEP: begin
-          list_start = step_count != config_steps;
+          list_start = (step_count != config_steps) & ~hi_step;
           list_start_address = move_high ? LIST_HI_NEXT : LIST_LO_NEXT;
           step_at_start = move_high ? list_step(LIST_HI_NEXT) : list_step(LIST_LO_NEXT);
           list_user_start = 3'd0;
@@ -4584,12 +4647,6 @@ module prc_sequencer #(
         SOLVE_YDIAG: begin
           sweep_start = 1'b1;
           sweep_start_kind = SWEEP_YDIAG;
-        end
-        SOLVE_FACTOR: begin
-          list_start = spec_wanted;
-          list_start_address = LIST_SPEC;
-          step_at_start = list_step(LIST_SPEC);
-          list_user_start = 3'd0;
         end
         POWER_P1: begin
           sweep_start = 1'b1;
@@ -4651,9 +4708,16 @@ module prc_sequencer #(
       ZF_BETA_READ: fsm_read_a_next = REG_LO;
       IT_USER: fsm_read_a_next = REG_G;
       IT_MAX, IT_ON: fsm_read_a_next = user_register(REG_G, 1'b1, user[2:0] + 3'd1);
+      FINAL_MARGIN: fsm_read_a_next = REG_USER_MU;
+      FINAL_EXPONENTS: fsm_read_a_next = user_register(REG_USER_MU, 1'b1, user[2:0] + 3'd1);
       default: fsm_read_a_next = REG_T1;
     endcase
-    fsm_read_b_next = (state == POWER_INIT) ? REG_T1 : REG_P;
+    case (state)
+      POWER_INIT: fsm_read_b_next = REG_T1;
+      POWER_CHOICE, POWER_SUM: fsm_read_b_next = REG_LIMIT;
+      IT_DECIDE: fsm_read_b_next = entered ? REG_MARGIN : REG_LIMIT;
+      default: fsm_read_b_next = REG_P;
+    endcase
   end
 
   // The state machine reads these only with entered set, and it starts its
@@ -4708,7 +4772,28 @@ module prc_sequencer #(
 
   assign power_from_t = clamp_status_pivot | ~sf_less_equal(held_a, held_b_times16);
 
-  // A step is feasible for 0 < p <= P, with p in T1 and P in REG_P
+  // Output exponent of the column read a cycle before
+  logic [2:0] final_column;
+  logic       final_empty;
+  logic [5:0] final_exponent;
+
+  assign final_column = user[2:0] - 3'd1;
+  assign final_empty = (q_entries[final_column][23:0] == 24'd0) | q_entries[final_column][34];
+  assign final_exponent = final_empty ? 6'h20 : output_exponent(held_a);
+
+  always_ff @(posedge clk) begin
+    if (~rst & (state == FINAL_EXPONENTS) & (user != 4'd0)) begin
+      assert (held_address_a == user_register(REG_USER_MU, 1'b1, final_column))
+        else $error("column %0d takes its exponent from register %0d", final_column, held_address_a);
+    end
+    if (~rst & (state == IT_NEXT_STEP) & ~entered & move_high) begin
+      assert (scalar_read_addr_b == REG_MARGIN)
+        else $error("kept step's margin read from register %0d", scalar_read_addr_b);
+    end
+  end
+
+  // A step is feasible for 0 < p <= P - 2^-10 R, with p in T1 and the limit
+  // in REG_LIMIT
   assign power_feasible = (held_a[23:0] != 24'd0) & ~held_a[34] & sf_less_equal(held_a, held_b);
 
   always_ff @(posedge clk) begin
@@ -4999,6 +5084,10 @@ module prc_sequencer #(
       best_area <= 1'b0;
       clamp_status <= 1'b0;
       sweep_pass <= 4'd0;
+      step_kept <= 1'b0;
+      hi_step <= 1'b0;
+      p0_negative <= 1'b0;
+      margin_best <= SF_ZERO;
     end else begin
       buffer_release <= 1'b0;
       out_post <= 1'b0;
@@ -5082,12 +5171,32 @@ module prc_sequencer #(
         end
 
         ZF_POWER: begin
-          power_return <= ZF_CHECK;
+          power_return <= ZF_SIGN;
           state <= POWER_Q;
           entered <= 1'b0;
         end
 
-        // p0 in REG_T1
+        // p0 in REG_T1. A p0 that is not positive is a numerical failure,
+        // but the search still runs on p0 + 2^-10 R, which bounds the power.
+        ZF_SIGN: begin
+          if (entered) begin
+            p0_negative <= (held_a[23:0] == 24'd0) | held_a[34];
+            if ((held_a[23:0] == 24'd0) | held_a[34]) begin
+              clamp_status <= 1'b1;
+            end
+            state <= ZF_BOUND;
+            entered <= 1'b0;
+          end
+        end
+
+        ZF_BOUND: begin
+          if (entered & engines_idle) begin
+            state <= ZF_CHECK;
+            entered <= 1'b0;
+          end
+        end
+
+        // p0 + 2^-10 R in REG_T1; it reads zero only for a zero B0 or channel
         ZF_CHECK: begin
           if (check_ready) begin
             entered <= 1'b0;
@@ -5149,8 +5258,11 @@ module prc_sequencer #(
           end
         end
 
+        // The search held beta^2 2^-10 R below P, so P is a margin for the
+        // zero-forcing B
         ZF_BETA: begin
           if (entered & engines_idle) begin
+            margin_best <= config_power;
             iteration <= 4'd0;
             state <= IT_T;
             entered <= 1'b0;
@@ -5243,18 +5355,13 @@ module prc_sequencer #(
           end
         end
 
+        // mu_hi, and D of the first midpoint and of mu_hi. The bisection
+        // starts from the B of the iteration before, which the best half holds.
         IT_MU_HI: begin
           if (entered & engines_idle) begin
-            solve_return <= IT_SAVE_HI;
-            state <= SOLVE_LOADA;
-            entered <= 1'b0;
-          end
-        end
-
-        IT_SAVE_HI: begin
-          if (entered & engines_idle) begin
-            best_area <= ~best_area;
             step_count <= 4'd0;
+            step_kept <= 1'b0;
+            hi_step <= 1'b0;
             state <= IT_MID;
             entered <= 1'b0;
           end
@@ -5282,18 +5389,45 @@ module prc_sequencer #(
             step_count <= step_count + 4'd1;
             if (power_feasible) begin
               best_area <= ~best_area;
+              step_kept <= 1'b1;
             end
             state <= IT_NEXT_STEP;
             entered <= 1'b0;
           end
         end
 
+        // A kept step's margin is read in the first cycle
         IT_NEXT_STEP: begin
+          if (~entered & move_high) begin
+            margin_best <= scalar_read_data_b;
+          end
           if (entered & sweeps_idle) begin
             entered <= 1'b0;
             solve_return <= IT_POWER;
-            state <= (step_count == config_steps) ? IT_LOAD_BEST : SOLVE_LOADA;
+            if (hi_step | ((step_count == config_steps) & step_kept)) begin
+              state <= IT_LOAD_BEST;
+            end else if (step_count == config_steps) begin
+              state <= IT_HI;
+            end else begin
+              state <= SOLVE_LOADA;
+            end
           end
+        end
+
+        // No step was kept: SOLVE(mu_hi), kept only if its power reads feasible
+        IT_HI: begin
+          if (entered & engines_idle) begin
+            hi_step <= 1'b1;
+            solve_return <= IT_POWER_HI;
+            state <= SOLVE_LOADA;
+            entered <= 1'b0;
+          end
+        end
+
+        IT_POWER_HI: begin
+          power_return <= IT_DECIDE;
+          state <= POWER_Q;
+          entered <= 1'b0;
         end
 
         IT_LOAD_BEST: begin
@@ -5318,22 +5452,36 @@ module prc_sequencer #(
 
         FINAL_NV: begin
           if (entered & engines_idle) begin
+            fsm_value <= margin_best;
+            state <= FINAL_MARGIN;
+            entered <= 1'b0;
+          end
+        end
+
+        // Column norms plus the margin of the kept B, one user register each
+        FINAL_MARGIN: begin
+          if (entered & engines_idle) begin
             user <= 4'd0;
             state <= FINAL_EXPONENTS;
             entered <= 1'b0;
           end
         end
 
-        // Every column exponent at once, from the column norms in the q vector.
-        // A user that is on with no positive norm is sent at -32 and saturates.
+        // One column exponent a cycle, from the held read of the column norm
+        // with its margin. A column with no positive norm is sent at -32, and
+        // a user that is on there saturates.
         FINAL_EXPONENTS: begin
-          for (int k = 0; k < 8; k++) begin
-            column_exponent[k] <= output_exponent(q_entries[k][34:0]);
-            if (((q_entries[k][23:0] == 24'd0) | q_entries[k][34]) & (c_exponent[k] != -8'sd128)) begin
+          if (user != 4'd0) begin
+            column_exponent[final_column] <= final_exponent;
+            if (final_empty & (c_exponent[final_column] != -8'sd128)) begin
               clamp_status <= 1'b1;
             end
           end
-          state <= OUT_WAIT;
+          if (user == 4'd8) begin
+            state <= OUT_WAIT;
+          end else begin
+            user <= user + 4'd1;
+          end
         end
 
         OUT_WAIT: begin

@@ -122,25 +122,31 @@ def test_power_reads_the_precoder(name):
 
 @pytest.mark.parametrize("name", sorted(CASES))
 def test_bisection_keeps_a_feasible_precoder(name):
-    """Each update keeps the B of mu_hi or of a step whose power read above zero and within P."""
+    """Each update keeps the B of the update before or a B whose reading was feasible: 0 < p <= P - 2^-10 R."""
+    from model.prc_model import feasible
+
     failures = []
     for subband in parse(CASES[name]())[0]:
         result, log = run_traced(subband)
         budget = subband.config.power
         update = None
+        previous = None
         for event, value in log.events:
-            if event == "T":
+            if event == "T" and update is None and previous is not None:
                 update = []
             elif event == "solve_B" and update is not None:
-                update.append([value, None])
+                update.append([value, None, None])
+            elif event == "power_bound" and update is not None:
+                update[-1][2] = value[1]
             elif event == "power" and update is not None:
                 update[-1][1] = value
-            elif event == "B" and update is not None:
-                kept = [power for b, power in update if b == value]
-                allowed = [power is None or (power.m != 0 and not power.s and scmp(power, budget) <= 0)
-                           for power in kept]
-                if not any(allowed):
-                    failures.append(f"subband {subband.index}: kept B read {[sf_value(p) for p in kept if p]}")
+            elif event == "B":
+                if update is not None:
+                    kept = [(p, bound) for b, p, bound in update if b == value]
+                    allowed = [feasible(p, bound, budget) for p, bound in kept] + [value == previous]
+                    if not any(allowed):
+                        failures.append(f"subband {subband.index}: kept B read {[sf_value(p) for p, _ in kept]}")
+                previous = value
                 update = None
         p0 = log.values("p0")[0]
         if p0.m == 0 or p0.s:
@@ -213,7 +219,7 @@ def test_clamped_solve_reads_power_from_t():
     assert clamped
 
     log = TraceLog()
-    value = power(b, mu, g, delta, c, on, clamped, log)
+    value, _ = power(b, mu, g, delta, c, on, clamped, log)
     assert log.values("power_from_t") == [True]
     assert value == power_from_t(b, g)
     b_value = acceptance.matrix(b)
