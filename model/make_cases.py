@@ -9,7 +9,7 @@ import numpy as np
 
 from model import channels
 from model.fixed import SF, SF_ONE, sf_from_float
-from model.prc_model import Config, RESET_CONFIG, TraceLog
+from model.prc_model import ANTENNAS, USERS, Config, RESET_CONFIG, TraceLog
 from model.stream import (
     TYPE_CHANNEL, TYPE_CONFIG, TYPE_NOP, channel_packet, channel_words, config_packet, header_word,
     nop_packet, run_stream,
@@ -364,6 +364,51 @@ def off_user_4():
     return words
 
 
+def rounded(h, exponent):
+    """Samples of h, given in sample steps, each component rounded to the nearest integer."""
+    return np.round(h.real).astype(np.int64), np.round(h.imag).astype(np.int64), exponent
+
+
+def los_common():
+    # Eight users on one line-of-sight path at broadside, each with a path of
+    # its own 1/80 as strong, at the defaults. B is large on this channel, and
+    # a power read against G rounded to 16-bit mantissas can miss what is sent
+    # by more than the allowance. The same channel goes in at E_H 18, 19 and 20.
+    n = np.arange(ANTENNAS)
+    k = np.arange(USERS)[:, None]
+    h = 16384 * (1 + np.exp(1j * np.pi * n * np.sin(0.2 * (k + 1))) / 80)
+    words = nop_packet() + config_packet(config(4, 8, 1))
+    for exponent in (18, 19, 20):
+        words += packet(0, rounded(h, exponent))
+    return words
+
+
+def los_close():
+    # Eight users in line of sight 0.25 degrees apart. With one iteration
+    # SOLVE(mu_hi) clamps pivots and its B lies far above P, so it must not go
+    # out unread when no bisection step is feasible. The channel goes in at
+    # one step and at eight.
+    n = np.arange(ANTENNAS)
+    k = np.arange(USERS)[:, None]
+    h = 16384 * np.exp(1j * np.pi * n * np.sin(0.3 + 0.0044 * k))
+    words = nop_packet()
+    for steps in (1, 8):
+        words += config_packet(config(1, steps, 1)) + packet(0, rounded(h, 24))
+    return words
+
+
+def weak_off_user():
+    # User 7 is 60 dB below users 0 to 6, so WMMSE switches it off. At E_H 27
+    # gmax is above 2^24, so the off user's placeholder pivot of 1.0 lies
+    # below the pivot floor. That pivot must not be clamped, and the subband
+    # has no clamp status.
+    n = np.arange(ANTENNAS)
+    k = np.arange(USERS)[:, None]
+    gains = np.array([16384] * 7 + [16])[:, None]
+    h = gains * np.exp(1j * np.pi * n * np.sin(0.25 * k - 0.875))
+    return nop_packet() + config_packet(config(4, 8, 1)) + packet(0, rounded(h, 27))
+
+
 def full_config():
     # The workload's six subbands fill the four channel and two output buffers
     # while the output is stopped, so this configuration waits in front of
@@ -412,6 +457,9 @@ CASES = {
     "saturated_t_seed2": saturated_t_seed2,
     "saturated_final_t": saturated_final_t,
     "off_user_4": off_user_4,
+    "los_common": los_common,
+    "los_close": los_close,
+    "weak_off_user": weak_off_user,
     "full_config": full_config,
     "reset_a": reset_a,
     "reset_b": reset_b,

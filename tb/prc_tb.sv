@@ -1157,9 +1157,11 @@ module prc_tb;
       // part of -1, a c_k in the third quadrant at a power of two, and two
       // saturated T entries, one whose real part rounds from -1 to 0, a
       // column lost on a rank-4 channel, and a saturated B sent after a
-      // rejected step whose final T rounds from -1 to 0, and user 4 off at the
-      // end of a subband. Every case closes its own slot, so the cases follow
-      // one another in one stream.
+      // rejected step whose final T rounds from -1 to 0, user 4 off at the
+      // end of a subband, and three line-of-sight channels: users on one
+      // path, users 0.25 degrees apart, and a user switched off at gmax above
+      // 2^24. Every case closes its own slot, so the cases follow one another
+      // in one stream.
       "singular": begin
         in_tail = DEPTH / 2;
         out_tail = DEPTH / 2;
@@ -1174,12 +1176,15 @@ module prc_tb;
         append_case("lost_column", in_tail, out_tail);
         append_case("saturated_final_t", in_tail, out_tail);
         append_case("off_user_4", in_tail, out_tail);
+        append_case("los_common", in_tail, out_tail);
+        append_case("los_close", in_tail, out_tail);
+        append_case("weak_off_user", in_tail, out_tail);
         case_done = 0;
         case_error = 0;
         strobe_permille = 1;
         strobe_aim = 1'b1;
         start_streams(DEPTH / 2, in_tail, DEPTH / 2, out_tail);
-        wait_finished("singular, pivot_clamp, weak_users, orthogonal, small_parts, negative_c, both saturated_t cases, lost_column, saturated_final_t and off_user_4");
+        wait_finished("singular, pivot_clamp, weak_users, orthogonal, small_parts, negative_c, both saturated_t cases, lost_column, saturated_final_t, off_user_4 and the line-of-sight cases");
       end
 
       // Every buffer held. The output stays stopped until six channel packets are
