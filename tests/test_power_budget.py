@@ -63,11 +63,11 @@ def test_output_power_within_budget(name):
     packets = precoder_packets(read_hex(CASES_DIR / f"{name}.out.hex"))
     assert len(packets) == len(subbands)
     over = []
-    for subband, (exponents, samples) in zip(subbands, packets):
+    for number, (subband, (exponents, samples)) in enumerate(zip(subbands, packets)):
         budget = sf_value(subband.config.power)
         power = transmitted_power(exponents, samples)
         if power > budget * (1 + ALLOWANCE) + FLOOR:
-            over.append(f"subband {subband.index}: {power:.6g} against P = {budget:.6g}")
+            over.append(f"packet {number} (subband {subband.index}): {power:.6g} against P = {budget:.6g}")
     assert not over, "; ".join(over)
 
 
