@@ -224,9 +224,9 @@ open.
        p <= P, and its B was kept.
      - high
      - fixed in the model and the specification (e774c48), same rule as
-       above, and a step is feasible only for 0 < p <= P. The case now sends
-       0.9994 of P (0.9983 with the changes of arithmetic of efe0621; rate
-       77.11 against 80.30 in double precision on e774c48) and no
+       above, and a step is feasible only for 0 < p <= P. The case sent
+       0.9983 of P on efe0621 and sends 0.0018 of P since the margin of G's
+       rounding (089ac6d, see below), and it no
        longer clamps a pivot, so the clamped branch of the rule is covered by
        test_clamped_solve_reads_power_from_t (a SOLVE at gmax 2^-40 on the
        same channel reads 3,883 from T against 60,738 from the identity) and
@@ -262,30 +262,55 @@ open.
        them but pivot_clamp, and never in the workload. The cycle schedule
        has not counted the rule yet.
    * - The reading of POWER is exact only against the block's own G, which
-       is the channel's Gram matrix to 16 bits per entry. On a rank-deficient
-       channel the two can differ by far more than the power budget's
-       allowance. In the committed cases the error reads high or negative,
-       both of which cost power rather than exceed P.
-     - medium
-     - open. Not covered by the allowance. tests/test_power_budget.py holds
-       the output of every case against P, which is where a low reading
-       would show.
-   * - The B of SOLVE(mu_hi) is kept without a POWER reading. It is within
-       P in exact arithmetic, and no case or acceptance channel exceeds the
-       allowance with it, but a clamped SOLVE(mu_hi) is not checked. The
-       channel of saturated_t at N_it = 1, N_bs = 1, P = 2^60 and
-       sigma^2 = 2^20 exceeds it: every step reads about 4 x 10^76 from T,
-       and the clamped B of SOLVE(mu_hi) goes out at 1,536 P (3,584 P at
-       sigma^2 = 1). The model and the RTL of 89281a5 send the same packet,
-       and the testbench's power check fails it in a scratch run.
+       is the channel's Gram matrix to 16 bits per entry. On a channel whose
+       users share one line-of-sight path (case los_common) B is large, the
+       bisection kept a B that read 0.985 P, and the packet carried 1.130 P
+       at E_H 18 and 1.535 P at E_H 20. The final column norms had the same
+       error, so a column could exceed the range of its exponent.
      - high
-     - open. Not a committed case, since every run would fail on it. A
-       POWER reading of SOLVE(mu_hi), or keeping no B above P, is the
-       likely fix, in the model first.
-   * - The T branch of POWER costs 305 cycles at 3 lanes per affected
-       SOLVE on the RTL of 89281a5. It is rare on average (198 of 40,590
-       evaluations in the acceptance run of df8eb47), but some clustered
-       channels take it in every evaluation, about 10,400 cycles at 3 lanes
+     - fixed in the specification, the model and the RTL (089ac6d). A step
+       is feasible for 0 < p <= P - 2^-10 R, the zero-forcing search runs on
+       p0 + 2^-10 R, and the output exponents take nv_j plus the margin of
+       the kept B (Power budget). los_common now sends 0.136 P and 0.127 P.
+       Covered by los_common in tests/test_power_budget.py and the bench run
+       singular, both of which failed on the RTL and model of edb960f.
+   * - The margin 2^-10 R is a worst case. On channels that are nearly
+       rank-deficient R far exceeds the power, and the margin leaves most of
+       the budget unused: pivot_clamp sends 0.0018 P at 24.9 bit/s/Hz against
+       80.3 in double precision (0.9983 P and 80.6 before the margin),
+       los_common 0.127 P at 8.2 against 27.7 (E_H 20), and the third subband
+       of singular 31.8 against 38.1. The acceptance run stays within 0.2%.
+     - medium
+     - open. A tighter bound needs G to more than 16 bits per entry, or a
+       reading of the power from H^H B itself.
+   * - The B of SOLVE(mu_hi) was kept without a POWER reading, and a
+       clamped SOLVE(mu_hi) can lie far above P. Eight users in line of sight
+       0.25 degrees apart (case los_close, 1 iteration) sent 2.95 x 10^21 P
+       at 1 and at 8 bisection steps, with every step infeasible.
+     - high
+     - fixed in the specification, the model and the RTL (089ac6d). The
+       bisection starts from the B of the update before, and SOLVE(mu_hi)
+       runs only when no step was kept and is kept only if its reading is
+       feasible. los_close now sends 0.0005 P and 0.0011 P. Covered by
+       los_close in tests/test_power_budget.py and the bench run singular,
+       both of which failed on edb960f. The workload, which keeps a step in
+       every update, takes 21,154 cycles a subband instead of 22,221.
+   * - SOLVE gave a user that is off the pivot 1.0 and then clamped it like
+       any other below d_min = gmax 2^-24, so above gmax = 2^24 a switched-off
+       user set the clamp status and sent POWER to the T branch (case
+       weak_off_user: slot_error and 9 of 33 POWERs from T).
+     - minor
+     - fixed in the specification, the model and the RTL (089ac6d): the
+       pivot of a user that is off is never clamped. weak_off_user now sends
+       its packet with the clamp status clear, slot_done alone and 1 POWER
+       from T. Covered by tests/test_off_user_pivot.py, which failed on
+       edb960f, and by the bench run singular against the regenerated
+       expected packet.
+   * - The T branch of POWER costs 298 to 310 cycles at 3 lanes per
+       affected SOLVE (089ac6d, tests/cycles/run.py on singular and hard;
+       298 to 320 on 1a034ef). It is rare on average (200 of 40,590
+       evaluations in the acceptance run of 089ac6d), but some clustered
+       channels take it in every evaluation, about 10,000 cycles at 3 lanes
        in one subband.
      - medium
      - open. The cycle schedule must count the worst case.

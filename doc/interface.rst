@@ -136,7 +136,7 @@ specification derives under Power budget.
    * - 55:50
      - subband index, copied from the channel header
    * - 49
-     - clamp status: a pivot was clamped, the start power was not positive,
+     - clamp status: the pivot of a user that is on was clamped, the start power was not positive,
        or a user that is on read a column power of zero or below
    * - 48
      - reserved, 0

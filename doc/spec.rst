@@ -43,13 +43,15 @@ T = G B is then h_k v_j, and the power of V is trace(B^H G B).
 The weight w_k = 1/e_k is formed as S_k / I_k, so it never suffers the
 cancellation of 1 - Re(conj(u_k) T_kk) at high SINR.
 
-Each precoder update first solves at mu_hi = (sum of w_k over users that are
-on) / P. Since A(mu) >= mu Delta, trace(B^H G B) <= trace(C^H (mu Delta)^-1 C)
-= (1/mu) sum_k w_k, so the power at mu_hi is within the budget by
-construction. The update then bisects [0, mu_hi] for the configured number of
-steps and keeps the B of the smallest feasible mu that it evaluated. At the
-defaults (4 iterations, 8 steps) the block factors 1 + 4 x 9 = 37 matrices per
-subband.
+Each precoder update bisects [0, mu_hi] for the configured number of steps,
+with mu_hi = (sum of w_k over users that are on) / P, and keeps the B of the
+smallest feasible mu that it evaluated. Since A(mu) >= mu Delta,
+trace(B^H G B) <= trace(C^H (mu Delta)^-1 C) = (1/mu) sum_k w_k, so the power
+at mu_hi is within the budget in exact arithmetic. When no step is feasible
+the update solves at mu_hi and keeps that B if its power reads feasible, and
+otherwise the B of the update before. At the defaults (4 iterations, 8 steps)
+the block factors 1 + 4 x 8 = 33 matrices per subband when every update keeps
+a step.
 
 The power identity holds only for a B that solves A(mu) B = C. It costs two
 sweeps over B instead of a product with G, which is why the block uses it, but
@@ -222,12 +224,16 @@ buffer. Indices k, j, i and c run over the 8 users, n over the 64 antennas.
 
 2. **Zero-forcing start.** eps = gmax with its exponent lowered by 14.
    Every user is on, c_k = CF 1.0 (re = 16384, im = 0, e = 1), Delta_k = SF
-   1.0, and SOLVE runs at mu = eps, giving B0 and its power p0 = POWER(B0,
-   eps). Let b be the smallest integer with 2^(2b) p0 >= P. With
-   lo = 2^(b-1) and hi = 2^b, N_bs bisection steps take mid = SHALF(SADD(lo,
-   hi)) and set lo = mid if SMUL(SMUL(mid, mid), p0) <= P, else hi = mid.
-   Then beta = lo and B_ij = N(DOT(B0_ij x CF(beta))). If p0 is zero or
-   negative (a numerical failure) beta = 1 and the clamp status is set.
+   1.0, and SOLVE runs at mu = eps, giving B0 and (p0, R0) = POWER(B0, eps).
+   If p0 is zero or negative (a numerical failure) the clamp status is set.
+   The search runs on p0' = SADD(p0, M(R0)), which bounds the transmitted
+   power of B0 (see Power budget). Let b be the smallest integer with
+   2^(2b) p0' >= P. With lo = 2^(b-1) and hi = 2^b, N_bs bisection steps take
+   mid = SHALF(SADD(lo, hi)) and set lo = mid if SMUL(SMUL(mid, mid), p0') <=
+   P, else hi = mid. Then beta = lo, B_ij = N(DOT(B0_ij x CF(beta))) and the
+   kept margin is M_B = SMUL(SMUL(beta, beta), M(R0)). A p0' of zero or below
+   belongs to a zero B0 or a zero channel, whose power is zero. Then beta = 1
+   and M_B = 0.
 
 3. **Iterations,** N_it times:
 
@@ -246,18 +252,23 @@ buffer. Indices k, j, i and c run over the 8 users, n over the 64 antennas.
    c. Users on: g_k >= gmax_g with its exponent lowered by 16, where gmax_g
       is the largest g_k. mu_hi = SMUL(W, RECIP(P)) with W the SADD of w_k
       over users on, k in increasing order.
-   d. B_best = SOLVE(mu_hi). Then lo = zero, hi = mu_hi and, N_bs times:
-      mid = SHALF(SADD(lo, hi)), B = SOLVE(mid), p = POWER(B, mid); if
-      0 < p <= P then hi = mid and B_best = B, else lo = mid. A power that
-      reads zero or negative belongs to a B that the block cannot measure,
-      so that step counts as infeasible.
-   e. B = B_best.
+   d. B_best = B, the B of the iteration before. Then lo = zero,
+      hi = mu_hi and, N_bs times: mid = SHALF(SADD(lo, hi)), B = SOLVE(mid),
+      (p, R) = POWER(B, mid); if the step is feasible, hi = mid, B_best = B
+      and M_B = M(R), else lo = mid. A step is feasible when
+      0 < p <= SADD(P, SNEG(M(R))). A power that reads zero or negative
+      belongs to a B that the block cannot measure, so that step counts as
+      infeasible.
+   e. If no step was feasible, B = SOLVE(mu_hi) and (p, R) = POWER(B,
+      mu_hi), and B_best = B with M_B = M(R) if that reading is feasible.
+   f. B = B_best.
 
 4. **Final T.** T = G B as in 3a, then for each column
    nv_j = SF of DOT over k of conj(B_kj) T_kj (the real part).
 
-5. **Output exponents.** x_j is the smallest integer with 2^(2 x_j) >= nv_j,
-   clamped to [-32, 31]; a zero column (nv_j zero or negative) takes -32.
+5. **Output exponents.** x_j is the smallest integer with
+   2^(2 x_j) >= SADD(nv_j, M_B), clamped to [-32, 31], where M_B is the margin
+   kept with B; a zero column (nv_j zero or negative) takes -32.
    A user that is on in the last update (c_j not zero) whose nv_j is zero or
    negative sets the clamp status, because its column is then sent at
    x_j = -32 and saturates.
@@ -276,8 +287,9 @@ SOLVE(mu) runs on the current Delta, c and on/off mask:
 2. Factor with forward pass. d_min = gmax with its exponent lowered by 24.
    For each pivot j = 0 to 7:
 
-   - if D_j < d_min (negative included), D_j = d_min and the clamp status is
-     set;
+   - if user j is on and D_j < d_min (negative included), D_j = d_min and
+     the clamp status is set. The placeholder 1.0 of a user that is off is
+     left alone, since that row of B is zero whatever its pivot;
    - r_j = RECIP(D_j) and r16_j = CF(r_j);
    - for i > j: l_ij = N(DOT(A_ij x r16_j)), and q_ij = N(DOT(A_ij x
      conj(A_ij))), which is real;
@@ -292,7 +304,9 @@ SOLVE(mu) runs on the current Delta, c and on/off mask:
    B_ic = N(DOT(Y_ic x r16_i, -(conj(l_ki) x B_kc) for k > i)).
 
 POWER(B, mu) works on the current c, Delta and mask, and on the clamp flag of
-the SOLVE that gave B:
+the SOLVE that gave B. It gives the power p and the bound R, and the margin of
+G's rounding is M(R) = R with its exponent lowered by 10 (as SHALF lowers it
+by one):
 
 1. Identity. p1 = SF of DOT over k of conj(B_kk) c_k (real part); for each
    user k on, q_k = SF of DOT over j of B_kj conj(B_kj); p2 = SADD over k in
@@ -316,8 +330,10 @@ and B to 16-bit mantissas leaves abs(trace(B^H E)) <= gamma sum_k A_kk q_k.
 We take gamma = 2^-13.5, and both ``tests/test_power_budget.py`` and
 ``model/acceptance.py`` fail above it. On df8eb47 the largest is 2^-14.2 over
 the committed cases (first subband of singular) and 2^-14.9 over the 1,230
-channels of the acceptance run. With R <= 16 p_I the identity is then within
-2^-9.5 of trace(B^H G B). The T branch rounds only T and comes closer.
+channels of the acceptance run. The T branch rounds each T_kj to 16 bits,
+within 2^-14.5 of abs(T_kj) <= sum_m sqrt(G_kk G_mm) abs(B_mj), so its sum is
+within 2^-11.5 sum_k G_kk q_k <= 2^-11.5 R of trace(B^H G B). Power budget
+adds the rounding of G itself.
 
 Two identical users show why a test of p_I against p1 is not enough. B0 of
 the zero-forcing start carries about 2^14 / gmax along the null direction of
@@ -338,26 +354,27 @@ Cost
    power sum, and it runs again after the column norms when T is read. The
    diagonal of Y still holds B until the choice, so its load waits for it.
 
-   On the RTL of 89281a5 at 3 lanes, the workload run of the testbench takes
-   25,283 cycles per subband against 24,764 without the rule. Its subbands
-   never read from T, so the bound and the later load of the Y diagonal cost
-   about 16 cycles per POWER. The T branch takes 305 cycles from the choice
-   to the end of POWER, counted on the same RTL in the cases singular, hard
-   and saturated_t_seed2, against 275 estimated from the per-phase averages
-   of the subband table. The 4- and 5-lane figure of about 205 cycles is
-   still that estimate.
+   The margin adds two scalar commands at the end of the power list, M(R)
+   and P - M(R), ahead of the choice, so the T branch does not wait for
+   them. Measured with ``tests/cycles/run.py`` at 3 lanes, the T branch
+   takes 298 to 310 cycles from the choice to the end of POWER in the runs
+   singular and hard on 089ac6d, against 298 to 320 on 1a034ef before the
+   margin. The 4- and 5-lane figure of about 205 cycles is an estimate from
+   the per-phase averages of the subband table.
 
-   In the acceptance run of df8eb47 (1,230 channels at the defaults) 198 of
+   In the acceptance run of 089ac6d (1,230 channels at the defaults) 200 of
    40,590 POWER evaluations take the T branch, 0.5%, or about 50 cycles per
    subband on average. The branch clusters, though: a few clustered channels
    take it in every one of their 33 evaluations, so the schedule must allow
-   for 34 affected SOLVEs in a subband (the zero-forcing start included),
-   about 10,400 cycles at 3 lanes and 7,000 at 4.
+   for 33 affected SOLVEs in a subband (the zero-forcing start included),
+   and one more per update that keeps no step, about 10,000 cycles at 3
+   lanes and 6,800 at 4.
 
 Status
-   The clamp status of a subband is set when any pivot of any SOLVE was
-   clamped, when step 2 found p0 <= 0, or when step 5 found a user that is on
-   with nv_j zero or negative. It reaches the output header and slot_error.
+   The clamp status of a subband is set when a pivot of a user that is on was
+   clamped in any SOLVE, when step 2 found p0 <= 0, or when step 5 found a
+   user that is on with nv_j zero or negative. It reaches the output header
+   and slot_error.
 
 Power budget
 ~~~~~~~~~~~~
@@ -371,59 +388,78 @@ over its samples. For every subband the block keeps
    P_out <= P (1 + 2^-8) + 2^-54,
 
 and ``tests/test_power_budget.py`` holds every expected packet of
-``tests/cases`` to it. The testbench holds every precoder packet of its runs
-to the same bound, with P from the configuration that stood when the
-subband's channel packet was taken (1.0 after reset). The allowance 2^-8
-(0.017 dB) has two parts.
+``tests/cases`` to it, as ``model/acceptance.py`` holds every packet of its
+run. The testbench holds every precoder packet of its runs to the same bound,
+with P from the configuration that stood when the subband's channel packet
+was taken (1.0 after reset). The allowance 2^-8 (0.017 dB) covers the
+rounding of the output, because the reading of the power is held above what
+is sent.
 
-The first is the reading of the power. The kept B is either that of
-SOLVE(mu_hi), whose power is below P in exact arithmetic, or one whose POWER
-read 0 < p <= P. POWER reads trace(B^H G B) to within 2^-9.5 of its value
-(see POWER), so trace(B^H G B) <= P (1 + 2^-9.5). This figure takes G as the Gram matrix of
-the channel, which it is to 16 bits per entry. On a rank-deficient channel
-such as the rank-4 mix, G rounds to a matrix that is slightly indefinite on
-the channel's null space, and B can lean into that space. There
-trace(B^H G B) can read far from the transmitted power, and the allowance
-does not cover that. The committed cases stay within the allowance all the
-same (``tests/test_power_budget.py``).
+The reading has three errors, each bounded by R = sum_k A_kk q_k of POWER.
+G is the Gram matrix of the channel rounded to 16 bits per component, so
+each entry is within 2^-14.5 of its magnitude, and abs(G_kj) <=
+sqrt(G_kk G_jj). For a column b of B the error of b^H G b is therefore at most
+2^-14.5 (sum_k sqrt(G_kk) abs(b_k))^2 <= 2^-11.5 sum_k G_kk abs(b_k)^2 over
+the 8 users, and 2^-11.5 R over all columns. The identity p_I misses
+trace(B^H G B) by at most gamma R = 2^-13.5 R, and the T branch by at most
+2^-11.5 R (see POWER). The transmitted power of B, the squared norm of H^H B,
+is then below p + 2^-10.5 R, so the margin M(R) = 2^-10 R leaves room for the
+floors of DOT and the roundings of SADD. Note that gamma is a measured bound
+and the other two are derived.
 
-The B of SOLVE(mu_hi) is kept without a reading, and a clamped pivot can
-take it far above P. The channel of case saturated_t at N_it = 1, N_bs = 1,
-P = 2^60 and sigma^2 = 2^20 is an example. Every bisection step reads about
-4 x 10^76 from T, so the clamped B of SOLVE(mu_hi) is sent, at 1,536 P (the
-model and the RTL of 89281a5 send the same packet, and the testbench's check
-fails it). The bound above therefore holds only when SOLVE(mu_hi) clamps no
-pivot or a bisection step is kept.
+Every B that can go out was held to it:
 
-The second is the rounding of the output. Let V = H^H B exactly,
-step_j = 2^(x_j - 15) the sample step of column j and s_j = x_j - 14 - E the
-shift of step 6. The alignment of DOT floors each of at most 7 terms by less
-than one unit of 2^(E-1), which is 2^-s_j step_j, and RNE adds at most
+- A kept bisection step, or SOLVE(mu_hi) kept after its own reading, read
+  0 < p <= SADD(P, SNEG(M(R))). Its transmitted power is below P, but for the
+  single rounding of that SADD (2^-24 P).
+- The zero-forcing B has beta^2 p0' <= P, where p0' = p0 + M(R0) (or M(R0)
+  alone when p0 is not positive) bounds the power of B0. Rounding B0 CF(beta)
+  to 16 bits moves each entry by up to 2^-14.5 of itself, which can add
+  2^-12 sqrt(P x) + 2^-26 x to the power for x = beta^2 R0, while the margin
+  leaves (2^-10 - 2^-10.5) x of P unused. The net is below 2^-14 P.
+- The B of the update before is one of these.
+
+So the B that goes out transmits at most P (1 + 2^-14) before the output is
+rounded.
+
+The rounding of the output works on V = H^H B exactly. Let
+step_j = 2^(x_j - 15) be the sample step of column j and s_j = x_j - 14 - E
+the shift of step 6. The alignment of DOT floors each of at most 7 terms by
+less than one unit of 2^(E-1), which is 2^-s_j step_j, and RNE adds at most
 step_j / 2. Saturation only moves a component toward zero. So the magnitude
 of each sample component exceeds that of V by less than
 (1/2 + 7 2^-s_j) step_j, and the norm of column j exceeds that of V by less
 than sqrt(128) (1/2 + 7 2^-s_j) step_j. The rule for x_j gives
-step_j^2 = 2^(2 x_j - 30) < 2^-28 nv_j unless x_j is held at -32.
+step_j^2 = 2^(2 x_j - 30) < 2^-28 (nv_j + M_B) unless x_j is held at -32.
+The margin M_B keeps the column's true power below 2^(2 x_j), so no sample
+saturates for want of range.
 
-We take s_j >= 8, which both test runs check (on efe0621 the smallest is 8,
-in column 3 of lost_column, and 11 over the acceptance run; before the
-changes of arithmetic it was 9 there). Nothing in the arithmetic holds s_j
-at 8 or above, so this premise rests on the tests. The error of the whole
-packet is then below k sqrt(N) in norm, with
-k = sqrt(128) (1/2 + 7 2^-8) 2^-14 = 2^-11.42 and N the sum of the positive
-nv_j. When no nv_j is negative, N is the same trace(B^H G B) read from the
-final T (a negative nv_j of a user that is on sets the clamp status), so
+We take s_j >= 8, which both test runs check (the smallest is 8 in column 3
+of lost_column, and 11 over the acceptance run). Nothing in the arithmetic
+holds s_j at 8 or above, so this premise rests on the tests. The error of the
+whole packet is then below k sqrt(N') in norm, with
+k = sqrt(128) (1/2 + 7 2^-8) 2^-14 = 2^-11.42 and N' the sum over the columns
+not held at -32 of nv_j + M_B. The positive nv_j sum to less than
+P (1 + 2^-14) + 2^-9.5 R, and M_B <= P for every kept B (M(R) <= P - p for a
+kept step, and M_B = P for the zero-forcing B). With 2^-10 R <= P that gives
+N' < 10.5 P, so
 
-   P_out <= P (1 + 2^-9.5) (1 + 2^-11.42)^2 < P (1 + 2^-8.88).
+   P_out <= P ((1 + 2^-14)^(1/2) + 2^-11.42 sqrt(10.5))^2 < P (1 + 2^-8.6).
 
 A column held at x_j = -32 is bounded on its own: 64 samples of at most
 2^15 sqrt(2) at a step of 2^-47 give 2^-57, and 2^-54 for all 8 columns.
 That floor matters only for a budget below 2^-46.
 
-Example: in the pivot_clamp case at P = 1, before POWER read from T, a
-clamped step read -3.5 x 10^7, was kept, and the packet carried 33.90. The
-same case sent 0.9994 on 89281a5 and sends 0.9983 with the changes of
-arithmetic (model of efe0621).
+The margin is a worst case, which assumes that the roundings of G line up
+with B. On the acceptance run the mean sum rate stays within 0.2% of double
+precision at every point. On channels that are nearly rank-deficient it costs
+much more, since B is large there and R far exceeds the power. Case
+pivot_clamp, whose two users share one channel, sends 0.0018 P at
+24.9 bit/s/Hz against 80.3 in double precision. Case los_common sends
+0.136 P at E_H 18 and 0.127 P at E_H 20 (2.5 and 8.2 bit/s/Hz against 7.0
+and 27.7), and los_close sends 0.0005 P. Without the margin these
+cases sent up to 1.535 P (los_common) and 2.95 x 10^21 P (los_close, through
+the unread SOLVE(mu_hi)).
 
 Cycle schedule
 --------------
@@ -1060,11 +1096,11 @@ Each row changes one thing:
   under change may require, the affected SOLVE costs one T sweep, the column
   norms and their sum, 190 cycles at 3 lanes and 129 at 4. The bench workload
   clamps no pivot.
-- SOLVE(mu_hi) is needed only when no midpoint is feasible. Run after the
-  bisection instead of before it, it leaves the bench workload, where every
-  iteration has a feasible midpoint, 928 cycles shorter, but a clamp in it
-  would no longer set the status when a midpoint is feasible. That changes
-  Status, so the schedule does not count on it.
+- SOLVE(mu_hi) is needed only when no midpoint is feasible, and the subband
+  program now runs it only then (step 3e), which also keeps a clamp in it
+  from setting the status when a midpoint is feasible. In the schedule model
+  it leaves the bench workload, where every iteration has a feasible
+  midpoint, 928 cycles shorter. The derived count above still includes it.
 - With back substitution ahead of every q_k, the q_k issue only in lane
   cycles that the back substitution leaves free, which puts them all at the
   end of lane 0's work (SOLVE and POWER). At 4 lanes lane 0 has free cycles
@@ -1369,6 +1405,14 @@ The state counts come from a probe added to a scratch copy of prc_sequencer
 for the fourth of the workload's six subbands. The subband sum is a cycle
 shorter than the bench figure, which is taken from one precoder packet to the
 next.
+
+The current RTL runs the bisection without the leading SOLVE(mu_hi) (Subband
+program, step 3e), and its workload run measures 21,154 cycles per subband at
+3 lanes on 089ac6d. None of the workload's updates keeps no step, so none
+solves at mu_hi. Each POWER's list forms the margin and the limit in two more
+commands before the choice, the zero-forcing B goes to iter SRAM 1 one column
+a cycle, and the output exponents take a cycle each after a short list that
+adds the margin.
 
 In place-24 (runs/route-23.rst) the longest paths of the sequencer were the
 reads of the scalar file, which the list and the state machine take back and

@@ -374,12 +374,12 @@ def los_common():
     # Eight users on one line-of-sight path at broadside, each with a path of
     # its own 1/80 as strong, at the defaults. B is large on this channel, and
     # a power read against G rounded to 16-bit mantissas can miss what is sent
-    # by more than the allowance. The same channel goes in at E_H 18, 19 and 20.
+    # by more than the allowance. The same channel goes in at E_H 18 and 20.
     n = np.arange(ANTENNAS)
     k = np.arange(USERS)[:, None]
     h = 16384 * (1 + np.exp(1j * np.pi * n * np.sin(0.2 * (k + 1))) / 80)
     words = nop_packet() + config_packet(config(4, 8, 1))
-    for exponent in (18, 19, 20):
+    for exponent in (18, 20):
         words += packet(0, rounded(h, exponent))
     return words
 

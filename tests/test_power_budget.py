@@ -123,7 +123,10 @@ def test_power_reads_the_precoder(name):
 @pytest.mark.parametrize("name", sorted(CASES))
 def test_bisection_keeps_a_feasible_precoder(name):
     """Each update keeps the B of the update before or a B whose reading was feasible: 0 < p <= P - 2^-10 R."""
-    from model.prc_model import feasible
+    from model.fixed import sadd, scale, sneg
+
+    def feasible(p, bound, budget):
+        return p is not None and p.m != 0 and not p.s and scmp(p, sadd(budget, sneg(scale(bound, -10)))) <= 0
 
     failures = []
     for subband in parse(CASES[name]())[0]:
