@@ -147,6 +147,8 @@ specification derives under Power budget.
 
 Each precoder packet is the header and 256 data words, with prec_last on the
 last. Packets leave in the order in which their channel packets arrived.
+Within a packet prec_valid can be low for up to 3 cycles between words while
+prec_ready is high.
 
 Configuration
 -------------
@@ -214,13 +216,13 @@ The parser takes the first word after a packet's end as the next header.
    every other state outside reset chan_ready is high. Every word is taken
    into registers at the pins and parsed in the next cycle, and chan_ready is
    driven from a flop, so it falls in the second cycle after the last word of
-   the packet that fills the fourth buffer, and rises in the cycle after a
-   buffer is released. One more word can be taken in the cycle between. It is
-   parsed at once unless it is a legal channel header, which waits in the
-   input registers until a buffer is released. An illegal channel header is
-   dropped at once. A channel buffer is released only
-   after its subband's precoder packet has been written to an output
-   buffer.
+   the packet that fills the fourth buffer. One more word can be taken in the
+   cycle between. It is parsed at once unless it is a legal channel header
+   without chan_last, which waits in the input registers until a buffer is
+   released. Any other channel header is dropped at once. A channel buffer is
+   released when its subband's precoder packet is posted to an output buffer,
+   at the latest in the cycle in which that packet's header is first offered,
+   so chan_ready, if low for want of a buffer, is high in the next cycle.
 
 Slots
 -----
@@ -229,7 +231,9 @@ A slot is the run of subbands with indices 0 to N - 1, where N is the
 subbands per slot in each subband's configuration copy.
 
 - slot_done pulses in the second cycle after the last word of the precoder
-  packet whose subband index is N - 1 has been transferred.
+  packet whose subband index is N - 1 has been transferred. A precoder packet
+  whose index is N or more does not close its slot, which stays open until a
+  later header closes it short.
 - When the header of a precoder packet is transferred whose subband index is
   not greater than that of the previous packet, and the previous slot is not
   closed, that slot is closed short: slot_done and slot_error pulse together
@@ -266,11 +270,13 @@ One reset at that length brings the block from any state, including the
 unknown state at power-up, to the state below. A longer reset clears nothing
 more.
 
-While the synchronized reset is asserted, chan_ready, prec_valid, slot_done
-and slot_error are low, every channel and output buffer is emptied, the
-configuration takes its reset values, the slot state is cleared and a
-subband in progress is abandoned. The SRAM contents are not cleared, and
-nothing reads them before they are written again.
+While the synchronized reset is asserted, every channel and output buffer is
+emptied, the configuration takes its reset values, the slot state is cleared
+and a subband in progress is abandoned. chan_ready, prec_valid, slot_done and
+slot_error are low from the first rising edge of clk_core after rst_n falls
+until the reset ends (one edge later if rst_n falls close to that edge). The
+SRAM contents are not cleared, and nothing reads them before they are written
+again.
 
 A transfer offered in the cycle in which rst_n falls may or may not be taken
 (the order is free). None is taken after that until the reset ends. On each
@@ -325,7 +331,9 @@ word is taken. These checks each failed once against a wrong expectation on a
 scratch copy of the bench (commit b0c6f3d): pulses in the cycle after the
 event, chan_ready falling in the cycle after the filling packet, a channel
 header parsed at once, illegal channel headers held until a release, and the
-full run without its no-operation packet or without its extra drop.
+full run without its no-operation packet or without its extra drop. The bench
+does not check the gaps within a precoder packet, and no case sends a subband
+index of N or more.
 
 .. list-table::
    :header-rows: 1

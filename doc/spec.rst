@@ -201,9 +201,13 @@ Reciprocal
    unnormalized input gives the largest SF. The result leaves prc_recip 7
    cycles after its operand, and a new operand is taken every cycle.
 
-   The initial values center the seed error of each group of 2^14
-   mantissas, and each offset is the mean remaining error of its
-   (leading five bits, bits 13 to 10) pair, both rounded to 2^-16.
+   The tables are fitted in double precision on the mantissas
+   m = 2^23 + 128 i + 64 (i = 0 to 65,535) against 2^16 / X. Starting from
+   offsets of zero, four rounds each set every initial value to the midpoint
+   of the largest and smallest 2^16 / X less the mantissa's offset over the
+   fitted mantissas at its index, and then every offset to the mean of
+   2^16 / X less the mantissa's initial value over those at its index. I is
+   then RNE of the initial value less 2^15, and O is RNE of the offset.
    ``model/recip.py`` makes the tables, checks the bound over all 2^23
    mantissas, and writes ``rtl/prc_recip_table.sv``.
 
