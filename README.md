@@ -72,14 +72,14 @@ budget), with the bench checking every packet.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Subband throughput at defaults | 16,000 cycles | 22,221 at LANES = 3 with the scalar read paths shortened (22,220 before, with the pipelined scalar path; 25,654 before it, with the sequencer's held decisions; 25,650 before them, with the changes of arithmetic; 25,283 before those; 24,764 before POWER's bound; 22,050 at 4 and 22,188 at 5 before the timing rework) | bench workload, fe569bf; add448e; bf1a698; f84f650; 89281a5; 74723be; 993c7c9 |
-| Fixed-point sum rate against double precision | within 3% | within 0.01% at 0, 10, 20 and 30 dB, 1,230 channels | model acceptance, 9cc547e; same table on df8eb47 |
+| Subband throughput at defaults | 16,000 cycles | 22,221 at LANES = 3 with the scalar read paths shortened (22,220 before, with the pipelined scalar path; 25,654 before it, with the sequencer's held decisions; 25,650 before them, with the changes of arithmetic; 25,283 before those; 24,764 before POWER's bound; 22,050 at 4 and 22,188 at 5 before the timing rework); 19,603 at LANES = 5 on the RTL of fe569bf (command under Test) | bench workload, fe569bf; add448e; bf1a698; f84f650; 89281a5; 74723be; 993c7c9 |
+| Fixed-point sum rate against double precision | mean sum rate within 3% at each SNR point (0 to 30 dB), for i.i.d., clustered and exponentially correlated channels, each and together, with user gains spread over 0 to 30 dB | within 0.01% at 0, 10, 20 and 30 dB, 1,230 channels | model acceptance, 9cc547e; same table on df8eb47 |
 | Reciprocal | 24 bits after one Newton step | within 0.645 ulp over every mantissa | tests/test_recip.py, 9cc547e |
 | Pivot recurrence | 14 cycles | 13 cycles from D_j to D_(j+1) on the recurrence's path; the RTL assertion's condition holds only for pivot 0, so pivots 1 to 7 are unchecked (Cycle schedule review, S1); the interval between sends is 18 to 28 cycles at 4 lanes | bench, 993c7c9; review on 3a3503d |
 | Cells | about 50,000 planned (sign-off's ceiling 150,000 logic cells in the synthesized netlist) | 145,865 after synthesis with the pipelined scalar path (135,319 on 1ff20da before it; table by unit in doc/spec.rst, Units, measured on 4dbcc93) | make synth, a7f8803 (synth-27) |
-| Setup at SS, 5% OCV, 25 ps uncertainty | WNS no worse than -45 ps | -97.0 ps after the clock tree's repair (TNS -67 ns; -63.6 ps before hold repair); -731 ps on the parasitics of the unconverged route | signoff-3, 9e51926 |
-| Setup at SS after the tree, folded register file | WNS no worse than -45 ps | -24.7 ps, TNS -0.65 ns after the tree and -40.2 ps, TNS -10.4 ns on the global route's parasitics, worst the sequencer's column writes into the file's buffer entries (route-22, RTL of bf1a698); -137.7 ps after the tree and -127.2 ps at global routing on route-21 (RTL of 9258ae1) | route-22, 1ff20da; route-21, ea6c60e |
-| Setup at SS at placement, ideal clocks | WNS no worse than -45 ps | 0.0 ps, TNS 0, with setup repair after detailed placement (-189.5 ps before it); -18.4 ps with one repair pass (place-13, 0f8e679); -144.9 ps without repair on 7e5c4b1 (place-11); -19.1 ps with the current flow's margin and gate lead (place-15, 19e82a0) | place-14, 31a4133 |
+| Setup at SS, 5% OCV, 25 ps uncertainty | 0 ps (sign-off slack) | -97.0 ps after the clock tree's repair (TNS -67 ns; -63.6 ps before hold repair); -731 ps on the parasitics of the unconverged route | signoff-3, 9e51926 |
+| Setup at SS after the tree, folded register file | 0 ps (sign-off slack) | -24.7 ps, TNS -0.65 ns after the tree and -40.2 ps, TNS -10.4 ns on the global route's parasitics, worst the sequencer's column writes into the file's buffer entries (route-22, RTL of bf1a698); -137.7 ps after the tree and -127.2 ps at global routing on route-21 (RTL of 9258ae1) | route-22, 1ff20da; route-21, ea6c60e |
+| Setup at SS at placement, ideal clocks | 0 ps (sign-off slack), with -45 ps as the placement-stage aim | 0.0 ps, TNS 0, with setup repair after detailed placement (-189.5 ps before it); -18.4 ps with one repair pass (place-13, 0f8e679); -144.9 ps without repair on 7e5c4b1 (place-11); -19.1 ps with the current flow's margin and gate lead (place-15, 19e82a0) | place-14, 31a4133 |
 | Clock insertion delay | 350 ps | 321.9 ps at SS, 221.3 ps at FF with the flow of 1696f62 (placement parasitics; its global route converged at 0.25 a layer, nothing extracted); 319.3 ps at SS in tree-20 (1ff20da); 358.7 ps at SS on place-21 with the flow of ea6c60e (clock nets at M5) | route-24 (tree-22), 1696f62 settings; route-22 (tree-20); route-21 |
 | Clock skew | 80 ps | 38.8 ps at SS, 24.7 ps at FF (placement parasitics) | route-24 (tree-22), 1696f62 settings |
 | Port registers around the mean arrival | 44 ps | 11.4 ps at SS, 7.9 ps at FF (placement parasitics) | route-24 (tree-22), 1696f62 settings |
@@ -128,6 +128,17 @@ the scalar unit, the four-state reset run (`make test-xprop`),
 `signoff run signoff/prc.toml --only lock,design,bench,coverage,mutants`,
 the flow through placement with its own checks, and `signoff run --early`
 on the placed database.
+
+The bench sets no parameter, so the workload's cycles at another lane count
+are measured on a copy of `prc.sv`. At LANES = 5:
+
+    mkdir -p build/lanes5
+    sed 's/int LANES = 3$/int LANES = 5/' rtl/prc.sv > build/lanes5/prc.sv
+    grep 'int LANES = 5$' build/lanes5/prc.sv &&
+      verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j 4 --top-module prc_tb \
+        --Mdir build/lanes5/obj -o bench build/lanes5/prc.sv rtl/prc_*.sv tb/models/*.sv tb/prc_tb.sv \
+        > build/lanes5/verilator.log 2>&1 &&
+      build/lanes5/obj/bench +test=workload +period_ns=0.889 | grep -e FIGURE -e BENCH
 
 The flow's stages are make targets: `synth`, `floorplan`, `place`, `cts`,
 `grt`, `route`, `finish` (GDS), `eco` and `views`; `make signoff` builds
