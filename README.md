@@ -64,16 +64,26 @@ takes a command every cycle, so the eight users' chains interleave (add448e).
 That brings the workload from 25,654 to 22,220 cycles a subband, and 145,865
 cells after synthesis (a7f8803). The factorization and back substitution
 still issue from sweep lists rather than single dot products from a
-scoreboard, and no layout has been run on this RTL.
-POWER now holds the output within the budget P by a stated allowance (Power
-budget), with the bench checking every packet.
+scoreboard.
+
+Every precoder packet stays within P (1 + 2^-8) + 2^-54 on every legal
+channel (doc/spec.rst, Power budget), and the bench and the model's tests
+check every packet. A bisection step is feasible only when its power reading
+plus a margin of 2^-10 R for the 16-bit Gram matrix stays within P, the
+bisection starts from the B of the update before, and SOLVE(mu_hi) runs only
+when no step is kept and is kept only on a feasible reading (089ac6d). The
+workload no longer runs SOLVE(mu_hi), so it takes 21,154 cycles a subband.
+The margin is a worst case, and on nearly rank-deficient channels it leaves
+most of the budget unused (pivot_clamp sends 0.0018 P at 24.9 bit/s/Hz
+against 80.3 in double precision; doc/design_review.rst). The model's
+acceptance run stays within 0.2% of double precision.
 
 ## Targets
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Subband throughput at defaults | 16,000 cycles | 22,221 at LANES = 3 with the scalar read paths shortened (22,220 before, with the pipelined scalar path; 25,654 before it, with the sequencer's held decisions; 25,650 before them, with the changes of arithmetic; 25,283 before those; 24,764 before POWER's bound; 22,050 at 4 and 22,188 at 5 before the timing rework); 19,603 at LANES = 5 on the RTL of fe569bf (command under Test) | bench workload, fe569bf; add448e; bf1a698; f84f650; 89281a5; 74723be; 993c7c9 |
-| Fixed-point sum rate against double precision | mean sum rate within 3% at each SNR point (0 to 30 dB), for i.i.d., clustered and exponentially correlated channels, each and together, with user gains spread over 0 to 30 dB | within 0.01% at 0, 10, 20 and 30 dB, 1,230 channels | model acceptance, 9cc547e; same table on df8eb47 |
+| Subband throughput at defaults | 16,000 cycles | 21,154 at LANES = 3 with SOLVE(mu_hi) only in updates that keep no step; 22,221 before, with the scalar read paths shortened (22,220 before, with the pipelined scalar path; 25,654 before it, with the sequencer's held decisions; 25,650 before them, with the changes of arithmetic; 25,283 before those; 24,764 before POWER's bound; 22,050 at 4 and 22,188 at 5 before the timing rework); 18,174 at LANES = 4 and 18,700 at LANES = 5 on 089ac6d (command under Test; 19,057 and 19,603 on fe569bf) | bench workload, 089ac6d; fe569bf; add448e; bf1a698; f84f650; 89281a5; 74723be; 993c7c9 |
+| Fixed-point sum rate against double precision | mean sum rate within 3% at each SNR point (0 to 30 dB), for i.i.d., clustered and exponentially correlated channels, each and together, with user gains spread over 0 to 30 dB | within 0.2% at 0, 10, 20 and 30 dB, 1,230 channels, with the power margin (within 0.01% before it); largest packet 0.99865 P | model acceptance, 089ac6d; 9cc547e and df8eb47 before the margin |
 | Reciprocal | 24 bits after one Newton step | within 0.645 ulp over every mantissa | tests/test_recip.py, 9cc547e |
 | Pivot recurrence | 14 cycles | 13 cycles from D_j to D_(j+1) on the recurrence's path; the RTL assertion's condition holds only for pivot 0, so pivots 1 to 7 are unchecked (Cycle schedule review, S1); the interval between sends is 18 to 28 cycles at 4 lanes | bench, 993c7c9; review on 3a3503d |
 | Cells | about 50,000 planned (sign-off's ceiling 150,000 logic cells in the synthesized netlist) | 145,865 after synthesis with the pipelined scalar path (135,319 on 1ff20da before it; table by unit in doc/spec.rst, Units, measured on 4dbcc93) | make synth, a7f8803 (synth-27) |
@@ -130,7 +140,7 @@ the flow through placement with its own checks, and `signoff run --early`
 on the placed database.
 
 The bench sets no parameter, so the workload's cycles at another lane count
-are measured on a copy of `prc.sv`. At LANES = 5:
+are measured on a copy of `prc.sv`. At LANES = 5 (and likewise at 4):
 
     mkdir -p build/lanes5
     sed 's/int LANES = 3$/int LANES = 5/' rtl/prc.sv > build/lanes5/prc.sv
