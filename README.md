@@ -218,7 +218,14 @@ it. In fe569bf the scalar file's reads take predecoded selects, the
 sequencer's decisions after a read take the held read, and the list's next
 values are formed ahead of the step decision, for the scalar read groups of
 route-23 and route-24 (command_a to gain_floor -80.3 ps at placement); the
-bench reads 22,221 cycles. No layout has run it yet.
+bench reads 22,221 cycles. In 089ac6d the bisection judges each step
+against P less a margin for the 16-bit Gram matrix, starts from the B of
+the update before and solves at mu_hi only when no step is kept, the
+output exponents take the same margin, and the pivot of a user that is off
+is never clamped, for packets above the power budget (cases los_common and
+los_close) and a false clamp status (weak_off_user); the bench reads 21,154
+cycles. No ECO or metal-change patch exists, and the scripted ECO round
+(`make eco`) has not run on any commit.
 
 ## Status
 
@@ -233,7 +240,7 @@ was seen to fail on a broken input (runs/checks-negative.rst).
 Open items are listed with their figures in `signoff/pending`, and the
 design's known weaknesses in doc/design_review.rst. The main ones are
 detailed routing, whose markers sit over the register file (route-21a),
-the subband throughput (22,221 cycles against 16,000, with a derived
+the subband throughput (21,154 cycles against 16,000, with a derived
 schedule of about 15,390 only partly in RTL), setup at SS on routed
 parasitics, and the clock insertion delay on extracted parasitics (319.3 ps
 against 350 ps on placement parasitics only). The ECO stage
