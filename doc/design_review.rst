@@ -711,6 +711,15 @@ error count. That gives 27 of 30 over all modules. The control bar stays one
 short at 13 of 20, because 25 is drawn over all modules and not in control
 logic, and the seven control survivors are unchanged.
 
+The mutant run on 804a2b7 (RTL of 089ac6d, ``signoff run signoff/prc.toml
+--only lock,design,bench,coverage,mutants``) drew 53 mutants, proved 2
+equivalent and caught 27 of 30 over all modules and 14 of 20 in control
+logic, which meets both bars. No test was added for that. The draw no longer
+takes lane 0's out_even, and its nine survivors are those of the table
+above under other numbers: 7, 18 and 27 over all modules (7, 15 and 22
+above), and 95, 97, 102, 103, 107 and 108 in control (95, 96, 101, 102, 105
+and 106 above). They were not traced again on this RTL.
+
 Cycle schedule review
 ---------------------
 
