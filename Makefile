@@ -23,7 +23,7 @@ help:
 	@echo "  make place            bit-slice registers, global and detailed placement, setup repair, $(BUILD_DIR)/placed.odb"
 	@echo "  make checks           flow, floorplan and bit-slice checks on the placement"
 	@echo "  make cts              clock trunk and tree, then repair (PRC_CTS_REPAIR=0: tree only)"
-	@echo "  make clock-report     insertion delay, skew and port-register spread at SS and FF"
+	@echo "  make clock-report     insertion delay, skew and port-register spread of the tree at SS and FF"
 	@echo "  make grt, route       global routing with hold repair, then fill and detailed routing"
 	@echo "  make grt-place        global routing of the placement alone, to judge a placement change"
 	@echo "  make route-resume     detailed routing on from the last iteration's snapshot"
@@ -32,7 +32,7 @@ help:
 	@echo "  make views            GDS, LEF, Liberty and SPEF at SS and FF, netlists, SDC per mode"
 	@echo "  make view-files       the views alone from VIEW_DB (VIEW_PARASITICS=placement if not routed)"
 	@echo "  make signoff          everything to the views, the whole sign-off run and own checks"
-	@echo "  make own-checks DB=x  scan flush, SLVT share, bands and bit-slice slots of a database"
+	@echo "  make own-checks DB=x  scan flush, SLVT share, bands, bit-slice slots, clock tree and static drop"
 	@echo "  make layout-image     picture of the placement, $(BUILD_DIR)/placed.png"
 	@echo "  make clean-flow       remove $(BUILD_DIR)"
 	@echo "Settings: NUM_CORES=$(NUM_CORES) BUILD_DIR=$(BUILD_DIR)"
@@ -81,10 +81,7 @@ check-negative: $(BUILD_DIR)/placed.odb
 # Clock tree figures
 .PHONY: clock-report
 clock-report: cts
-	status=0; for corner in slow fast; do \
-	  DATABASE=$(RESULTS)/4_cts.odb SDC=flow/constraints/prc_func.sdc CORNER=$$corner \
-	    $(OPENROAD) flow/scripts/clock_report.tcl || status=1; \
-	done; exit $$status
+	$(MAKE) --no-print-directory check-clock DB=$(RESULTS)/4_cts.odb CHECK_THREADS=$(NUM_CORES)
 
 .PHONY: layout-image
 layout-image: $(BUILD_DIR)/placed.odb

@@ -11,10 +11,10 @@ SIGNOFF_CHECKS += own-checks check-negative-routed
 CHECK_OPENROAD := FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit
 NEED_DB = test -f "$(DB)" || { echo "FAIL: no database $(DB)"; exit 1; }
 
-.PHONY: own-checks check-scan check-vt check-floorplan-db check-bitslice-db check-ir check-negative-routed
+.PHONY: own-checks check-scan check-vt check-floorplan-db check-bitslice-db check-clock check-ir check-negative-routed
 own-checks:
 	@failed=""; \
-	for check in check-scan check-vt check-floorplan-db check-bitslice-db check-ir; do \
+	for check in check-scan check-vt check-floorplan-db check-bitslice-db check-clock check-ir; do \
 	  $(MAKE) --no-print-directory $$check DB="$(DB)" || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own-checks on $(DB): FAIL in$$failed"; exit 1; fi; \
@@ -37,6 +37,17 @@ check-bitslice-db:
 	@$(NEED_DB)
 	openroad -no_init -python -exit flow/scripts/check_bitslice.py "$(DB)" "$(SLOTS)"
 
+# Clock tree at SS and FF, on the SPEF beside the database or given. A routed
+# database without one fails; a tree database takes placement estimates.
+CLOCK_SPEF ?= $(wildcard $(basename $(DB)).spef)
+CLOCK_SDC ?= flow/constraints/prc_func.sdc
+check-clock:
+	@$(NEED_DB)
+	status=0; for corner in slow fast; do \
+	  DATABASE="$(DB)" SDC="$(CLOCK_SDC)" CORNER=$$corner SPEF="$(CLOCK_SPEF)" \
+	    $(CHECK_OPENROAD) flow/scripts/clock_report.tcl || status=1; \
+	done; exit $$status
+
 # Static drop per rail at TT, vectorless at 0.2 toggles a cycle; sign-off's
 # own figure takes the workload's activity
 IR_ACTIVITY ?= global=0.2
@@ -51,4 +62,5 @@ check-ir:
 # on a broken input
 check-negative-routed:
 	@$(NEED_DB)
-	python3 tests/negative/routed.py "$(DB)" --work "$(BUILD_DIR)/negative/routed" --threads 3
+	python3 tests/negative/routed.py "$(DB)" $(if $(CLOCK_SPEF),--spef "$(CLOCK_SPEF)") \
+	  --work "$(BUILD_DIR)/negative/routed" --threads 3

@@ -65,7 +65,39 @@ Weaknesses found on the way
   pins of two flops 10 apart in chain 2 swapped, the trace reported 10
   flops on no chain and unbalanced chains, and failed, but the shift
   simulation alone passed on the shortened chain of 2,663 flops.
-- The clock report times with placement parasitics, so a routed database
-  gives the same figures as the tree's database.
+- The clock report of this run timed with placement parasitics, so a
+  routed database gave the same figures as the tree's database, and
+  clock_unmodified passed with the insertion delay over its limit.
 - The static drop check has no workload activity of its own; sign-off's ir
   group is the figure that uses the workload.
+
+Clock check on extracted parasitics
+-----------------------------------
+
+The clock check reads the SPEF beside a routed database (the flow's
+6_final.spef) and fails on a routed database without one, and on any
+figure over its limit, insertion delay at SS included. The cases changed
+with it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Input
+     - Expected
+   * - clock_unmodified
+     - the routed database and its SPEF
+     - PASS at SS and FF
+   * - clock_delayed_leaf
+     - 16 BUFx2 in front of one lane flop's clock pin
+     - FAIL on skew at SS and FF
+   * - clock_delayed_root
+     - 16 BUFx2 between the clock pin and the tree, so every sink is later
+     - FAIL on insertion delay at SS
+   * - clock_unextracted
+     - the routed database without its SPEF
+     - FAIL before any figure
+
+None of these has run on a routed database of this block, since none is
+at hand. signoff-2's insertion delay read 414.4 ps at SS above (placement
+estimates), over the limit that the baseline has to meet.

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Own checks of a clock-tree or routed database, each run on bad copies that it must fail."""
+"""Own checks of a routed database, each run on bad copies that it must fail."""
 
 import argparse
 import json
@@ -17,7 +17,7 @@ SDC = "flow/constraints/prc_func.sdc"
 TIMEOUT = 1800
 
 BROKEN_CHAINS = (0, 1)
-DELAY_BUFFER = "BUFx2_ASAP7_75t_L"
+DELAY_BUFFERS = ("BUFx2_ASAP7_75t_L", "BUFx2_ASAP7_75t_R", "BUFx2_ASAP7_75t_SL")
 DELAY_STAGES = 16
 STRAP_LAYER = "M5"
 STRAP_KEPT_EVERY = 4
@@ -107,11 +107,17 @@ def break_chain(block):
     }
 
 
+def delay_master(block):
+    for name in DELAY_BUFFERS:
+        master = block.getDataBase().findMaster(name)
+        if master is not None:
+            return master
+    raise RuntimeError(f"none of {', '.join(DELAY_BUFFERS)} in the database")
+
+
 def delay_leaf(block):
     import odb
-    master = block.getDataBase().findMaster(DELAY_BUFFER)
-    if master is None:
-        raise RuntimeError(f"no master {DELAY_BUFFER}")
+    master = delay_master(block)
     flop = None
     for inst in sorted(block.getInsts(), key=lambda inst: inst.getName()):
         if inst.getName().startswith("lane_gen") and inst.getMaster().getName().startswith("SDFH"):
@@ -138,6 +144,56 @@ def delay_leaf(block):
     clock_pin.disconnect()
     clock_pin.connect(net)
     return {"register": plain(flop.getName()), "buffers": DELAY_STAGES}
+
+
+def clock_port(block):
+    flops = sorted((inst for inst in block.getInsts()
+                    if inst.findITerm("CLK") is not None and not inst.getMaster().getName().startswith("ICG")),
+                   key=lambda inst: inst.getName())
+    if not flops:
+        raise RuntimeError("no register with a CLK pin")
+    net = flops[0].findITerm("CLK").getNet()
+    for _ in range(100):
+        if net is None:
+            break
+        ports = [bterm for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"]
+        if ports:
+            return ports[0]
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1:
+            break
+        inst = drivers[0].getInst()
+        source = inst.findITerm("CLK") or inst.findITerm("A")
+        if source is None:
+            break
+        net = source.getNet()
+    raise RuntimeError(f"no clock port found from {plain(flops[0].getName())}")
+
+
+def delay_root(block):
+    import odb
+    master = delay_master(block)
+    port = clock_port(block)
+    net = port.getNet()
+    loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
+    if not loads:
+        raise RuntimeError(f"nothing on {port.getName()}")
+    x, y = loads[0].getInst().getLocation()
+    for load in loads:
+        load.disconnect()
+    for stage in range(DELAY_STAGES):
+        buffer = odb.dbInst.create(block, master, f"negative_root_delay_{stage}")
+        buffer.setLocation(x, y)
+        buffer.setPlacementStatus("PLACED")
+        output = odb.dbNet.create(block, f"negative_root_delay_{stage}_net")
+        output.setSigType("CLOCK")
+        buffer.findITerm("A").connect(net)
+        buffer.findITerm("Y").connect(output)
+        net = output
+    for load in loads:
+        load.connect(net)
+    return {"port": port.getName(), "loads": [plain(load.getInst().getName()) for load in loads],
+            "buffers": DELAY_STAGES}
 
 
 def thin_straps(block):
@@ -184,12 +240,20 @@ def thin_straps(block):
     return removed
 
 
-def write_inputs(database, folder):
+EDITS = {
+    "scan_broken_chain": break_chain,
+    "clock_delayed_leaf": delay_leaf,
+    "clock_delayed_root": delay_root,
+    "ir_thinned_straps": thin_straps,
+}
+
+
+def write_inputs(database, folder, cases):
     import odb
     folder.mkdir(parents=True, exist_ok=True)
     facts = {}
-    for case, edit in (("scan_broken_chain", break_chain), ("clock_delayed_leaf", delay_leaf),
-                       ("ir_thinned_straps", thin_straps)):
+    for case in cases:
+        edit = EDITS[case]
         target = folder / f"{case}.odb"
         target.unlink(missing_ok=True)
         db, block = read_block(database)
@@ -238,17 +302,18 @@ def xprop_check(settings, name, rtl=None):
     return run(command, settings.work / f"{name}.log")
 
 
-def clock_check(settings, database, name):
+def clock_check(settings, database, name, spef=True, corners=("slow", "fast")):
     reports = {}
-    for corner in ("slow", "fast"):
-        environment = {"DATABASE": str(database), "SDC": SDC, "CORNER": corner, "FLOW_HOME": settings.flow_home}
+    for corner in corners:
+        environment = {"DATABASE": str(database), "SDC": settings.sdc, "CORNER": corner, "FLOW_HOME": settings.flow_home,
+                       "SPEF": str(settings.spef) if spef and settings.spef else ""}
         reports[corner] = run(["openroad", "-no_init", "-no_splash", "-threads", 1, "-exit",
                                "flow/scripts/clock_report.tcl"], settings.work / f"{name}_{corner}.log", environment)
     return reports
 
 
 def ir_check(settings, database, name):
-    environment = {"DATABASE": str(database), "SDC": SDC, "FLOW_HOME": settings.flow_home,
+    environment = {"DATABASE": str(database), "SDC": settings.sdc, "FLOW_HOME": settings.flow_home,
                    "PLATFORM_DIR": f"{settings.flow_home}/platforms/asap7", "ACTIVITY": settings.activity,
                    "OUTPUT": str(settings.work / name)}
     if settings.scope:
@@ -326,17 +391,15 @@ def clock_unmodified(settings):
     notes = []
     for corner, (code, text) in reports.items():
         figures = clock_figures(text)
+        verdict = first_line(text, r"^(PASS|FAIL):.*$")
         if figures is None:
-            return False, f"no clock figures at the {corner} corner (exit {code})"
+            return False, f"no clock figures at the {corner} corner (exit {code}, {verdict or 'no verdict'})"
         over = [item for item, (_, missed, _) in figures.items() if missed]
-        if code == 0 and not over:
-            notes.append(f"{corner}: within every limit")
-        elif code == 2 and over == ["Insertion delay"]:
-            notes.append(f"{corner}: the design misses its insertion delay limit alone, "
-                         f"'{figures['Insertion delay'][2]}', skew {figures['Skew'][0]} ps within")
-        else:
-            return False, f"{corner}: exit {code}, over the limit: {', '.join(over) or 'none'}"
-    return True, "check reported as expected (" + "; ".join(notes) + ")"
+        if code != 0 or over or not (verdict or "").startswith("PASS"):
+            return False, f"{corner}: exit {code}, {verdict or 'no verdict'}"
+        notes.append(f"{corner}: {figures['Insertion delay'][2]}; {figures['Skew'][2]}")
+    parasitics = first_line(reports["slow"][1], r"^Parasitics: (extracted|placement estimate)") or "no parasitics line"
+    return True, "check passed as expected (" + "; ".join(notes) + f"; {parasitics})"
 
 
 def clock_delayed_leaf(settings):
@@ -354,6 +417,33 @@ def clock_delayed_leaf(settings):
                            f"exit {code} and '{figures['Skew'][2]}'")
         lines.append(f"{corner}: {figures['Skew'][2]}")
     return True, f"check failed as expected ({facts['register']} behind {facts['buffers']} buffers; {'; '.join(lines)})"
+
+
+def clock_delayed_root(settings):
+    facts = facts_of(settings, "clock_delayed_root")
+    if facts is None:
+        return False, "no bad database"
+    reports = clock_check(settings, settings.work / "inputs" / "clock_delayed_root.odb", "clock_delayed_root")
+    lines = []
+    for corner, (code, text) in reports.items():
+        figures = clock_figures(text)
+        if figures is None:
+            return False, f"no clock figures at the {corner} corner (exit {code})"
+        if corner == "slow" and (code != 2 or not figures["Insertion delay"][1]):
+            return False, (f"{facts['buffers']} buffers after {facts['port']}, but at the slow corner exit {code} "
+                           f"and '{figures['Insertion delay'][2]}'")
+        lines.append(f"{corner}: exit {code}, {figures['Insertion delay'][2]}; {figures['Skew'][2]}")
+    verdict = first_line(reports["slow"][1], r"^FAIL:.*$")
+    return True, f"check failed as expected ({facts['buffers']} buffers after {facts['port']}; {verdict}; {'; '.join(lines)})"
+
+
+def clock_unextracted(settings):
+    code, text = clock_check(settings, settings.database, "clock_unextracted", spef=False, corners=("slow",))["slow"]
+    verdict = first_line(text, r"^FAIL: .* is routed but no SPEF was given.*$")
+    if code == 1 and verdict:
+        return True, f"check failed as expected ({verdict})"
+    return False, (f"the routed database without its SPEF, but exit {code} and "
+                   f"{first_line(text, r'^(PASS|FAIL|Parasitics):.*$') or 'no verdict'}")
 
 
 def ir_unmodified(settings):
@@ -391,15 +481,18 @@ CASES = {
     "scan_broken_chain": (scan_broken_chain, True, 2.9, 2),
     "clock_unmodified": (clock_unmodified, False, 2.3, 1),
     "clock_delayed_leaf": (clock_delayed_leaf, True, 2.3, 1),
+    "clock_delayed_root": (clock_delayed_root, True, 2.3, 1),
+    "clock_unextracted": (clock_unextracted, False, 1.0, 1),
 }
 INPUTS_MEMORY = 0.7
 
 
-def write_inputs_job(settings):
+def write_inputs_job(settings, cases):
     folder = settings.work / "inputs"
     shutil.rmtree(folder, ignore_errors=True)
     code, text = run(["openroad", "-no_init", "-python", "-exit", pathlib.Path(__file__).resolve(),
-                      "--write-inputs", "--work", folder, settings.database], settings.work / "inputs.log")
+                      "--write-inputs", ",".join(cases), "--work", folder, settings.database],
+                     settings.work / "inputs.log")
     if code != 0 or not (folder / "facts.json").exists():
         return False, f"bad databases not written (exit {code}), see {settings.work / 'inputs.log'}"
     return True, "written"
@@ -408,8 +501,10 @@ def write_inputs_job(settings):
 def schedule(settings, names):
     results = {}
     jobs = []
-    if any(CASES[name][1] for name in names):
-        jobs.append(("inputs", write_inputs_job, (), min(INPUTS_MEMORY, settings.memory), 1))
+    edited = [name for name in names if CASES[name][1]]
+    if edited:
+        jobs.append(("inputs", lambda settings: write_inputs_job(settings, edited), (),
+                     min(INPUTS_MEMORY, settings.memory), 1))
     for name in names:
         verdict, needs_inputs, memory, threads = CASES[name]
         jobs.append((name, verdict, ("inputs",) if needs_inputs else (), min(memory, settings.memory),
@@ -457,7 +552,10 @@ def report(name, passed, message):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("database", help="clock-tree or routed database, for example 4_cts.odb or 6_final.odb")
+    parser.add_argument("database", help="routed database, for example 6_final.odb (a clock-tree database such as "
+                        "4_cts.odb fails clock_unextracted)")
+    parser.add_argument("--spef", help="extracted parasitics of the database; default: its name with .spef, if present")
+    parser.add_argument("--sdc", default=SDC, help="constraints of the clock and static drop checks")
     parser.add_argument("--work", default=str(ROOT / "build" / "negative" / "routed"), help="scratch folder")
     parser.add_argument("--only", help="comma-separated cases: " + ", ".join(CASES))
     parser.add_argument("--threads", type=int, default=3, help="threads for all checks together")
@@ -465,13 +563,13 @@ def main():
     parser.add_argument("--activity", default="global=0.2", help="ACTIVITY of check_ir.tcl: a SAIF or VCD, "
                         "or input=A or global=A")
     parser.add_argument("--scope", default="", help="SCOPE of check_ir.tcl for a SAIF or VCD")
-    parser.add_argument("--write-inputs", action="store_true", help=argparse.SUPPRESS)
+    parser.add_argument("--write-inputs", help=argparse.SUPPRESS)
     settings = parser.parse_args()
     settings.database = pathlib.Path(settings.database).resolve()
     settings.work = pathlib.Path(settings.work).resolve()
 
     if settings.write_inputs:
-        return write_inputs(settings.database, settings.work)
+        return write_inputs(settings.database, settings.work, settings.write_inputs.split(","))
 
     names = list(CASES)
     if settings.only:
@@ -483,6 +581,13 @@ def main():
     if not settings.database.is_file():
         print(f"NEGATIVE FAIL: no database {settings.database}")
         return 1
+    if settings.spef:
+        settings.spef = pathlib.Path(settings.spef).resolve()
+        if not settings.spef.is_file():
+            print(f"NEGATIVE FAIL: no SPEF {settings.spef}")
+            return 1
+    elif settings.database.with_suffix(".spef").is_file():
+        settings.spef = settings.database.with_suffix(".spef")
     settings.work.mkdir(parents=True, exist_ok=True)
     settings.flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
     settings.scan_threads = min(2, settings.threads)
