@@ -133,8 +133,12 @@ The flow's stages are make targets: `synth`, `floorplan`, `place`, `cts`,
 `grt`, `route`, `finish` (GDS), `eco` and `views`; `make signoff` builds
 the block to GDS and its views and then runs the whole sign-off and the own
 checks of the routed database (`make own-checks DB=...`: scan flush through
-every chain, SLVT share, bands and bit-slice slots). `make clock-report`
-measures the tree at SS and FF. See `make help`. `build/` holds every
+every chain, SLVT share, bands, bit-slice slots, clock tree and static drop).
+The clock tree check (`make check-clock DB=...`) reads the SPEF beside the
+database and fails on any figure over its limit (insertion delay at SS,
+skew and the port registers' spread at SS and FF), and on a routed database
+without a SPEF. `make clock-report` runs it on the tree's database with placement
+estimates. See `make help`. `build/` holds every
 result; link it to a cache folder if you like.
 
 Detailed routing of the full block grew to about 48 GB in its first
@@ -207,7 +211,12 @@ cases), constraints for both modes, and the flow from synthesis to GDS and
 views (LEF, Liberty at SS and FF, netlist, SPEF, SDC per mode). The own
 checks run on the routed database (scan flush, four-state reset, clock tree
 at both corners, SLVT share, bands, bit-slice slots, static drop), and each
-was seen to fail on a broken input (runs/checks-negative.rst).
+was seen to fail on a broken input (runs/checks-negative.rst). Insertion
+delay and skew are held by sign-off's goals (clock_latency_ns and
+clock_skew_ns) and by the own clock check on the routed block's extracted
+parasitics, since sign-off's clocks check covers only clock slew and the
+port registers' spread. That clock check has not yet run on a routed
+database of this block with its SPEF.
 
 Open items are listed with their figures in `signoff/pending`, and the
 design's known weaknesses in doc/design_review.rst. The main ones are
