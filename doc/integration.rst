@@ -169,9 +169,10 @@ clock-report`` (flow/scripts/clock_report.tcl), whose mean register latency
 was read again from its 4_cts.odb for these notes. The capacitance comes
 from ``make view-files VIEW_PARASITICS=placement`` on the 4_cts.odb of
 tree-16 (flow e3e6feb), whose tree is within 3 ps of tree-17's. None is a
-routed figure. Insertion misses its
-limit by 70 ps (signoff/pending), so the top must allow for about 420 ps at
-SS until the routed block gives its own figure.
+routed figure. The latest tree (tree-22, settings of 1696f62) reads
+321.9 ps at SS on placement parasitics against the 350 ps limit, and the top
+must allow for the routed figure, which no run has measured yet
+(signoff/pending, clock_latency_ns).
 
 Port budgets
 ------------
