@@ -916,7 +916,7 @@ module prc_sequencer #(
     logic [3:0] back_term;
     logic [6:0] pair_step;
     logic [2:0] row_q;
-    logic [6:0] beta_slot;
+    logic [2:0] beta_slot;
 
     column = '0;
     i = '0;
@@ -924,7 +924,7 @@ module prc_sequencer #(
     back_term = '0;
     pair_step = '0;
     row_q = '0;
-    beta_slot = lane_quotient(sweep_group);
+    beta_slot = 3'(sweep_group[2:0] / 3'(LANES));
     outer = sweep_outer;
     group = sweep_group;
     term = sweep_term;
@@ -1016,7 +1016,7 @@ module prc_sequencer #(
         shared_g.b_select = SELECT_BROADCAST;
         shared_g.format = FORMAT_CF;
         for (int l = 0; l < LANES; l++) begin
-          lane_g[l].valid = group == 7'(32'(beta_slot) * LANES + l);
+          lane_g[l].valid = sweep_group[2:0] == 3'(32'(beta_slot) * LANES + l);
           lane_g[l].product = 1'b1;
           lane_g[l].y_row = outer[2:0];
           lane_g[l].y_slot = beta_slot[1:0];
@@ -4124,7 +4124,7 @@ module prc_sequencer #(
   assign pivot_onehot = pivot_pick;
   // The placeholder 1.0 of a user that is off is never clamped, since its
   // row of B is zero whatever its pivot
-  assign pivot_low = user_on[pivot_j] & ~sf_less_equal(pivot_floor, pivot_d_data);
+  assign pivot_low = ((user_on & pivot_onehot) != 8'd0) & ~sf_less_equal(pivot_floor, pivot_d_data);
   assign clamped_pivot = pivot_low ? pivot_floor : pivot_d_data;
   assign diagonal_final = (pivot_j == 3'd0) | (update_j >= pivot_j)
                         | ((update_j == pivot_j - 3'd1) & (update_i > 4'(pivot_j))) | ~update_active;
