@@ -718,7 +718,8 @@ logic, which meets both bars. No test was added for that. The draw no longer
 takes lane 0's out_even, and its nine survivors are those of the table
 above under other numbers: 7, 18 and 27 over all modules (7, 15 and 22
 above), and 95, 97, 102, 103, 107 and 108 in control (95, 96, 101, 102, 105
-and 106 above). They were not traced again on this RTL.
+and 106 above). The run on becc793 drew the same mutants with the same
+verdicts. The survivors were not traced again on this RTL.
 
 Cycle schedule review
 ---------------------

@@ -99,7 +99,7 @@ acceptance run stays within 0.2% of double precision.
 | Static IR drop | 2% per rail | 0.85% on VDD, 0.83% on VSS at the workload's 106.8 mW (sign-off ir and power, estimates: SRAM power as stated) | signoff-3, 9e51926 |
 | Final netlist against the RTL | sign-off rtl check | every output, clock, reset and macro input proved; 22,104 of 22,252 next states proved, the rest without a difference in 64 random runs | signoff-3, 9e51926 |
 | Bench, coverage | every run passes, 90% lines and branches | 12 of 12 runs, 15 of 15 items, the output power of every packet checked against P, with off_user_4 in the singular run (123 to 137 us simulated); the runs took 41 s together, over the 40 s that sign-off notes, and de27024 took 44 s on the same loaded machine; coverage 3 of 3 items, 98.8% of lines and 98.8% of branches | signoff --only bench, 569a813 and de27024; --only coverage, add448e |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 14 of 20 in control (2 more proved equivalent); the draw no longer takes lane 0's out_even, and the nine survivors are those of doc/design_review.rst, Mutant survivors, under other numbers; no test was added for the control bar | signoff --only mutants, 804a2b7 (RTL of 089ac6d) |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 14 of 20 in control (2 more proved equivalent); the draw no longer takes lane 0's out_even, and the nine survivors are those of doc/design_review.rst, Mutant survivors, under other numbers; no test was added for the control bar | signoff --only mutants, 804a2b7 (RTL of 089ac6d) and becc793 |
 | Scan | 8 chains balanced within one flop | 2,670 or 2,671 flops a chain; every chain shifts on the routed netlist (SCAN PASS) | signoff-3, 9e51926 |
 | Reset | no control output unknown after reset | XPROP PASS, 6,808 cycles | make test-xprop, add448e |
 | Routing | no overflow, no violations | global route without overflow (1.86 m) only with no reserve on the horizontal layers; 229,503 violations after iteration 0 of detailed routing | signoff-3, 9e51926 |
