@@ -67,3 +67,8 @@ v29,2e823e8,3,placement with repair; global route of the placement,-130.5 (flow'
 place-25,de27024 (v30; settings of 1696f62),3,placement with repair; global route of the placement at 0.25 a layer,-151.6 (flow's figure; OpenSTA -137.7),-235 (OpenSTA -75.1),not run,0 after 10 extra iterations at 0.25 on every layer (69 after 5; 1.769 m),not run,,145865,synth-27's netlist; scalar file flops left to placement; file blockage 65%; CI's later checks and sign-off's early run pass on it; worst the scalar reads across the die and the lanes' narrowing
 tree-22,de27024 (v30; settings of 1696f62),3,clock tree with repair; global route at 0.25 on every layer without repair,-101.7 (last repair round; -87.6 two rounds before),-70,1173 hold buffers,0 after 19 extra iterations at 0.25 on every layer (13 after 10; 1.941 m),not run,,,1292 gate copies (file copies cut at 75 um); insertion 321.9/221.3 ps skew 38.8/24.7 ps port 11.4/7.9 ps SS/FF (placement parasitics); first tree to route globally at the platform's reserves
 route-24,de27024 (v30; settings of 1696f62),3,detailed routing of tree-22's global route (stopped in iteration 1),,,,,"79,674 after iteration 0 (48.7 min at 12 threads; 47.7 GB peak, up to 14 GB of swap); 61,115 at 30% of iteration 1 when stopped",,,first detailed route from a global route at the platform's reserves; iteration 0's markers not reported by the router; route-22 97332 and route-21 93213 after iteration 0 at the project's reserves
+synth-28,9c62fae (v33),3,synthesis,,,,,,23481,147278,RTL with the power margin (089ac6d); SOLVE(mu_hi) only when no step is kept; one-column zero-forcing sweep decoded through the 128-entry quotient table
+place-26,9c62fae (v33; settings of 1696f62),3,placement with repair,-259.5 (flow's figure; OpenSTA -195.5),-537 (OpenSTA -181),not run,not run,not run,,147278,synth-28's netlist; worst the scalar read into held_b_times16 and sweep_group through the quotient table into the file's buffer entries (-162.2 ps; -313.4 ps before repair)
+synth-29,becc793 (v34),3,synthesis,,,,,,23481,146892,the zero-forcing sweep decoded from the group's three low bits; the off user's pivot test from the one-hot pivot
+place-27,becc793 (v34; settings of 1696f62),3,placement with repair,-111.3 (flow's figure; OpenSTA -89.1),-157 (OpenSTA -18.7),not run,not run,not run,,146892,synth-29's netlist; worst the scalar read into held_b_times16; make checks and signoff-early pass on it
+tree-23,becc793 (v34; settings of 1696f62),3,clock tree with repair,-39.2 (last repair round; -30.6 two rounds before; OpenSTA -75.1 on rst_n),-8,+9.9 after 1153 hold buffers,not run,not run,,146892,insertion 316.7 ps SS and 220.8 ps FF; skew 42.4 ps SS; port registers 12.7 ps (placement estimates; make clock-report passes); worst register group lane_column into the file's buffer entries -56.1 ps

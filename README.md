@@ -8,8 +8,9 @@ zero-forcing, runs a configured number of WMMSE iterations (default 4, with
 precoder. It is built as one flat hard macro, `prc`, in ASAP7 at 1.125 GHz
 (889 ps), with eight SRAMs.
 
-The design is not signed off. The RTL changed after its freeze (see below),
-and the layout runs below ran on earlier RTL than main's (named with each).
+The design is not signed off. The RTL changed after its freeze (see below).
+Only route-25 ran main's RTL, and the other layout runs below ran earlier
+RTL (named with each).
 The figures below name their run and commit.
 
 Detailed routing has not converged. On route-21's global route (RTL of
@@ -38,6 +39,15 @@ iterations, 1.941 m), with insertion 321.9 ps and skew 38.8 ps at SS on
 placement parasitics. Setup is worse: -137.7 ps at placement and -101.7 ps
 after the tree, led by the scalar unit's reads across the die and the
 lanes' narrowing. These settings are the flow's defaults since 1696f62.
+
+route-25 placed main's RTL with the power margin (becc793, 146,892 cells)
+at -89.1 ps, TNS -18.7 ns (OpenSTA at SS on placement parasitics), led by
+the scalar read into held_b_times16. Its first try (9c62fae) read -195.5 ps
+through the zero-forcing sweep's quotient table, which becc793 removed
+(runs/route-25.rst).
+Its tree (tree-23) reads -39.2 ps, TNS -8 ns after repair, with
+insertion 316.7 ps and skew 42.4 ps at SS on placement estimates. No route
+has run on this RTL.
 
 ![route-21a markers](runs/route-22/route-21-markers-iter1.png)
 
@@ -86,13 +96,13 @@ acceptance run stays within 0.2% of double precision.
 | Fixed-point sum rate against double precision | mean sum rate within 3% at each SNR point (0 to 30 dB), for i.i.d., clustered and exponentially correlated channels, each and together, with user gains spread over 0 to 30 dB | within 0.2% at 0, 10, 20 and 30 dB, 1,230 channels, with the power margin (within 0.01% before it); largest packet 0.99865 P | model acceptance, 089ac6d; 9cc547e and df8eb47 before the margin |
 | Reciprocal | 24 bits after one Newton step | within 0.645 ulp over every mantissa | tests/test_recip.py, 9cc547e |
 | Pivot recurrence | 14 cycles | 13 cycles from D_j to D_(j+1) on the recurrence's path; the RTL assertion's condition holds only for pivot 0, so pivots 1 to 7 are unchecked (Cycle schedule review, S1); the interval between sends is 18 to 28 cycles at 4 lanes | bench, 993c7c9; review on 3a3503d |
-| Cells | about 50,000 planned (sign-off's ceiling 150,000 logic cells in the synthesized netlist) | 145,865 after synthesis with the pipelined scalar path (135,319 on 1ff20da before it; table by unit in doc/spec.rst, Units, measured on 4dbcc93) | make synth, a7f8803 (synth-27) |
+| Cells | about 50,000 planned (sign-off's ceiling 150,000 logic cells in the synthesized netlist) | 146,892 after synthesis on becc793 (synth-29); 145,865 after synthesis with the pipelined scalar path (135,319 on 1ff20da before it; table by unit in doc/spec.rst, Units, measured on 4dbcc93) | make synth, becc793 (synth-29); make synth, a7f8803 (synth-27) |
 | Setup at SS, 5% OCV, 25 ps uncertainty | 0 ps (sign-off slack) | -97.0 ps after the clock tree's repair (TNS -67 ns; -63.6 ps before hold repair); -731 ps on the parasitics of the unconverged route | signoff-3, 9e51926 |
-| Setup at SS after the tree, folded register file | 0 ps (sign-off slack) | -24.7 ps, TNS -0.65 ns after the tree and -40.2 ps, TNS -10.4 ns on the global route's parasitics, worst the sequencer's column writes into the file's buffer entries (route-22, RTL of bf1a698); -137.7 ps after the tree and -127.2 ps at global routing on route-21 (RTL of 9258ae1) | route-22, 1ff20da; route-21, ea6c60e |
-| Setup at SS at placement, ideal clocks | 0 ps (sign-off slack), with -45 ps as the placement-stage aim | 0.0 ps, TNS 0, with setup repair after detailed placement (-189.5 ps before it); -18.4 ps with one repair pass (place-13, 0f8e679); -144.9 ps without repair on 7e5c4b1 (place-11); -19.1 ps with the current flow's margin and gate lead (place-15, 19e82a0) | place-14, 31a4133 |
-| Clock insertion delay | 350 ps | 321.9 ps at SS, 221.3 ps at FF with the flow of 1696f62 (placement parasitics; its global route converged at 0.25 a layer, nothing extracted); 319.3 ps at SS in tree-20 (1ff20da); 358.7 ps at SS on place-21 with the flow of ea6c60e (clock nets at M5) | route-24 (tree-22), 1696f62 settings; route-22 (tree-20); route-21 |
-| Clock skew | 80 ps | 38.8 ps at SS, 24.7 ps at FF (placement parasitics) | route-24 (tree-22), 1696f62 settings |
-| Port registers around the mean arrival | 44 ps | 11.4 ps at SS, 7.9 ps at FF (placement parasitics) | route-24 (tree-22), 1696f62 settings |
+| Setup at SS after the tree, folded register file | 0 ps (sign-off slack) | -39.2 ps, TNS -8 ns after the tree on the RTL of becc793 (placement estimates; OpenSTA reads -75.1 ps on the reset input, whose constraint is at fault, route-25); -24.7 ps, TNS -0.65 ns after the tree and -40.2 ps, TNS -10.4 ns on the global route's parasitics, worst the sequencer's column writes into the file's buffer entries (route-22, RTL of bf1a698); -137.7 ps after the tree and -127.2 ps at global routing on route-21 (RTL of 9258ae1) | route-25 (tree-23), becc793; route-22, 1ff20da; route-21, ea6c60e |
+| Setup at SS at placement, ideal clocks | 0 ps (sign-off slack), with -45 ps as the placement-stage aim | -89.1 ps, TNS -18.7 ns (OpenSTA; flow -111.3 ps) on the RTL of becc793 (place-27); 0.0 ps, TNS 0, with setup repair after detailed placement (-189.5 ps before it); -18.4 ps with one repair pass (place-13, 0f8e679); -144.9 ps without repair on 7e5c4b1 (place-11); -19.1 ps with the current flow's margin and gate lead (place-15, 19e82a0) | route-25 (place-27), becc793; place-14, 31a4133 |
+| Clock insertion delay | 350 ps | 316.7 ps at SS, 220.8 ps at FF on the RTL of becc793 (placement estimates, nothing extracted); 321.9 ps at SS in tree-22 (1696f62 settings, RTL of a7f8803); 319.3 ps at SS in tree-20 (1ff20da); 358.7 ps at SS on place-21 with the flow of ea6c60e (clock nets at M5) | route-25 (tree-23); route-24 (tree-22); route-22 (tree-20); route-21 |
+| Clock skew | 80 ps | 42.4 ps at SS, 25.9 ps at FF (placement estimates); 38.8 ps at SS in tree-22 | route-25 (tree-23), becc793; route-24 (tree-22) |
+| Port registers around the mean arrival | 44 ps | 12.7 ps at SS, 8.0 ps at FF (placement estimates); 11.4 ps at SS in tree-22 | route-25 (tree-23), becc793; route-24 (tree-22) |
 | Die area | at most 47,300 um2 (outline of the RTL freeze) | 47,297 um2, 242.622 x 194.940 um, fixed in the flow; 52.1% starting utilization for the netlist of ee3780b | place-19, e8a797e |
 | Utilization and band density | 52% at floorplan, each band at most 60% of its free area | 59.3% after routing; bands 40.6%, 60.4% (over), 36.5% | signoff-3, 9e51926 |
 | SLVT share | 25% of cells | 15.9% of 147,729 cells after global routing (route-22); 21.3% of 155,694 cells after routing in signoff-3 (check_vt.tcl) | route-22, 1ff20da; signoff-3, 9e51926 |
