@@ -113,9 +113,13 @@ paths of the reset input ahead of the flow's figure::
 The reset paths are a fault of the constraints, not of the tree. rst_n's
 input delay is referenced to a register's clock pin, whose latency
 (455.2 ps here) the launch then carries, while set_max_delay
--ignore_clock_latency takes none off the capture. That leaves the reset
-net less than nothing of its 889 ps bound. The earlier trees were not read
-for these two paths. The constraint is unchanged in this session.
+-ignore_clock_latency took none off the capture. That left the reset net
+less than nothing of its 889 ps bound. The earlier trees were not read for
+these two paths. The bound now keeps the latency at both ends (both modes'
+constraints). On tree-23's database with placement estimates the reset path
+then reads +281.7 ps against -77.5 ps with the old constraint (OpenSTA,
+same script for both), and check-flow and signoff-early pass on place-27
+with it. The flow's stages were not rerun with the new constraint.
 
 Not run
 -------

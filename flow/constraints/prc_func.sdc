@@ -68,6 +68,9 @@ set_input_delay {*}$outside -min 0 [get_ports rst_n]
 # synchronizer, whose second stage resolves the release. The recovery check
 # against clk_core is replaced by a bound of one period, which still keeps
 # the reset net short and buffered.
-set_max_delay 889 -ignore_clock_latency -from [get_ports rst_n]
+# The bound keeps the clock latency at both ends: the input delay counts from
+# the registers' mean clock arrival like every port budget, so a capture
+# without latency would leave the net less than nothing after the tree.
+set_max_delay 889 -from [get_ports rst_n]
 # No removal check on the asynchronous reset, for the same reason.
 set_false_path -hold -from [get_ports rst_n]

@@ -98,7 +98,7 @@ acceptance run stays within 0.2% of double precision.
 | Pivot recurrence | 14 cycles | 13 cycles from D_j to D_(j+1) on the recurrence's path; the RTL assertion's condition holds only for pivot 0, so pivots 1 to 7 are unchecked (Cycle schedule review, S1); the interval between sends is 18 to 28 cycles at 4 lanes | bench, 993c7c9; review on 3a3503d |
 | Cells | about 50,000 planned (sign-off's ceiling 150,000 logic cells in the synthesized netlist) | 146,892 after synthesis on becc793 (synth-29); 145,865 after synthesis with the pipelined scalar path (135,319 on 1ff20da before it; table by unit in doc/spec.rst, Units, measured on 4dbcc93) | make synth, becc793 (synth-29); make synth, a7f8803 (synth-27) |
 | Setup at SS, 5% OCV, 25 ps uncertainty | 0 ps (sign-off slack) | -97.0 ps after the clock tree's repair (TNS -67 ns; -63.6 ps before hold repair); -731 ps on the parasitics of the unconverged route | signoff-3, 9e51926 |
-| Setup at SS after the tree, folded register file | 0 ps (sign-off slack) | -39.2 ps, TNS -8 ns after the tree on the RTL of becc793 (placement estimates; OpenSTA reads -75.1 ps on the reset input, whose constraint is at fault, route-25); -24.7 ps, TNS -0.65 ns after the tree and -40.2 ps, TNS -10.4 ns on the global route's parasitics, worst the sequencer's column writes into the file's buffer entries (route-22, RTL of bf1a698); -137.7 ps after the tree and -127.2 ps at global routing on route-21 (RTL of 9258ae1) | route-25 (tree-23), becc793; route-22, 1ff20da; route-21, ea6c60e |
+| Setup at SS after the tree, folded register file | 0 ps (sign-off slack) | -39.2 ps, TNS -8 ns after the tree on the RTL of becc793 (placement estimates; OpenSTA read -75.1 ps on the reset input, +281.7 ps with the reset bound that keeps the clock latency, route-25); -24.7 ps, TNS -0.65 ns after the tree and -40.2 ps, TNS -10.4 ns on the global route's parasitics, worst the sequencer's column writes into the file's buffer entries (route-22, RTL of bf1a698); -137.7 ps after the tree and -127.2 ps at global routing on route-21 (RTL of 9258ae1) | route-25 (tree-23), becc793; route-22, 1ff20da; route-21, ea6c60e |
 | Setup at SS at placement, ideal clocks | 0 ps (sign-off slack), with -45 ps as the placement-stage aim | -89.1 ps, TNS -18.7 ns (OpenSTA; flow -111.3 ps) on the RTL of becc793 (place-27); 0.0 ps, TNS 0, with setup repair after detailed placement (-189.5 ps before it); -18.4 ps with one repair pass (place-13, 0f8e679); -144.9 ps without repair on 7e5c4b1 (place-11); -19.1 ps with the current flow's margin and gate lead (place-15, 19e82a0) | route-25 (place-27), becc793; place-14, 31a4133 |
 | Clock insertion delay | 350 ps | 316.7 ps at SS, 220.8 ps at FF on the RTL of becc793 (placement estimates, nothing extracted); 321.9 ps at SS in tree-22 (1696f62 settings, RTL of a7f8803); 319.3 ps at SS in tree-20 (1ff20da); 358.7 ps at SS on place-21 with the flow of ea6c60e (clock nets at M5) | route-25 (tree-23); route-24 (tree-22); route-22 (tree-20); route-21 |
 | Clock skew | 80 ps | 42.4 ps at SS, 25.9 ps at FF (placement estimates); 38.8 ps at SS in tree-22 | route-25 (tree-23), becc793; route-24 (tree-22) |
