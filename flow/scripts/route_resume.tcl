@@ -34,7 +34,60 @@ set arguments [concat [list \
   -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/maze.log] \
   $::env(DETAILED_ROUTE_ARGS)]
-log_cmd detailed_route {*}$arguments
+
+# Pins that lose their access points
+# With the snapshot's wires in place, a worker can find no access point on a
+# pin (DRT-1231) and the router stops. Each attempt's log is kept in a
+# string; the wires of every net so named are destroyed and the router runs
+# again, up to PRC_RESUME_ATTEMPTS times. Any other error stops the run.
+proc prc_pin_net {block pin} {
+  if {[string match PIN/* $pin]} {
+    set bterm [$block findBTerm [string range $pin 4 end]]
+    if {$bterm eq "NULL"} {
+      return NULL
+    }
+    return [$bterm getNet]
+  }
+  set cut [string last / $pin]
+  set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
+  if {$cut < 1 || $inst eq "NULL"} {
+    return NULL
+  }
+  set iterm [$inst findITerm [string range $pin [expr {$cut + 1}] end]]
+  if {$iterm eq "NULL"} {
+    return NULL
+  }
+  return [$iterm getNet]
+}
+
+set attempts [expr {[info exists ::env(PRC_RESUME_ATTEMPTS)] ? $::env(PRC_RESUME_ATTEMPTS) : 6}]
+set block [ord::get_db_block]
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {log_cmd detailed_route {*}$arguments} message]
+  set text [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set pins [lmap {whole pin} [regexp -all -inline -line {Pin (\S+) does not have access point} $text] {set pin}]
+  set pins [lsort -unique $pins]
+  if {$pins eq "" || $attempt >= $attempts} {
+    utl::error FLW 979 "Detailed routing stopped on attempt $attempt: $message"
+  }
+  set cleared 0
+  foreach pin $pins {
+    set net [prc_pin_net $block $pin]
+    if {$net eq "NULL"} {
+      utl::error FLW 980 "Pin $pin from DRT-1231 names no net of the block."
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  utl::info FLW 981 "Attempt $attempt stopped on [llength $pins] pins without access points ([join $pins {, }]); wires of $cleared nets destroyed, routing again."
+}
 
 if {[repair_antennas]} {
   detailed_route {*}$arguments
