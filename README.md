@@ -21,11 +21,12 @@ that resistance-aware layer assignment brings in iteration 0 mostly clear in
 iteration 1 (M6 and M7 from 6,925 and 4,167 to 2,018 and 581), and what
 stays lies on M2 to M4 over the register file. On route-24's global route,
 the first at the platform's reserves without overflow, iteration 0 left
-79,674. Each iteration takes 45 to 95 minutes and 47.5 GB, so the flow
-writes a snapshot after every iteration.
-`make route-resume`, meant to carry on from the last one, fails on the full
-block (runs/route-23.rst), so a detailed route has to finish within one
-run.
+79,674, and on route-26's (main's RTL) 80,593. Each iteration takes 45 to
+95 minutes and 47.5 GB, so the flow writes a snapshot after every
+iteration. `make route-resume`, meant to carry on from the last one,
+stopped on the full block with DRT-1231 (runs/route-23.rst); it now
+destroys the wires of the nets so named and routes again, which has not
+yet run on the block.
 
 Main's RTL (a7f8803, the pipelined scalar unit) was placed for the first
 time in route-23 (place-24 and tree-21 on adbcae2): -98.2 ps at placement
@@ -46,8 +47,12 @@ the scalar read into held_b_times16. Its first try (9c62fae) read -195.5 ps
 through the zero-forcing sweep's quotient table, which becc793 removed
 (runs/route-25.rst).
 Its tree (tree-23) reads -39.2 ps, TNS -8 ns after repair, with
-insertion 316.7 ps and skew 42.4 ps at SS on placement estimates. No route
-has run on this RTL.
+insertion 316.7 ps and skew 42.4 ps at SS on placement estimates.
+route-26 routed that tree globally at 0.25 on every layer: no overflow
+after 26 extra iterations (1.929 m), 98 hold buffers, and -62.9 ps, TNS
+-28.3 ns on the global route's parasitics. Its detailed routing left 80,593
+violations after iteration 0, half of them on M2, and 21,314 after iteration 1, three in four over the factor register file
+(runs/route-26.rst).
 
 ![route-21a markers](runs/route-22/route-21-markers-iter1.png)
 
@@ -98,7 +103,7 @@ acceptance run stays within 0.2% of double precision.
 | Pivot recurrence | 14 cycles | 13 cycles from D_j to D_(j+1) on the recurrence's path; the RTL assertion's condition holds only for pivot 0, so pivots 1 to 7 are unchecked (Cycle schedule review, S1); the interval between sends is 18 to 28 cycles at 4 lanes | bench, 993c7c9; review on 3a3503d |
 | Cells | about 50,000 planned (sign-off's ceiling 150,000 logic cells in the synthesized netlist) | 146,892 after synthesis on becc793 (synth-29); 145,865 after synthesis with the pipelined scalar path (135,319 on 1ff20da before it; table by unit in doc/spec.rst, Units, measured on 4dbcc93) | make synth, becc793 (synth-29); make synth, a7f8803 (synth-27) |
 | Setup at SS, 5% OCV, 25 ps uncertainty | 0 ps (sign-off slack) | -97.0 ps after the clock tree's repair (TNS -67 ns; -63.6 ps before hold repair); -731 ps on the parasitics of the unconverged route | signoff-3, 9e51926 |
-| Setup at SS after the tree, folded register file | 0 ps (sign-off slack) | -39.2 ps, TNS -8 ns after the tree on the RTL of becc793 (placement estimates; OpenSTA read -75.1 ps on the reset input, +281.7 ps with the reset bound that keeps the clock latency, route-25); -24.7 ps, TNS -0.65 ns after the tree and -40.2 ps, TNS -10.4 ns on the global route's parasitics, worst the sequencer's column writes into the file's buffer entries (route-22, RTL of bf1a698); -137.7 ps after the tree and -127.2 ps at global routing on route-21 (RTL of 9258ae1) | route-25 (tree-23), becc793; route-22, 1ff20da; route-21, ea6c60e |
+| Setup at SS after the tree, folded register file | 0 ps (sign-off slack) | -62.9 ps, TNS -28.3 ns on the global route's parasitics of tree-23 (route-26; OpenSTA at SS, scan_en low); -39.2 ps, TNS -8 ns after the tree on the RTL of becc793 (placement estimates; OpenSTA read -75.1 ps on the reset input, +281.7 ps with the reset bound that keeps the clock latency, route-25); -24.7 ps, TNS -0.65 ns after the tree and -40.2 ps, TNS -10.4 ns on the global route's parasitics, worst the sequencer's column writes into the file's buffer entries (route-22, RTL of bf1a698); -137.7 ps after the tree and -127.2 ps at global routing on route-21 (RTL of 9258ae1) | route-26, route-25 (tree-23), becc793; route-22, 1ff20da; route-21, ea6c60e |
 | Setup at SS at placement, ideal clocks | 0 ps (sign-off slack), with -45 ps as the placement-stage aim | -89.1 ps, TNS -18.7 ns (OpenSTA; flow -111.3 ps) on the RTL of becc793 (place-27); 0.0 ps, TNS 0, with setup repair after detailed placement (-189.5 ps before it); -18.4 ps with one repair pass (place-13, 0f8e679); -144.9 ps without repair on 7e5c4b1 (place-11); -19.1 ps with the current flow's margin and gate lead (place-15, 19e82a0) | route-25 (place-27), becc793; place-14, 31a4133 |
 | Clock insertion delay | 350 ps | 316.7 ps at SS, 220.8 ps at FF on the RTL of becc793 (placement estimates, nothing extracted); 321.9 ps at SS in tree-22 (1696f62 settings, RTL of a7f8803); 319.3 ps at SS in tree-20 (1ff20da); 358.7 ps at SS on place-21 with the flow of ea6c60e (clock nets at M5) | route-25 (tree-23); route-24 (tree-22); route-22 (tree-20); route-21 |
 | Clock skew | 80 ps | 42.4 ps at SS, 25.9 ps at FF (placement estimates); 38.8 ps at SS in tree-22 | route-25 (tree-23), becc793; route-24 (tree-22) |
@@ -113,7 +118,7 @@ acceptance run stays within 0.2% of double precision.
 | Scan | 8 chains balanced within one flop | 2,670 or 2,671 flops a chain; every chain shifts on the routed netlist (SCAN PASS) | signoff-3, 9e51926 |
 | Reset | no control output unknown after reset | XPROP PASS, 6,808 cycles | make test-xprop, add448e |
 | Routing | no overflow, no violations | global route without overflow (1.86 m) only with no reserve on the horizontal layers; 229,503 violations after iteration 0 of detailed routing | signoff-3, 9e51926 |
-| Routing, folded register file | no overflow, no violations | at the platform's reserve of 0.25 a layer, tree-22's global route has no overflow after 19 extra iterations (1.941 m), and its detailed routing left 79,674 violations after iteration 0 (stopped in iteration 1); at the project's lower reserves, route-22 left 97,332 after iteration 0, and route-21a 93,182 after iteration 0 and 40,229 after iteration 1 | route-24, 1696f62 settings; route-22, 1ff20da; route-21a, ea6c60e |
+| Routing, folded register file | no overflow, no violations | on main's RTL, tree-23's global route at 0.25 a layer has no overflow after 26 extra iterations (1.929 m), and its detailed routing left 80,593 violations after iteration 0 and 21,314 after iteration 1 (stopped there); at the platform's reserve of 0.25 a layer, tree-22's global route has no overflow after 19 extra iterations (1.941 m), and its detailed routing left 79,674 violations after iteration 0 (stopped in iteration 1); at the project's lower reserves, route-22 left 97,332 after iteration 0, and route-21a 93,182 after iteration 0 and 40,229 after iteration 1 | route-26, becc793; route-24, 1696f62 settings; route-22, 1ff20da; route-21a, ea6c60e |
 | Sign-off | SIGNOFF PASS | FAIL in routing, drc, lvs, slack, clocks and electrical; open mutants, rtl and goals | signoff-2 whole run, 6991e6a |
 
 The run records are in runs/ (runs.csv and one .rst for each deciding run).
@@ -182,8 +187,11 @@ writes the routed database for `make finish`. On a small block it worked (the
 router kept the wires and its marker count carried on), but on the full block it stopped
 in its first iteration with DRT-1231 (a scan input pin without an access
 point) on route-22's snapshot after iteration 0, with and without
-`-no_pin_access` (runs/route-23.rst). Until that is solved, a detailed route
-of the block has to run from global routing to the end in one go.
+`-no_pin_access` (runs/route-23.rst). It now reads the router's log for
+each pin so named, destroys the wires of that pin's net, and routes again,
+up to PRC_RESUME_ATTEMPTS times (6). That retry has been run only on a
+DRT-1231 message raised by hand, not on the block, so a detailed route of
+the block may still have to run from global routing to the end in one go.
 
 ## RTL freeze
 
@@ -258,11 +266,11 @@ database of this block with its SPEF.
 
 Open items are listed with their figures in `signoff/pending`, and the
 design's known weaknesses in doc/design_review.rst. The main ones are
-detailed routing, whose markers sit over the register file (route-21a),
-the subband throughput (21,154 cycles against 16,000, with a derived
-schedule of about 15,390 only partly in RTL), setup at SS on routed
-parasitics, and the clock insertion delay on extracted parasitics (319.3 ps
-against 350 ps on placement parasitics only). The ECO stage
+detailed routing (route-26: 21,314 violations after iteration 1, mostly over the register file), the subband throughput (21,154
+cycles against 16,000, with a derived schedule of about 15,390 only partly
+in RTL), setup at SS on routed parasitics (-62.9 ps on route-26's global
+route), and the clock insertion delay on extracted parasitics (316.7 ps
+against 350 ps on placement parasitics only, tree-23). The ECO stage
 (`make eco`) exists but has not been run, since it is meant for the last
 fixes on a converged route. The integration notes are in
 doc/integration.rst, and `make views` writes the hand-off views; they have
