@@ -276,13 +276,27 @@ open.
        singular, both of which failed on the RTL and model of edb960f.
    * - The margin 2^-10 R is a worst case. On channels that are nearly
        rank-deficient R far exceeds the power, and the margin leaves most of
-       the budget unused: pivot_clamp sends 0.0018 P at 24.9 bit/s/Hz against
-       80.3 in double precision (0.9983 P and 80.6 before the margin),
-       los_common 0.127 P at 8.2 against 27.7 (E_H 20), and the third subband
-       of singular 31.8 against 38.1. The acceptance run stays within 0.2%.
+       the budget unused: los_common sends 0.127 P at 8.0 bit/s/Hz against
+       27.7 in double precision (E_H 20), the rank-4 subband of singular
+       0.104 P at 7.5 against 12.9, and lost_column 0.0026 P at 14.2 against
+       24.3. The acceptance run stays within 0.2%.
      - medium
      - open. A tighter bound needs G to more than 16 bits per entry, or a
        reading of the power from H^H B itself.
+   * - The zero-forcing start was scaled on p0 + 2^-10 R0, and R0 counts
+       rows of B0 that transmit nothing. With a zero user or two identical
+       users the start lay far below P, and the updates never climbed back:
+       zero_user sent 0.328 P at 46.2 bit/s/Hz against 57.3 in double
+       precision, identical_users lost 11% to 65%, and pivot_clamp sent
+       0.0018 P at 24.9 against 80.3.
+     - high
+     - fixed in the specification, the model and the RTL. The start is
+       scaled on p0 alone, and p0 + 2^-10 R0 bounds it only where it is
+       sent, as the fallback of the first iteration (Subband program, steps
+       2 and 3f). zero_user sends 0.993 P at 57.3, pivot_clamp 0.988 P at
+       80.5, and no packet of identical_users falls more than 0.2% below
+       double precision. Covered by tests/test_sum_rate.py, which failed on
+       the model before the change, and by the bench run singular.
    * - The B of SOLVE(mu_hi) was kept without a POWER reading, and a
        clamped SOLVE(mu_hi) can lie far above P. Eight users in line of sight
        0.25 degrees apart (case los_close, 1 iteration) sent 2.95 x 10^21 P

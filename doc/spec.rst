@@ -229,15 +229,22 @@ buffer. Indices k, j, i and c run over the 8 users, n over the 64 antennas.
 2. **Zero-forcing start.** eps = gmax with its exponent lowered by 14.
    Every user is on, c_k = CF 1.0 (re = 16384, im = 0, e = 1), Delta_k = SF
    1.0, and SOLVE runs at mu = eps, giving B0 and (p0, R0) = POWER(B0, eps).
-   If p0 is zero or negative (a numerical failure) the clamp status is set.
-   The search runs on p0' = SADD(p0, M(R0)), which bounds the transmitted
-   power of B0 (see Power budget). Let b be the smallest integer with
-   2^(2b) p0' >= P. With lo = 2^(b-1) and hi = 2^b, N_bs bisection steps take
-   mid = SHALF(SADD(lo, hi)) and set lo = mid if SMUL(SMUL(mid, mid), p0') <=
-   P, else hi = mid. Then beta = lo, B_ij = N(DOT(B0_ij x CF(beta))) and the
-   kept margin is M_B = SMUL(SMUL(beta, beta), M(R0)). A p0' of zero or below
-   belongs to a zero B0 or a zero channel, whose power is zero. Then beta = 1
-   and M_B = 0.
+   If p0 is positive, beta = SCALE(p0), and the bound of the start is
+   p_F = SMUL(SMUL(beta, beta), SADD(p0, M(R0))). If p0 is zero or negative
+   (a numerical failure) the clamp status is set, beta = SCALE(M(R0)), and
+   the start needs no bound. Then B_ij = N(DOT(B0_ij x CF(beta))), with the
+   margin M_B = P.
+
+   SCALE(p) is the bisection scale for a power p. If p is zero or negative,
+   which belongs to a zero B0 or a zero channel, it is 1 and sets the clamp
+   status. Otherwise let b be the smallest integer with 2^(2b) p >= P. With
+   lo = 2^(b-1) and hi = 2^b, N_bs bisection steps take
+   mid = SHALF(SADD(lo, hi)) and set lo = mid if
+   SMUL(SMUL(mid, mid), p) <= P, else hi = mid. SCALE(p) is the final lo.
+
+   The start is scaled on p0 alone, because M(R0) also counts rows of B0
+   that transmit nothing, such as the row of a zero user. p_F bounds the
+   transmitted power of the start (Power budget), which only step 3f sends.
 
 3. **Iterations,** N_it times:
 
@@ -265,7 +272,10 @@ buffer. Indices k, j, i and c run over the 8 users, n over the 64 antennas.
       infeasible.
    e. If no step was feasible, B = SOLVE(mu_hi) and (p, R) = POWER(B,
       mu_hi), and B_best = B with M_B = M(R) if that reading is feasible.
-   f. B = B_best.
+   f. If this is the first iteration, neither 3d nor 3e kept a B, and the
+      start has a bound p_F, then B_best, which is still the start, is
+      scaled: B_best_ij = N(DOT(B_best_ij x CF(SCALE(p_F)))), with M_B = P.
+   g. B = B_best.
 
 4. **Final T.** T = G B as in 3a, then for each column
    nv_j = SF of DOT over k of conj(B_kj) T_kj (the real part).
@@ -416,14 +426,17 @@ Every B that can go out was held to it:
 - A kept bisection step, or SOLVE(mu_hi) kept after its own reading, read
   0 < p <= SADD(P, SNEG(M(R))). Its transmitted power is below P, but for the
   single rounding of that SADD (2^-24 P).
-- The zero-forcing B has beta^2 p0' <= P, where p0' = p0 + M(R0) (or M(R0)
-  alone when p0 is not positive) bounds the power of B0. Rounding B0 CF(beta)
-  to 16 bits moves each entry by up to 2^-14.5 of itself, which can add
-  2^-12 sqrt(P x) + 2^-26 x to the power for x = beta^2 R0, while the margin
-  leaves (2^-10 - 2^-10.5) x of P unused. The net is below 2^-14 P.
+- A zero-forcing B goes out only from step 3f, or as the start itself when
+  p0 is not positive. p0 + M(R0), or M(R0) alone when p0 is not positive,
+  bounds the power of B0, so the scale search holds beta^2 times that bound,
+  and gamma^2 p_F in step 3f, to P. Rounding B0 CF(beta), and then B
+  CF(gamma), to 16 bits moves each entry by up to 2^-13.5 of itself, which
+  can add 2^-11 sqrt(P x) + 2^-24 x to the power for x the scaled R0, while
+  the margin leaves (2^-10 - 2^-10.5) x of P unused. The net is below
+  2^-12 P.
 - The B of the update before is one of these.
 
-So the B that goes out transmits at most P (1 + 2^-14) before the output is
+So the B that goes out transmits at most P (1 + 2^-12) before the output is
 rounded.
 
 The rounding of the output works on V = H^H B exactly. Let
@@ -444,11 +457,11 @@ holds s_j at 8 or above, so this premise rests on the tests. The error of the
 whole packet is then below k sqrt(N') in norm, with
 k = sqrt(128) (1/2 + 7 2^-8) 2^-14 = 2^-11.42 and N' the sum over the columns
 not held at -32 of nv_j + M_B. The positive nv_j sum to less than
-P (1 + 2^-14) + 2^-9.5 R, and M_B <= P for every kept B (M(R) <= P - p for a
+P (1 + 2^-12) + 2^-9.5 R, and M_B <= P for every kept B (M(R) <= P - p for a
 kept step, and M_B = P for the zero-forcing B). With 2^-10 R <= P that gives
 N' < 10.5 P, so
 
-   P_out <= P ((1 + 2^-14)^(1/2) + 2^-11.42 sqrt(10.5))^2 < P (1 + 2^-8.6).
+   P_out <= P ((1 + 2^-12)^(1/2) + 2^-11.42 sqrt(10.5))^2 < P (1 + 2^-8.5).
 
 A column held at x_j = -32 is bounded on its own: 64 samples of at most
 2^15 sqrt(2) at a step of 2^-47 give 2^-57, and 2^-54 for all 8 columns.
@@ -458,12 +471,14 @@ The margin is a worst case, which assumes that the roundings of G line up
 with B. On the acceptance run the mean sum rate stays within 0.2% of double
 precision at every point. On channels that are nearly rank-deficient it costs
 much more, since B is large there and R far exceeds the power. Case
-pivot_clamp, whose two users share one channel, sends 0.0018 P at
-24.9 bit/s/Hz against 80.3 in double precision. Case los_common sends
-0.136 P at E_H 18 and 0.127 P at E_H 20 (2.5 and 8.2 bit/s/Hz against 7.0
-and 27.7), and los_close sends 0.0005 P. Without the margin these
-cases sent up to 1.535 P (los_common) and 2.95 x 10^21 P (los_close, through
-the unread SOLVE(mu_hi)).
+los_common sends 0.133 P at E_H 18 and 0.127 P at E_H 20 (2.5 and 8.0
+bit/s/Hz against 7.0 and 27.7), los_close sends 0.0005 P, the rank-4 subband
+of singular 0.104 P (7.5 against 12.9) and lost_column 0.0026 P (14.2 against
+24.3). Without the margin these cases sent up to 1.535 P (los_common) and
+2.95 x 10^21 P (los_close, through the unread SOLVE(mu_hi)). The zero-forcing
+start is scaled without the margin, so a zero user or two identical users
+cost nothing: no packet of zero_user, identical_users or pivot_clamp falls
+more than 0.2% below double precision.
 
 Cycle schedule
 --------------
@@ -817,7 +832,12 @@ The zero-forcing SOLVE and its POWER run like the bisection's below. The
 scale search then forms both possible next midpoints while it tests the
 current one, so a step takes SMUL(mid, mid), SMUL(., p0), the compare and the
 choice, 12 cycles. CF(beta) follows in 4 cycles and the scaling of B0 in 3
-groups of one term per row.
+groups of one term per row. A three-command list forms p_F from p0, which is
+still in REG_T1, while B0 is scaled, and the sequencer keeps it in a
+register of its own. When the first iteration keeps no B (step 3f), the
+sequencer loads p_F back into REG_T1 after B_best is loaded and runs the same
+search and scaling again, about 150 cycles by the counts above (not measured).
+No workload subband takes that path, and case los_common does.
 
 T = G B issues a group of 8 terms per row and slot, 192 cycles at 3 lanes.
 Once a row of T is written and its exponent tracked, its Q_k (3 cycles on the

@@ -30,11 +30,15 @@ no-operation packet and is meant to be played from reset.
 """
 
 
+def snr_scale(snr_db, sigma2=RESET_CONFIG.sigma2, power=1.0):
+    """Amplitude that puts a unit-gain user at snr_db against the configuration's sigma^2."""
+    return np.sqrt(10.0 ** (snr_db / 10.0) * (sigma2.m * 2.0 ** (sigma2.e - 23)) / power)
+
+
 def channel(rng, model="iid", spread_db=0.0, snr_db=10.0, sigma2=RESET_CONFIG.sigma2, power=1.0):
     """Channel words and E_H with the strongest user at snr_db against the configuration's sigma^2."""
     h = channels.draw(rng, model, spread_db)
-    amplitude = np.sqrt(10.0 ** (snr_db / 10.0) * (sigma2.m * 2.0 ** (sigma2.e - 23)) / power)
-    re, im, exponent = channels.quantize(h * amplitude)
+    re, im, exponent = channels.quantize(h * snr_scale(snr_db, sigma2, power))
     return re, im, exponent
 
 
@@ -101,7 +105,7 @@ def singular():
     h[5] = h[2]
     words += packet(0, channels.quantize(h * scale))
 
-    # Rank 4; the start power of this draw is negative
+    # Rank 4
     words += packet(1, rank_four(0, scale))
 
     # One user all zero
@@ -410,6 +414,33 @@ def weak_off_user():
     return nop_packet() + config_packet(config(4, 8, 1)) + packet(0, rounded(h, 27))
 
 
+def zero_user():
+    # Eight users in line of sight, user 3 all zero, at the defaults. The row
+    # of B0 for user 3 transmits nothing but dominates R0, so a start scaled
+    # on p0 + 2^-10 R0 lies far below P.
+    n = np.arange(ANTENNAS)
+    k = np.arange(USERS)[:, None]
+    h = 16384 * np.exp(1j * np.pi * n * np.sin(-0.9 + 0.25 * k))
+    h[3] = 0
+    return nop_packet() + config_packet(config(4, 8, 1)) + packet(0, rounded(h, 16))
+
+
+# SNR, gain spread and seed of each identical_users subband
+IDENTICAL_USERS = ((20, 0, 9), (20, 30, 4), (30, 0, 3), (30, 30, 4))
+
+
+def identical_users():
+    # Users 2 and 5 share one i.i.d. channel, at the defaults. The null
+    # direction of G then dominates R0, as user 3 does in zero_user, so a
+    # start scaled on p0 + 2^-10 R0 would lie far below P.
+    words = nop_packet() + config_packet(config(4, 8, 1))
+    for snr_db, spread_db, seed in IDENTICAL_USERS:
+        h = channels.draw(np.random.default_rng(seed), "iid", spread_db)
+        h[5] = h[2]
+        words += packet(0, channels.quantize(h * snr_scale(snr_db)))
+    return words
+
+
 def full_config():
     # The workload's six subbands fill the four channel and two output buffers
     # while the output is stopped, so this configuration waits in front of
@@ -461,6 +492,8 @@ CASES = {
     "los_common": los_common,
     "los_close": los_close,
     "weak_off_user": weak_off_user,
+    "zero_user": zero_user,
+    "identical_users": identical_users,
     "full_config": full_config,
     "reset_a": reset_a,
     "reset_b": reset_b,

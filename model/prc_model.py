@@ -236,6 +236,27 @@ def feasible(p, bound, budget):
     return not is_sf_zero(p) and not p.s and scmp(p, limit) <= 0
 
 
+def scale_search(p, budget, steps):
+    """(beta, unusable): the largest bisection point with SMUL(SMUL(beta, beta), p) <= P, or 1 for p not positive."""
+    if is_sf_zero(p) or p.s:
+        return SF_ONE, True
+    exponent = start_exponent(p, budget)
+    lo = scale(SF_ONE, exponent - 1)
+    hi = scale(SF_ONE, exponent)
+    for _ in range(steps):
+        mid = shalf(sadd(lo, hi))
+        if scmp(smul(smul(mid, mid), p), budget) <= 0:
+            lo = mid
+        else:
+            hi = mid
+    return lo, False
+
+
+def scaled(b, beta):
+    beta16 = cf_of_sf(beta)
+    return [[dot([product(b[i][j], beta16)]) for j in range(USERS)] for i in range(USERS)]
+
+
 def start_exponent(p0, budget):
     """Smallest b with 2^(2b) p0 >= P, for a positive p0."""
     b = (budget.e - p0.e) // 2 - 2
@@ -295,30 +316,22 @@ def run_subband(h, config, index=0, trace=None):
     p0, bound0 = power(b0, eps, g, delta, c, on, clamped, trace)
     trace("p0", p0)
     margin0 = gram_margin(bound0)
+    fallback_power = None
     if is_sf_zero(p0) or p0.s:
         clamp = True
         p0 = margin0
     else:
-        p0 = sadd(p0, margin0)
+        fallback_power = sadd(p0, margin0)
     trace("p0_bound", p0)
     margin = budget
-    if is_sf_zero(p0) or p0.s:
-        beta = SF_ONE
-    else:
-        exponent = start_exponent(p0, budget)
-        lo = scale(SF_ONE, exponent - 1)
-        hi = scale(SF_ONE, exponent)
-        for _ in range(config.steps):
-            mid = shalf(sadd(lo, hi))
-            if scmp(smul(smul(mid, mid), p0), budget) <= 0:
-                lo = mid
-            else:
-                hi = mid
-        beta = lo
+    beta, unusable = scale_search(p0, budget, config.steps)
+    clamp |= unusable
     trace("beta", beta)
-    beta16 = cf_of_sf(beta)
-    b = [[dot([product(b0[i][j], beta16)]) for j in range(USERS)] for i in range(USERS)]
+    b = scaled(b0, beta)
     trace("B", b)
+    if fallback_power is not None:
+        fallback_power = smul(smul(beta, beta), fallback_power)
+    trace("fallback_power", fallback_power)
 
     # Iterations
     budget_inverse = recip(budget)
@@ -398,6 +411,16 @@ def run_subband(h, config, index=0, trace=None):
             if feasible(p, bound, budget):
                 best = candidate
                 margin = gram_margin(bound)
+                kept = True
+
+        # Nothing kept from the start: send it scaled on its bound instead
+        if not kept and fallback_power is not None:
+            gamma, unusable = scale_search(fallback_power, budget, config.steps)
+            clamp |= unusable
+            trace("gamma", gamma)
+            best = scaled(b, gamma)
+            margin = budget
+        fallback_power = None
         b = best
         trace("B", b)
         trace("margin", margin)

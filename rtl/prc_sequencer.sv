@@ -2716,7 +2716,7 @@ module prc_sequencer #(
     logic [9:0] imm;
     source_t    source;
     store_t     store;
-    logic [6:0] target;
+    logic [7:0] target;
     logic       each;
     logic       loop;
     logic       down;
@@ -2744,31 +2744,32 @@ module prc_sequencer #(
   localparam logic [3:0] OP_RECIP = 4'd6;
 
   // Command lists
-  localparam logic [6:0] LIST_CONFIG = 7'd0;
-  localparam logic [6:0] LIST_USER = 7'd8;
-  localparam logic [6:0] LIST_MID = 7'd98;
-  localparam logic [6:0] LIST_W_INIT = 7'd47;
-  localparam logic [6:0] LIST_MU_HI = 7'd51;
-  localparam logic [6:0] LIST_RECIP_P = 7'd55;
-  localparam logic [6:0] LIST_ZF_FIRST = 7'd39;
-  localparam logic [6:0] LIST_ZF_NEXT_LO = 7'd116;
-  localparam logic [6:0] LIST_ZF_NEXT_HI = 7'd33;
-  localparam logic [6:0] LIST_LO_MID = 7'd62;
-  localparam logic [6:0] LIST_HI_MID = 7'd64;
-  localparam logic [6:0] LIST_ZF_SETUP = 7'd66;
-  localparam logic [6:0] LIST_DELTA_ONE = 7'd70;
-  localparam logic [6:0] LIST_MU_VALUE = 7'd72;
-  localparam logic [6:0] LIST_OFF = 7'd74;
-  localparam logic [6:0] LIST_D_ALL = 7'd77;
-  localparam logic [6:0] LIST_POWER_ALL = 7'd82;
-  localparam logic [6:0] LIST_HI_NEXT = 7'd92;
-  localparam logic [6:0] LIST_LO_NEXT = 7'd95;
-  localparam logic [6:0] LIST_SPEC = 7'd101;
-  localparam logic [6:0] LIST_POWER_T = 7'd112;
-  localparam logic [6:0] LIST_ZF_ZERO = 7'd3;
-  localparam logic [6:0] LIST_ZF_BOUND = 7'd4;
-  localparam logic [6:0] LIST_HI_STEP = 7'd6;
-  localparam logic [6:0] LIST_FINAL = 7'd57;
+  localparam logic [7:0] LIST_CONFIG = 7'd0;
+  localparam logic [7:0] LIST_USER = 7'd8;
+  localparam logic [7:0] LIST_MID = 7'd98;
+  localparam logic [7:0] LIST_W_INIT = 7'd47;
+  localparam logic [7:0] LIST_MU_HI = 7'd51;
+  localparam logic [7:0] LIST_RECIP_P = 7'd55;
+  localparam logic [7:0] LIST_ZF_FIRST = 7'd39;
+  localparam logic [7:0] LIST_ZF_NEXT_LO = 7'd116;
+  localparam logic [7:0] LIST_ZF_NEXT_HI = 7'd33;
+  localparam logic [7:0] LIST_LO_MID = 7'd62;
+  localparam logic [7:0] LIST_HI_MID = 7'd64;
+  localparam logic [7:0] LIST_ZF_SETUP = 7'd66;
+  localparam logic [7:0] LIST_DELTA_ONE = 7'd70;
+  localparam logic [7:0] LIST_MU_VALUE = 7'd72;
+  localparam logic [7:0] LIST_OFF = 7'd74;
+  localparam logic [7:0] LIST_D_ALL = 7'd77;
+  localparam logic [7:0] LIST_POWER_ALL = 7'd82;
+  localparam logic [7:0] LIST_HI_NEXT = 7'd92;
+  localparam logic [7:0] LIST_LO_NEXT = 7'd95;
+  localparam logic [7:0] LIST_SPEC = 7'd101;
+  localparam logic [7:0] LIST_POWER_T = 7'd112;
+  localparam logic [7:0] LIST_ZF_ZERO = 7'd3;
+  localparam logic [7:0] LIST_ZF_KEEP = 8'd128;
+  localparam logic [7:0] LIST_FALLBACK = 8'd132;
+  localparam logic [7:0] LIST_HI_STEP = 7'd6;
+  localparam logic [7:0] LIST_FINAL = 7'd57;
 
   // 2^-10 R of the last POWER and P less it, in registers that no list of
   // the bisection or of the zero-forcing search touches
@@ -2842,7 +2843,7 @@ module prc_sequencer #(
     return s;
   endfunction
 
-  function automatic step_t jump_step(input logic [6:0] target);
+  function automatic step_t jump_step(input logic [7:0] target);
     step_t s;
     s = '0;
     s.kind = STEP_JUMP;
@@ -2857,7 +2858,7 @@ module prc_sequencer #(
     return s;
   endfunction
 
-  function automatic step_t list_step(input logic [6:0] address);
+  function automatic step_t list_step(input logic [7:0] address);
     step_t s;
     case (address)
       // configuration
@@ -2869,6 +2870,15 @@ module prc_sequencer #(
       7'd3: s = write_step(REG_T1, 1'b0, SOURCE_ZERO);
       7'd4: s = op_step(OP_ADD, REG_T1, 1'b0, REG_T1, 1'b0, REG_MARGIN, 1'b0);
       7'd5: s = end_step();
+      // beta^2 (p0 + 2^-10 R) of the start, from p0 still in T1, while B
+      // is scaled
+      8'd128: s = op_step(OP_MUL, REG_T0, 1'b0, REG_LO, 1'b0, REG_LO, 1'b0);
+      8'd129: s = op_step(OP_ADD, REG_T1, 1'b0, REG_T1, 1'b0, REG_MARGIN, 1'b0);
+      8'd130: s = op_step(OP_MUL, REG_T1, 1'b0, REG_T0, 1'b0, REG_T1, 1'b0);
+      8'd131: s = end_step();
+      // the same bound again, for the fallback's scale search
+      8'd132: s = write_step(REG_T1, 1'b0, SOURCE_VALUE);
+      8'd133: s = end_step();
       // receive filters, weights and precoder inputs, each step for users
       // 0 to 7 in turn, so that the users' chains overlap in the pipeline
       7'd8: s = each_step(write_step(REG_USER_MU, 1'b1, SOURCE_Q));
@@ -3117,9 +3127,9 @@ module prc_sequencer #(
   logic [2:0]  list_user_next;
   logic [7:0]  user_entry;
   logic        list_active_next;
-  logic [6:0]  list_start_address;
-  logic [6:0]  list_pc;
-  logic [6:0]  list_pc_next;
+  logic [7:0]  list_start_address;
+  logic [7:0]  list_pc;
+  logic [7:0]  list_pc_next;
   step_t       step;
   step_t       step_next_entry;
   step_t       step_at_start;
@@ -3292,7 +3302,7 @@ module prc_sequencer #(
   end
 
   assign step_at_target = list_step(step.target);
-  assign step_after = list_step(list_pc + 7'd1);
+  assign step_after = list_step(list_pc + 8'd1);
 
   function automatic step_t entry_at(input pc_select_t select, input step_t at_start, input step_t at_target,
                                      input step_t after, input step_t held);
@@ -3304,12 +3314,12 @@ module prc_sequencer #(
     endcase
   endfunction
 
-  function automatic logic [6:0] address_at(input pc_select_t select, input logic [6:0] start,
-                                            input logic [6:0] target, input logic [6:0] pc);
+  function automatic logic [7:0] address_at(input pc_select_t select, input logic [7:0] start,
+                                            input logic [7:0] target, input logic [7:0] pc);
     case (select)
       PC_START: return start;
       PC_TARGET: return target;
-      PC_AFTER: return pc + 7'd1;
+      PC_AFTER: return pc + 8'd1;
       default: return pc;
     endcase
   endfunction
@@ -4366,6 +4376,7 @@ module prc_sequencer #(
     ZF_MOVE,
     ZF_BETA_READ,
     ZF_BETA,
+    ZF_FALLBACK,
     IT_T,
     IT_Q,
     IT_Z,
@@ -4421,6 +4432,9 @@ module prc_sequencer #(
   logic        hi_step;
   logic        p0_negative;
   logic [34:0] margin_best;
+  logic [34:0] fallback_power;
+  logic        fallback_armed;
+  logic        fallback_search;
   logic        beta_wait;
   logic        beta_capture;
 
@@ -4553,13 +4567,21 @@ module prc_sequencer #(
           step_at_start = list_step(LIST_ZF_FIRST);
         end
         ZF_BOUND: begin
-          list_start = 1'b1;
-          list_start_address = p0_negative ? LIST_ZF_ZERO : LIST_ZF_BOUND;
-          step_at_start = p0_negative ? list_step(LIST_ZF_ZERO) : list_step(LIST_ZF_BOUND);
+          list_start = p0_negative;
+          list_start_address = LIST_ZF_ZERO;
+          step_at_start = list_step(LIST_ZF_ZERO);
         end
         ZF_BETA: begin
           sweep_start = 1'b1;
           sweep_start_kind = SWEEP_BETA;
+          list_start = ~p0_negative & ~fallback_search;
+          list_start_address = LIST_ZF_KEEP;
+          step_at_start = list_step(LIST_ZF_KEEP);
+        end
+        ZF_FALLBACK: begin
+          list_start = 1'b1;
+          list_start_address = LIST_FALLBACK;
+          step_at_start = list_step(LIST_FALLBACK);
         end
         IT_T, FINAL_T, POWER_T: begin
           sweep_start = 1'b1;
@@ -4749,6 +4771,13 @@ module prc_sequencer #(
     if (~rst & ((state == POWER_CHOICE) | (state == ZF_DECIDE) | ((state == IT_DECIDE) & entered))) begin
       assert ((held_a == scalar_read_data_a) & (held_b == scalar_read_data_b))
         else $error("state %0d decides on scalar reads that changed since the cycle before", state);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (~rst & (state == ZF_BETA) & entered & engines_idle & ~fallback_search) begin
+      assert ((held_address_a == REG_T1) & (held_a == scalar_read_data_a))
+        else $error("fallback bound taken from a read other than the settled REG_T1");
     end
   end
 
@@ -5088,6 +5117,9 @@ module prc_sequencer #(
       hi_step <= 1'b0;
       p0_negative <= 1'b0;
       margin_best <= SF_ZERO;
+      fallback_power <= SF_ZERO;
+      fallback_armed <= 1'b0;
+      fallback_search <= 1'b0;
     end else begin
       buffer_release <= 1'b0;
       out_post <= 1'b0;
@@ -5177,7 +5209,7 @@ module prc_sequencer #(
         end
 
         // p0 in REG_T1. A p0 that is not positive is a numerical failure,
-        // but the search still runs on p0 + 2^-10 R, which bounds the power.
+        // and the search then runs on 2^-10 R alone.
         ZF_SIGN: begin
           if (entered) begin
             p0_negative <= (held_a[23:0] == 24'd0) | held_a[34];
@@ -5196,7 +5228,8 @@ module prc_sequencer #(
           end
         end
 
-        // p0 + 2^-10 R in REG_T1; it reads zero only for a zero B0 or channel
+        // The scale search on REG_T1, which reads zero only for a zero B0
+        // or channel
         ZF_CHECK: begin
           if (check_ready) begin
             entered <= 1'b0;
@@ -5258,13 +5291,34 @@ module prc_sequencer #(
           end
         end
 
-        // The search held beta^2 2^-10 R below P, so P is a margin for the
-        // zero-forcing B
+        // A B sent from this scale has beta^2 (p0 + 2^-10 R) at most P, so
+        // P is its margin. The start from p0 alone keeps that bound for the
+        // fallback of the first iteration.
         ZF_BETA: begin
           if (entered & engines_idle) begin
             margin_best <= config_power;
-            iteration <= 4'd0;
-            state <= IT_T;
+            entered <= 1'b0;
+            if (fallback_search) begin
+              fallback_search <= 1'b0;
+              if (config_iterations == 4'd1) begin
+                state <= FINAL_T;
+              end else begin
+                iteration <= 4'd1;
+                state <= IT_T;
+              end
+            end else begin
+              fallback_power <= held_a;
+              fallback_armed <= ~p0_negative;
+              iteration <= 4'd0;
+              state <= IT_T;
+            end
+          end
+        end
+
+        // The first iteration kept nothing: scale its start on the bound
+        ZF_FALLBACK: begin
+          if (entered & engines_idle) begin
+            state <= ZF_CHECK;
             entered <= 1'b0;
           end
         end
@@ -5433,7 +5487,12 @@ module prc_sequencer #(
         IT_LOAD_BEST: begin
           if (entered & engines_idle) begin
             entered <= 1'b0;
-            if (iteration + 4'd1 == config_iterations) begin
+            fallback_armed <= 1'b0;
+            if (fallback_armed & ~step_kept) begin
+              fsm_value <= fallback_power;
+              fallback_search <= 1'b1;
+              state <= ZF_FALLBACK;
+            end else if (iteration + 4'd1 == config_iterations) begin
               state <= FINAL_T;
             end else begin
               iteration <= iteration + 4'd1;

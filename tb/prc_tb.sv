@@ -1158,10 +1158,11 @@ module prc_tb;
       // saturated T entries, one whose real part rounds from -1 to 0, a
       // column lost on a rank-4 channel, and a saturated B sent after a
       // rejected step whose final T rounds from -1 to 0, user 4 off at the
-      // end of a subband, and three line-of-sight channels: users on one
-      // path, users 0.25 degrees apart, and a user switched off at gmax above
-      // 2^24. Every case closes its own slot, so the cases follow one another
-      // in one stream.
+      // end of a subband, three line-of-sight channels: users on one path,
+      // users 0.25 degrees apart, and a user switched off at gmax above 2^24,
+      // a line-of-sight channel with a zero user, and two identical users at
+      // 20 and 30 dB. Every case closes its own slot, so the cases follow one
+      // another in one stream.
       "singular": begin
         in_tail = DEPTH / 2;
         out_tail = DEPTH / 2;
@@ -1179,12 +1180,14 @@ module prc_tb;
         append_case("los_common", in_tail, out_tail);
         append_case("los_close", in_tail, out_tail);
         append_case("weak_off_user", in_tail, out_tail);
+        append_case("zero_user", in_tail, out_tail);
+        append_case("identical_users", in_tail, out_tail);
         case_done = 0;
         case_error = 0;
         strobe_permille = 1;
         strobe_aim = 1'b1;
         start_streams(DEPTH / 2, in_tail, DEPTH / 2, out_tail);
-        wait_finished("singular, pivot_clamp, weak_users, orthogonal, small_parts, negative_c, both saturated_t cases, lost_column, saturated_final_t, off_user_4 and the line-of-sight cases");
+        wait_finished("singular, pivot_clamp, weak_users, orthogonal, small_parts, negative_c, both saturated_t cases, lost_column, saturated_final_t, off_user_4, the line-of-sight cases, zero_user and identical_users");
       end
 
       // Every buffer held. The output stays stopped until six channel packets are

@@ -122,8 +122,10 @@ def test_power_reads_the_precoder(name):
 
 @pytest.mark.parametrize("name", sorted(CASES))
 def test_bisection_keeps_a_feasible_precoder(name):
-    """Each update keeps the B of the update before or a B whose reading was feasible: 0 < p <= P - 2^-10 R."""
-    from model.fixed import sadd, scale, sneg
+    """Each update keeps the B of the update before, a B whose reading was feasible (0 < p <= P - 2^-10 R), or,
+    in the first update only, the start scaled by a gamma with gamma^2 p_F <= P."""
+    from model.fixed import sadd, scale, smul, sneg
+    from model.prc_model import scaled
 
     def feasible(p, bound, budget):
         return p is not None and p.m != 0 and not p.s and scmp(p, sadd(budget, sneg(scale(bound, -10)))) <= 0
@@ -134,9 +136,14 @@ def test_bisection_keeps_a_feasible_precoder(name):
         budget = subband.config.power
         update = None
         previous = None
+        gamma = None
+        updates = 0
+        bound_of_start = log.values("fallback_power")[0]
         for event, value in log.events:
             if event == "T" and update is None and previous is not None:
                 update = []
+            elif event == "gamma":
+                gamma = value
             elif event == "solve_B" and update is not None:
                 update.append([value, None, None])
             elif event == "power_bound" and update is not None:
@@ -146,11 +153,18 @@ def test_bisection_keeps_a_feasible_precoder(name):
             elif event == "B":
                 if update is not None:
                     kept = [(p, bound) for b, p, bound in update if b == value]
-                    allowed = [feasible(p, bound, budget) for p, bound in kept] + [value == previous]
+                    allowed = [feasible(p, bound, budget) for p, bound in kept]
+                    allowed.append(value == previous and (updates > 0 or bound_of_start is None))
+                    if gamma is not None:
+                        allowed.append(updates == 0 and not kept and bound_of_start is not None
+                                       and scmp(smul(smul(gamma, gamma), bound_of_start), budget) <= 0
+                                       and value == scaled(previous, gamma))
                     if not any(allowed):
                         failures.append(f"subband {subband.index}: kept B read {[sf_value(p) for p, _ in kept]}")
+                    updates += 1
                 previous = value
                 update = None
+                gamma = None
         p0 = log.values("p0")[0]
         if p0.m == 0 or p0.s:
             if not result.clamp:
