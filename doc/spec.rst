@@ -1431,9 +1431,11 @@ shorter than the bench figure, which is taken from one precoder packet to the
 next.
 
 The current RTL runs the bisection without the leading SOLVE(mu_hi) (Subband
-program, step 3e), and its workload run measures 21,154 cycles per subband at
-3 lanes on 089ac6d. None of the workload's updates keeps no step, so none
-solves at mu_hi. Each POWER's list forms the margin and the limit in two more
+program, step 3e) and scales the zero-forcing start on p0 alone (step 2).
+Its workload run measures 21,148 cycles per subband at 3 lanes on 977fa85
+(21,154 on 089ac6d, where the start's search waited for the margin's
+addition). None of the workload's updates keeps no step, so none solves at
+mu_hi and none takes the fallback of step 3f. Each POWER's list forms the margin and the limit in two more
 commands before the choice, the zero-forcing B goes to iter SRAM 1 one column
 a cycle, and the output exponents take a cycle each after a short list that
 adds the margin.

@@ -87,18 +87,22 @@ check every packet. A bisection step is feasible only when its power reading
 plus a margin of 2^-10 R for the 16-bit Gram matrix stays within P, the
 bisection starts from the B of the update before, and SOLVE(mu_hi) runs only
 when no step is kept and is kept only on a feasible reading (089ac6d). The
-workload no longer runs SOLVE(mu_hi), so it takes 21,154 cycles a subband.
-The margin is a worst case, and on nearly rank-deficient channels it leaves
-most of the budget unused (pivot_clamp sends 0.0018 P at 24.9 bit/s/Hz
-against 80.3 in double precision; doc/design_review.rst). The model's
-acceptance run stays within 0.2% of double precision.
+zero-forcing start is scaled on its power reading alone, and the margin
+bounds it only where it can be sent, as the fallback of a first iteration
+that keeps no B (977fa85). A zero user or two identical users then cost no
+sum rate (zero_user, identical_users and pivot_clamp in
+tests/test_sum_rate.py). The workload takes 21,148 cycles a subband. The
+margin is a worst case, and on nearly rank-deficient channels it leaves most
+of the budget unused (the rank-4 subband of singular sends 0.104 P at 7.5
+bit/s/Hz against 12.9 in double precision; doc/design_review.rst). The
+model's acceptance run stays within 0.2% of double precision.
 
 ## Targets
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Subband throughput at defaults | 16,000 cycles | 21,154 at LANES = 3 with SOLVE(mu_hi) only in updates that keep no step; 22,221 before, with the scalar read paths shortened (22,220 before, with the pipelined scalar path; 25,654 before it, with the sequencer's held decisions; 25,650 before them, with the changes of arithmetic; 25,283 before those; 24,764 before POWER's bound; 22,050 at 4 and 22,188 at 5 before the timing rework); 18,174 at LANES = 4 and 18,700 at LANES = 5 on 089ac6d (command under Test; 19,057 and 19,603 on fe569bf) | bench workload, 089ac6d; fe569bf; add448e; bf1a698; f84f650; 89281a5; 74723be; 993c7c9 |
-| Fixed-point sum rate against double precision | mean sum rate within 3% at each SNR point (0 to 30 dB), for i.i.d., clustered and exponentially correlated channels, each and together, with user gains spread over 0 to 30 dB | within 0.2% at 0, 10, 20 and 30 dB, 1,230 channels, with the power margin (within 0.01% before it); largest packet 0.99865 P | model acceptance, 089ac6d; 9cc547e and df8eb47 before the margin |
+| Subband throughput at defaults | 16,000 cycles | 21,148 at LANES = 3 with the start scaled on p0 alone (21,154 before, with SOLVE(mu_hi) only in updates that keep no step; 22,221 before that, with the scalar read paths shortened (22,220 before, with the pipelined scalar path; 25,654 before it, with the sequencer's held decisions; 25,650 before them, with the changes of arithmetic; 25,283 before those; 24,764 before POWER's bound; 22,050 at 4 and 22,188 at 5 before the timing rework); 18,174 at LANES = 4 and 18,700 at LANES = 5 on 977fa85 and on 089ac6d (command under Test; 19,057 and 19,603 on fe569bf) | bench workload, 977fa85; 089ac6d; fe569bf; add448e; bf1a698; f84f650; 89281a5; 74723be; 993c7c9 |
+| Fixed-point sum rate against double precision | mean sum rate within 3% at each SNR point (0 to 30 dB), for i.i.d., clustered and exponentially correlated channels, each and together, with user gains spread over 0 to 30 dB | within 0.2% at 0, 10, 20 and 30 dB, 1,230 channels, with the power margin (within 0.01% before it); largest packet 0.99865 P | model acceptance, 977fa85 and 089ac6d; 9cc547e and df8eb47 before the margin |
 | Reciprocal | 24 bits after one Newton step | within 0.645 ulp over every mantissa | tests/test_recip.py, 9cc547e |
 | Pivot recurrence | 14 cycles | 13 cycles from D_j to D_(j+1) on the recurrence's path; the RTL assertion's condition holds only for pivot 0, so pivots 1 to 7 are unchecked (Cycle schedule review, S1); the interval between sends is 18 to 28 cycles at 4 lanes | bench, 993c7c9; review on 3a3503d |
 | Cells | about 50,000 planned (sign-off's ceiling 150,000 logic cells in the synthesized netlist) | 146,892 after synthesis on becc793 (synth-29); 145,865 after synthesis with the pipelined scalar path (135,319 on 1ff20da before it; table by unit in doc/spec.rst, Units, measured on 4dbcc93) | make synth, becc793 (synth-29); make synth, a7f8803 (synth-27) |
@@ -113,10 +117,10 @@ acceptance run stays within 0.2% of double precision.
 | SLVT share | 25% of cells | 15.9% of 147,729 cells after global routing (route-22); 21.3% of 155,694 cells after routing in signoff-3 (check_vt.tcl) | route-22, 1ff20da; signoff-3, 9e51926 |
 | Static IR drop | 2% per rail | 0.85% on VDD, 0.83% on VSS at the workload's 106.8 mW (sign-off ir and power, estimates: SRAM power as stated) | signoff-3, 9e51926 |
 | Final netlist against the RTL | sign-off rtl check | every output, clock, reset and macro input proved; 22,104 of 22,252 next states proved, the rest without a difference in 64 random runs | signoff-3, 9e51926 |
-| Bench, coverage | every run passes, 90% lines and branches | 12 of 12 runs, 15 of 15 items, the output power of every packet checked against P, with off_user_4 in the singular run (123 to 137 us simulated); the runs took 41 s together, over the 40 s that sign-off notes, and de27024 took 44 s on the same loaded machine; coverage 3 of 3 items, 98.8% of lines and 98.8% of branches | signoff --only bench, 569a813 and de27024; --only coverage, add448e |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 14 of 20 in control (2 more proved equivalent); the draw no longer takes lane 0's out_even, and the nine survivors are those of doc/design_review.rst, Mutant survivors, under other numbers; no test was added for the control bar | signoff --only mutants, 804a2b7 (RTL of 089ac6d) and becc793 |
+| Bench, coverage | every run passes, 90% lines and branches | 12 of 12 runs and 15 of 15 items on 977fa85, with zero_user and identical_users added to the singular run, the runs taking 55 s together; coverage 98.6% of lines and 98.7% of branches on 977fa85. Before: 12 of 12 runs, 15 of 15 items, the output power of every packet checked against P, with off_user_4 in the singular run (123 to 137 us simulated); the runs took 41 s together, over the 40 s that sign-off notes, and de27024 took 44 s on the same loaded machine; coverage 3 of 3 items, 98.8% of lines and 98.8% of branches | signoff --only bench and coverage, 977fa85; --only bench, 569a813 and de27024; --only coverage, add448e |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 14 of 20 in control (1 more proved equivalent on 977fa85, 2 on becc793); the draw no longer takes lane 0's out_even, and the nine survivors are those of doc/design_review.rst, Mutant survivors, under other numbers; no test was added for the control bar | signoff --only mutants, 977fa85; 804a2b7 (RTL of 089ac6d) and becc793 |
 | Scan | 8 chains balanced within one flop | 2,670 or 2,671 flops a chain; every chain shifts on the routed netlist (SCAN PASS) | signoff-3, 9e51926 |
-| Reset | no control output unknown after reset | XPROP PASS, 6,808 cycles | make test-xprop, add448e |
+| Reset | no control output unknown after reset | XPROP PASS, 6,604 cycles on 977fa85 (6,808 on add448e) | make test-xprop, 977fa85; add448e |
 | Routing | no overflow, no violations | global route without overflow (1.86 m) only with no reserve on the horizontal layers; 229,503 violations after iteration 0 of detailed routing | signoff-3, 9e51926 |
 | Routing, folded register file | no overflow, no violations | on main's RTL, tree-23's global route at 0.25 a layer has no overflow after 26 extra iterations (1.929 m), and its detailed routing left 80,593 violations after iteration 0 and 21,314 after iteration 1 (stopped there); at the platform's reserve of 0.25 a layer, tree-22's global route has no overflow after 19 extra iterations (1.941 m), and its detailed routing left 79,674 violations after iteration 0 (stopped in iteration 1); at the project's lower reserves, route-22 left 97,332 after iteration 0, and route-21a 93,182 after iteration 0 and 40,229 after iteration 1 | route-26, becc793; route-24, 1696f62 settings; route-22, 1ff20da; route-21a, ea6c60e |
 | Sign-off | SIGNOFF PASS | FAIL in routing, drc, lvs, slack, clocks and electrical; open mutants, rtl and goals | signoff-2 whole run, 6991e6a |
