@@ -141,6 +141,32 @@ marker report): the router's markers in orange over the layout colours
 above.
 
 The run was stopped at the start of iteration 2, to free the machine. The
-snapshots after iterations 0 and 1 are kept outside the repository, for
-make route-resume, whose retry on DRT-1231 (33873ba) has not yet run on
-the block.
+snapshots after iterations 0 and 1 are kept outside the repository.
+
+Resume from iteration 1
+-----------------------
+
+In the next session make route-resume (route_resume.tcl of 33873ba) took
+the snapshot after iteration 1 at 10 threads, beside the placement of
+route-27. Pin access ran through without DRT-1231 in 17.0 minutes, so the
+retry never fired. The router then started its schedule again at
+iteration 0. It reached 20% of that iteration in 8.2 minutes with 44.8 GB
+resident, and the machine was 13.3 GB into swap a minute later, so we
+stopped the run there to keep the placement alive::
+
+   [INFO DRT-0267] cpu time = 02:39:08, elapsed time = 00:17:01, memory = 2375.28 (MB)
+       Completing 20% with 0 violations.
+       elapsed time = 00:08:14, memory = 44797.11 (MB).
+
+Reading the router's published source (FlexDR::main and its strategy
+table) explains both the memory and why this resume is a poor way to
+carry a route. A new detailed_route call restarts at iteration 0, and for
+nets that already have wires its iterations 0 to 2 run in incremental
+rip-up mode, which never rips up a routed net. So the first three
+iterations of a resume cannot repair the markers it starts from, and
+iteration 0 still builds every worker of the die. Workers are kept until
+their checkerboard group is done, the batch limit of 1024 workers being
+above a group's 720 to 775 here, so a quarter of the die's workers stay
+resident whatever the thread count. No option of the installed router
+changes that batch size. We did not measure how much of the 45 GB is
+retained workers and how much is the allocator's.

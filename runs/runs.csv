@@ -74,3 +74,4 @@ place-27,becc793 (v34; settings of 1696f62),3,placement with repair,-111.3 (flow
 tree-23,becc793 (v34; settings of 1696f62),3,clock tree with repair,-39.2 (last repair round; -30.6 two rounds before; OpenSTA -75.1 on rst_n),-8,+9.9 after 1153 hold buffers,not run,not run,,146892,insertion 316.7 ps SS and 220.8 ps FF; skew 42.4 ps SS; port registers 12.7 ps (placement estimates; make clock-report passes); worst register group lane_column into the file's buffer entries -56.1 ps
 route-26,becc793 (v34; settings of 1696f62; reset bound of 48bbbdc),3,global route of tree-23 with hold repair,-62.9 (global-route parasitics; OpenSTA at SS with scan_en low),-28.3,+10.0 after 98 hold buffers,0 after 26 extra iterations at 0.25 on every layer (592 after 5; 1.929 m),not run,,,89.7 min at 8 threads; flow's FLW-0009 figure -445.3 ps with scan_en free; worst the scalar unit's write address into its registers and the lanes' bulk_b0 into the scale registers; lane_column into the file's buffer entries 632 endpoints at -48.3 ps
 route-26a,becc793 (v34; route-26's global route),3,detailed routing (stopped after iteration 1),,,,,"80,593 after iteration 0 (53.4 min at 14 threads; 47.8 GB peak, up to 16.9 GB of swap); 21,314 after iteration 1 (75.9 min; 15,731 of 20,981 reported markers over the file)",,,half of iteration 0's markers on M2 (eolKeepOut 21612); memory grows with the iteration's progress to the peak at every thread count so far
+route-26b,becc793 (v34; snapshot after route-26a's iteration 1),3,detailed routing resumed (make route-resume at 10 threads; stopped in iteration 0),,,,,"pin access 17.0 min without DRT-1231; the restarted iteration 0 (incremental rip-up) at 44.8 GB after 8.2 min, 13.3 GB of swap; stopped at 20%",,,a resume restarts the schedule and leaves routed nets alone for three iterations
