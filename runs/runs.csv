@@ -75,3 +75,7 @@ tree-23,becc793 (v34; settings of 1696f62),3,clock tree with repair,-39.2 (last 
 route-26,becc793 (v34; settings of 1696f62; reset bound of 48bbbdc),3,global route of tree-23 with hold repair,-62.9 (global-route parasitics; OpenSTA at SS with scan_en low),-28.3,+10.0 after 98 hold buffers,0 after 26 extra iterations at 0.25 on every layer (592 after 5; 1.929 m),not run,,,89.7 min at 8 threads; flow's FLW-0009 figure -445.3 ps with scan_en free; worst the scalar unit's write address into its registers and the lanes' bulk_b0 into the scale registers; lane_column into the file's buffer entries 632 endpoints at -48.3 ps
 route-26a,becc793 (v34; route-26's global route),3,detailed routing (stopped after iteration 1),,,,,"80,593 after iteration 0 (53.4 min at 14 threads; 47.8 GB peak, up to 16.9 GB of swap); 21,314 after iteration 1 (75.9 min; 15,731 of 20,981 reported markers over the file)",,,half of iteration 0's markers on M2 (eolKeepOut 21612); memory grows with the iteration's progress to the peak at every thread count so far
 route-26b,becc793 (v34; snapshot after route-26a's iteration 1),3,detailed routing resumed (make route-resume at 10 threads; stopped in iteration 0),,,,,"pin access 17.0 min without DRT-1231; the restarted iteration 0 (incremental rip-up) at 44.8 GB after 8.2 min, 13.3 GB of swap; stopped at 20%",,,a resume restarts the schedule and leaves routed nets alone for three iterations
+synth-30,977fa85 (v35),3,synthesis,,,,,,23441,146669,"the zero-forcing start scaled on p0 alone (a list, the state ZF_FALLBACK and fallback_power)"
+place-28,977fa85 (v35; settings of 1696f62),3,placement with repair,-125.2 (flow's figure; OpenSTA -98.0),-136 (OpenSTA -24.1),not run,94 gcells after 5 extra iterations and 1 after 10 (make grt-place at 0.25; all over the file; 1.823 m),not run,,146669,synth-30's netlist; file blockage 65%; 50.2% utilization over the file; worst the lanes' accumulator_re loop (-98.0)
+place-29,977fa85 (v35b; settings of 1696f62),3,placement with repair,-127.5 (flow's figure; OpenSTA -101.5),-161 (OpenSTA -31.7),not run,427 gcells after 5 extra iterations and 13 after 10 (make grt-place at 0.25; all over the file),not run,,146669,"PRC_RF_PLACE_DENSITY=50 (47.8% over the file); more overflow and worse timing than place-28, not taken further"
+tree-24,977fa85 (v35; settings of 1696f62; reset bound of 48bbbdc),3,clock tree with repair,-46.0 (last repair round; -41.8 one round before),-12,+10.0 after 1089 hold buffers,not run,not run,,,"insertion 320.1 ps SS and 222.8 ps FF; skew 41.8 ps SS and 27.0 ps FF; port registers 15.8 ps SS (make check-clock, placement estimates); 40 min at 8 threads"

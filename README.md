@@ -105,13 +105,13 @@ model's acceptance run stays within 0.2% of double precision.
 | Fixed-point sum rate against double precision | mean sum rate within 3% at each SNR point (0 to 30 dB), for i.i.d., clustered and exponentially correlated channels, each and together, with user gains spread over 0 to 30 dB | within 0.2% at 0, 10, 20 and 30 dB, 1,230 channels, with the power margin (within 0.01% before it); largest packet 0.99865 P | model acceptance, 977fa85 and 089ac6d; 9cc547e and df8eb47 before the margin |
 | Reciprocal | 24 bits after one Newton step | within 0.645 ulp over every mantissa | tests/test_recip.py, 9cc547e |
 | Pivot recurrence | 14 cycles | 13 cycles from D_j to D_(j+1) on the recurrence's path; the RTL assertion's condition holds only for pivot 0, so pivots 1 to 7 are unchecked (Cycle schedule review, S1); the interval between sends is 18 to 28 cycles at 4 lanes | bench, 993c7c9; review on 3a3503d |
-| Cells | about 50,000 planned (sign-off's ceiling 150,000 logic cells in the synthesized netlist) | 146,892 after synthesis on becc793 (synth-29); 145,865 after synthesis with the pipelined scalar path (135,319 on 1ff20da before it; table by unit in doc/spec.rst, Units, measured on 4dbcc93) | make synth, becc793 (synth-29); make synth, a7f8803 (synth-27) |
+| Cells | about 50,000 planned (sign-off's ceiling 150,000 logic cells in the synthesized netlist) | 146,669 after synthesis on 977fa85 (synth-30); 146,892 on becc793 (synth-29); 145,865 after synthesis with the pipelined scalar path (135,319 on 1ff20da before it; table by unit in doc/spec.rst, Units, measured on 4dbcc93) | make synth, 977fa85 (synth-30); becc793 (synth-29); make synth, a7f8803 (synth-27) |
 | Setup at SS, 5% OCV, 25 ps uncertainty | 0 ps (sign-off slack) | -97.0 ps after the clock tree's repair (TNS -67 ns; -63.6 ps before hold repair); -731 ps on the parasitics of the unconverged route | signoff-3, 9e51926 |
-| Setup at SS after the tree, folded register file | 0 ps (sign-off slack) | -62.9 ps, TNS -28.3 ns on the global route's parasitics of tree-23 (route-26; OpenSTA at SS, scan_en low); -39.2 ps, TNS -8 ns after the tree on the RTL of becc793 (placement estimates; OpenSTA read -75.1 ps on the reset input, +281.7 ps with the reset bound that keeps the clock latency, route-25); -24.7 ps, TNS -0.65 ns after the tree and -40.2 ps, TNS -10.4 ns on the global route's parasitics, worst the sequencer's column writes into the file's buffer entries (route-22, RTL of bf1a698); -137.7 ps after the tree and -127.2 ps at global routing on route-21 (RTL of 9258ae1) | route-26, route-25 (tree-23), becc793; route-22, 1ff20da; route-21, ea6c60e |
-| Setup at SS at placement, ideal clocks | 0 ps (sign-off slack), with -45 ps as the placement-stage aim | -89.1 ps, TNS -18.7 ns (OpenSTA; flow -111.3 ps) on the RTL of becc793 (place-27); 0.0 ps, TNS 0, with setup repair after detailed placement (-189.5 ps before it); -18.4 ps with one repair pass (place-13, 0f8e679); -144.9 ps without repair on 7e5c4b1 (place-11); -19.1 ps with the current flow's margin and gate lead (place-15, 19e82a0) | route-25 (place-27), becc793; place-14, 31a4133 |
-| Clock insertion delay | 350 ps | 316.7 ps at SS, 220.8 ps at FF on the RTL of becc793 (placement estimates, nothing extracted); 321.9 ps at SS in tree-22 (1696f62 settings, RTL of a7f8803); 319.3 ps at SS in tree-20 (1ff20da); 358.7 ps at SS on place-21 with the flow of ea6c60e (clock nets at M5) | route-25 (tree-23); route-24 (tree-22); route-22 (tree-20); route-21 |
-| Clock skew | 80 ps | 42.4 ps at SS, 25.9 ps at FF (placement estimates); 38.8 ps at SS in tree-22 | route-25 (tree-23), becc793; route-24 (tree-22) |
-| Port registers around the mean arrival | 44 ps | 12.7 ps at SS, 8.0 ps at FF (placement estimates); 11.4 ps at SS in tree-22 | route-25 (tree-23), becc793; route-24 (tree-22) |
+| Setup at SS after the tree, folded register file | 0 ps (sign-off slack) | -63.2 ps, TNS -28.1 ns after the tree on the RTL of 977fa85 (OpenSTA at SS, scan_en low, placement estimates; the flow's last repair round -46.0 ps), worst the sequencer's sweep_outer into the file's buffer entries (route-27, tree-24); -62.9 ps, TNS -28.3 ns on the global route's parasitics of tree-23 (route-26; OpenSTA at SS, scan_en low); -39.2 ps, TNS -8 ns after the tree on the RTL of becc793 (placement estimates; OpenSTA read -75.1 ps on the reset input, +281.7 ps with the reset bound that keeps the clock latency, route-25); -24.7 ps, TNS -0.65 ns after the tree and -40.2 ps, TNS -10.4 ns on the global route's parasitics, worst the sequencer's column writes into the file's buffer entries (route-22, RTL of bf1a698); -137.7 ps after the tree and -127.2 ps at global routing on route-21 (RTL of 9258ae1) | route-27 (tree-24), 977fa85; route-26, route-25 (tree-23), becc793; route-22, 1ff20da; route-21, ea6c60e |
+| Setup at SS at placement, ideal clocks | 0 ps (sign-off slack), with -45 ps as the placement-stage aim | -98.0 ps, TNS -24.1 ns (OpenSTA; flow -125.2 ps) on the RTL of 977fa85 (place-28; -101.5 ps with the file's blockage at 50%, place-29); -89.1 ps, TNS -18.7 ns (OpenSTA; flow -111.3 ps) on the RTL of becc793 (place-27); 0.0 ps, TNS 0, with setup repair after detailed placement (-189.5 ps before it); -18.4 ps with one repair pass (place-13, 0f8e679); -144.9 ps without repair on 7e5c4b1 (place-11); -19.1 ps with the current flow's margin and gate lead (place-15, 19e82a0) | route-27 (place-28, place-29), 977fa85; route-25 (place-27), becc793; place-14, 31a4133 |
+| Clock insertion delay | 350 ps | 320.1 ps at SS, 222.8 ps at FF on the RTL of 977fa85 (tree-24, placement estimates); 316.7 ps at SS, 220.8 ps at FF on the RTL of becc793 (placement estimates, nothing extracted); 321.9 ps at SS in tree-22 (1696f62 settings, RTL of a7f8803); 319.3 ps at SS in tree-20 (1ff20da); 358.7 ps at SS on place-21 with the flow of ea6c60e (clock nets at M5) | route-27 (tree-24); route-25 (tree-23); route-24 (tree-22); route-22 (tree-20); route-21 |
+| Clock skew | 80 ps | 41.8 ps at SS, 27.0 ps at FF on 977fa85 (tree-24, placement estimates); 42.4 ps at SS, 25.9 ps at FF on becc793 (placement estimates); 38.8 ps at SS in tree-22 | route-27 (tree-24), 977fa85; route-25 (tree-23), becc793; route-24 (tree-22) |
+| Port registers around the mean arrival | 44 ps | 15.8 ps at SS, 10.8 ps at FF on 977fa85 (tree-24, placement estimates); 12.7 ps at SS, 8.0 ps at FF on becc793 (placement estimates); 11.4 ps at SS in tree-22 | route-27 (tree-24), 977fa85; route-25 (tree-23), becc793; route-24 (tree-22) |
 | Die area | at most 47,300 um2 (outline of the RTL freeze) | 47,297 um2, 242.622 x 194.940 um, fixed in the flow; 52.1% starting utilization for the netlist of ee3780b | place-19, e8a797e |
 | Utilization and band density | 52% at floorplan, each band at most 60% of its free area | 59.3% after routing; bands 40.6%, 60.4% (over), 36.5% | signoff-3, 9e51926 |
 | SLVT share | 25% of cells | 15.9% of 147,729 cells after global routing (route-22); 21.3% of 155,694 cells after routing in signoff-3 (check_vt.tcl) | route-22, 1ff20da; signoff-3, 9e51926 |
@@ -250,7 +250,11 @@ the update before and solves at mu_hi only when no step is kept, the
 output exponents take the same margin, and the pivot of a user that is off
 is never clamped, for packets above the power budget (cases los_common and
 los_close) and a false clamp status (weak_off_user); the bench reads 21,154
-cycles. No ECO or metal-change patch exists, and the scripted ECO round
+cycles. In 977fa85 the zero-forcing start is scaled on p0 alone and the
+margin bounds it only as the first iteration's fallback, for the sum rate
+lost on a zero user or two identical users (cases zero_user and
+identical_users); the bench reads 21,148 cycles, and route-27 takes it
+through the tree. No ECO or metal-change patch exists, and the scripted ECO round
 (`make eco`) has not run on any commit.
 
 ## Status
@@ -270,11 +274,14 @@ database of this block with its SPEF.
 
 Open items are listed with their figures in `signoff/pending`, and the
 design's known weaknesses in doc/design_review.rst. The main ones are
-detailed routing (route-26: 21,314 violations after iteration 1, mostly over the register file), the subband throughput (21,154
-cycles against 16,000, with a derived schedule of about 15,390 only partly
-in RTL), setup at SS on routed parasitics (-62.9 ps on route-26's global
-route), and the clock insertion delay on extracted parasitics (316.7 ps
-against 350 ps on placement parasitics only, tree-23). The ECO stage
+detailed routing (route-26: 21,314 violations after iteration 1, mostly over the register file, on the RTL before 977fa85),
+the subband throughput (21,148 cycles against 16,000, with a derived
+schedule of about 15,390 only partly in RTL), setup at SS on routed
+parasitics (-62.9 ps on route-26's global route; -63.2 ps after the tree of
+977fa85 on placement estimates, route-27), and the clock insertion delay on
+extracted parasitics (320.1 ps against 350 ps on placement parasitics only,
+tree-24). The RTL of 977fa85 has been placed and given its tree (route-27);
+its global and detailed routing are still to run. The ECO stage
 (`make eco`) exists but has not been run, since it is meant for the last
 fixes on a converged route. The integration notes are in
 doc/integration.rst, and `make views` writes the hand-off views; they have
