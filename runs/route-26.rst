@@ -170,3 +170,9 @@ above a group's 720 to 775 here, so a quarter of the die's workers stay
 resident whatever the thread count. No option of the installed router
 changes that batch size. We did not measure how much of the 45 GB is
 retained workers and how much is the allocator's.
+
+A second resume of the same snapshot with glibc held to two allocation
+arenas (MALLOC_ARENA_MAX=2, 10 threads) was meant to show the allocator's
+share. Its pin access was still running after 42 minutes, against 17.0
+without the limit, so we stopped it before iteration 0 began. The limit
+costs too much time to be worth its memory, which stays unmeasured.
