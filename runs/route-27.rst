@@ -111,3 +111,32 @@ placement estimates, nothing extracted)::
    Insertion delay                222.8 ps  no limit at the fast corner
    Skew                            27.0 ps  limit 80
    PASS: clock tree within its limits at the fast corner
+
+Global routing
+--------------
+
+``make grt`` at 14 threads started from tree-24 and was stopped in its
+22nd extra iteration after 52 minutes, at the end of the session, so it
+wrote no database. The overflow fell faster than on tree-23 (route-26):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route at 0.25 on every layer, gcells over
+     - after 5 extra iterations
+     - after 10
+     - after 15
+     - after 20
+   * - tree-24 (this run)
+     - 181
+     - 33
+     - 21
+     - 2
+   * - tree-23 (route-26)
+     - 592
+     - 74
+     - 15
+     - 5
+
+The global route, its hold repair and detailed routing of tree-24 are
+the next runs. Nothing of this run was routed or extracted.
