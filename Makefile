@@ -27,6 +27,7 @@ help:
 	@echo "  make grt, route       global routing with hold repair, then fill and detailed routing"
 	@echo "  make grt-place        global routing of the placement alone, to judge a placement change"
 	@echo "  make route-resume     detailed routing on from the last iteration's snapshot"
+	@echo "  make route-step       the router's schedule on from the last snapshot, row by row"
 	@echo "  make finish           final database, report and GDS"
 	@echo "  make eco              one scripted ECO round on the routed database (variant eco)"
 	@echo "  make views            GDS, LEF, Liberty and SPEF at SS and FF, netlists, SDC per mode"
@@ -126,7 +127,7 @@ HANDOFF_RESULTS := $(WORK_HOME)/results/asap7/prc/$(HANDOFF)
 ECO_RESULTS := $(WORK_HOME)/results/asap7/prc/eco
 VIEWS_DIR := $(abspath $(BUILD_DIR))/views
 
-.PHONY: grt grt-place route route-resume finish gds eco views view-files signoff
+.PHONY: grt grt-place route route-resume route-step finish gds eco views view-files signoff
 grt:
 	$(ORFS) grt
 # Global routing of the placement alone, overflow reported in place_congestion*.rpt (apart from the stage reports that route.tcl reads)
@@ -136,6 +137,9 @@ route:
 	$(ORFS) route
 route-resume:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_resume.tcl RUN_LOG_NAME_STEM=5_2_route_resume
+# Rows of the router's schedule from the last snapshot on, in a time budget (PRC_STEP_MINUTES)
+route-step:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_step.tcl RUN_LOG_NAME_STEM=5_2_route_step_$(shell date +%Y%m%d%H%M%S)
 finish:
 	$(ORFS) finish
 gds: finish
