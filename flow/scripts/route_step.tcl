@@ -58,20 +58,20 @@ if {$snapshot eq ""} {
     }
   }
   if {$snapshot eq ""} {
-    utl::error FLW 982 "No route snapshot under $folder."
+    utl::error FLW 1000 "No route snapshot under $folder."
   }
 }
 if {![regexp {(drt|step)_iter(\d+)\.odb$} $snapshot -> kind done]} {
-  utl::error FLW 983 "Snapshot $snapshot is not named drt_iterN.odb or step_iterN.odb."
+  utl::error FLW 1001 "Snapshot $snapshot is not named drt_iterN.odb or step_iterN.odb."
 }
 if {![file exists $snapshot]} {
-  utl::error FLW 984 "Snapshot $snapshot does not exist."
+  utl::error FLW 1002 "Snapshot $snapshot does not exist."
 }
 set minutes [prc_env PRC_STEP_MINUTES 0]
 set last [prc_env PRC_STEP_LAST 64]
 foreach {name value} [list PRC_STEP_MINUTES $minutes PRC_STEP_LAST $last] {
   if {![string is double -strict $value] || $value < 0} {
-    utl::error FLW 985 "$name must be a number from 0, not '$value'."
+    utl::error FLW 1003 "$name must be a number from 0, not '$value'."
   }
 }
 
@@ -151,20 +151,20 @@ foreach row {
     [expr {$marker * $M}] [expr {$fixed * $S}] $decay $ripup 0]
 }
 if {[llength $schedule] != 65} {
-  utl::error FLW 986 "The schedule has [llength $schedule] rows, not 65."
+  utl::error FLW 1004 "The schedule has [llength $schedule] rows, not 65."
 }
 
 set first [expr {$done + 1}]
 if {$first > $last || $first > 64} {
-  utl::error FLW 987 "Snapshot $snapshot is of iteration $done; no row is left up to $last."
+  utl::error FLW 1005 "Snapshot $snapshot is of iteration $done; no row is left up to $last."
 }
-utl::info FLW 988 "Detailed routing from [file tail $snapshot] at row $first, up to row $last, within $minutes minutes (0: no limit)."
+utl::info FLW 1006 "Detailed routing from [file tail $snapshot] at row $first, up to row $last, within $minutes minutes (0: no limit)."
 
 # load_design reads from the results folder
 set results [file normalize $::env(RESULTS_DIR)]/
 set path [file normalize $snapshot]
 if {[string first $results $path] != 0} {
-  utl::error FLW 994 "Snapshot $snapshot lies outside $results."
+  utl::error FLW 1012 "Snapshot $snapshot lies outside $results."
 }
 load_design [string range $path [string length $results] end] 5_1_grt.sdc
 erase_non_stage_variables route
@@ -181,14 +181,14 @@ proc prc_minutes {since} {
 }
 
 log_cmd detailed_route {*}$arguments -single_step_dr
-utl::info FLW 989 "Router prepared in [format %.1f [prc_minutes $start]] minutes."
+utl::info FLW 1007 "Router prepared in [format %.1f [prc_minutes $start]] minutes."
 
 proc prc_step {label row} {
   set since [clock milliseconds]
   drt::step_dr {*}$row
   set count [drt::detailed_route_num_drvs]
   set took [prc_minutes $since]
-  utl::info FLW 990 "Row $label ([join $row { }]): $count violations in [format %.1f $took] minutes."
+  utl::info FLW 1008 "Row $label ([join $row { }]): $count violations in [format %.1f $took] minutes."
   return [list $count $took]
 }
 
@@ -199,7 +199,7 @@ lassign [prc_step warm-up $warm] count longest
 set ran ""
 for {set row $first} {$row <= $last} {incr row} {
   if {$ran ne "" && $minutes > 0 && [prc_minutes $start] + $longest > $minutes} {
-    utl::info FLW 991 "Row $row would pass the $minutes minutes; stopping after row $ran."
+    utl::info FLW 1009 "Row $row would pass the $minutes minutes; stopping after row $ran."
     break
   }
   lassign [prc_step $row [lindex $schedule $row]] count took
@@ -210,13 +210,13 @@ for {set row $first} {$row <= $last} {incr row} {
   }
 }
 if {$ran eq ""} {
-  utl::error FLW 992 "No row was run."
+  utl::error FLW 1010 "No row was run."
 }
 
 drt::step_end
 set count [drt::detailed_route_num_drvs]
 orfs_write_db $folder/step_iter$ran.odb
-utl::info FLW 993 "Rows $first to $ran leave $count violations: [file tail $folder]/step_iter$ran.odb after [format %.1f [prc_minutes $start]] minutes."
+utl::info FLW 1011 "Rows $first to $ran leave $count violations: [file tail $folder]/step_iter$ran.odb after [format %.1f [prc_minutes $start]] minutes."
 if {$count > 0} {
   exit
 }
