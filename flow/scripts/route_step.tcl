@@ -23,8 +23,11 @@
 # run, and the next run starts from it in a new process.
 #
 # The first step after -single_step_dr takes the geometry of iteration 0 in
-# incremental mode (only unrouted nets are routed). Starting directly at an
-# offset row aborted in FlexDR::initDR_mergeBoundaryPin on a small block.
+# incremental mode (only unrouted nets are routed), and it finds the
+# snapshot's markers. Without it, on a small stock block, row 2 as the first
+# step aborted in FlexDR::initDR_mergeBoundaryPin, and row 3 as the first
+# step found no marker and reported no violation, where the snapshot holds
+# 16 and the warm-up finds 31.
 #
 # Environment:
 #   PRC_STEP_SNAPSHOT  snapshot to start from (default: the one of the highest
