@@ -9,24 +9,21 @@ precoder. It is built as one flat hard macro, `prc`, in ASAP7 at 1.125 GHz
 (889 ps), with eight SRAMs.
 
 The design is not signed off. The RTL changed after its freeze (see below).
-Only route-25 ran main's RTL, and the other layout runs below ran earlier
-RTL (named with each).
+route-27 and route-28 run main's RTL (977fa85), and the other layout runs
+below ran earlier RTL (named with each).
 The figures below name their run and commit.
 
-Detailed routing has not converged. On route-21's global route (RTL of
-9258ae1, register file blockage at 75%) the router left 93,182 violations
-after iteration 0 and 40,229 after iteration 1 (route-21a), about as many as
-route-18 without the blockage (96,876 and 40,458). The upper-layer markers
-that resistance-aware layer assignment brings in iteration 0 mostly clear in
-iteration 1 (M6 and M7 from 6,925 and 4,167 to 2,018 and 581), and what
-stays lies on M2 to M4 over the register file. On route-24's global route,
-the first at the platform's reserves without overflow, iteration 0 left
-79,674, and on route-26's (main's RTL) 80,593. Each iteration takes 45 to
-95 minutes and 47.5 GB, so the flow writes a snapshot after every
-iteration. `make route-resume`, meant to carry on from the last one,
-stopped on the full block with DRT-1231 (runs/route-23.rst); it now
-destroys the wires of the nets so named and routes again, which has not
-yet run on the block.
+Detailed routing has not converged. route-28 routed tree-24 (977fa85)
+globally with no overflow after 26 extra iterations (1.999 m), added 105
+hold buffers and read -70.9 ps, TNS -47.5 ns on the global route's
+parasitics. Its detailed routing left 82,981 violations after iteration 0
+(49.2 minutes at 14 threads, 47.8 GB and up to 15 GB of swap) and
+20,501 after iteration 1 (58.4 minutes), two in three over the columns of
+the factor register file, where it was stopped at the end of a session
+(runs/route-28.rst). route-26 on the RTL before (becc793) went from 80,593
+to 21,314 in iteration 1, with three in four markers over the factor
+register file. No run has gone past iteration 1: each iteration takes
+50 to 80 minutes and the machine's whole memory.
 
 Main's RTL (a7f8803, the pipelined scalar unit) was placed for the first
 time in route-23 (place-24 and tree-21 on adbcae2): -98.2 ps at placement
@@ -181,21 +178,32 @@ without a SPEF. `make clock-report` runs it on the tree's database with placemen
 estimates. See `make help`. `build/` holds every
 result; link it to a cache folder if you like.
 
-Detailed routing of the full block grew to about 48 GB in its first
-iteration at 12 threads (signoff-1) and 47.5 GB at 8 (route-21a), more than
-a 47 GB machine holds without swap, so it cannot share the machine with
-another large run. An iteration takes an hour or more, and the router writes
-the database after each one under the results folder's route_snapshots.
-`make route-resume` loads the last snapshot and routes on from there, then
-writes the routed database for `make finish`. On a small block it worked (the
-router kept the wires and its marker count carried on), but on the full block it stopped
-in its first iteration with DRT-1231 (a scan input pin without an access
-point) on route-22's snapshot after iteration 0, with and without
-`-no_pin_access` (runs/route-23.rst). It now reads the router's log for
-each pin so named, destroys the wires of that pin's net, and routes again,
-up to PRC_RESUME_ATTEMPTS times (6). That retry has been run only on a
-DRT-1231 message raised by hand, not on the block, so a detailed route of
-the block may still have to run from global routing to the end in one go.
+Detailed routing of the full block holds about 48 GB in its first
+iteration at any thread count (the router keeps a quarter of the die's
+workers resident), more than a 47 GB machine holds without swap, so it
+cannot share the machine with another large run. An iteration takes 50 to
+80 minutes, and the router writes the database after each one under the
+results folder's route_snapshots (drt_iterN.odb). Two targets carry on from
+there:
+
+- `make route-step` loads the last snapshot, prepares the router once
+  (pin access, guides, track assignment), finds the snapshot's markers in
+  an incremental pass and then runs the router's default schedule row by
+  row from the row after the snapshot's iteration, until no violation is
+  left, the schedule ends or its time budget (PRC_STEP_MINUTES) would be
+  passed. It ends with a snapshot of its own (step_iterN.odb), which the
+  next run starts from, and writes the routed database only when no
+  violation is left. It has run only on the flow's small gcd design with routing cut to M2 to
+  M4, where it went from the snapshot after iteration 1 to no violations in
+  rows 2 to 5; not yet on this block.
+- `make route-resume` runs a plain detailed_route on the last snapshot. The
+  router then restarts its schedule, and its first three iterations leave
+  routed nets alone, so it repeats work; on route-26's snapshot after
+  iteration 1 it passed pin access without DRT-1231 and held 44.8 GB at 20%
+  of its restarted iteration 0, where it was stopped (runs/route-26.rst).
+  If a pin loses its access points (DRT-1231) it destroys the wires of that
+  pin's net and routes again, up to PRC_RESUME_ATTEMPTS times (6); that
+  retry has been run only on a DRT-1231 message raised by hand.
 
 ## RTL freeze
 
@@ -274,14 +282,13 @@ database of this block with its SPEF.
 
 Open items are listed with their figures in `signoff/pending`, and the
 design's known weaknesses in doc/design_review.rst. The main ones are
-detailed routing (route-26: 21,314 violations after iteration 1, mostly over the register file, on the RTL before 977fa85),
+detailed routing (route-28: 20,501 violations after iteration 1, mostly over the register file),
 the subband throughput (21,148 cycles against 16,000, with a derived
 schedule of about 15,390 only partly in RTL), setup at SS on routed
-parasitics (-62.9 ps on route-26's global route; -63.2 ps after the tree of
-977fa85 on placement estimates, route-27), and the clock insertion delay on
+parasitics (-70.9 ps on route-28's global route of 977fa85), and the clock insertion delay on
 extracted parasitics (320.1 ps against 350 ps on placement parasitics only,
-tree-24). The RTL of 977fa85 has been placed and given its tree (route-27);
-its global and detailed routing are still to run. The ECO stage
+tree-24). The RTL of 977fa85 has been placed, given its tree (route-27) and routed
+globally (route-28); its detailed routing has run two iterations. The ECO stage
 (`make eco`) exists but has not been run, since it is meant for the last
 fixes on a converged route. The integration notes are in
 doc/integration.rst, and `make views` writes the hand-off views; they have
