@@ -115,3 +115,14 @@ after iterations 0 and 1 are kept in the clone's results, outside the
 repository. The next run is ``make route-step`` from the snapshot after
 iteration 1, which continues the router's schedule at its row 2 instead
 of restarting it; it has not yet run on this block.
+
+route-28b: make route-step on the block
+---------------------------------------
+
+``make route-step BUILD_DIR=build/v35 NUM_CORES=14`` (the clone at
+e724689, whose flow files differ from 977fa85's only by route_step.tcl and
+its target) was started from the snapshot after iteration 1 only to see
+it prepare. It found the snapshot, prepared the router in 10.0 minutes
+(pin access 8.6, then guides and track assignment) without an error, and
+began its warm-up step, which the router logs as its iteration 0; it was
+stopped there, at 14 GB, before any row ran. The snapshot is unchanged.
