@@ -32,8 +32,9 @@
 # Environment:
 #   PRC_STEP_SNAPSHOT  snapshot to start from (default: the one of the highest
 #                      iteration under route_snapshots, drt_iterN or step_iterN)
-#   PRC_STEP_MINUTES   no row starts once the run's minutes, plus the longest
-#                      row so far, would pass this (0: no limit)
+#   PRC_STEP_MINUTES   no row starts once the run's minutes, plus twice the
+#                      longest of the last three rows, would pass this; the
+#                      first row always runs (0: no limit)
 #   PRC_STEP_LAST      last row to run (default 64)
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -197,16 +198,27 @@ proc prc_step {label row} {
 
 # Incremental pass in the geometry of iteration 0
 set warm [lreplace [lindex $schedule 0] 7 7 3]
-lassign [prc_step warm-up $warm] count longest
+lassign [prc_step warm-up $warm] count took
 
+# A row's time follows its markers more than its rip-up mode: on the block,
+# the warm-up took 37.0 minutes and row 2 52.6 at 20,000 markers, rows 10 to
+# 15 about 1 each at 127, and row 17, a full rip-up, 2.8 at 127 (route-28c).
+# Measured from the longest row so far, that run stopped with 51 of its 200
+# minutes unused; a row is predicted instead from the last three. That is
+# no bound: on the small block at one thread, row 5 took 2.6 minutes after
+# rows of 0.4 and 0.1.
 set ran ""
+set times {}
 for {set row $first} {$row <= $last} {incr row} {
-  if {$ran ne "" && $minutes > 0 && [prc_minutes $start] + $longest > $minutes} {
-    utl::info FLW 1009 "Row $row would pass the $minutes minutes; stopping after row $ran."
-    break
+  if {$ran ne ""} {
+    set predicted [expr {2 * [tcl::mathfunc::max {*}[lrange $times end-2 end]]}]
+    if {$minutes > 0 && [prc_minutes $start] + $predicted > $minutes} {
+      utl::info FLW 1009 "Row $row, predicted at [format %.1f $predicted] minutes, would pass the $minutes minutes; stopping after row $ran."
+      break
+    }
   }
   lassign [prc_step $row [lindex $schedule $row]] count took
-  set longest [expr {max($longest, $took)}]
+  lappend times $took
   set ran $row
   if {$count == 0} {
     break
