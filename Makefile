@@ -28,6 +28,7 @@ help:
 	@echo "  make grt-place        global routing of the placement alone, to judge a placement change"
 	@echo "  make route-resume     detailed routing on from the last iteration's snapshot"
 	@echo "  make route-step       the router's schedule on from the last snapshot, row by row"
+	@echo "  make ndr-mend         clock trunk rule at minimum widths on a snapshot (PRC_MEND_SNAPSHOT)"
 	@echo "  make finish           final database, report and GDS"
 	@echo "  make eco              one scripted ECO round on the routed database (variant eco)"
 	@echo "  make views            GDS, LEF, Liberty and SPEF at SS and FF, netlists, SDC per mode"
@@ -127,7 +128,7 @@ HANDOFF_RESULTS := $(WORK_HOME)/results/asap7/prc/$(HANDOFF)
 ECO_RESULTS := $(WORK_HOME)/results/asap7/prc/eco
 VIEWS_DIR := $(abspath $(BUILD_DIR))/views
 
-.PHONY: grt grt-place route route-resume route-step finish gds eco views view-files signoff
+.PHONY: grt grt-place route route-resume route-step ndr-mend finish gds eco views view-files signoff
 grt:
 	$(ORFS) grt
 # Global routing of the placement alone, overflow reported in place_congestion*.rpt (apart from the stage reports that route.tcl reads)
@@ -137,6 +138,10 @@ route:
 	$(ORFS) route
 route-resume:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_resume.tcl RUN_LOG_NAME_STEM=5_2_route_resume
+# The clock trunk rule at the layers' minimum widths on a snapshot (PRC_MEND_SNAPSHOT),
+# for databases whose tree was built with the earlier double width
+ndr-mend:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/ndr_mend.tcl RUN_LOG_NAME_STEM=5_2_ndr_mend
 # Rows of the router's schedule from the last snapshot on, in a time budget (PRC_STEP_MINUTES)
 route-step:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_step.tcl RUN_LOG_NAME_STEM=5_2_route_step_$(shell date +%Y%m%d%H%M%S)

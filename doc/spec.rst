@@ -2193,7 +2193,10 @@ the second, the root, at the center, after 201 um of wire. The core is cut
 into a grid of 4 x 4 regions of 59.8 x 47.8 um. The root drives an H to the
 middle of each quadrant, and a BUFx16f there drives an H to the centers of
 its four regions. The trunk and these two levels, the upper tree, are placed
-by ``clock_trunk.tcl`` and carry a double-width, double-spacing rule. Below
+by ``clock_trunk.tcl`` and carry a double-spacing rule at the layers'
+minimum width. The kit allows no double width: its width tables give 0.018
+and then 0.09 um on M2 and M3, 0.024 and then 0.12 on M4 and M5, and 0.032
+and then 0.16 on M6 and M7, and every layer takes rectangles only. Below
 the upper tree the tree builder builds one tree a region, from the region's
 center, with SLVT buffers from BUFx4 to BUFx12f.
 
@@ -2309,10 +2312,11 @@ wider spacing making up for the wider wire.
      - 315.3 ps
 
 The limit is 350 ps. Charged as the placement estimate charges it, the
-slowest path has 36 ps to spare, and with the trunk and the upper tree at
-their double width 69 ps. A trunk of three buffers, 100 um apart, comes to
-the same 108 ps in the estimate and to 93 ps at double width, where the
-wide wire costs less than the buffer that it saves. Free-running registers
+slowest path has 36 ps to spare. The column at double width is kept for
+comparison only, since the kit has no such width (see Clock): the trunk and
+the upper tree are at the minimum width, as the estimate column takes them.
+A trunk of three buffers, 100 um apart, comes to the same 108 ps in the
+estimate. Free-running registers
 lack the gate's 45 ps and are padded toward the mean, which does not move
 the insertion delay.
 

@@ -301,9 +301,14 @@ dict for {region sinks} $region_sinks {
 set ::prc_tap_nets [lmap net [dict values $::prc_region_nets] {$net getName}]
 utl::info FLW 940 "Clock trunk: $index buffers, upper tree [expr {[llength $::prc_upper_nets] - $index}] buffers, [dict size $::prc_region_nets] region drivers, [llength $::prc_sram_clock_pins] SRAM clock pins held back."
 
-# Double width and spacing on the trunk and the upper tree
+# Double spacing on the trunk and the upper tree, at the layers' minimum
+# width. The kit's width tables (LEF58_WIDTHTABLE) allow 0.018 and then
+# 0.09 um on M2 and M3, 0.024 and 0.12 on M4 and M5, and 0.032 and 0.16 on
+# M6 and M7, and every layer is RECTONLY: a double width is no legal width,
+# and where such a wire met a via or a pin the router left non-rectangular
+# shapes (Rect Only) that its later passes did not remove.
 create_ndr -name clock_trunk \
-  -width {M2 0.036 M3 0.036 M4 0.048 M5 0.048 M6 0.064 M7 0.064} \
+  -width {M2 0.018 M3 0.018 M4 0.024 M5 0.024 M6 0.032 M7 0.032} \
   -spacing {M2 0.036 M3 0.036 M4 0.048 M5 0.048 M6 0.064 M7 0.064}
 foreach net $::prc_upper_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
