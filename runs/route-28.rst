@@ -126,3 +126,121 @@ it prepare. It found the snapshot, prepared the router in 10.0 minutes
 (pin access 8.6, then guides and track assignment) without an error, and
 began its warm-up step, which the router logs as its iteration 0; it was
 stopped there, at 14 GB, before any row ran. The snapshot is unchanged.
+
+route-28c: make route-step from iteration 1 to row 17
+-----------------------------------------------------
+
+In the clone at e724689, from the snapshot after route-28a's iteration 1,
+alone on the machine::
+
+   make route-step BUILD_DIR=build/v35 NUM_CORES=14 PRC_STEP_MINUTES=200
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step (row of the schedule)
+     - Violations after it
+     - Minutes
+   * - preparation (pin access, guides, track assignment)
+     -
+     - 12.4
+   * - warm-up (geometry of iteration 0, incremental)
+     - 19,367
+     - 37.0
+   * - row 2 (full rip-up, offset -5)
+     - 20,098
+     - 52.6
+   * - row 3 (markers, offset 0)
+     - 1,157
+     - 24.5
+   * - row 4
+     - 367
+     - 5.5
+   * - rows 5 to 9
+     - 305, 254, 217, 192, 177
+     - 1.1 to 1.6 each
+   * - rows 10 to 16
+     - 141, 138, 128, 127, 127, 127, 127
+     - 0.9 to 1.1 each
+   * - row 17 (full rip-up, clip 7, offset -3)
+     - 468
+     - 2.8
+
+Memory stood at the machine's 47 GB with 10 to 12 GB of swap through the
+warm-up and rows 2 and 3. The script stopped before row 18, since the
+longest row so far (row 2) would have passed its 200 minutes, and wrote
+route_snapshots/step_iter17.odb after 148.7 minutes. Its budget rule has
+since been changed to predict a row from the last three.
+
+The router's marker mode cleared the file's columns: from 20,098 after row
+2 to 127 after row 13, where it stayed for four rows. The marker report
+after row 15 (5_route_drc.rpt-15.rpt, read with a scratch script outside
+the repository) holds 120 Rect Only, 6 metal spacing and 1 short, and names
+the nets of the trunk and the upper tree (clock_tree_2 to clock_tree_5 and
+clock_trunk_1) in 123 of them. Those six nets carry the clock_trunk rule,
+whose double width (0.036 um on M2 and M3, 0.048 on M4 and M5, 0.064 on M6
+and M7) is no width of the kit's width tables (LEF58_WIDTHTABLE: 0.018 then
+0.09 on M2 and M3, 0.024 then 0.12 on M4 and M5, 0.032 then 0.16 on M6 and
+M7), on layers that take rectangles only (LEF58_RECTONLY). The full rip-up
+of row 17 raised the count to 468: 235 Rect Only (135 on M5), 102
+end-of-line keep-out, 45 shorts, 43 metal spacing, 26 cut spacing, 12
+end-of-line spacing and 5 rechecks; the six nets are named in 280.
+
+The rule now keeps its double spacing at the minimum width
+(clock_trunk.tcl), and ``make ndr-mend PRC_MEND_SNAPSHOT=...`` gives an
+older snapshot the same rule and removes the six nets' wires, for the next
+route-step's warm-up to route them again. It has run on step_iter17.odb
+(route_snapshots/mended/step_iter17.odb, widths 36 to 18, 48 to 24 and 64
+to 32 DBU); no route-step has run from the mended snapshot yet.
+
+.. image:: route-28/route-28c-markers-row17.png
+
+The snapshot after row 17 (flow/scripts/layout_image.py with the marker
+report of row 17), coloured as above; the 468 markers are too small to show
+at this scale.
+
+Parasitics extracted from the snapshot
+--------------------------------------
+
+The snapshot is not clean (468 markers), but every net has its wires, so
+its parasitics were extracted (OpenRCX with the platform's rules, in a
+scratch script outside the repository) to see the routed figures early.
+
+The project's clock check on that SPEF (``make check-clock
+DB=.../step_iter17.odb CLOCK_SPEF=...``) fails at SS and passes at FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+     - tree-24, placement estimates (SS)
+   * - Insertion delay
+     - 347.6 ps (limit 350)
+     - 250.1 ps
+     - 320.1 ps
+   * - Skew
+     - 85.1 ps (limit 80: fails)
+     - 68.4 ps
+     - 41.8 ps
+   * - Trunk, upper tree
+     - 95.7 ps, 56.4 ps
+     - 70.0 ps, 43.6 ps
+     -
+   * - Tree builder's segment, fastest to slowest
+     - 78.9 to 138.3 ps
+     - 47.2 to 98.1 ps
+     -
+
+OpenSTA on the same SPEF (SS, scan_en low, SDC of the global route): setup
+WNS -182.2 ps, TNS -147.0 ns, 3,000 or more endpoints negative; hold WNS
+-17.7 ps, TNS -0.63 ns; 761 pins over the 320 ps slew limit (worst 689 ps)
+and none over the capacitance limit. The worst groups are the sequencer's
+sweep_direct into the lanes' a0 and b0 (-182.2 ps, 168 endpoints) and
+active_held into the sequencer's held values and the lanes' operands
+(-150.1 ps) and into the file's buffer entries (-107.9 ps, 179 endpoints).
+The worst path reaches 53 fF of load at fanout 14 and about 80 ps of wire delay
+into one gate, on nets that global routing's estimate had put at -70.9 ps
+(route-28). An extraction in the same session as the timing (extract_parasitics
+then report_checks) gave +62.7 ps with pin loads alone and is not used.

@@ -19,11 +19,22 @@ hold buffers and read -70.9 ps, TNS -47.5 ns on the global route's
 parasitics. Its detailed routing left 82,981 violations after iteration 0
 (49.2 minutes at 14 threads, 47.8 GB and up to 15 GB of swap) and
 20,501 after iteration 1 (58.4 minutes), two in three over the columns of
-the factor register file, where it was stopped at the end of a session
-(runs/route-28.rst). route-26 on the RTL before (becc793) went from 80,593
-to 21,314 in iteration 1, with three in four markers over the factor
-register file. No run has gone past iteration 1: each iteration takes
-50 to 80 minutes and the machine's whole memory.
+the factor register file (runs/route-28.rst). From there `make route-step`
+(route-28c) ran rows 2 to 17 of the router's schedule in 148.7 minutes:
+20,098 after row 2, 1,157 after row 3, 127 after rows 13 to 16 and 468
+after the full rip-up of row 17, where its time budget stopped it. Of the
+127, 120 were Rect Only on the six nets of the trunk and the upper tree,
+whose rule had a double width that the kit's width tables do not allow; the
+rule now has the minimum width, and `make ndr-mend` has given the snapshot
+that rule and removed those nets' wires for the next route-step to route
+again. No route-step has run from the mended snapshot yet.
+
+On parasitics extracted from the snapshot after row 17 (not clean), the
+clock check fails at SS: insertion 347.6 ps against 350 and skew 85.1 ps
+against 80 (250.1 and 68.4 ps at FF), against 320.1 and 41.8 ps on
+placement estimates. Setup reads -182.2 ps, TNS -147.0 ns (OpenSTA at SS,
+scan_en low), led by the sequencer's sweep_direct into the lanes' operand
+registers, and hold -17.7 ps.
 
 Main's RTL (a7f8803, the pipelined scalar unit) was placed for the first
 time in route-23 (place-24 and tree-21 on adbcae2): -98.2 ps at placement
@@ -193,9 +204,18 @@ there:
   left, the schedule ends or its time budget (PRC_STEP_MINUTES) would be
   passed. It ends with a snapshot of its own (step_iterN.odb), which the
   next run starts from, and writes the routed database only when no
-  violation is left. It has run only on the flow's small gcd design with routing cut to M2 to
-  M4, where it went from the snapshot after iteration 1 to no violations in
-  rows 2 to 5; not yet on this block.
+  violation is left. No row starts when the run's minutes plus twice the
+  longest of the last three rows would pass the budget; the first row
+  always runs. On the flow's small gcd design with routing cut to M2 to M4
+  it went from the snapshot after iteration 1 to no violations in rows 2
+  to 5. On this block it ran rows 2 to 17 from route-28's snapshot after
+  iteration 1 (route-28c, 468 violations left), under the earlier rule that
+  predicted a row by the longest so far.
+- `make ndr-mend PRC_MEND_SNAPSHOT=route_snapshots/step_iterN.odb` writes
+  route_snapshots/mended/step_iterN.odb with the clock trunk rule at the
+  layers' minimum widths and the wires of its nets removed, for
+  `make route-step PRC_STEP_SNAPSHOT=<that file>`. It is for databases whose
+  tree was built before the rule lost its double width.
 - `make route-resume` runs a plain detailed_route on the last snapshot. The
   router then restarts its schedule, and its first three iterations leave
   routed nets alone, so it repeats work; on route-26's snapshot after
@@ -277,18 +297,20 @@ was seen to fail on a broken input (runs/checks-negative.rst). Insertion
 delay and skew are held by sign-off's goals (clock_latency_ns and
 clock_skew_ns) and by the own clock check on the routed block's extracted
 parasitics, since sign-off's clocks check covers only clock slew and the
-port registers' spread. That clock check has not yet run on a routed
-database of this block with its SPEF.
+port registers' spread. That clock check has run on extracted parasitics
+only once, on route-28c's snapshot after row 17, which is fully wired but
+not clean (468 markers), and it failed there at SS on skew (85.1 ps).
 
 Open items are listed with their figures in `signoff/pending`, and the
 design's known weaknesses in doc/design_review.rst. The main ones are
-detailed routing (route-28: 20,501 violations after iteration 1, mostly over the register file),
+detailed routing (route-28c: 468 violations after row 17 of the schedule),
 the subband throughput (21,148 cycles against 16,000, with a derived
 schedule of about 15,390 only partly in RTL), setup at SS on routed
-parasitics (-70.9 ps on route-28's global route of 977fa85), and the clock insertion delay on
-extracted parasitics (320.1 ps against 350 ps on placement parasitics only,
-tree-24). The RTL of 977fa85 has been placed, given its tree (route-27) and routed
-globally (route-28); its detailed routing has run two iterations. The ECO stage
+parasitics (-182.2 ps on parasitics extracted from route-28c's unclean
+snapshot of 977fa85), and the clock skew and insertion delay on those
+parasitics (85.1 ps against 80 and 347.6 ps against 350 at SS). The RTL of
+977fa85 has been placed, given its tree (route-27), routed globally
+(route-28) and detailed-routed to row 17 of the schedule (route-28c). The ECO stage
 (`make eco`) exists but has not been run, since it is meant for the last
 fixes on a converged route. The integration notes are in
 doc/integration.rst, and `make views` writes the hand-off views; they have
