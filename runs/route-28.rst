@@ -191,7 +191,7 @@ The rule now keeps its double spacing at the minimum width
 older snapshot the same rule and removes the six nets' wires, for the next
 route-step's warm-up to route them again. It has run on step_iter17.odb
 (route_snapshots/mended/step_iter17.odb, widths 36 to 18, 48 to 24 and 64
-to 32 DBU); no route-step has run from the mended snapshot yet.
+to 32 DBU); route-28d below started from it.
 
 .. image:: route-28/route-28c-markers-row17.png
 
@@ -244,3 +244,17 @@ The worst path reaches 53 fF of load at fanout 14 and about 80 ps of wire delay
 into one gate, on nets that global routing's estimate had put at -70.9 ps
 (route-28). An extraction in the same session as the timing (extract_parasitics
 then report_checks) gave +62.7 ps with pin loads alone and is not used.
+
+route-28d: make route-step from the mended snapshot
+---------------------------------------------------
+
+In the clone, with route_step.tcl of febe9c7 and ndr_mend.tcl of d1367ec::
+
+   make route-step BUILD_DIR=build/v35 NUM_CORES=14 PRC_STEP_MINUTES=40 \
+     PRC_STEP_SNAPSHOT=.../route_snapshots/mended/step_iter17.odb
+
+It found the snapshot of row 17, prepared the router in 9.8 minutes without
+an error and began its warm-up, which routes the six unrouted nets of the
+trunk rule. The warm-up had reached 70% after about 25 minutes, with 222
+violations counted so far, when it was stopped at the end of the session;
+no row ran and no snapshot was written. The mended snapshot is unchanged.

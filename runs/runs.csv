@@ -85,3 +85,4 @@ route-28,977fa85 (v35; settings of 1696f62; reset bound of 48bbbdc),3,global rou
 route-28a,977fa85 (v35; route-28's global route),3,detailed routing (stopped after iteration 1),,,,,"82,981 after iteration 0 (49.2 min at 14 threads; 47.8 GB peak, up to 15 GB of swap); 20,501 after iteration 1 (58.4 min; 14,024 between x = 100 and 180 um, the file's columns)",,,pin access 9.2 min; eolKeepOut on M2 and M4 and M3 spacing lead as in route-26a
 route-28b,977fa85 (v35 at e724689; snapshot after route-28a's iteration 1),3,make route-step (stopped in its warm-up step),,,,,"router prepared in 10.0 min (pin access 8.6) without an error; stopped in the warm-up at 14 GB, before row 2",,,first run of route_step.tcl on the block
 route-28c,977fa85 (v35 at e724689; snapshot after route-28a's iteration 1),3,make route-step rows 2 to 17 (stopped on its budget),-182.2 (OpenSTA on the SPEF extracted from step_iter17; 468 markers),-147.0 (OpenSTA),-17.7 (OpenSTA; TNS -0.63 ns),,"468 after row 17 (127 after rows 13 to 16, 120 of them Rect Only on the six nets with the double-width trunk rule); 20,098 after row 2, 1,157 after row 3",,,"148.7 min at 14 threads (prepare 12.4, warm-up 37.0, row 2 52.6, row 3 24.5, rows 4 to 17 0.9 to 5.5); clock on that SPEF: insertion 347.6 ps SS, skew 85.1 ps SS (fails), 250.1 and 68.4 ps FF"
+route-28d,977fa85 (v35; route-28c's snapshot after row 17 with the trunk rule mended),3,make route-step (stopped in its warm-up),,,,,"prepared in 9.8 min without an error; 222 counted at 70% of the warm-up after about 25 min; stopped before row 18",,,first run of route-step from a snapshot mended by make ndr-mend

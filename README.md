@@ -27,7 +27,8 @@ after the full rip-up of row 17, where its time budget stopped it. Of the
 whose rule had a double width that the kit's width tables do not allow; the
 rule now has the minimum width, and `make ndr-mend` has given the snapshot
 that rule and removed those nets' wires for the next route-step to route
-again. No route-step has run from the mended snapshot yet.
+again. A route-step from the mended snapshot (route-28d) prepared without
+an error and was stopped at 70% of its warm-up, before any row.
 
 On parasitics extracted from the snapshot after row 17 (not clean), the
 clock check fails at SS: insertion 347.6 ps against 350 and skew 85.1 ps
